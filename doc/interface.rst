@@ -1,0 +1,552 @@
+=====================================
+Selayar-ADU interface specification
+=====================================
+
+.. sectnum::
+
+Selayar-ADU takes element requests from four fabric ports and issues HBM3-PIM
+commands on sixteen pseudo-channel links, eight channels of two
+pseudo-channels each. This document gives every port, word, register and
+ordering rule that is seen from outside the block and at the boundary of the
+channel partition ``adu_chan``. All times are in ``ctl_clk`` cycles unless
+stated. Edge 0 is the rising edge of ``ctl_clk`` at which a transfer takes
+place, and edge *n* is the *n*-th edge after it.
+
+Clocks, resets and modes
+========================
+
+The clocks, resets and static test inputs are listed in the table below.
+
+=============  ==========  ==================================================
+Name           Level       Function
+=============  ==========  ==================================================
+``ctl_clk``    top, chan   1.15 GHz. Every port but ``ahb_*`` is timed by it.
+``fab_clk``    top         800 MHz, asynchronous to ``ctl_clk``. Times
+                           ``ahb_*``.
+``ctl_rst_n``  top, chan   Active low. Asynchronous at the top, where it is
+                           synchronized. Synchronous at the partition.
+``fab_rst_n``  top         Active low, asynchronous, synchronized in the
+                           ``fab_clk`` domain.
+``scan_en``    top, chan   Scan shift enable. Also the test enable of every
+                           clock gate.
+``scan_mode``  top, chan   Held at 1 during scan test, else 0.
+=============  ==========  ==================================================
+
+Every register resets synchronously, so each clock must run while its reset
+is asserted. A reset must be held for at least 8 cycles of its clock. The
+synchronized ``ctl_clk`` reset reaches all eight partitions through pipelines
+of equal depth, so that every partition leaves reset in the same cycle.
+
+Two modes are defined. In ``func`` mode ``scan_en`` and ``scan_mode`` are 0.
+In ``shift`` mode both are 1 and both clocks run at 100 MHz.
+
+Top-level ports
+===============
+
+The ports of ``adu_top`` are listed in the table below. Link *l* = 2 *c* + *p*
+is pseudo-channel *p* of channel *c*, and its slice of ``cmd_data`` is bits
+72 *l* + 71 down to 72 *l*. Fabric port *n* uses bits 128 *n* + 127 down to
+128 *n* of ``req_data``.
+
+=======================  ====  =====  ===========================================
+Port                     Dir   Width  Function
+=======================  ====  =====  ===========================================
+``ctl_clk``              in    1      controller clock
+``ctl_rst_n``            in    1      controller reset, active low
+``fab_clk``              in    1      AHB-Lite clock
+``fab_rst_n``            in    1      AHB-Lite reset, active low
+``req_valid``            in    4      request valid, one per fabric port
+``req_ready``            out   4      request ready, one per fabric port
+``req_data``             in    512    request word, 128 bits a port
+``cpl_credit``           out   4      completion credit pulse, one per port
+``cmd_valid``            out   16     command valid, one per link
+``cmd_data``             out   1152   command word, 72 bits a link
+``cmd_credit``           in    16     link credit pulse, one per link
+``ahb_hsel``             in    1      AHB-Lite slave select
+``ahb_haddr``            in    32     AHB-Lite address
+``ahb_htrans``           in    2      AHB-Lite transfer type
+``ahb_hwrite``           in    1      AHB-Lite write
+``ahb_hsize``            in    3      AHB-Lite size, ignored
+``ahb_hburst``           in    3      AHB-Lite burst, ignored
+``ahb_hprot``            in    4      AHB-Lite protection, ignored
+``ahb_hwdata``           in    32     AHB-Lite write data
+``ahb_hready``           in    1      AHB-Lite bus ready
+``ahb_hreadyout``        out   1      AHB-Lite slave ready
+``ahb_hresp``            out   1      AHB-Lite response, 1 for ERROR
+``ahb_hrdata``           out   32     AHB-Lite read data
+``scan_en``              in    1      scan shift enable
+``scan_mode``            in    1      scan test mode
+``scan_in``              in    65     scan chain inputs
+``scan_out``             out   401    scan chain outputs
+=======================  ====  =====  ===========================================
+
+All ports of the fabric and link interfaces are sampled and driven by
+registers inside the block. Outputs are low while the logic behind them is in
+reset.
+
+Partition ports
+===============
+
+The ports of ``adu_chan`` are listed in the table below. The partition has
+``ctl_clk`` as its only clock. Its ``cmd_*`` slices follow the top's rule for
+its two links, pseudo-channel 0 in the low bits.
+
+=======================  ====  =====  ===========================================
+Port                     Dir   Width  Function
+=======================  ====  =====  ===========================================
+``ctl_clk``              in    1      controller clock
+``ctl_rst_n``            in    1      synchronous reset, active low
+``in_valid``             in    1      element valid
+``in_data``              in    83     element word (section 5)
+``in_credit``            out   1      element credit pulse
+``cmd_valid``            out   2      command valid, one per link
+``cmd_data``             out   144    command word, 72 bits a link
+``cmd_credit``           in    2      link credit pulse, one per link
+``cfg_valid``            in    1      configuration access pulse
+``cfg_write``            in    1      1 for a write
+``cfg_addr``             in    9      region (8:1) and half (0)
+``cfg_wdata``            in    32     write data
+``cfg_ack``              out   1      access done pulse
+``cfg_rdata``            out   32     read data, valid with ``cfg_ack``
+``bar_ready``            out   1      waiting at the barrier
+``bar_phase``            out   1      phase of the operation it waits for
+``bar_go``               in    1      released phase from the barrier
+``done_valid``           out   2      element issued, one per link
+``done_port``            out   4      fabric port of each lane, 2 bits a lane
+``done_id``              out   8      request ID of each lane, 4 bits a lane
+``scan_en``              in    1      scan shift enable
+``scan_mode``            in    1      scan test mode
+``scan_in``              in    48     scan chain inputs
+``scan_out``             out   48     scan chain outputs
+=======================  ====  =====  ===========================================
+
+Every partition input is registered at the partition's edge, and every
+output is driven by a register, so that the top's flights start and end on
+registers.
+
+Words
+=====
+
+Request word
+------------
+
+The 128-bit request word on ``req_data`` has the fields below.
+
+=========  =======  ===========================================================
+Bits       Field    Meaning
+=========  =======  ===========================================================
+47:0       ADDR     byte address of the first element
+55:48      REGION   layout table region
+63:56      TENSOR   tensor ID, carried to the command
+67:64      OPCODE   bit 3 = 0: normal class, bit 0 = 1 for a write;
+                    bit 3 = 1: compute class, bits 2:0 give the PIM operation
+68         ALLCH    1: all-channel operation (compute class only)
+71:69      --       reserved, ignored
+83:72      COUNT    elements of a compute request, minus one
+111:84     STRIDE   byte stride between elements of a compute request
+127:112    TAG      request tag, carried to the command
+=========  =======  ===========================================================
+
+A normal request is one element, and its COUNT and STRIDE are ignored. A
+compute request with ALLCH = 0 is COUNT + 1 elements, element *i* at byte
+address ADDR + *i* x STRIDE modulo 2^48. An all-channel operation is one
+element, sent to all eight channels, and its COUNT and STRIDE are ignored.
+ALLCH on a normal request is ignored.
+
+Channel selection
+-----------------
+
+An element's channel is ``addr[s+2:s]``, where *s* is ADU_CTRL.CHAN_SHIFT
+(section 9). The element's local byte address removes those three bits,
+``{addr[47:s+3], addr[s-1:0]}``, and its burst index *b* is that local
+address divided by 32, a 40-bit value.
+
+Element word
+------------
+
+The element word on the partition's ``in_data`` has the fields below.
+
+=========  =======  ===========================================================
+Bits       Field    Meaning
+=========  =======  ===========================================================
+39:0       BURST    burst index *b*
+47:40      REGION   from the request
+55:48      TENSOR   from the request
+59:56      OPCODE   from the request
+60         ALLCH    1 for an all-channel operation
+76:61      TAG      from the request
+78:77      PORT     fabric port that accepted the request
+82:79      REQID    request ID given by the fabric port (section 8)
+=========  =======  ===========================================================
+
+Layout table entry
+------------------
+
+Each partition holds one 64-bit entry for each of 256 regions. Its fields are
+given below. Reserved bits are stored and read back.
+
+=========  ==========  ========================================================
+Bits       Field       Meaning
+=========  ==========  ========================================================
+15:0       ROW_BASE    first row of the region
+19:16      BANK_BASE   bank bits that BANK_MASK does not take from the address
+23:20      BANK_MASK   bank bits taken from the address
+25:24      ROW_SHIFT   row stride as a power of two
+26         PC_SPLIT    1: the pseudo-channel is burst bit 6
+27         PC_FIXED    the pseudo-channel when PC_SPLIT is 0
+31:28      --          reserved
+39:32      GROUP       co-operand group, carried to the command
+63:40      --          reserved
+=========  ==========  ========================================================
+
+The mapper forms the target from *b* and the entry of the element's region.
+With *k* = 7 when PC_SPLIT is 1 and 6 otherwise:
+
+* column = ``b[5:0]``;
+* pseudo-channel = ``b[6]`` when PC_SPLIT is 1, else PC_FIXED;
+* bank = ``(b[k+3:k] & BANK_MASK) | (BANK_BASE & ~BANK_MASK)``;
+* row = ``(ROW_BASE + (b[k+19:k+4] << ROW_SHIFT)) mod 2^16``.
+
+Co-operands of a PIM operation share bank and row when their regions are
+written with equal BANK_BASE, BANK_MASK and ROW_SHIFT and ROW_BASE values
+that place them in one row.
+
+Queue entry
+-----------
+
+A mapped element is held in its queue as the 64-bit entry below.
+
+=========  =======  ===========================================================
+Bits       Field    Meaning
+=========  =======  ===========================================================
+3:0        OPCODE   from the element
+19:4       ROW      mapped row
+25:20      COLUMN   mapped column
+41:26      TAG      from the element
+49:42      TENSOR   from the element
+57:50      GROUP    from the table entry
+59:58      PORT     from the element
+63:60      REQID    from the element
+=========  =======  ===========================================================
+
+Command word
+------------
+
+Each link carries the 72-bit command word below.
+
+=========  =======  ===========================================================
+Bits       Field    Meaning
+=========  =======  ===========================================================
+1:0        KIND     0 single-bank read or write, 1 all-bank compute,
+                    2 mode switch, 3 all-channel compute
+5:2        BANK     target bank for kinds 0 and 1, else 0
+7:6        MODE     target mode of a switch: 0 single-bank, 1 all-bank,
+                    2 all-bank-PIM; 0 for other kinds
+71:8       ENTRY    queue entry for kinds 0, 1 and 3, else 0
+=========  =======  ===========================================================
+
+Request path
+============
+
+Fabric ports
+------------
+
+A request is transferred at an edge where ``req_valid`` and ``req_ready`` of
+its port are both high. ``req_ready`` is driven by a register. It is low while
+``ctl_clk`` logic is in reset, until the link reset sequence after reset has
+been released (section 7.4), and while the port has 16 requests
+outstanding. The port can accept a request in every cycle otherwise, so a
+port that streams one element a request sustains one request a cycle.
+
+Walker and crossbar
+-------------------
+
+Each port's walker sends one element a cycle, in order. The crossbar has one
+round-robin arbiter per channel over the four ports, and a credit counter per
+channel that starts at 8 after reset, is decremented for each element sent
+and incremented for each ``in_credit`` pulse. An element is sent only with a
+credit. Elements of one port reach each channel in the order in which the
+port accepted them. Elements of different ports to one channel are in the
+arbiter's order.
+
+All-channel operations are taken by one all-channel arbiter, one at a time,
+round robin over the ports. While one is pending, no channel grants a normal
+element, and the operation is sent to all eight channels in the first cycle in
+which every channel holds a credit. All partitions therefore see all
+all-channel operations in one global order.
+
+Latency
+-------
+
+Every channel has one retiming station on its flights, so all channels have
+the same latency. With queues empty and credits available, the command of a
+request is driven on ``cmd_*`` from the edges given below.
+
+====================================  ======  =================================
+Request                               Edge    Path
+====================================  ======  =================================
+normal read or write                  10      port, walker, crossbar in, out,
+                                              station, partition input, table
+                                              read, mapped, window, command
+compute, opening a batch              12      two mode switches at 10 and 11
+all-channel compute                   14      switches at 12 and 13
+====================================  ======  =================================
+
+The partition's share of the normal path is four edges, from its input
+register at edge 6 to its command register at edge 10.
+
+Partition behaviour
+===================
+
+Queues and windows
+------------------
+
+Each pseudo-channel has, for each of its 16 banks, a normal queue and a
+compute queue of 8 entries each. Each class of a pseudo-channel stores its
+entries in its own 1R1W 128x64 macro at address bank x 8 + slot. The oldest
+*W* entries of each queue, *W* = 1 to 6, are also held in window registers,
+and only window entries can issue.
+
+Every mapped entry is written to its macro slot. It is also written to the
+window when its queue has a free window slot, no older entry of the queue is
+waiting in the macro, and the class's window write bus is free. A queue with
+a free window slot and an entry that waits in the macro is refilled from the
+macro, one refill a class a cycle, whether or not the queue has just issued.
+A refill takes three cycles from the issue that frees the slot to the first
+cycle in which the refilled entry can issue, so a bank that issues from a
+backlog in its macro issues *W* commands every max(*W*, 3) cycles.
+
+When a queue is full, the mapper holds the element until a slot frees.
+
+Class order
+-----------
+
+Within one pseudo-channel, normal and compute entries keep their arrival
+order with respect to each other. A compute command issues only after every
+normal entry of the pseudo-channel that arrived before it has issued, and a
+normal entry issues only after every compute entry that arrived before it has
+issued. Compute commands of a pseudo-channel issue in arrival order, whichever
+bank queue holds them. Normal entries that arrived between the same two
+compute entries may issue in any order across banks, and within one bank by
+the rule of section 7.3.
+
+Normal pick
+-----------
+
+Each bank has an open row, the row of the last normal command issued to it,
+and none after reset. A bank's candidate is the oldest window entry of its
+normal queue that hits the open row and has no older window entry to the same
+row and column; where no entry hits, the oldest entry. An entry may pass the
+oldest entry of its queue at most 4 times. After the fourth pass only the
+oldest entry may issue from that queue.
+
+Among the banks with a candidate that may issue, one is taken each cycle by
+round robin, starting after the bank taken last. A command issues only with a
+link credit. No entry issues twice.
+
+Mode switches and batches
+-------------------------
+
+A link is in single-bank mode after its reset sequence. Before the first
+compute command of a batch the issue stage sends a switch to all-bank and a
+switch to all-bank-PIM. It closes the batch with a switch to all-bank and a
+switch to single-bank as soon as a normal entry is next in order, an
+all-channel operation waits, or the pseudo-channel has held no compute entry
+for 8 cycles. Each switch, like every command, takes a link credit.
+
+Link credits
+------------
+
+Each link's credit count is zero when the partition leaves reset. Each
+``cmd_credit`` pulse adds one credit, and each command takes one. A credit
+pulse at edge *t* can be used by a command driven from edge *t* + 2. The
+count holds at most 31 credits, and ``cmd_credit`` is ignored during reset.
+
+The controller's link logic is reset with ``ctl_rst_n``. After a reset it
+returns one credit for each command slot that it has free, and one for each
+slot that it frees later.
+
+Link reset sequence
+-------------------
+
+After every ``ctl_clk`` reset the memory can be in any mode, so each link
+first sends a switch to all-bank and then a switch to single-bank. These two
+commands are sent on all sixteen links in the same cycle, through the barrier
+of section 7.1, as soon as every link holds 2 credits. The barrier's first
+release after reset also raises ``req_ready``.
+
+Completion reports
+------------------
+
+Each partition reports each issued element on ``done_*``, lane *p* for
+pseudo-channel *p*, from the edge after the one at which its command is
+driven. An
+all-channel operation is reported once, on lane 0, when its compute command
+is driven.
+
+All-channel operations
+======================
+
+Barrier
+-------
+
+Each partition keeps a phase bit, and the top keeps a released bit, both 0
+after reset. A partition that waits at the barrier drives ``bar_ready`` high
+and ``bar_phase`` equal to its phase. The top releases the barrier when all
+eight partitions show ``bar_ready`` with ``bar_phase`` equal to the released
+bit, by inverting the released bit. ``bar_go`` carries the released bit to
+every partition with equal latency. A waiting partition takes the release when
+``bar_go`` differs from its phase, and then inverts its phase and clears
+``bar_ready``. A partition that shows an old phase is never counted, and a
+``bar_go`` that equals the phase is never taken.
+
+Partition side
+--------------
+
+When an all-channel element reaches the head of a partition's input, the
+partition takes no later element until the operation has issued. It raises
+``bar_ready`` when every earlier element of both classes on both links has
+issued, both links are in single-bank mode, and both links hold 5 credits.
+From the edge after it takes the release, both links send, in five
+consecutive cycles, a switch to all-bank, a switch to all-bank-PIM, the
+compute command (kind 3), a switch to all-bank and a switch to single-bank.
+All sixteen links therefore send each command of the sequence in the same
+cycle.
+
+Timing
+------
+
+With queues empty, ``bar_ready`` rises at edge 7, the release reaches the
+partitions' ``bar_go`` registers at edge 11, and the first switch is driven
+from edge 12.
+
+Completion credits
+==================
+
+Each fabric port gives each accepted request the next of 16 request IDs. The
+top counts the elements of each request still to be reported: one for a
+normal request, COUNT + 1 for a compute request and 8 for an all-channel
+operation. When the oldest outstanding request of a port has no element
+left, ``cpl_credit`` of that port is high for one cycle and the ID is free
+again. Credits are returned in acceptance order, at most one a port a cycle.
+
+Configuration
+=============
+
+AHB-Lite slave
+--------------
+
+The slave decodes ``ahb_haddr[15:0]`` and treats every access as a 32-bit
+word access. A transfer is taken when ``ahb_hsel``, ``ahb_htrans[1]`` and
+``ahb_hready`` are high. Each transfer crosses to ``ctl_clk`` by a four-phase
+request and acknowledge handshake, and ``ahb_hreadyout`` is low until the
+``ctl_clk`` side has performed the access. A write has taken effect when its
+transfer completes. A new request is started only after the acknowledge of
+the previous one has been seen low.
+
+While the ``ctl_clk`` side is in reset, every transfer gets a two-cycle ERROR
+response. Unmapped addresses read 0 and ignore writes, with an OKAY response.
+
+Registers
+---------
+
+The register map is given below.
+
+=================  ======  ==============  =======================================
+Address            Access  Reset           Contents
+=================  ======  ==============  =======================================
+0x0000 ADU_ID      RO      0x4144_5501     block identifier
+0x0004 ADU_CTRL    RW      0x0000_0008     4:0 CHAN_SHIFT; other bits read 0
+0x8000 to 0xFFFF   RW      undefined       layout table window
+=================  ======  ==============  =======================================
+
+A table address is 0x8000 + *c* x 0x800 + *r* x 8 + *h* x 4, for channel *c*,
+region *r* and half *h*. A write of half 0 goes to a holding register of the
+partition. A write of half 1 writes the entry, with the holding register as
+its low half, in one table write, so an entry never holds a mix of old and new
+halves. A read of either half reads the table. The table contents are
+undefined after power-up and are kept through a reset.
+
+Table and control changes in flight
+-----------------------------------
+
+A table access takes one mapper cycle, in which no element is mapped. An
+element is mapped with the entry that the table holds at its table read, and
+is walked with the CHAN_SHIFT that ADU_CTRL holds when the walker sends it.
+An element of a request accepted after the write's AHB transfer has completed
+therefore sees the new value. An element already accepted may see either.
+
+Resets
+======
+
+The outcome of each reset is given in the table below.
+
+=====================  ==================================================================
+Reset                  Outcome
+=====================  ==================================================================
+``ctl_rst_n`` alone    All ``ctl_clk`` logic returns to its reset state. Accepted requests
+                       and their completion credits are lost. ``req_ready``,
+                       ``cpl_credit`` and ``cmd_valid`` are low. AHB transfers get ERROR.
+                       After the reset, each link's credits are re-established and the
+                       link reset sequence runs before ``req_ready`` rises. ADU_CTRL
+                       returns to its reset value. The layout tables keep their contents.
+``fab_rst_n`` alone    The AHB slave returns to idle with ``ahb_hreadyout`` high and
+                       ``ahb_hresp`` low. The ``ctl_clk`` half of the handshake is reset
+                       too. A transfer in progress is abandoned, and a write that the
+                       ``ctl_clk`` side had already performed stays performed. Request
+                       and link traffic continue.
+both                   Both of the above.
+=====================  ==================================================================
+
+Each half of the configuration handshake is reset by its own reset and by a
+synchronized copy of the other domain's reset. No port accepts a transfer
+while the logic behind it is in reset: ``req_ready`` is low, ``cmd_credit``
+is ignored, and the AHB slave answers with ERROR or is itself in reset.
+
+Ordering cases
+==============
+
+The outcome wherever requests can meet on one address or resource is given
+in the table below.
+
+=====  ==================================  ===========================================
+Case   Situation                           Outcome
+=====  ==================================  ===========================================
+1      two entries to one address in one   issue in arrival order; lookahead passes an
+       bank and class                      older entry only to reach the open row, at
+                                           most 4 times
+2      normal and compute traffic on one   arrival order across the classes
+       pseudo-channel
+3      compute entries in different bank   arrival order
+       queues of one pseudo-channel
+4      mode switches around a batch        single-bank, all-bank, all-bank-PIM, the
+                                           batch, all-bank, single-bank
+5      two all-channel operations          one global order at every partition, each
+                                           sent on all sixteen links in one cycle
+6      link or crossbar credit at zero     the command or element waits; a credit
+                                           returned at edge *t* is used from *t* + 2
+7      table write with requests in        section 9.3
+       flight
+8      requests of different ports to one  order free, by the crossbar's arbiter
+       channel
+9      resets                              section 10
+=====  ==================================  ===========================================
+
+Memories
+========
+
+Each queue macro has one write port and one read port on ``ctl_clk``. Read
+data appear after the edge at which the read is taken and hold until the next
+read. A read of the address written at the same edge returns the old
+contents. The table macro has one port. A read loads its output, a write
+leaves the output unchanged, and a cycle without access holds it.
+
+Test
+====
+
+Each partition has 48 scan chains. The top's ``scan_in[47:0]`` are broadcast
+to all eight partitions, and ``scan_in[64:48]`` feed the top's own 17 chains,
+chain 64 being the ``fab_clk`` chain. ``scan_out[48c+k]`` is chain *k* of
+partition *c*, and ``scan_out[400:384]`` are the top's chains, in order. No
+chain holds more than 400 flops. With ``scan_en`` high every clock gate is
+open.
