@@ -1,3 +1,7 @@
+.. ----------------------------------------------------------------------
+.. interface.rst   Ports, words, registers and ordering rules
+.. ----------------------------------------------------------------------
+
 =====================================
 Selayar-ADU interface specification
 =====================================
@@ -97,7 +101,7 @@ Port                     Dir   Width  Function
 ``ctl_clk``              in    1      controller clock
 ``ctl_rst_n``            in    1      synchronous reset, active low
 ``in_valid``             in    1      element valid
-``in_data``              in    83     element word (section 5)
+``in_data``              in    83     element word (section 4.3)
 ``in_credit``            out   1      element credit pulse
 ``cmd_valid``            out   2      command valid, one per link
 ``cmd_data``             out   144    command word, 72 bits a link
@@ -254,7 +258,7 @@ Fabric ports
 A request is transferred at an edge where ``req_valid`` and ``req_ready`` of
 its port are both high. ``req_ready`` is driven by a register. It is low while
 ``ctl_clk`` logic is in reset, until the link reset sequence after reset has
-been released (section 7.4), and while the port has 16 requests
+been released (section 6.6), and while the port has 16 requests
 outstanding. The port can accept a request in every cycle otherwise, so a
 port that streams one element a request sustains one request a cycle.
 
@@ -328,7 +332,7 @@ normal entry issues only after every compute entry that arrived before it has
 issued. Compute commands of a pseudo-channel issue in arrival order, whichever
 bank queue holds them. Normal entries that arrived between the same two
 compute entries may issue in any order across banks, and within one bank by
-the rule of section 7.3.
+the rule of section 6.3.
 
 Normal pick
 -----------
