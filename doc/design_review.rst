@@ -6,9 +6,9 @@
 Selayar-ADU design review
 ==============================
 
-The plan was reviewed before any design work by reviewers who had no part in
-it and were given only the requirements and the plan. They worked concrete
-cases through it and reported each fault with the case that shows it. Every
+The plan was reviewed before any design work, from the requirements and the
+plan alone. Concrete cases were worked through it, and each fault is reported
+with the case that shows it. Every
 finding was fixed in the plan, and no requirement was eased. A critical
 finding hangs the block or corrupts data, a major one misses a target or an
 ordering rule, and a minor one is a layout fault that a check would have
