@@ -433,6 +433,7 @@ normal request, COUNT + 1 for a compute request and 8 for an all-channel
 operation. When the oldest outstanding request of a port has no element
 left, ``cpl_credit`` of that port is high for one cycle and the ID is free
 again. Credits are returned in acceptance order, at most one a port a cycle.
+With queues empty, the credit of a normal request is returned at edge 14.
 
 Configuration
 =============
@@ -461,14 +462,15 @@ Address            Access  Reset           Contents
 =================  ======  ==============  =======================================
 0x0000 ADU_ID      RO      0x4144_5501     block identifier
 0x0004 ADU_CTRL    RW      0x0000_0008     4:0 CHAN_SHIFT; other bits read 0
-0x8000 to 0xFFFF   RW      undefined       layout table window
+0x8000 to 0xBFFF   RW      undefined       layout table window
 =================  ======  ==============  =======================================
 
 A table address is 0x8000 + *c* x 0x800 + *r* x 8 + *h* x 4, for channel *c*,
 region *r* and half *h*. A write of half 0 goes to a holding register of the
 partition. A write of half 1 writes the entry, with the holding register as
 its low half, in one table write, so an entry never holds a mix of old and new
-halves. A read of either half reads the table. The table contents are
+halves. A read of either half reads the table. Addresses 0xC000 to 0xFFFF
+are unmapped. The table contents are
 undefined after power-up and are kept through a reset.
 
 Table and control changes in flight
@@ -497,8 +499,11 @@ Reset                  Outcome
 ``fab_rst_n`` alone    The AHB slave returns to idle with ``ahb_hreadyout`` high and
                        ``ahb_hresp`` low. The ``ctl_clk`` half of the handshake is reset
                        too. A transfer in progress is abandoned, and a write that the
-                       ``ctl_clk`` side had already performed stays performed. Request
-                       and link traffic continue.
+                       ``ctl_clk`` side had already performed stays performed. A
+                       transfer that starts while the slave's synchronized reset is
+                       still held, after ``fab_rst_n`` has risen, is held with
+                       ``ahb_hreadyout`` low and performed once the slave leaves reset.
+                       Request and link traffic continue.
 both                   Both of the above.
 =====================  ==================================================================
 
