@@ -1,0 +1,88 @@
+# ----------------------------------------------------------------------
+# adu_chan.toml   Channel partition sign-off configuration
+# ----------------------------------------------------------------------
+
+include = "signoff/adu_chan.limits.toml"
+design  = "designs/adu_chan.json"
+
+[files]
+synth = "build/synth/adu_chan/synth.v"
+def   = "build/layout/adu_chan/final.def"
+gds   = "build/layout/adu_chan/final.gds"
+
+# ----------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/adu_chan_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/adu_chan_shift.sdc"]
+
+# ----------------------------------------------------------------------
+# Partition port budgets, from the top's flights
+# ----------------------------------------------------------------------
+
+[[timing.port]]
+name      = "in_*"
+modes     = ["func"]
+input_ns  = [0.0, 0.520]
+output_ns = [0.0, 0.520]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 2.0
+
+[[timing.port]]
+name      = "cfg_*"
+modes     = ["func"]
+input_ns  = [0.0, 0.520]
+output_ns = [0.0, 0.520]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 2.0
+
+[[timing.port]]
+name      = "bar_*"
+modes     = ["func"]
+input_ns  = [0.0, 0.520]
+output_ns = [0.0, 0.520]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 2.0
+
+[[timing.port]]
+name      = "done_*"
+modes     = ["func"]
+output_ns = [0.0, 0.520]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 2.0
+
+[[timing.port]]
+name      = "cmd_*"
+modes     = ["func"]
+input_ns  = [0.0, 0.405]
+output_ns = [0.0, 0.405]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 2.0
+
+# ----------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------
+
+[[macro]]
+name  = "fakeregfile_128x64"
+model = ["rtl/macro/fakeregfile_128x64.sv"]
+
+[[macro]]
+name  = "fakeram_256x64"
+model = ["rtl/macro/fakeram_256x64.sv"]
+
+# ----------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0, scan_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in and stitched by the layout flow"
