@@ -320,7 +320,9 @@ A refill takes three cycles from the issue that frees the slot to the first
 cycle in which the refilled entry can issue, so a bank that issues from a
 backlog in its macro issues *W* commands every max(*W*, 3) cycles.
 
-When a queue is full, the mapper holds the element until a slot frees.
+When a queue is full, the mapper holds the element until a slot frees. It
+also holds every element for a pseudo-channel that has 16 compute entries
+pending, so that the arrival order of the two classes stays exact.
 
 Class order
 -----------
@@ -355,8 +357,8 @@ A link is in single-bank mode after its reset sequence. Before the first
 compute command of a batch the issue stage sends a switch to all-bank and a
 switch to all-bank-PIM. It closes the batch with a switch to all-bank and a
 switch to single-bank as soon as a normal entry is next in order, an
-all-channel operation waits, or the pseudo-channel has held no compute entry
-for 8 cycles. Each switch, like every command, takes a link credit.
+all-channel operation waits and every compute entry that arrived before it
+has issued, or the pseudo-channel has held no compute entry for 8 cycles. Each switch, like every command, takes a link credit.
 
 Link credits
 ------------
