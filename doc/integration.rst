@@ -117,11 +117,11 @@ connected as given in the table below.
 Ports                   Connection
 ======================  =======================================================
 ``scan_in[47:0]``       broadcast to chains 0 to 47 of all eight partitions
-``scan_in[63:48]``      the top's 16 ``ctl_clk`` chains
-``scan_in[64]``         the top's ``fab_clk`` chain
+``scan_in[67:48]``      the top's 20 ``ctl_clk`` chains
+``scan_in[68]``         the top's ``fab_clk`` chain
 ``scan_out[48c+k]``     chain *k* of partition *c*
-``scan_out[399:384]``   the top's ``ctl_clk`` chains, in order
-``scan_out[400]``       the top's ``fab_clk`` chain
+``scan_out[403:384]``   the top's ``ctl_clk`` chains, in order
+``scan_out[404]``       the top's ``fab_clk`` chain
 ======================  =======================================================
 
 Both clocks shift at 100 MHz. ``scan_mode`` is held high for the whole test

@@ -80,8 +80,8 @@ Port                     Dir   Width  Function
 ``ahb_hrdata``           out   32     AHB-Lite read data
 ``scan_en``              in    1      scan shift enable
 ``scan_mode``            in    1      scan test mode
-``scan_in``              in    65     scan chain inputs
-``scan_out``             out   401    scan chain outputs
+``scan_in``              in    69     scan chain inputs
+``scan_out``             out   405    scan chain outputs
 =======================  ====  =====  ===========================================
 
 All ports of the fabric and link interfaces are sampled and driven by
@@ -556,8 +556,8 @@ Test
 ====
 
 Each partition has 48 scan chains. The top's ``scan_in[47:0]`` are broadcast
-to all eight partitions, and ``scan_in[64:48]`` feed the top's own 17 chains,
-chain 64 being the ``fab_clk`` chain. ``scan_out[48c+k]`` is chain *k* of
-partition *c*, and ``scan_out[400:384]`` are the top's chains, in order. No
+to all eight partitions, and ``scan_in[68:48]`` feed the top's own 21 chains,
+chain 68 being the ``fab_clk`` chain. ``scan_out[48c+k]`` is chain *k* of
+partition *c*, and ``scan_out[404:384]`` are the top's chains, in order. No
 chain holds more than 400 flops. With ``scan_en`` high every clock gate is
 open.

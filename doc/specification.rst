@@ -39,7 +39,7 @@ Throughput               one request a cycle into each partition and one
 Latency, port to link    10 edges for a normal request, 12 for a compute
                          request that opens a batch, 14 for an all-channel
                          operation (limit 14)
-Window depth *W*         4 (range 1 to 6)
+Window depth *W*         1 (range 1 to 6), set at the first synthesis
 Partition                about 33,000 cells (est.), four queue macros and one
                          table macro, 117 x 146 um (est.)
 Top own logic            about 30,000 cells (est.), no macros
@@ -47,7 +47,7 @@ Whole block              about 294,000 placed cells (est.), 40 macros,
                          1,016 x 170 um (est.)
 Static IR drop           2.5% a rail, of which 0.5% inside a partition and
                          2.0% on the top
-Scan                     48 chains a partition with broadcast inputs, 17 at
+Scan                     48 chains a partition with broadcast inputs, 21 at
                          the top, at most 400 flops a chain
 =======================  =====================================================
 
@@ -381,11 +381,11 @@ The block has full scan with chains of at most 400 flops, as given in the
 table below.
 
 ===========  =======  ===========  ==============  =================  ============
-Level        Clock    Chains       Flops (est.)    Flops a chain      Scan inputs
+Level        Clock    Chains       Flops           Flops a chain      Scan inputs
 ===========  =======  ===========  ==============  =================  ============
-adu_chan     ctl_clk  48           18,400          at most 384        broadcast
-adu_top      ctl_clk  16           5,300           at most 332        own
-adu_top      fab_clk  1            150             150                own
+adu_chan     ctl_clk  48           8,412           at most 176        broadcast
+adu_top      ctl_clk  20           7,192           at most 360        own
+adu_top      fab_clk  1            89              89                 own
 ===========  =======  ===========  ==============  =================  ============
 
 The eight partitions are identical, so their 48 scan inputs are broadcast from
@@ -394,8 +394,9 @@ own top ports. One pattern set for the partition tests all eight, and a fault
 in any one shows on its own outputs. The port numbering is given in the
 interface specification, section 13. In shift mode ``scan_en`` is high and
 drives the test enable of every clock gate, so every gated flop shifts.
-``scan_en`` reaches about 153,000 flops (est.) and every clock gate, so it is
-buffered as a tree.
+``scan_en`` reaches about 74,600 flops and every clock gate, so it is
+buffered as a tree. The flop counts are those of the first synthesis at
+*W* = 1 (run record R01).
 
 Sizes and margins
 =================
@@ -529,14 +530,15 @@ Scan chains
 -----------
 
 The chain count is the flop count divided by 400 and rounded up with margin.
-A partition has about 18,400 flops (est.), so 18,400 / 400 = 46 chains are
-needed and 48 are used. These hold up to 19,200 flops, a margin of 4%. At
-*W* = 5 or 6 the windows alone hold 20,480 or 24,576 flops, so a window
-depth above 4 needs more chains and more scan ports. The top has about 5,300
-``ctl_clk`` flops (est.), mostly the port and walker registers (1,650), the
-stations (1,450), the crossbar (1,070) and the completion counters (980). It
-needs 5,300 / 400 = 14 chains and uses 16, which hold 6,400 flops. Its
-``fab_clk`` domain has about 150 flops and one chain.
+The partition's 48 chains were sized for the plan's 18,400 flops at *W* = 4,
+which 48 chains of 400 can hold (19,200). At the chosen *W* = 1 the partition
+has 8,412 flops (run record R01), so 22 chains would do. The 48 chains and
+ports are kept, at about 176 flops a chain, so that a deeper window up to
+*W* = 4 needs no change of ports. The top has 7,192 ``ctl_clk`` flops at its
+first synthesis, mostly the completion counters (1,796), the ports (1,684),
+the crossbar (1,447) and the stations (1,432). It needs 7,192 / 400 = 18
+chains and uses 20, which hold 8,000 flops. Its ``fab_clk`` domain has 89
+flops and one chain.
 
 Uncertainty, OCV and usable cycle
 ---------------------------------

@@ -13,14 +13,14 @@ package adu_pkg;
   localparam int LINKS          = 16;
   localparam int BANKS          = 16;
   localparam int QUEUE_DEPTH    = 8;
-  localparam int WINDOW_DEPTH   = 4;
+  localparam int WINDOW_DEPTH   = 1;
   localparam int PASS_LIMIT     = 4;
   localparam int BATCH_IDLE     = 8;
   localparam int IN_FIFO_DEPTH  = 8;
   localparam int REQ_IDS        = 16;
   localparam int LINK_CREDITS   = 31;
   localparam int CHAN_SCAN      = 48;
-  localparam int TOP_CTL_SCAN   = 16;
+  localparam int TOP_CTL_SCAN   = 20;
   localparam int TOP_FAB_SCAN   = 1;
 
   // ----------------------------------------------------------------------

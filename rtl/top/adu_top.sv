@@ -39,9 +39,9 @@ module adu_top
   input  logic          scan_en,
   input  logic          scan_mode,
   // verilator lint_off UNUSEDSIGNAL
-  input  logic [64:0]   scan_in,
+  input  logic [68:0]   scan_in,
   // verilator lint_on UNUSEDSIGNAL
-  output logic [400:0]  scan_out
+  output logic [404:0]  scan_out
 );
 
   // ----------------------------------------------------------------------
@@ -518,6 +518,6 @@ module adu_top
 
   // The top's own chains are stitched in the layout flow, which replaces
   // this tie and uses scan_in[64:48].
-  assign scan_out[400:384] = '0;
+  assign scan_out[404:384] = '0;
 
 endmodule
