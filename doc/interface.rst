@@ -126,7 +126,9 @@ Port                     Dir   Width  Function
 
 Every partition input is registered at the partition's edge, and every
 output is driven by a register, so that the top's flights start and end on
-registers.
+registers. The top sends a partition at most one configuration access at a
+time and waits for its ``cfg_ack``. ``cfg_rdata`` is zero except in the cycle
+of a read's ``cfg_ack``, so the top can OR the eight partitions' read data.
 
 Words
 =====
@@ -370,7 +372,9 @@ count holds at most 31 credits, and ``cmd_credit`` is ignored during reset.
 
 The controller's link logic is reset with ``ctl_rst_n``. After a reset it
 returns one credit for each command slot that it has free, and one for each
-slot that it frees later.
+slot that it frees later. It returns none earlier than 8 cycles after
+``ctl_rst_n`` is released at the block's pin, because the partitions leave
+reset a few cycles after the pin and ignore credits until then.
 
 Link reset sequence
 -------------------
