@@ -27,43 +27,62 @@ sdc  = ["constraints/adu_chan_shift.sdc"]
 # ----------------------------------------------------------------------
 
 [[timing.port]]
+name      = "ctl_clk"
+driver    = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name      = "ctl_rst_n"
+input_ns  = [0.0, 0.520]
+driver    = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
 name      = "in_*"
-modes     = ["func"]
 input_ns  = [0.0, 0.520]
 output_ns = [0.0, 0.520]
 driver    = "BUFx2_ASAP7_75t_R"
-load_ff   = 2.0
+load_ff   = 4.0
 
 [[timing.port]]
 name      = "cfg_*"
-modes     = ["func"]
 input_ns  = [0.0, 0.520]
 output_ns = [0.0, 0.520]
 driver    = "BUFx2_ASAP7_75t_R"
-load_ff   = 2.0
+load_ff   = 4.0
 
 [[timing.port]]
 name      = "bar_*"
-modes     = ["func"]
 input_ns  = [0.0, 0.520]
 output_ns = [0.0, 0.520]
 driver    = "BUFx2_ASAP7_75t_R"
-load_ff   = 2.0
+load_ff   = 4.0
 
 [[timing.port]]
 name      = "done_*"
-modes     = ["func"]
 output_ns = [0.0, 0.520]
-driver    = "BUFx2_ASAP7_75t_R"
-load_ff   = 2.0
+load_ff   = 4.0
 
 [[timing.port]]
 name      = "cmd_*"
-modes     = ["func"]
 input_ns  = [0.0, 0.405]
 output_ns = [0.0, 0.405]
 driver    = "BUFx2_ASAP7_75t_R"
 load_ff   = 2.0
+
+[[timing.port]]
+name      = "scan_*"
+modes     = ["func"]
+input_ns  = [0.0, 0.520]
+output_ns = [0.0, 0.520]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 4.0
+
+[[timing.port]]
+name      = "scan_*"
+modes     = ["shift"]
+input_ns  = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 4.0
 
 # ----------------------------------------------------------------------
 # Macros

@@ -23,6 +23,68 @@ name = "shift"
 sdc  = ["constraints/adu_top_shift.sdc"]
 
 # ----------------------------------------------------------------------
+# Clock and reset drivers, scan, and shift-mode copies of the budgets
+# ----------------------------------------------------------------------
+
+[[timing.port]]
+name      = "ctl_clk"
+driver    = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name      = "fab_clk"
+driver    = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name      = "*_rst_n"
+driver    = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name      = "scan_*"
+modes     = ["func"]
+input_ns  = [0.0, 0.400]
+output_ns = [0.0, 0.400]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 4.0
+
+[[timing.port]]
+name      = "scan_*"
+modes     = ["shift"]
+input_ns  = [0.0, 2.5]
+output_ns = [0.0, 2.5]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 4.0
+
+[[timing.port]]
+name      = "req_*"
+modes     = ["shift"]
+input_ns  = [0.0, 0.400]
+output_ns = [0.0, 0.400]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 4.0
+
+[[timing.port]]
+name      = "cpl_*"
+modes     = ["shift"]
+output_ns = [0.0, 0.400]
+load_ff   = 4.0
+
+[[timing.port]]
+name      = "cmd_*"
+modes     = ["shift"]
+input_ns  = [0.0, 0.305]
+output_ns = [0.0, 0.305]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 2.0
+
+[[timing.port]]
+name      = "ahb_*"
+modes     = ["shift"]
+input_ns  = [0.0, 0.550]
+output_ns = [0.0, 0.550]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 4.0
+
+# ----------------------------------------------------------------------
 # Macros
 # ----------------------------------------------------------------------
 
