@@ -260,9 +260,10 @@ Fabric ports
 A request is transferred at an edge where ``req_valid`` and ``req_ready`` of
 its port are both high. ``req_ready`` is driven by a register. It is low while
 ``ctl_clk`` logic is in reset, until the link reset sequence after reset has
-been released (section 6.6), and while the port has 16 requests
-outstanding. The port can accept a request in every cycle otherwise, so a
-port that streams one element a request sustains one request a cycle.
+been released (section 6.6), while the port has 16 requests outstanding,
+and while its two-entry buffer is full because the walker is held by the
+crossbar. The port can accept a request in every cycle otherwise, so a port
+that streams one element a request sustains one request a cycle.
 
 Walker and crossbar
 -------------------
@@ -374,7 +375,10 @@ The controller's link logic is reset with ``ctl_rst_n``. After a reset it
 returns one credit for each command slot that it has free, and one for each
 slot that it frees later. It returns none earlier than 8 cycles after
 ``ctl_rst_n`` is released at the block's pin, because the partitions leave
-reset a few cycles after the pin and ignore credits until then.
+reset a few cycles after the pin and ignore credits until then. The
+controller must offer at least 5 command slots a link, because an
+all-channel operation waits until both links of every partition hold 5
+credits.
 
 Link reset sequence
 -------------------
@@ -456,7 +460,9 @@ transfer completes. A new request is started only after the acknowledge of
 the previous one has been seen low.
 
 While the ``ctl_clk`` side is in reset, every transfer gets a two-cycle ERROR
-response. Unmapped addresses read 0 and ignore writes, with an OKAY response.
+response. The slave learns of the reset through a synchronizer, so a
+transfer that starts up to 8 ``fab_clk`` cycles after ``ctl_rst_n`` is
+released can still get ERROR. Unmapped addresses read 0 and ignore writes, with an OKAY response.
 
 Registers
 ---------

@@ -1,0 +1,1395 @@
+// ----------------------------------------------------------------------
+// adu_tb.sv   Self-checking top-level testbench
+// ----------------------------------------------------------------------
+
+module adu_tb;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  import adu_pkg::*;
+  import adu_ref_pkg::*;
+  import adu_link_pkg::*;
+  import adu_port_pkg::*;
+
+  // ----------------------------------------------------------------------
+  // Bench limits
+  // ----------------------------------------------------------------------
+
+  localparam real    FAB_PERIOD_NS     = 1.25;
+  localparam int     RESET_ENTER       = 8;
+  localparam int     RESET_CHECK       = 10;
+  localparam int     RESET_CYCLES      = 16;
+  localparam int     CPL_LIMIT         = 40;
+  localparam int     BATCH_CLOSE_LIMIT = 24;
+  localparam int     STALL_LIMIT       = 1500;
+  localparam int     DRAIN_LIMIT       = 4000;
+  localparam longint WATCHDOG_NS       = 20_000;
+  localparam int     LATENCY_LIMIT     = 14;
+
+  // ----------------------------------------------------------------------
+  // Clocks
+  // ----------------------------------------------------------------------
+
+  real   period_ns;
+  logic  ctl_clk = 1'b0;
+  logic  fab_clk = 1'b0;
+
+  initial begin
+    period_ns = 0.8695;
+    void'($value$plusargs("period_ns=%f", period_ns));
+    forever #(period_ns / 2.0) ctl_clk = ~ctl_clk;
+  end
+
+  initial
+    forever #(FAB_PERIOD_NS / 2.0) fab_clk = ~fab_clk;
+
+  // ----------------------------------------------------------------------
+  // Design
+  // ----------------------------------------------------------------------
+
+  logic          ctl_rst_n = 1'b0;
+  logic          fab_rst_n = 1'b0;
+  logic [3:0]    req_valid = '0;
+  logic [3:0]    req_ready;
+  logic [511:0]  req_data = '0;
+  logic [3:0]    cpl_credit;
+  logic [15:0]   cmd_valid;
+  logic [1151:0] cmd_data;
+  logic [15:0]   cmd_credit = '0;
+  logic          ahb_hsel;
+  logic [31:0]   ahb_haddr;
+  logic [1:0]    ahb_htrans;
+  logic          ahb_hwrite;
+  logic [2:0]    ahb_hsize;
+  logic [2:0]    ahb_hburst;
+  logic [3:0]    ahb_hprot;
+  logic [31:0]   ahb_hwdata;
+  logic          ahb_hready;
+  logic          ahb_hreadyout;
+  logic          ahb_hresp;
+  logic [31:0]   ahb_hrdata;
+  logic          scan_en   = 1'b0;
+  logic          scan_mode = 1'b0;
+  logic [68:0]   scan_in   = '0;
+  logic [404:0]  scan_out;
+
+  // one slave on the bus
+  assign ahb_hready = ahb_hreadyout;
+
+  adu_top dut (
+    .ctl_clk       (ctl_clk),
+    .ctl_rst_n     (ctl_rst_n),
+    .fab_clk       (fab_clk),
+    .fab_rst_n     (fab_rst_n),
+    .req_valid     (req_valid),
+    .req_ready     (req_ready),
+    .req_data      (req_data),
+    .cpl_credit    (cpl_credit),
+    .cmd_valid     (cmd_valid),
+    .cmd_data      (cmd_data),
+    .cmd_credit    (cmd_credit),
+    .ahb_hsel      (ahb_hsel),
+    .ahb_haddr     (ahb_haddr),
+    .ahb_htrans    (ahb_htrans),
+    .ahb_hwrite    (ahb_hwrite),
+    .ahb_hsize     (ahb_hsize),
+    .ahb_hburst    (ahb_hburst),
+    .ahb_hprot     (ahb_hprot),
+    .ahb_hwdata    (ahb_hwdata),
+    .ahb_hready    (ahb_hready),
+    .ahb_hreadyout (ahb_hreadyout),
+    .ahb_hresp     (ahb_hresp),
+    .ahb_hrdata    (ahb_hrdata),
+    .scan_en       (scan_en),
+    .scan_mode     (scan_mode),
+    .scan_in       (scan_in),
+    .scan_out      (scan_out)
+  );
+
+  adu_ahb_master ahb (
+    .fab_clk   (fab_clk),
+    .fab_rst_n (fab_rst_n),
+    .hsel      (ahb_hsel),
+    .haddr     (ahb_haddr),
+    .htrans    (ahb_htrans),
+    .hwrite    (ahb_hwrite),
+    .hsize     (ahb_hsize),
+    .hburst    (ahb_hburst),
+    .hprot     (ahb_hprot),
+    .hwdata    (ahb_hwdata),
+    .hreadyout (ahb_hreadyout),
+    .hresp     (ahb_hresp),
+    .hrdata    (ahb_hrdata)
+  );
+
+  // ----------------------------------------------------------------------
+  // Models
+  // ----------------------------------------------------------------------
+
+  string           test_name;
+  int              seed;
+  bit              trace;
+  string           fault;
+  bit              fault_done = 0;
+  adu_random       rng;
+  adu_scoreboard   sb;
+  adu_link_model   links [LINKS];
+  adu_port_driver  ports [PORTS];
+
+  // ctl reset state: 0 running, 1 entering reset, 2 in reset
+  int      ctl_phase = 0;
+  bit      started   = 0;
+  longint  ctl_assert_edge;
+  longint  edge_count = 0;
+  longint  last_progress;
+
+  // observations for directed checks
+  longint  last_accept_edge [PORTS];
+  longint  kind_edge [LINKS][4];
+  bit      tracking = 0;
+  int      track_link;
+  longint  track_edges [$];
+  logic [71:0] track_words [$];
+
+  // throughput
+  bit      measuring = 0;
+  longint  measure_count [LINKS];
+  longint  port_stalls = 0;
+  int      batch_idle [LINKS];
+
+  always @(posedge ctl_clk)
+    edge_count++;
+
+  // ----------------------------------------------------------------------
+  // Per-cycle work, between edges
+  // ----------------------------------------------------------------------
+
+  // Outputs seen here were driven from edge e. Inputs set here are seen
+  // at edge e + 1.
+  always @(negedge ctl_clk)
+    if (sb != null)
+      cycle();
+
+  function automatic void cycle();
+    longint            e;
+    logic [CMD_W-1:0]  words [LINKS];
+    logic [3:0]        next_valid;
+    logic [511:0]      next_data;
+
+    e = edge_count;
+
+    // reset entry
+    if (ctl_phase == 1 && e >= ctl_assert_edge + RESET_ENTER) begin
+      sb.reset_ctl();
+      foreach (links[l])
+        links[l].reset_begin();
+      ctl_phase = 2;
+      started   = 1;
+    end
+    if (ctl_phase == 2 && e >= ctl_assert_edge + RESET_CHECK) begin
+      if (req_ready !== 4'h0 || cpl_credit !== 4'h0 || cmd_valid !== 16'h0 || cmd_data !== '0)
+        fail(e, $sformatf("outputs not low in reset: req_ready %b cpl_credit %b cmd_valid %h",
+                          req_ready, cpl_credit, cmd_valid));
+    end
+
+    // commands, completions and ready
+    foreach (words[l])
+      words[l] = cmd_data[l * CMD_W +: CMD_W];
+    if (started && ctl_phase != 2) begin
+      if (trace)
+        foreach (links[l])
+          if (cmd_valid[l] === 1'b1)
+            $display("edge %0d link %2d: %s bank %2d mode %0d entry %h", e, l,
+                     kind_name(words[l][1:0]), words[l][5:2], words[l][7:6], words[l][71:8]);
+      if (fault == "lockstep" && cmd_valid[15] === 1'b1 && cmd_data[15 * CMD_W +: 2] == KIND_ALLCH)
+        sb.observe(e, cmd_valid & 16'h7FFF, cmd_data);
+      else
+        sb.observe(e, cmd_valid, cmd_data);
+      if (fault == "duplicate" && !fault_done && cmd_valid[14] === 1'b1 &&
+          cmd_data[14 * CMD_W +: 2] == KIND_SINGLE) begin
+        fault_done = 1;
+        sb.observe(e, cmd_valid, cmd_data);
+      end
+      foreach (links[l])
+        if (cmd_valid[l] === 1'b1) begin
+          links[l].command(e, words[l]);
+          kind_edge[l][words[l][1:0]] = e;
+          last_progress = e;
+          if (measuring && words[l][1:0] == KIND_SINGLE)
+            measure_count[l]++;
+          if (tracking && l == track_link) begin
+            track_edges.push_back(e);
+            track_words.push_back(words[l]);
+          end
+        end
+      for (int p = 0; p < PORTS; p++)
+        if (cpl_credit[p] === 1'b1) begin
+          if (trace)
+            $display("edge %0d port %0d: completion credit", e, p);
+          sb.completion(p, e);
+        end
+        else if (cpl_credit[p] !== 1'b0)
+          fail(e, $sformatf("port %0d: cpl_credit unknown", p));
+      sb.completion_deadline(e, CPL_LIMIT);
+      if (ctl_phase == 0 && $isunknown(req_ready))
+        fail(e, "req_ready unknown");
+      if (ctl_phase == 0 && req_ready !== 4'h0 && !ready_allowed())
+        fail(e, $sformatf("req_ready %b before every link held its reset sequence credits", req_ready));
+      batch_check(e);
+      for (int p = 0; p < PORTS; p++)
+        if (req_ready[p] === 1'b0 && sb.reset_sequence_done() && sb.port_q[p].size() < REQ_IDS - 1)
+          port_stalls++;
+      if (sb.outstanding() == 0)
+        last_progress = e;
+      else if (e - last_progress == STALL_LIMIT)
+        fail(e, $sformatf("no command for %0d cycles with %0d elements or requests outstanding",
+                          STALL_LIMIT, sb.outstanding()));
+    end
+
+    // credits for the next edge
+    foreach (links[l])
+      cmd_credit[l] = links[l].credit(e + 1);
+
+    // requests for the next edge
+    next_data = req_data;
+    for (int p = 0; p < PORTS; p++) begin
+      logic          valid;
+      logic [127:0]  word;
+      bit            taken;
+      ports[p].step(ctl_phase == 2 ? 1'b0 : req_ready[p], valid, word, taken);
+      next_valid[p] = valid;
+      next_data[p * REQ_W +: REQ_W] = word;
+      if (taken && started) begin
+        if (trace)
+          $display("edge %0d port %0d: accepted %h", e + 1, p, word);
+        sb.accept(p, word, e + 1);
+        last_accept_edge[p] = e + 1;
+      end
+    end
+    req_valid = next_valid;
+    req_data  = next_data;
+  endfunction
+
+  function automatic bit ready_allowed();
+    foreach (links[l])
+      if (links[l].granted < 2)
+        return 0;
+    return 1;
+  endfunction
+
+  // A link left outside single-bank mode with nothing to compute and
+  // credits in hand must close its batch.
+  function automatic void batch_check(longint e);
+    foreach (links[l]) begin
+      if (links[l].mode != MODE_SB && links[l].reset_seq >= 2 && !sb.compute_outstanding(l) &&
+          links[l].credits_at(e) >= 2)
+        batch_idle[l]++;
+      else
+        batch_idle[l] = 0;
+      if (batch_idle[l] == BATCH_CLOSE_LIMIT)
+        fail(e, $sformatf("link %0d: batch still open in mode %0d %0d cycles after its last compute",
+                          l, links[l].mode, BATCH_CLOSE_LIMIT));
+    end
+  endfunction
+
+  // ----------------------------------------------------------------------
+  // fab_clk reset checks
+  // ----------------------------------------------------------------------
+
+  int fab_low_cycles = 0;
+
+  always @(negedge fab_clk) begin
+    if (fab_rst_n === 1'b0)
+      fab_low_cycles++;
+    else
+      fab_low_cycles = 0;
+    if (started && fab_low_cycles > 3 && (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0))
+      fail_fab(ahb.fab_edge, $sformatf("AHB slave not idle in fab_clk reset: hreadyout %b hresp %b",
+                                   ahb_hreadyout, ahb_hresp));
+  end
+
+  // ----------------------------------------------------------------------
+  // Watchdog
+  // ----------------------------------------------------------------------
+
+  initial begin
+    #(WATCHDOG_NS * 1.0);
+    fail(edge_count, "watchdog: run did not finish");
+    report();
+  end
+
+  // ----------------------------------------------------------------------
+  // Small steps
+  // ----------------------------------------------------------------------
+
+  task automatic cycles(int count);
+    repeat (count) @(posedge ctl_clk);
+  endtask
+
+  task automatic wait_until_idle(int limit);
+    int waited;
+    waited = 0;
+    while ((sb.outstanding() != 0 || ports_busy()) && waited < limit &&
+           edge_count - last_progress <= STALL_LIMIT) begin
+      @(posedge ctl_clk);
+      waited++;
+    end
+    if (sb.outstanding() != 0 || ports_busy())
+      fail(edge_count, $sformatf("not idle after %0d cycles: %0d outstanding", waited, sb.outstanding()));
+  endtask
+
+  function automatic bit ports_busy();
+    foreach (ports[p])
+      if (ports[p].busy())
+        return 1;
+    return 0;
+  endfunction
+
+  task automatic wait_reset_sequence();
+    int waited;
+    waited = 0;
+    while (!sb.reset_sequence_done() && waited < 400) begin
+      @(posedge ctl_clk);
+      waited++;
+    end
+    if (!sb.reset_sequence_done())
+      fail(edge_count, "link reset sequence not seen after reset");
+  endtask
+
+  // asynchronous reset inputs change a quarter period after an edge
+  task automatic ctl_reset_assert();
+    @(posedge ctl_clk);
+    #(period_ns / 4.0);
+    ctl_rst_n = 1'b0;
+    ctl_assert_edge = edge_count;
+    ctl_phase = 1;
+    foreach (links[l])
+      links[l].hold_off();
+  endtask
+
+  task automatic ctl_reset_release();
+    @(posedge ctl_clk);
+    #(period_ns / 4.0);
+    ctl_rst_n = 1'b1;
+    ctl_phase = 0;
+    foreach (links[l])
+      links[l].reset_end(edge_count + 1);
+  endtask
+
+  task automatic fab_reset_assert();
+    @(posedge fab_clk);
+    #(FAB_PERIOD_NS / 4.0);
+    fab_rst_n = 1'b0;
+  endtask
+
+  task automatic fab_reset_release();
+    @(posedge fab_clk);
+    #(FAB_PERIOD_NS / 4.0);
+    fab_rst_n = 1'b1;
+  endtask
+
+  task automatic start();
+    ctl_reset_assert();
+    fab_reset_assert();
+    cycles(RESET_CYCLES);
+    fab_reset_release();
+    ctl_reset_release();
+    wait_reset_sequence();
+    ahb.checking = 1;
+    cycles(8);
+  endtask
+
+  // ----------------------------------------------------------------------
+  // Register access
+  // ----------------------------------------------------------------------
+
+  task automatic ahb_write(logic [31:0] addr, logic [31:0] data);
+    logic [31:0] unused;
+    int          resp;
+    ahb.transfer(1'b1, addr, data, unused, resp);
+    if (resp != 0)
+      fail_fab(ahb.fab_edge, $sformatf("AHB write %h: response %0d", addr, resp));
+  endtask
+
+  task automatic ahb_expect(logic [31:0] addr, logic [31:0] expected, string what);
+    logic [31:0] data;
+    int          resp;
+    ahb.transfer(1'b0, addr, '0, data, resp);
+    if (resp != 0)
+      fail_fab(ahb.fab_edge, $sformatf("AHB read %s: response %0d", what, resp));
+    else if (data !== expected)
+      fail_fab(ahb.fab_edge, $sformatf("AHB read %s: %h, expected %h", what, data, expected));
+  endtask
+
+  function automatic logic [31:0] table_addr(int channel, int region, int half);
+    return 32'h8000 + 32'(channel) * 32'h800 + 32'(region) * 8 + 32'(half) * 4;
+  endfunction
+
+  task automatic table_write(int channel, int region, logic [63:0] value);
+    ahb_write(table_addr(channel, region, 0), value[31:0]);
+    sb.holding[channel] = value[31:0];
+    sb.table_begin(channel, region, value);
+    ahb_write(table_addr(channel, region, 1), value[63:32]);
+    sb.table_end(channel, region);
+  endtask
+
+  task automatic table_expect(int channel, int region);
+    ahb_expect(table_addr(channel, region, 0), sb.table_value[channel][region][31:0],
+               $sformatf("table %0d/%0d half 0", channel, region));
+    ahb_expect(table_addr(channel, region, 1), sb.table_value[channel][region][63:32],
+               $sformatf("table %0d/%0d half 1", channel, region));
+  endtask
+
+  task automatic write_chan_shift(int shift);
+    ahb_write(32'h0004, 32'(shift));
+    sb.chan_shift = shift;
+  endtask
+
+  // region 0 is pseudo-channel 0 and region 1 pseudo-channel 1, every bank
+  task automatic default_tables(int channels_mask);
+    for (int c = 0; c < CHANNELS; c++)
+      if (channels_mask[c]) begin
+        table_write(c, 0, make_table(16'h0100 * c, 0, 4'hF, 0, 0, 0, 8'h20 + c, '0));
+        table_write(c, 1, make_table(16'h0180 * c, 0, 4'hF, 1, 0, 1, 8'h40 + c, 28'h5A5_0000));
+      end
+  endtask
+
+  // ----------------------------------------------------------------------
+  // Request builders
+  // ----------------------------------------------------------------------
+
+  // burst index of a bank, row and column under the default tables
+  function automatic logic [39:0] burst_at(int bank, int row, int column);
+    return (40'(row) << 10) | (40'(bank) << 6) | 40'(column);
+  endfunction
+
+  function automatic logic [127:0] normal_req(int channel, logic [39:0] burst, int region,
+                                              int tag, bit write = 0);
+    return make_request(address_of(channel, burst, sb.chan_shift), region, tag & 8'hFF,
+                        write ? 1 : 0, 0, 0, 0, tag);
+  endfunction
+
+  // The stride is in address bytes. A multiple of 2^(shift+3) keeps the
+  // channel.
+  function automatic logic [127:0] compute_req(int channel, logic [39:0] burst, int region,
+                                               int count, longint stride, int operation, int tag);
+    return make_request(address_of(channel, burst, sb.chan_shift), region, tag & 8'hFF,
+                        8 + operation, 0, count, stride, tag);
+  endfunction
+
+  function automatic logic [127:0] allch_req(logic [39:0] burst, int region, int tag);
+    return make_request(address_of(0, burst, sb.chan_shift), region, tag & 8'hFF,
+                        8 + (tag % 8), 1, 0, 0, tag);
+  endfunction
+
+  // 64 bursts of local address, one bank on
+  function automatic longint bank_stride();
+    return sb.chan_shift <= 11 ? longint'(1) << 14 : longint'(1) << 11;
+  endfunction
+
+  // random request to regions 0 and 1
+  function automatic logic [127:0] random_req(int tag, int allch_percent);
+    int          channel;
+    int          region;
+    logic [39:0] burst;
+    int          pick;
+    int          bank;
+    int          row;
+    int          column;
+    int          count;
+    int          operation;
+    channel = rng.below(CHANNELS);
+    region  = rng.below(2);
+    bank    = rng.below(BANKS);
+    row     = rng.below(4);
+    column  = rng.below(8);
+    burst   = burst_at(bank, row, column);
+    pick    = rng.below(100);
+    if (pick < allch_percent)
+      return allch_req(burst, region, tag);
+    else if (pick < allch_percent + 25) begin
+      longint stride;
+      case (rng.below(4))
+        0:       stride = bank_stride();
+        1:       stride = longint'(1) << sb.chan_shift;
+        2:       stride = 32;
+        default: stride = longint'(rng.range(0, 64)) << (sb.chan_shift + 3);
+      endcase
+      count     = rng.below(6);
+      operation = rng.below(8);
+      return compute_req(channel, burst, region, count, stride, operation, tag);
+    end else if (pick < allch_percent + 30) begin
+      // ALLCH on a normal request is ignored
+      longint junk;
+      operation = rng.below(2);
+      count     = rng.below(4096);
+      junk      = longint'(rng.next());
+      return make_request(address_of(channel, burst, sb.chan_shift), region, tag & 8'hFF,
+                          operation, 1, count, junk, tag);
+    end else
+      return normal_req(channel, burst, region, tag, rng.chance(30));
+  endfunction
+
+  // ----------------------------------------------------------------------
+  // Credit control
+  // ----------------------------------------------------------------------
+
+  // Leave a link holding no credit: stop returning credits and let the
+  // block spend the ones it holds on reads to bank 15.
+  task automatic starve(int link, int port);
+    int held;
+    links[link].manual = 1;
+    cycles(4);
+    held = links[link].usable + links[link].pulses.size();
+    for (int i = 0; i < held; i++)
+      ports[port].push(normal_req(link / 2, burst_at(15, 16'h3F0, i), link % 2, 16'hE000 + i));
+    for (int waited = 0; waited < 200 && links[link].credits_at(edge_count) != 0; waited++)
+      cycles(1);
+    cycles(4);
+  endtask
+
+  task automatic grant(int link, int count, int gap);
+    for (int i = 0; i < count; i++) begin
+      links[link].pulse_once();
+      cycles(gap);
+    end
+  endtask
+
+  // ----------------------------------------------------------------------
+  // Test: workload
+  // ----------------------------------------------------------------------
+
+  task automatic test_workload();
+    int      stream_links [PORTS];
+    int      channel;
+    longint  release_edge;
+    longint  first_edge;
+    int      fewest;
+
+    for (int p = 0; p < PORTS; p++) begin
+      channel = 2 * p + 1;
+      stream_links[p] = 2 * channel + p % 2;
+      links[stream_links[p]].slots = 2;
+      links[stream_links[p]].set_delay(40, 40);
+    end
+    start();
+    foreach (stream_links[p])
+      links[stream_links[p]].withhold = 1;
+
+    for (int p = 0; p < PORTS; p++)
+      table_write(2 * p + 1, p, make_table(16'h1000 * p, 0, 4'hF, 0, 0, p % 2, 8'h10 + p, '0));
+    cycles(50);
+
+    // request i goes to bank i mod 16, and each bank's bursts are sequential
+    for (int p = 0; p < PORTS; p++)
+      for (int i = 0; i < 2200; i++)
+        ports[p].push(normal_req(2 * p + 1, burst_at(i % BANKS, i / 1024, (i / BANKS) % 64), p, i));
+
+    // credits held while the queues back up
+    cycles(10 + 16);
+    foreach (stream_links[p]) begin
+      links[stream_links[p]].set_delay(0, 0);
+      links[stream_links[p]].withhold = 0;
+      links[stream_links[p]].add_slots(14);
+    end
+    release_edge = edge_count;
+
+    // measured window
+    first_edge = release_edge + 3;
+    while (edge_count < first_edge)
+      cycles(1);
+    foreach (measure_count[l])
+      measure_count[l] = 0;
+    measuring = 1;
+    cycles(2000);
+    measuring = 0;
+
+    fewest = 1 << 30;
+    foreach (stream_links[p]) begin
+      int rate;
+      rate = int'(measure_count[stream_links[p]] * 1000 / 2000);
+      $display("link %0d: %0d commands in 2000 cycles", stream_links[p], measure_count[stream_links[p]]);
+      if (rate < fewest)
+        fewest = rate;
+    end
+    $display("FIGURE cmd_per_kcycle %0d", fewest);
+    if (fewest < 990)
+      fail(edge_count, $sformatf("throughput %0d commands per 1,000 cycles, below 990", fewest));
+  endtask
+
+  // ----------------------------------------------------------------------
+  // Test: latency on the farthest channel
+  // ----------------------------------------------------------------------
+
+  task automatic check_latency(string what, int link, int kind, int expected);
+    longint accepted;
+    longint issued;
+    accepted = last_accept_edge[0];
+    for (int waited = 0; waited < 60 && kind_edge[link][kind] < accepted; waited++)
+      cycles(1);
+    issued = kind_edge[link][kind];
+    if (issued < accepted) begin
+      fail(edge_count, $sformatf("latency %s: no command", what));
+      return;
+    end
+    $display("LATENCY %s %0d edges", what, issued - accepted);
+    if (issued - accepted > LATENCY_LIMIT)
+      fail(issued, $sformatf("latency %s: %0d edges, above %0d", what, issued - accepted, LATENCY_LIMIT));
+    else if (issued - accepted != expected)
+      fail(issued, $sformatf("latency %s: %0d edges, specified %0d", what, issued - accepted, expected));
+  endtask
+
+  task automatic test_latency();
+    start();
+    default_tables(8'hFF);
+    cycles(20);
+    if (req_ready !== 4'hF)
+      fail(edge_count, $sformatf("req_ready %b with nothing outstanding", req_ready));
+
+    foreach (kind_edge[l, k])
+      kind_edge[l][k] = -1;
+    ports[0].push(normal_req(7, burst_at(3, 5, 9), 0, 16'h0700));
+    cycles(2);
+    check_latency("normal", 14, KIND_SINGLE, 10);
+    cycles(40);
+
+    ports[0].push(compute_req(7, burst_at(4, 5, 1), 0, 0, 0, 3, 16'h0701));
+    cycles(2);
+    check_latency("compute", 14, KIND_COMPUTE, 12);
+    cycles(40);
+
+    ports[0].push(allch_req(burst_at(6, 2, 3), 0, 16'h0702));
+    cycles(2);
+    check_latency("all-channel", 14, KIND_ALLCH, 14);
+    cycles(20);
+  endtask
+
+  // ----------------------------------------------------------------------
+  // Test: registers and table changes in flight
+  // ----------------------------------------------------------------------
+
+  task automatic test_registers();
+    logic [63:0] first;
+    logic [63:0] second;
+    logic [63:0] old_entry;
+    logic [63:0] new_entry;
+
+    start();
+
+    // identifier and control
+    ahb_expect(32'h0000_0000, ADU_ID_VALUE, "ADU_ID");
+    ahb_expect(32'h5A5A_0000, ADU_ID_VALUE, "ADU_ID with upper address bits");
+    ahb_expect(32'h0000_0004, 32'(CHAN_SHIFT_RESET), "ADU_CTRL after reset");
+    ahb_write(32'h0000_0004, 32'hFFFF_FFEC);
+    ahb_expect(32'h0000_0004, 32'h0000_000C, "ADU_CTRL");
+    ahb_write(32'h0000_0004, 32'(CHAN_SHIFT_RESET));
+    ahb_expect(32'h0000_0004, 32'(CHAN_SHIFT_RESET), "ADU_CTRL restored");
+
+    // unmapped addresses
+    ahb_write(32'h0000_0100, 32'hFFFF_FFFF);
+    ahb_expect(32'h0000_0100, 32'h0, "unmapped 0x0100");
+    ahb_expect(32'h0000_0008, 32'h0, "unmapped 0x0008");
+    ahb_expect(32'h0000_7FFC, 32'h0, "unmapped 0x7FFC");
+
+    // halves: a half-0 write stays in the holding register
+    first  = make_table(16'hBEEF, 4'h3, 4'hC, 2, 1, 0, 8'hA5, 28'hA_5A5A5A);
+    second = make_table(16'h1234, 4'h9, 4'h6, 1, 0, 1, 8'h3C, 28'h5_A5A5A5);
+    table_write(3, 200, first);
+    table_expect(3, 200);
+    ahb_write(table_addr(3, 200, 0), second[31:0]);
+    sb.holding[3] = second[31:0];
+    table_expect(3, 200);
+    ahb_write(table_addr(3, 200, 1), second[63:32]);
+    sb.table_set(3, 200, second);
+    table_expect(3, 200);
+
+    // one holding register a partition
+    ahb_write(table_addr(2, 201, 0), first[31:0]);
+    ahb_write(table_addr(4, 201, 0), second[31:0]);
+    ahb_write(table_addr(2, 201, 1), second[63:32]);
+    ahb_write(table_addr(4, 201, 1), first[63:32]);
+    sb.table_set(2, 201, {second[63:32], first[31:0]});
+    sb.table_set(4, 201, {first[63:32], second[31:0]});
+    table_expect(2, 201);
+    table_expect(4, 201);
+    table_expect(3, 200);
+
+    // channel selection under another CHAN_SHIFT
+    default_tables(8'hFF);
+    write_chan_shift(12);
+    for (int i = 0; i < 32; i++)
+      ports[i % PORTS].push(normal_req(i % CHANNELS, burst_at(i % BANKS, i, i), i % 2, 16'h1200 + i));
+    for (int i = 0; i < 8; i++)
+      ports[i % PORTS].push(compute_req(i, burst_at(i, 1, 2), 0, 3, longint'(1) << 12, 2, 16'h1300 + i));
+    wait_until_idle(1000);
+    write_chan_shift(int'(CHAN_SHIFT_RESET));
+
+    // table write while its region is in flight; bank and pseudo-channel stay
+    old_entry = make_table(16'h0200, 0, 4'hF, 0, 0, 0, 8'h55, '0);
+    new_entry = make_table(16'h0777, 0, 4'hF, 0, 0, 0, 8'hAA, 28'hF_000000);
+    table_write(1, 5, old_entry);
+    links[2].set_delay(2, 9);
+    for (int i = 0; i < 120; i++)
+      ports[i % 2].push(normal_req(1, burst_at(i % 4, i / 16, i % 16), 5, 16'h5000 + i, i % 3 == 0));
+    cycles(30);
+    table_write(1, 5, new_entry);
+    cycles(10);
+    for (int i = 0; i < 20; i++)
+      ports[2].push(normal_req(1, burst_at(i % 4, 9, i), 5, 16'h5100 + i));
+    wait_until_idle(2000);
+    links[2].set_delay(0, 0);
+    table_expect(1, 5);
+  endtask
+
+  // ----------------------------------------------------------------------
+  // Test: credits at zero and returned when needed
+  // ----------------------------------------------------------------------
+
+  task automatic test_credits();
+    int      gaps [$];
+    longint  pulse_edges [$];
+
+    start();
+    default_tables(8'hFF);
+
+    // link 6 at zero credits with a single-bank backlog
+    starve(6, 3);
+    for (int i = 0; i < 40; i++)
+      ports[i % 3].push(normal_req(3, burst_at(i % 8, 7, i), 0, 16'h6000 + i));
+    cycles(60);
+    if (links[6].credits_at(edge_count) != 0)
+      fail(edge_count, "bench: link 6 still holds credits");
+
+    // each credit is used two edges after its pulse
+    gaps = '{1, 1, 2, 3, 1, 4, 2, 1, 5, 1, 1, 1, 1, 1, 1, 1, 1, 1, 1, 1, 1, 1, 1, 1, 6};
+    track_link = 6;
+    track_edges.delete();
+    track_words.delete();
+    tracking = 1;
+    foreach (gaps[i]) begin
+      links[6].pulse_once();
+      cycles(1);
+      pulse_edges.push_back(links[6].last_pulse_edge);
+      cycles(gaps[i] - 1);
+    end
+    cycles(8);
+    tracking = 0;
+    if (track_edges.size() != pulse_edges.size())
+      fail(edge_count, $sformatf("link 6: %0d commands for %0d single credits", track_edges.size(), pulse_edges.size()));
+    foreach (pulse_edges[i])
+      if (i < track_edges.size() && track_edges[i] != pulse_edges[i] + 2)
+        fail(track_edges[i], $sformatf("link 6: credit pulsed at edge %0d used at edge %0d, specified %0d",
+                                       pulse_edges[i], track_edges[i], pulse_edges[i] + 2));
+    links[6].automatic_return(8);
+    wait_until_idle(1000);
+
+    // a single-bank backlog drains at the rate of its window
+    starve(12, 2);
+    model_rows.delete();
+    model_columns.delete();
+    for (int i = 0; i < 12; i++) begin
+      model_rows.push_back(3);
+      model_columns.push_back(i);
+      ports[2].push(normal_req(6, burst_at(9, 3, i), 0, 16'h6800 + i));
+    end
+    cycles(40);
+    begin_track(12);
+    grant(12, 1, 1);
+    pulse_edges.delete();
+    pulse_edges.push_back(links[12].last_pulse_edge);
+    grant(12, 24, 1);
+    cycles(20);
+    tracking = 0;
+    bank_model(-1);
+    if (track_edges.size() != model_times.size())
+      fail(edge_count, $sformatf("link 12: %0d of %0d backlog commands", track_edges.size(), model_times.size()));
+    else
+      foreach (model_times[i])
+        if (track_edges[i] != pulse_edges[0] + 2 + model_times[i])
+          fail(track_edges[i], $sformatf("link 12: backlog command %0d at edge %0d, specified %0d",
+                                         i, track_edges[i], pulse_edges[0] + 2 + model_times[i]));
+    links[12].automatic_return(8);
+    wait_until_idle(1000);
+
+    // crossbar credits of channel 5 at zero behind a full partition input
+    starve(10, 0);
+    starve(11, 1);
+    for (int p = 0; p < PORTS; p++) begin
+      for (int i = 0; i < 16; i++)
+        ports[p].push(normal_req(5, burst_at(7, 3, 16 * p + i), 0, 16'h7000 + 16 * p + i));
+      for (int i = 0; i < 4; i++)
+        ports[p].push(normal_req(p, burst_at(i, 1, p), 1, 16'h7100 + 4 * p + i));
+    end
+    port_stalls = 0;
+    cycles(120);
+    $display("port cycles with req_ready low below 15 outstanding, channel 5 held: %0d", port_stalls);
+    links[10].automatic_return(8);
+    links[11].automatic_return(8);
+    wait_until_idle(1500);
+
+    // credits one at a time across every link
+    foreach (links[l])
+      links[l].set_delay(5, 12);
+    for (int i = 0; i < 200; i++)
+      ports[i % PORTS].push(normal_req(i % CHANNELS, burst_at(i % BANKS, i % 3, i), (i / 8) % 2, 16'h7800 + i));
+    wait_until_idle(2000);
+  endtask
+
+  // ----------------------------------------------------------------------
+  // Test: ordering cases
+  // ----------------------------------------------------------------------
+
+  // Expected commands: kinds, and a column (0 and up), no check (-1), or a
+  // switch to mode m (-2 - m).
+  logic [1:0] kinds [$];
+  int         columns [$];
+
+  task automatic expect_track(string what);
+    if (track_words.size() != kinds.size()) begin
+      fail(edge_count, $sformatf("%s: %0d commands, expected %0d", what, track_words.size(), kinds.size()));
+      return;
+    end
+    foreach (kinds[i]) begin
+      logic [71:0] word;
+      word = track_words[i];
+      if (word[1:0] != kinds[i] ||
+          (columns[i] >= 0 && int'(word[CMD_ENTRY_LSB + EN_COLUMN_LSB +: 6]) != columns[i]) ||
+          (columns[i] < -1 && int'(word[CMD_MODE_LSB +: 2]) != -columns[i] - 2))
+        fail(track_edges[i], $sformatf("%s: command %0d is %s mode %0d column %0d, expected %s %0d",
+                                       what, i, kind_name(word[1:0]), word[CMD_MODE_LSB +: 2],
+                                       word[CMD_ENTRY_LSB + EN_COLUMN_LSB +: 6], kind_name(kinds[i]),
+                                       columns[i]));
+    end
+  endtask
+
+  // Issue order and cycles of one bank's normal queue under the pick
+  // rules, with every entry already queued and a credit in every cycle.
+  int model_rows [$];
+  int model_columns [$];
+  int model_order [$];
+  int model_times [$];
+
+  function automatic void bank_model(int open_row);
+    int count;
+    int ready_at [$];
+    bit done [$];
+    int next_refill;
+    int passes;
+
+    count = model_rows.size();
+    model_order.delete();
+    model_times.delete();
+    for (int i = 0; i < count; i++) begin
+      ready_at.push_back(i < WINDOW_DEPTH ? 0 : -1);
+      done.push_back(0);
+    end
+    next_refill = WINDOW_DEPTH;
+    passes = 0;
+
+    for (int t = 0; model_order.size() < count && t < 1000; t++) begin
+      int oldest;
+      int pick;
+      oldest = -1;
+      for (int i = 0; i < count && oldest < 0; i++)
+        if (!done[i])
+          oldest = i;
+
+      // oldest row hit with no older entry to its row and column
+      pick = -1;
+      if (passes < PASS_LIMIT)
+        for (int i = 0; i < count && pick < 0; i++)
+          if (!done[i] && ready_at[i] >= 0 && ready_at[i] <= t && model_rows[i] == open_row) begin
+            bit blocked;
+            blocked = 0;
+            for (int j = 0; j < i; j++)
+              if (!done[j] && model_rows[j] == model_rows[i] && model_columns[j] == model_columns[i])
+                blocked = 1;
+            if (!blocked)
+              pick = i;
+          end
+      if (pick < 0 && ready_at[oldest] >= 0 && ready_at[oldest] <= t)
+        pick = oldest;
+
+      if (pick >= 0) begin
+        done[pick] = 1;
+        model_order.push_back(pick);
+        model_times.push_back(t);
+        passes   = pick == oldest ? 0 : passes + 1;
+        open_row = model_rows[pick];
+        if (next_refill < count) begin
+          ready_at[next_refill] = t + 3;
+          next_refill++;
+        end
+      end
+    end
+  endfunction
+
+  // queue one bank of link 6 from the model's rows and columns
+  task automatic queue_bank(int bank, int tag);
+    foreach (model_rows[i])
+      ports[0].push(normal_req(3, burst_at(bank, model_rows[i], model_columns[i]), 0, tag + i, i % 3 == 1));
+  endtask
+
+  task automatic expect_bank(string what, int open_row);
+    bank_model(open_row);
+    kinds.delete();
+    columns.delete();
+    foreach (model_order[i]) begin
+      kinds.push_back(KIND_SINGLE);
+      columns.push_back(model_columns[model_order[i]]);
+    end
+    expect_track(what);
+  endtask
+
+  task automatic begin_track(int link);
+    track_link = link;
+    track_edges.delete();
+    track_words.delete();
+    tracking = 1;
+  endtask
+
+  task automatic test_ordering();
+    longint     drain_edge;
+
+    start();
+    default_tables(8'hFF);
+    starve(6, 3);
+
+    // same-address entries in one bank: row 1 is open, row 2 is not
+    ports[0].push(normal_req(3, burst_at(2, 1, 0), 0, 16'h8000));
+    grant(6, 1, 1);
+    cycles(20);
+    model_rows    = '{2, 1, 2, 1, 1, 2};
+    model_columns = '{5, 3, 5, 3, 4, 6};
+    queue_bank(2, 16'h8001);
+    cycles(30);
+    begin_track(6);
+    grant(6, 6, 1);
+    cycles(40);
+    tracking = 0;
+    expect_bank("same address", 1);
+
+    // pass limit: a row-hit stream behind an entry to another row
+    ports[0].push(normal_req(3, burst_at(6, 1, 0), 0, 16'h8100));
+    grant(6, 1, 1);
+    cycles(20);
+    model_rows    = '{2, 1, 1, 1, 1, 1, 1, 1, 1, 1, 1, 1, 1};
+    model_columns = '{40, 1, 2, 3, 4, 5, 6, 7, 8, 9, 10, 11, 12};
+    queue_bank(6, 16'h8101);
+    cycles(40);
+    begin_track(6);
+    grant(6, 13, 1);
+    cycles(40);
+    tracking = 0;
+    expect_bank("pass limit", 1);
+    $display("largest pass count %0d", sb.max_pass);
+
+    // compute order across banks, and batches around normal entries
+    ports[0].push(normal_req(3, burst_at(1, 4, 1), 0, 16'h8200));
+    ports[0].push(compute_req(3, burst_at(5, 4, 2), 0, 2, bank_stride(), 1, 16'h8201));
+    ports[0].push(normal_req(3, burst_at(5, 4, 3), 0, 16'h8202));
+    ports[0].push(compute_req(3, burst_at(12, 4, 4), 0, 1, bank_stride() * 5, 2, 16'h8203));
+    ports[0].push(normal_req(3, burst_at(3, 4, 5), 0, 16'h8204));
+    cycles(40);
+    begin_track(6);
+    grant(6, 16, 1);
+    cycles(40);
+    tracking = 0;
+    kinds   = '{0, 2, 2, 1, 1, 1, 2, 2, 0, 2, 2, 1, 1, 2, 2, 0};
+    columns = '{1, -3, -4, 2, 2, 2, -3, -2, 3, -3, -4, 4, 4, -3, -2, 5};
+    expect_track("compute order");
+
+    // refill collision: arrivals to bank 11 meet the refills of bank 4
+    starve(8, 3);
+    for (int i = 0; i < 12; i++)
+      ports[0].push(normal_req(4, burst_at(4, 2, i), 0, 16'h8300 + i));
+    cycles(34);
+    ports[1].push(normal_req(4, burst_at(11, 6, 0), 0, 16'h8400));
+    cycles(2);
+    ports[1].push(normal_req(4, burst_at(11, 6, 1), 0, 16'h8401));
+    cycles(3);
+    ports[1].push(normal_req(4, burst_at(11, 6, 2), 0, 16'h8402));
+    cycles(1);
+    fork
+      grant(8, 30, 1);
+      begin
+        cycles(3);
+        ports[1].push(normal_req(4, burst_at(11, 6, 3), 0, 16'h8403));
+      end
+    join
+    drain_edge = edge_count + 16;
+    while (edge_count < drain_edge && sb.link_outstanding(8) != 0)
+      cycles(1);
+    if (sb.link_outstanding(8) != 0)
+      fail(edge_count, $sformatf("link 8: %0d entries stranded with credits in hand", sb.link_outstanding(8)));
+    links[8].automatic_return(8);
+
+    // a compute that arrives as an idle batch is being closed
+    links[6].automatic_return(8);
+    for (int gap = 9; gap <= 13; gap++) begin
+      ports[0].push(compute_req(3, burst_at(1, 9, gap), 0, 0, 0, 1, 16'h8500 + gap));
+      cycles(gap);
+      ports[0].push(compute_req(3, burst_at(2, 9, gap), 0, 0, 0, 1, 16'h8580 + gap));
+      cycles(40);
+    end
+  endtask
+
+  // ----------------------------------------------------------------------
+  // Test: all-channel operations
+  // ----------------------------------------------------------------------
+
+  task automatic stream(int port, int count, int tag);
+    for (int i = 0; i < count; i++) begin
+      int channel;
+      int bank;
+      int row;
+      int column;
+      int region;
+      bit write;
+      channel = rng.below(CHANNELS);
+      bank    = rng.below(BANKS);
+      row     = rng.below(3);
+      column  = rng.below(64);
+      region  = rng.below(2);
+      write   = rng.chance(20);
+      ports[port].push(normal_req(channel, burst_at(bank, row, column), region, tag + i, write));
+    end
+  endtask
+
+  task automatic test_allchannel();
+    start();
+    default_tables(8'hFF);
+    foreach (links[l])
+      links[l].set_delay(0, 3);
+
+    // two ports at once under streaming
+    stream(2, 40, 16'h9000);
+    stream(3, 40, 16'h9100);
+    cycles(6);
+    ports[0].push(allch_req(burst_at(1, 1, 1), 0, 16'h9200));
+    ports[1].push(allch_req(burst_at(2, 2, 2), 1, 16'h9201));
+    stream(0, 20, 16'h9210);
+    stream(1, 20, 16'h9230);
+    wait_until_idle(1500);
+
+    // four ports at once
+    for (int p = 0; p < PORTS; p++)
+      ports[p].push(allch_req(burst_at(p, 3, p), p % 2, 16'h9300 + p));
+    for (int p = 0; p < PORTS; p++)
+      stream(p, 20, 16'h9400 + 32 * p);
+    wait_until_idle(1500);
+
+    // back to back with link 11 short of credits
+    starve(11, 3);
+    for (int i = 0; i < 6; i++)
+      ports[3].push(normal_req(5, burst_at(i, 1, i), 1, 16'h9500 + i));
+    cycles(20);
+    ports[0].push(allch_req(burst_at(7, 1, 7), 0, 16'h9600));
+    ports[0].push(allch_req(burst_at(8, 1, 8), 1, 16'h9601));
+    stream(2, 30, 16'h9610);
+    cycles(60);
+    grant(11, 12, 5);
+    grant(11, 4, 9);
+    links[11].automatic_return(8);
+    wait_until_idle(1500);
+
+    // a long compute batch ahead of an all-channel operation
+    starve(4, 3);
+    ports[1].push(compute_req(2, burst_at(0, 1, 0), 0, 39, bank_stride(), 5, 16'h9700));
+    ports[1].push(allch_req(burst_at(9, 1, 9), 0, 16'h9701));
+    ports[1].push(normal_req(2, burst_at(9, 1, 10), 0, 16'h9702));
+    cycles(60);
+    grant(4, 60, 1);
+    links[4].automatic_return(8);
+    wait_until_idle(1500);
+  endtask
+
+  // ----------------------------------------------------------------------
+  // Tests: resets in mid-traffic
+  // ----------------------------------------------------------------------
+
+  task automatic random_traffic(int count, int tag, int allch_percent);
+    for (int i = 0; i < count; i++)
+      ports[i % PORTS].push(random_req(tag + i, allch_percent));
+  endtask
+
+  // First access after a reset: OKAY must mean done, ERROR means not done.
+  task automatic first_access(int channel, int region, logic [63:0] value);
+    logic [31:0] unused;
+    int          resp;
+    int          tries;
+    tries = 0;
+    do begin
+      ahb.transfer(1'b1, table_addr(channel, region, 0), value[31:0], unused, resp);
+      tries++;
+    end while (resp == 1 && tries < 40);
+    if (resp != 0)
+      fail_fab(ahb.fab_edge, $sformatf("AHB write after reset: response %0d after %0d tries", resp, tries));
+    $display("first AHB write after reset taken at try %0d", tries);
+    sb.holding[channel] = value[31:0];
+    sb.table_begin(channel, region, value);
+    ahb_write(table_addr(channel, region, 1), value[63:32]);
+    sb.table_end(channel, region);
+    table_expect(channel, region);
+  endtask
+
+  task automatic expect_error_in_reset();
+    logic [31:0] data;
+    int          resp;
+    ahb.transfer(1'b0, 32'h0000_0000, '0, data, resp);
+    if (resp != 1)
+      fail_fab(ahb.fab_edge, $sformatf("AHB read during ctl_clk reset: response %0d, expected ERROR", resp));
+    ahb.transfer(1'b1, 32'h0000_0004, 32'h11, data, resp);
+    if (resp != 1)
+      fail_fab(ahb.fab_edge, $sformatf("AHB write during ctl_clk reset: response %0d, expected ERROR", resp));
+  endtask
+
+  task automatic reset_traffic_setup();
+    start();
+    default_tables(8'hFF);
+    foreach (links[l])
+      links[l].set_delay(0, 4);
+    links[6].set_delay(6, 10);
+    write_chan_shift(10);
+  endtask
+
+  task automatic wait_batch_open(int link);
+    for (int waited = 0; waited < 400 && links[link].mode != MODE_ABPIM; waited++)
+      cycles(1);
+    if (links[link].mode != MODE_ABPIM)
+      fail(edge_count, $sformatf("bench: link %0d never entered a batch", link));
+  endtask
+
+  task automatic test_reset_ctl();
+    logic [31:0] unused;
+    int          resp;
+
+    reset_traffic_setup();
+    ports[2].push(compute_req(3, burst_at(0, 2, 0), 0, 30, bank_stride(), 4, 16'hA000));
+    random_traffic(120, 16'hA100, 3);
+    wait_batch_open(6);
+    cycles(5);
+
+    // an AHB write in progress as the reset starts
+    fork
+      ahb.transfer(1'b1, table_addr(6, 101, 0), 32'h1357_9BDF, unused, resp);
+      begin
+        cycles(1);
+        ctl_reset_assert();
+        cycles(RESET_CHECK + 4);
+      end
+    join
+    foreach (links[l])
+      links[l].spurious = 1;
+    expect_error_in_reset();
+    foreach (links[l])
+      links[l].spurious = 0;
+    for (int p = 0; p < PORTS; p++)
+      ports[p].push(normal_req(2 * p, burst_at(p, 1, p), p % 2, 16'hA800 + p));
+    cycles(4);
+    ctl_reset_release();
+    first_access(0, 100, make_table(16'h4321, 2, 4'h3, 1, 1, 0, 8'h77, 28'h0_00F00F));
+    ahb_expect(32'h0000_0004, 32'(CHAN_SHIFT_RESET), "ADU_CTRL after ctl_clk reset");
+    wait_reset_sequence();
+    random_traffic(120, 16'hA200, 3);
+    wait_until_idle(2500);
+  endtask
+
+  task automatic test_reset_fab();
+    logic [31:0] unused;
+    int          resp;
+
+    reset_traffic_setup();
+    random_traffic(200, 16'hB000, 3);
+    cycles(40);
+
+    // abandoned in its data phase
+    fork
+      ahb.transfer(1'b1, table_addr(5, 102, 0), 32'h2468_ACE0, unused, resp);
+      begin
+        repeat (3) @(posedge fab_clk);
+        fab_reset_assert();
+        repeat (10) @(posedge fab_clk);
+      end
+    join
+    fab_reset_release();
+    first_access(1, 100, make_table(16'h0F0F, 5, 4'h2, 0, 0, 1, 8'h99, 28'h1_234567));
+    ahb_expect(32'h0000_0004, 32'h0000_000A, "ADU_CTRL after fab_clk reset");
+    random_traffic(100, 16'hB400, 3);
+    wait_until_idle(2500);
+  endtask
+
+  task automatic test_reset_both();
+    reset_traffic_setup();
+    ports[2].push(compute_req(3, burst_at(0, 2, 0), 0, 30, bank_stride(), 4, 16'hC000));
+    random_traffic(120, 16'hC100, 3);
+    wait_batch_open(6);
+    cycles(3);
+    fork
+      ctl_reset_assert();
+      fab_reset_assert();
+    join
+    cycles(24);
+    for (int p = 0; p < PORTS; p++)
+      ports[p].push(normal_req(2 * p + 1, burst_at(p, 2, p), p % 2, 16'hC800 + p));
+    ctl_reset_release();
+    repeat (3) @(posedge fab_clk);
+    fab_reset_release();
+    first_access(2, 100, make_table(16'h7531, 1, 4'h8, 3, 0, 1, 8'h12, 28'h0_0000A1));
+    ahb_expect(32'h0000_0004, 32'(CHAN_SHIFT_RESET), "ADU_CTRL after both resets");
+    wait_reset_sequence();
+    random_traffic(120, 16'hC200, 3);
+    wait_until_idle(2500);
+  endtask
+
+  // ----------------------------------------------------------------------
+  // Test: random mixed traffic
+  // ----------------------------------------------------------------------
+
+  task automatic random_tables();
+    for (int c = 0; c < CHANNELS; c++)
+      for (int r = 0; r < 2; r++)
+        begin
+          int          row_base;
+          int          bank_base;
+          int          bank_mask;
+          int          row_shift;
+          bit          pc_split;
+          int          group;
+          logic [27:0] reserved;
+          row_base  = rng.below(65536);
+          bank_base = rng.below(16);
+          bank_mask = rng.below(16);
+          row_shift = rng.below(4);
+          pc_split  = rng.chance(50);
+          group     = rng.below(256);
+          reserved  = 28'(rng.next());
+          table_write(c, r, make_table(row_base, bank_base, bank_mask, row_shift, pc_split, r, group, reserved));
+        end
+  endtask
+
+  task automatic test_random();
+    foreach (links[l]) begin
+      int low;
+      low = rng.below(3);
+      links[l].set_delay(low, rng.range(2, 12));
+      links[l].slots = rng.range(5, 16);
+    end
+    start();
+    random_tables();
+    foreach (ports[p]) begin
+      ports[p].gap_percent = rng.below(40);
+      ports[p].gap_max     = rng.range(1, 6);
+    end
+    random_traffic(700, 16'hD000, 4);
+    for (int step = 0; step < 8; step++) begin
+      cycles(rng.range(40, 120));
+      // hold one link back for a while
+      begin
+        int link;
+        link = rng.below(LINKS);
+        links[link].withhold = 1;
+        cycles(rng.range(10, 60));
+        links[link].withhold = 0;
+      end
+    end
+    wait_until_idle(3000);
+
+    // new channel interleave once idle
+    write_chan_shift(rng.range(5, 20));
+    random_traffic(250, 16'hE000, 4);
+    wait_until_idle(3000);
+    write_chan_shift(int'(CHAN_SHIFT_RESET));
+  endtask
+
+  // ----------------------------------------------------------------------
+  // Ending
+  // ----------------------------------------------------------------------
+
+  function automatic void report();
+    longint total;
+    total = 0;
+    foreach (links[l])
+      total += links[l].commands;
+    $display("test %s seed %0d: %0d edges, %0d commands, %0d all-channel operations",
+             test_name, seed, edge_count, total, sb.allch_done);
+    for (int p = 0; p < PORTS; p++)
+      $display("port %0d: %0d requests accepted, %0d completed", p, sb.accepted[p], sb.completed[p]);
+    $display("acceptance to completion credit: %0d to %0d edges", sb.round_trip_min, sb.round_trip_max);
+    if (errors == 0)
+      $display("BENCH PASS");
+    else begin
+      $display("%0d errors", errors);
+      $display("BENCH FAIL");
+    end
+    $finish;
+  endfunction
+
+  task automatic finish_run();
+    foreach (links[l])
+      if (links[l].manual || links[l].withhold)
+        links[l].automatic_return(8);
+      else
+        links[l].set_delay(0, 2);
+    wait_until_idle(DRAIN_LIMIT);
+    cycles(CPL_LIMIT + 10);
+    sb.final_check(edge_count);
+    report();
+  endtask
+
+  // ----------------------------------------------------------------------
+  // Run
+  // ----------------------------------------------------------------------
+
+  initial begin
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "random";
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    trace = $test$plusargs("trace");
+    if (!$value$plusargs("fault=%s", fault))
+      fault = "";
+    // Each model draws from its own generator, so the requests of a seed do
+    // not depend on how the two clocks interleave in a given simulator.
+    rng = new(seed);
+    foreach (links[l]) begin
+      adu_random source;
+      source = new(seed * 1000 + 100 + l);
+      links[l] = new(l, source);
+    end
+    foreach (ports[p]) begin
+      adu_random source;
+      source = new(seed * 1000 + 200 + p);
+      ports[p] = new(p, source);
+    end
+    foreach (kind_edge[l, k])
+      kind_edge[l][k] = -1;
+    foreach (last_accept_edge[p])
+      last_accept_edge[p] = -1;
+    foreach (batch_idle[l])
+      batch_idle[l] = 0;
+    sb = new();
+    last_progress = 0;
+    // a model that takes credits one edge late must see the block fail
+    if (fault == "credit")
+      foreach (links[l])
+        links[l].credit_delay = 3;
+
+    case (test_name)
+      "workload":   test_workload();
+      "latency":    test_latency();
+      "registers":  test_registers();
+      "credits":    test_credits();
+      "ordering":   test_ordering();
+      "allchannel": test_allchannel();
+      "reset_ctl":  test_reset_ctl();
+      "reset_fab":  test_reset_fab();
+      "reset_both": test_reset_both();
+      "random":     test_random();
+      default:      fail(0, $sformatf("unknown test %s", test_name));
+    endcase
+    finish_run();
+  end
+
+endmodule
