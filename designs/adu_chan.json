@@ -17,8 +17,18 @@
     "rtl/chan/adu_chan.sv"
   ],
   "inc": [],
-  "clocks": [{"port": "ctl_clk", "period_ns": 0.8695, "target_ns": 0.8695}],
-  "reset": {"port": "ctl_rst_n", "active": "low", "sync": true},
+  "clocks": [
+    {
+      "port": "ctl_clk",
+      "period_ns": 0.8695,
+      "target_ns": 0.8695
+    }
+  ],
+  "reset": {
+    "port": "ctl_rst_n",
+    "active": "low",
+    "sync": true
+  },
   "bench": {
     "top": "adu_tb",
     "files": [
@@ -41,7 +51,7 @@
     ],
     "inc": [],
     "data": [],
-    "seconds": 40,
+    "seconds": 5,
     "instance": "dut.u_chan0",
     "plusargs": [
       "+test=workload",
@@ -55,13 +65,28 @@
       "+test=reset_both",
       "+test=random +seed=1",
       "+test=random +seed=2"
-    ]
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/interface.rst",
   "model": "tb/adu_ref_pkg.sv",
-  "macros": ["fakeregfile_128x64", "fakeram_256x64"],
+  "macros": [
+    "fakeregfile_128x64",
+    "fakeram_256x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/adu_chan/setup.tcl", "sdc": ["constraints/adu_chan_func.sdc"]},
-  "goal": {"figure": "bench_cmd_per_kcycle", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/adu_chan/setup.tcl",
+    "sdc": [
+      "constraints/adu_chan_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_cmd_per_kcycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -56,7 +56,7 @@
     ],
     "inc": [],
     "data": [],
-    "seconds": 40,
+    "seconds": 5,
     "plusargs": [
       "+test=workload",
       "+test=latency",
@@ -69,7 +69,8 @@
       "+test=reset_both",
       "+test=random +seed=1",
       "+test=random +seed=2"
-    ]
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/interface.rst",
   "model": "tb/adu_ref_pkg.sv",
