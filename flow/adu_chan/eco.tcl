@@ -1,0 +1,5 @@
+# ----------------------------------------------------------------------
+# eco.tcl   Channel partition ECO changes on the routed database
+# ----------------------------------------------------------------------
+
+# No ECO is open for this level.

@@ -1,0 +1,80 @@
+# ----------------------------------------------------------------------
+# setup.tcl   Top level layout settings
+# ----------------------------------------------------------------------
+
+set design          adu_top
+set netlist         $::env(NETLIST)
+set sdc_file        $::env(SDC_FILE)
+set approved_cells  $::env(APPROVED_CELLS)
+
+# ----------------------------------------------------------------------
+# Views
+# ----------------------------------------------------------------------
+
+set partition_dir   [file join [file dirname $results_dir] adu_chan]
+set macro_lefs      {}
+set macro_libs      {}
+set block_lefs      [list $partition_dir/adu_chan.lef]
+set block_libs      [dict create \
+                      slow [list $partition_dir/adu_chan_slow.lib] \
+                      fast [list $partition_dir/adu_chan_fast.lib]]
+
+set repair_dont_use {*_ASAP7_75t_SL}
+
+# ----------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------
+
+# The die follows from the partition outline: eight partitions with 10 um
+# channels and 5 um ends, a 4 um strip south of them for the link port
+# buffers, and a 20 um band north of them for the top's own logic.
+set partition_master  adu_chan
+set partition_pattern *chan*
+set partition_count   8
+set channel_width     10.0
+set end_width         5.0
+set south_strip       4.0
+set north_band        20.0
+set core_margin       0.54
+set site_name         asap7sc7p5t
+
+set macro_halo_x      1.08
+set macro_halo_y      1.08
+set row_min_width     0.0
+set tap_distance      25
+set tap_master        TAPCELL_ASAP7_75t_R
+
+set pin_layer         M5
+set signal_layers     M2-M7
+set clock_layers      M4-M7
+
+# North edge pin groups: AHB-Lite at the west end, the test pins east of
+# the middle channel, and each partition pair's scan outputs at its east end.
+set ahb_width         40.0
+set test_width        24.0
+set scan_out_width    23.0
+
+# ----------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------
+
+set scan_chains        {ctl_clk 20 fab_clk 1}
+set partition_chains   48
+set scan_in_offset     48
+set scan_out_offset    384
+set max_chain_length   400
+set sync_first_stages  {*stage1*}
+set scan_buffer        BUFx4_ASAP7_75t_R
+set scan_inverter      INVx2_ASAP7_75t_R
+set scan_fanout        24
+
+# ----------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------
+
+set place_density      0.60
+set setup_margin       0.0
+
+if {[info exists ::env(LAYOUT_SETTINGS)] && $::env(LAYOUT_SETTINGS) ne ""} {
+  source $::env(LAYOUT_SETTINGS)
+}
