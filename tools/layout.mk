@@ -1,0 +1,135 @@
+# ----------------------------------------------------------------------
+# layout.mk   Floorplan, scan and placement stages with laypnr
+# ----------------------------------------------------------------------
+
+LAYOUT_DIR      := $(BUILD)/layout
+LAYOUT_LEVELS   ?= adu_chan adu_top
+LAYOUT_HOOKS    := $(CURDIR)/tools/layout_hooks.tcl
+LAYOUT_RUN       = laypnr -exit -no_splash
+APPROVED_CELLS  ?= $(BUILD)/cells/approved.txt
+OPENROAD_RUN     = QT_QPA_PLATFORM=offscreen openroad -exit -no_splash
+
+NETLIST_adu_chan ?= $(BUILD)/synth/adu_chan/synth.v
+NETLIST_adu_top  ?= $(BUILD)/synth/adu_top/synth.v
+# The flow's own constraints leave scan_en and scan_mode free, so that
+# shift paths get hold repair; the mode files are for sign-off.
+SDC_adu_chan     ?= constraints/adu_chan.sdc
+SDC_adu_top      ?= constraints/adu_top.sdc
+SDC_SHARED       ?= constraints/adu_common.sdc
+
+# A Tcl file of setting changes for trial runs, sourced after setup.tcl
+LAYOUT_SETTINGS_adu_chan ?=
+LAYOUT_SETTINGS_adu_top  ?=
+
+FLOW_LIB := flow/lib/design.tcl flow/lib/macros.tcl flow/lib/pins.tcl \
+            flow/lib/grid.tcl flow/lib/scan.tcl
+
+.PHONY: floorplan place abstracts layout-images check-floorplan FORCE
+
+# ----------------------------------------------------------------------
+# Content-based rebuild
+# ----------------------------------------------------------------------
+
+# A stage's .inputs file lists the sums of everything it reads and is
+# rewritten only when one of them changes, so a stage reruns only then.
+define stage_inputs
+$(LAYOUT_DIR)/$(1)/$(2).inputs: $(filter $(BUILD)/%,$(3)) FORCE
+	@mkdir -p $$(@D)
+	@md5sum $(3) > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "inputs of $(1) $(2) changed"; fi
+endef
+
+# One laypnr session of level $(1), named $(2), running stage script $(3)
+# with extra environment $(4), which records its run time
+define layout_session
+	@echo "layout $(1) $(2)"
+	@start=$$(date +%s) && \
+	  LEVEL=$(1) RESULTS_DIR=$(abspath $(LAYOUT_DIR)/$(1)) \
+	  THREADS=$(THREADS) LAYOUT_HOOKS=$(LAYOUT_HOOKS) \
+	  NETLIST=$(abspath $(NETLIST_$(1))) SDC_FILE=$(abspath $(SDC_$(1))) \
+	  APPROVED_CELLS=$(abspath $(APPROVED_CELLS)) LAYOUT_SETTINGS=$(LAYOUT_SETTINGS_$(1)) $(4) \
+	  $(LAYOUT_RUN) -log $(LAYOUT_DIR)/$(1)/$(2).log flow/stages/$(3).tcl > /dev/null || \
+	  { tail -n 20 $(LAYOUT_DIR)/$(1)/$(2).log; exit 1; } ; \
+	  echo "runtime_s $$(( $$(date +%s) - start ))" > $(LAYOUT_DIR)/$(1)/$(2).runtime
+endef
+
+define stage_run
+$(LAYOUT_DIR)/$(1)/$(2).odb: $(LAYOUT_DIR)/$(1)/$(2).inputs
+	$$(call layout_session,$(1),$(2),$(3))
+endef
+
+# ----------------------------------------------------------------------
+# Stages of one level
+# ----------------------------------------------------------------------
+
+define level_stages
+$(call stage_inputs,$(1),floorplan,$(NETLIST_$(1)) $(SDC_$(1)) $(SDC_SHARED) $(APPROVED_CELLS) $(FLOW_LIB) \
+  $(LAYOUT_HOOKS) flow/stages/floorplan.tcl flow/$(1)/setup.tcl $(LAYOUT_SETTINGS_$(1)) flow/$(1)/floorplan.tcl $(BLOCK_VIEWS_$(1)))
+$(call stage_run,$(1),floorplan,floorplan)
+
+$(call stage_inputs,$(1),scan_swap,$(LAYOUT_DIR)/$(1)/floorplan.odb $(SDC_$(1)) $(SDC_SHARED) $(APPROVED_CELLS) \
+  $(FLOW_LIB) $(LAYOUT_HOOKS) flow/stages/scan_swap.tcl flow/$(1)/setup.tcl $(LAYOUT_SETTINGS_$(1)))
+$(call stage_run,$(1),scan_swap,scan_swap)
+
+$(call stage_inputs,$(1),global_place,$(LAYOUT_DIR)/$(1)/scan_swap.odb $(SDC_$(1)) $(SDC_SHARED) $(APPROVED_CELLS) \
+  $(FLOW_LIB) $(LAYOUT_HOOKS) flow/stages/global_place.tcl flow/$(1)/setup.tcl $(LAYOUT_SETTINGS_$(1)) flow/$(1)/place.tcl)
+$(call stage_run,$(1),global_place,global_place)
+
+$(call stage_inputs,$(1),stitched,$(LAYOUT_DIR)/$(1)/global_place.odb $(SDC_$(1)) $(SDC_SHARED) $(APPROVED_CELLS) \
+  $(FLOW_LIB) $(LAYOUT_HOOKS) flow/stages/scan_stitch.tcl flow/$(1)/setup.tcl $(LAYOUT_SETTINGS_$(1)))
+$(call stage_run,$(1),stitched,scan_stitch)
+
+$(call stage_inputs,$(1),placed,$(LAYOUT_DIR)/$(1)/stitched.odb $(SDC_$(1)) $(SDC_SHARED) $(APPROVED_CELLS) \
+  $(FLOW_LIB) $(LAYOUT_HOOKS) flow/stages/place.tcl flow/$(1)/setup.tcl $(LAYOUT_SETTINGS_$(1)) flow/$(1)/place.tcl)
+$(call stage_run,$(1),placed,place)
+
+$(LAYOUT_DIR)/$(1)/%.def: $(LAYOUT_DIR)/$(1)/%.odb ;
+$(LAYOUT_DIR)/$(1)/placed.v: $(LAYOUT_DIR)/$(1)/placed.odb ;
+
+$(LAYOUT_DIR)/$(1)/%.png: $(LAYOUT_DIR)/$(1)/%.def scripts/layout_image.tcl
+	IMAGE_DEF=$$< IMAGE_PNG=$$@ IMAGE_LEFS="$(filter %.lef,$(BLOCK_VIEWS_$(1)))" \
+	  IMAGE_SUPPLY=$$(if $$(filter floorplan,$$*),1,0) \
+	  $(OPENROAD_RUN) -log $$(@:.png=.image.log) scripts/layout_image.tcl > /dev/null
+endef
+
+# ----------------------------------------------------------------------
+# Partition views for the top
+# ----------------------------------------------------------------------
+
+CHAN_DIR := $(LAYOUT_DIR)/adu_chan
+BLOCK_VIEWS_adu_top := $(CHAN_DIR)/adu_chan.lef $(CHAN_DIR)/adu_chan_slow.lib $(CHAN_DIR)/adu_chan_fast.lib
+
+$(eval $(call stage_inputs,adu_chan,abstract,$(CHAN_DIR)/floorplan.odb $(FLOW_LIB) $(LAYOUT_HOOKS) \
+  flow/stages/abstract.tcl flow/adu_chan/setup.tcl $(LAYOUT_SETTINGS_adu_chan)))
+$(CHAN_DIR)/adu_chan.lef: $(CHAN_DIR)/abstract.inputs
+	$(call layout_session,adu_chan,abstract,abstract)
+
+$(foreach corner,slow typical fast,$(eval $(call stage_inputs,adu_chan,model_$(corner),$(CHAN_DIR)/placed.odb \
+  $(SDC_adu_chan) $(SDC_SHARED) $(APPROVED_CELLS) $(FLOW_LIB) $(LAYOUT_HOOKS) flow/stages/timing_model.tcl \
+  flow/adu_chan/setup.tcl $(LAYOUT_SETTINGS_adu_chan))))
+
+$(CHAN_DIR)/adu_chan_%.lib: $(CHAN_DIR)/model_%.inputs
+	$(call layout_session,adu_chan,model_$*,timing_model,MODEL_CORNER=$*)
+
+# The typical view is for sign-off only; the top's flow times slow and fast.
+abstracts: $(BLOCK_VIEWS_adu_top) $(CHAN_DIR)/adu_chan_typical.lib
+
+# ----------------------------------------------------------------------
+# Targets
+# ----------------------------------------------------------------------
+
+$(foreach level,$(LAYOUT_LEVELS),$(eval $(call level_stages,$(level))))
+
+floorplan: $(foreach level,$(LAYOUT_LEVELS),$(LAYOUT_DIR)/$(level)/floorplan.odb)
+place: $(foreach level,$(LAYOUT_LEVELS),$(LAYOUT_DIR)/$(level)/placed.odb)
+layout-images: $(foreach level,$(LAYOUT_LEVELS),$(foreach stage,floorplan placed,$(LAYOUT_DIR)/$(level)/$(stage).png))
+
+# ----------------------------------------------------------------------
+# Floorplan and scan check
+# ----------------------------------------------------------------------
+
+check-floorplan: place abstracts
+	CHECK_LEVEL=adu_chan CHECK_DEF=$(CHAN_DIR)/placed.def \
+	  $(OPENROAD_RUN) scripts/check_floorplan.tcl
+	CHECK_LEVEL=adu_top CHECK_DEF=$(LAYOUT_DIR)/adu_top/placed.def CHECK_LEFS=$(CHAN_DIR)/adu_chan.lef \
+	  $(OPENROAD_RUN) scripts/check_floorplan.tcl
