@@ -20,6 +20,37 @@ export BUILD THREADS
 include $(wildcard tools/*.mk)
 
 # ----------------------------------------------------------------------
+# Approved cells and Vt on placed databases
+# ----------------------------------------------------------------------
+
+.PHONY: cell-report-synth cell-report-placed
+
+cell-report-synth: synth
+	cat $(BUILD)/synth/adu_chan/cell_report.txt $(BUILD)/synth/adu_top/cell_report.txt
+
+cell-report-placed: place cells
+	$(PYTHON) scripts/cell_report.py $(BUILD)/layout/adu_chan/placed.def \
+	  --approved $(BUILD)/cells/approved.txt --report $(BUILD)/layout/adu_chan/cell_report.txt
+	$(PYTHON) scripts/cell_report.py $(BUILD)/layout/adu_top/placed.def \
+	  --approved $(BUILD)/cells/approved.txt --block adu_chan --report $(BUILD)/layout/adu_top/cell_report.txt
+
+# ----------------------------------------------------------------------
+# The project's own checks, each on an input that it must reject
+# ----------------------------------------------------------------------
+
+.PHONY: check-selftest
+
+check-selftest: cells
+	bash scripts/expect_fail.sh 2 $(PYTHON) scripts/approved_cells.py \
+	  --lib tests/cases/cells/stack_named_wrong.lib --out $(BUILD)/selftest/stack
+	bash scripts/expect_fail.sh 2 $(PYTHON) scripts/approved_cells.py \
+	  --lib tests/cases/cells/unclosed_cell.lib --out $(BUILD)/selftest/unclosed
+	bash scripts/expect_fail.sh 1 $(PYTHON) scripts/cell_report.py tests/cases/cells/outside_list.v \
+	  --approved $(BUILD)/cells/approved.txt
+	CHECK_LEVEL=adu_chan CHECK_DEF=tests/cases/floorplan_bad/adu_chan.def \
+	  bash scripts/expect_fail.sh 1 openroad -exit -no_splash scripts/check_floorplan.tcl
+
+# ----------------------------------------------------------------------
 # Protocol models
 # ----------------------------------------------------------------------
 

@@ -1,0 +1,60 @@
+#!/usr/bin/env bash
+# ----------------------------------------------------------------------
+# ci_checks.sh   Checks run on every landing
+# ----------------------------------------------------------------------
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+threads=${THREADS:-8}
+logs=build/ci
+mkdir -p "$logs"
+passed=0
+failed=0
+failures=()
+
+step() {
+  local name=$1
+  shift
+  local start=$SECONDS
+  echo "=== $name"
+  if "$@" >"$logs/$name.log" 2>&1; then
+    passed=$((passed + 1))
+    echo "PASS $name ($((SECONDS - start)) s)"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "FAIL $name ($((SECONDS - start)) s), last lines of $logs/$name.log:"
+    tail -n 25 "$logs/$name.log"
+  fi
+}
+
+# Sign-off function checks
+for level in adu_chan adu_top; do
+  step "signoff-$level" signoff run "signoff/$level.toml" -j "$threads" \
+    --only lock,design,bench,mutants --out "build/signoff/ci_$level"
+done
+
+# Approved cells, synthesis and placement at full size
+step cells make cells
+step check-selftest make check-selftest
+step synth make synth THREADS="$threads"
+step cell-report-synth make cell-report-synth
+step place make place THREADS="$threads"
+step cell-report-placed make cell-report-placed
+step floorplan-check make check-floorplan
+
+# Equivalence of the flow's last netlists
+step equiv make equiv THREADS="$threads"
+
+# Constraints and taps on the placed databases
+for level in adu_chan adu_top; do
+  step "early-$level" signoff run "signoff/$level.toml" -j "$threads" \
+    --early "build/layout/$level/placed.def" --out "build/signoff/early_$level"
+done
+
+echo
+if [ ${#failures[@]} -gt 0 ]; then
+  echo "failed: ${failures[*]}"
+fi
+echo "ci: $passed passed, $failed failed"
+[ "$failed" -eq 0 ]
