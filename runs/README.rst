@@ -1,0 +1,31 @@
+.. ----------------------------------------------------------------------
+.. README.rst   Table of runs and their records
+.. ----------------------------------------------------------------------
+
+==========
+Run table
+==========
+
+Each run that decided something has a short record in this folder. The
+table below gives the figures of each run at the stage it reached. Slacks
+are at the slow corner (SS, 0.63 V, 100 C) with 5% OCV and the setup
+uncertainty, from the flow's own timer; before the clock tree they use ideal
+clocks. Cell counts leave out taps and fill. Area is the standard-cell and
+macro area over the core.
+
+=====  ========  ==========  ============  ========  ========  ==========  =========  =====  ===========  ========
+Run    Level     Commit      Stage         WNS ps    TNS ps    Hold ps     Overflow   DRC    Area um2     Cells
+=====  ========  ==========  ============  ========  ========  ==========  =========  =====  ===========  ========
+R01    adu_chan  4cf1101     synthesis     -61.6     -1,059    --          --         --     5,661        25,240
+R01    adu_top   4cf1101     synthesis     -41.2     -197      --          --         --     3,926        29,016
+R02    adu_chan  8cce179     placed        +48.9     0         --          --         --     6,525        27,615
+R02    adu_top   8cce179     placed        +18.8     0         --          --         --     --           39,415
+=====  ========  ==========  ============  ========  ========  ==========  =========  =====  ===========  ========
+
+The records are:
+
+* R01, first synthesis and the window depth (``r01_window_depth.rst``);
+* R02, first placement of both levels (``r02_first_placement.rst``).
+
+The layout pictures in ``img/`` are drawn from each run's DEF by
+``scripts/layout_image.tcl`` and reduced to 32 colours.
