@@ -199,8 +199,10 @@ module chan_issue
   assign open_first   = (mode == MODE_SB) & compute_turn & ~(|normal_valid);
   assign open_second  = (mode == MODE_AB) & ~closing;
   // A waiting all-channel operation closes the batch once the compute
-  // entries ahead of it have left, since they arrived before it.
-  assign close_first  = (mode == MODE_ABPIM) & (normal_turn | idle_done | (allch_wait & ~compute_pending));
+  // entries ahead of it have left, since they arrived before it. The idle
+  // close is masked the same way, because the idle count still reads 8 in
+  // the cycle in which a new compute entry can already issue.
+  assign close_first  = (mode == MODE_ABPIM) & (normal_turn | ((idle_done | allch_wait) & ~compute_pending));
   assign close_second = (mode == MODE_AB) & closing;
 
   assign batch_switch = ~seq_fire & has_credit & (open_first | open_second | close_first | close_second);
@@ -344,6 +346,7 @@ module chan_issue
       assert (!(seq_go && !seq_allch && credit < 5'd2));
       assert (!(seq_go && seq_allch && credit < 5'd5));
       assert (!(issue_any && !has_credit));
+      assert (!(batch_switch && (compute_go || normal_go)));
     end
   end
 `endif
