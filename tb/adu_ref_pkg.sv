@@ -240,6 +240,7 @@ package adu_ref_pkg;
     // requests and elements in flight
     adu_record    link_q [LINKS][$];
     adu_request   port_q [PORTS][$];
+    longint       head_edge [PORTS];
     int           next_reqid [PORTS];
     longint       next_seq;
 
@@ -299,6 +300,7 @@ package adu_ref_pkg;
       end
       foreach (port_q[p]) begin
         port_q[p].delete();
+        head_edge[p]  = 0;
         next_reqid[p] = 0;
       end
       chan_shift = int'(CHAN_SHIFT_RESET);
@@ -742,6 +744,7 @@ package adu_ref_pkg;
         fail(at_edge, $sformatf("port %0d: completion credit for ID %0d in the cycle of its last command",
                              port, req.reqid));
       void'(port_q[port].pop_front());
+      head_edge[port] = at_edge;
       completed[port]++;
       if (at_edge - req.accept_edge > round_trip_max)
         round_trip_max = at_edge - req.accept_edge;
@@ -749,14 +752,22 @@ package adu_ref_pkg;
         round_trip_min = at_edge - req.accept_edge;
     endfunction
 
-    // A finished request must see its credit within a bounded time.
+    // A finished request must see its credit within a bounded time,
+    // counted from its last command or from the credit of the request
+    // ahead of it, whichever is later, because credits return in order.
     function void completion_deadline(longint at_edge, int limit);
-      foreach (port_q[p])
-        if (port_q[p].size() != 0 && port_q[p][0].remaining == 0 &&
-            at_edge - port_q[p][0].last_issue_edge == limit)
-          fail(at_edge, $sformatf("port %0d: no completion credit for ID %0d (tag %h, %0d elements, accepted at edge %0d) %0d cycles after its last command",
+      longint start;
+      foreach (port_q[p]) begin
+        if (port_q[p].size() == 0 || port_q[p][0].remaining != 0)
+          continue;
+        start = port_q[p][0].last_issue_edge;
+        if (head_edge[p] > start)
+          start = head_edge[p];
+        if (at_edge - start == limit)
+          fail(at_edge, $sformatf("port %0d: no completion credit for ID %0d (tag %h, %0d elements, accepted at edge %0d) %0d cycles after its last command or the credit ahead of it",
                                   p, port_q[p][0].reqid, port_q[p][0].word[REQ_TAG_LSB +: 16],
                                   port_q[p][0].elements, port_q[p][0].accept_edge, limit));
+      end
     endfunction
 
     function void final_check(longint at_edge);
