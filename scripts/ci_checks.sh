@@ -34,6 +34,11 @@ for level in adu_chan adu_top; do
     --only lock,design,bench,mutants --out "build/signoff/ci_$level"
 done
 
+# The bench in four states and the reset check
+step sim make sim
+step sim-xcheck make sim-xcheck
+step sim-xcheck-fail-case make sim-xcheck-fail-case
+
 # Approved cells, synthesis and placement at full size
 step cells make cells
 step check-selftest make check-selftest
@@ -45,6 +50,7 @@ step floorplan-check make check-floorplan
 
 # Equivalence of the flow's last netlists
 step equiv make equiv THREADS="$threads"
+step equiv-fail-case make equiv-fail-case THREADS="$threads"
 
 # Constraints and taps on the placed databases
 for level in adu_chan adu_top; do
