@@ -54,9 +54,16 @@ check-selftest: cells
 # Protocol models
 # ----------------------------------------------------------------------
 
-.PHONY: model
+.PHONY: model model-fail-case
 model:
 	bash model/run.sh
+
+# A barrier that ignores the phase must show the stale go
+model-fail-case:
+	mkdir -p $(BUILD)/model/seeded
+	sed -f tests/cases/model/plain_barrier.sed model/adu_msg.m > $(BUILD)/model/seeded/adu_msg_plain_barrier.m
+	! cmp -s model/adu_msg.m $(BUILD)/model/seeded/adu_msg_plain_barrier.m
+	bash scripts/expect_fail.sh 1 bash model/run.sh $(BUILD)/model/seeded/adu_msg_plain_barrier.m
 
 # ----------------------------------------------------------------------
 # Sign-off
