@@ -18,8 +18,7 @@ Section numbers below refer to the Selayar-ADU interface specification
 (interface) and the Selayar-ADU specification (specification). A covering
 test is a run ``+test=NAME`` of the top testbench, one of the two Murphi
 models in ``model/`` (the message model and the issue-pipeline model) or a
-sign-off check. None of them has run yet, and those that do not exist yet
-are marked planned.
+sign-off check.
 
 First review
 ============
@@ -44,9 +43,10 @@ The findings of the first review are given in the table below.
      - The window holds whole 64-bit entries and the command is muxed from
        flops, so an entry is read from its macro only once, when it refills
        the window (interface 6.1).
-     - ``+test=workload``, planned, whose ``cmd_per_kcycle`` must be at
-       least 990 after a 16-cycle credit stall. ``+test=backlog_drain``,
-       planned. The issue-pipeline model, planned.
+     - ``+test=workload``, whose ``cmd_per_kcycle`` must be at least 990
+       after a 16-cycle credit stall (1000 measured). ``+test=credits``,
+       which drains a single-bank backlog at the stated rate. The
+       issue-pipeline model at *W* = 1 and 2.
    * - DR-2
      - critical
      - Two ports offer all-channel operations in one cycle while the
@@ -56,7 +56,7 @@ The findings of the first review are given in the table below.
      - One all-channel arbiter takes one operation at a time, round robin
        over the ports. While it is pending no channel grants a normal
        element, and each keeps the credit it holds (interface 5.2).
-     - ``+test=allch_contend``, planned, with operations from two and from
+     - ``+test=allchannel``, with operations from two and from
        four ports at once under streaming traffic. The deadlock check of the
        message model.
    * - DR-3
@@ -69,8 +69,9 @@ The findings of the first review are given in the table below.
      - A sense-reversing barrier. Ready and go carry the phase of each
        partition's all-channel count, and go is taken only at a new phase
        (interface 7.1).
-     - ``+test=allch_back_to_back``, planned, with one partition held by a
-       withheld link credit. The message model.
+     - ``+test=allchannel``, back to back with one partition held by a
+       withheld link credit. The message model, which fails with the phase
+       compare removed (``make model-fail-case``).
    * - DR-4
      - critical
      - An AHB-Lite table write during a long ``ctl_clk`` reset is held until
@@ -83,7 +84,7 @@ The findings of the first review are given in the table below.
        ``ctl_clk`` side is in reset, and a new request waits for the
        acknowledge to be seen low (interface 9.1 and 10).
      - ``+test=reset_ctl``, ``+test=reset_fab`` and ``+test=reset_both``,
-       planned, each in mid-traffic with an access in the first cycle after
+       each in mid-traffic with an access in the first cycle after
        the reset.
    * - DR-5
      - major
@@ -93,8 +94,8 @@ The findings of the first review are given in the table below.
        all-bank-PIM mode at go and would need another sequence.
      - ``bar_ready`` needs both links in single-bank mode and 5 credits on
        each, enough for the whole lockstep sequence (interface 7.2).
-     - ``+test=allch_low_credit``, planned. A testbench assertion in every
-       run, planned, that all sixteen links drive each all-channel command in
+     - ``+test=allchannel``, with one link short of credits. A testbench
+       assertion in every run that all sixteen links drive each all-channel command in
        the same cycle.
    * - DR-6
      - major
@@ -104,8 +105,8 @@ The findings of the first review are given in the table below.
        batch's closing switches undo its mode.
      - ``bar_ready`` waits until every earlier element of both classes has
        issued and any open batch has been closed (interface 7.2).
-     - ``+test=allch_after_batch``, planned. The order check of the
-       issue-pipeline model, planned.
+     - ``+test=allchannel``, with 40 compute commands ahead of an
+       all-channel operation. The message model.
    * - DR-7
      - major
      - With ready raised after enqueue and a station on each barrier flight,
@@ -114,7 +115,7 @@ The findings of the first review are given in the table below.
      - ``bar_ready`` rises one edge after the partition input register when
        nothing earlier is pending, and the pick reads only flops. The edges
        are 10, 12 and 14 (specification 3.3 and 8.3).
-     - ``+test=latency``, planned, on the farthest channel with queues empty
+     - ``+test=latency``, on the farthest channel with queues empty
        for a normal request, a compute request and an all-channel operation.
    * - DR-8
      - major
@@ -125,8 +126,8 @@ The findings of the first review are given in the table below.
      - Each bank registers its current candidate and the one that follows
        if it issues, with the open row updated, and the grant selects
        between them. Credits are compared against picks still in flight.
-     - The ``+test=workload`` figure. A scoreboard check in every run,
-       planned, that no command issues twice. The issue-pipeline model.
+     - The ``+test=workload`` figure. A scoreboard check in every run that
+       no command issues twice. The issue-pipeline model.
    * - DR-9
      - major
      - A 93 x 116 um partition at 63% leaves 4,970 um2 for cells beside the
@@ -136,8 +137,9 @@ The findings of the first review are given in the table below.
      - The outline is now about 117 x 146 um (est.) and the die about
        1,016 x 170 um (est.), both to be derived again from the first
        scan-inserted synthesis (specification 8.1 and 8.2).
-     - The project's floorplan check of utilization on the placed and the
-       routed partition, planned.
+     - The project's floorplan check (``make check-floorplan``) of
+       utilization on the placed partition (run record R02); on the routed
+       partition once it is routed.
    * - DR-10
      - major
      - A partition draws about 1.9 W/mm2. With one source point a bump and
@@ -166,9 +168,9 @@ The findings of the first review are given in the table below.
      - The table macro moves to the north-west corner, mirrored, and the
        middle of the north edge holds the clock, ``in_*`` and ``cfg_*`` pins
        (specification 5.3).
-     - The project's floorplan check of pin sides and macro orientation,
-       planned. The partition's clock tree report in sign-off's timing
-       checks.
+     - The project's floorplan check of pin sides and macro orientation
+       (``make check-floorplan``). The partition's clock tree report in
+       sign-off's timing checks, once the tree is built.
 
 Second review
 =============
@@ -193,9 +195,9 @@ A second review of the revised plan found the four cases in the table below.
      - Any queue with a free window slot and an entry waiting in its macro is
        refilled, one refill a class a cycle, whether or not the queue has
        just issued (interface 6.1).
-     - ``+test=macro_refill``, planned, with an arrival that meets a refill
-       into an empty window. The deadlock check of the issue-pipeline model,
-       planned.
+     - ``+test=ordering``, with an arrival that meets a refill into an
+       empty window. The issue-pipeline model, which must reach this
+       collision.
    * - S-2
      - major
      - A steady stream of open-row hits in one bank lets row-grouping
@@ -203,8 +205,10 @@ A second review of the revised plan found the four cases in the table below.
        entry waits for as long as the stream lasts.
      - An entry may pass the oldest entry of its queue at most 4 times, after
        which only the oldest entry may issue from that queue (interface 6.3).
-     - ``+test=row_starve``, planned, in which the testbench counts the
-       passes of each oldest entry.
+     - ``+test=ordering``, in which the testbench counts the passes of each
+       oldest entry; at the chosen *W* = 1 no entry can pass another, so the
+       bench reaches no pass. The issue-pipeline model at *W* = 2 reaches the
+       limit.
    * - S-3
      - critical
      - A ``ctl_clk`` reset during a compute batch returns the issue stages to
@@ -217,9 +221,9 @@ A second review of the revised plan found the four cases in the table below.
        a switch to all-bank and a switch to single-bank in lockstep through
        the barrier, and ``req_ready`` rises only after it (interface 6.5 and
        6.6).
-     - ``+test=reset_ctl_batch``, planned, with the reset in mid-batch. It
-       checks the lockstep sequence before ``req_ready`` rises and that no
-       command is sent without a credit.
+     - ``+test=reset_ctl``, with the reset in mid-batch and the memory
+       model's mode kept through it. It checks the lockstep sequence before
+       ``req_ready`` rises and that no command is sent without a credit.
    * - S-4
      - major
      - All-bank compute commands of one pseudo-channel can sit in different
@@ -227,5 +231,5 @@ A second review of the revised plan found the four cases in the table below.
        bank rotation could run a later PIM operation ahead of an earlier one.
      - The compute commands of a pseudo-channel issue in arrival order,
        whichever bank queue holds them (interface 6.2).
-     - ``+test=compute_order``, planned. The order check of the
-       issue-pipeline model, planned.
+     - ``+test=ordering``, with compute entries in two banks. The
+       issue-pipeline model.

@@ -319,6 +319,10 @@ window when its queue has a free window slot, no older entry of the queue is
 waiting in the macro, and the class's window write bus is free. A queue with
 a free window slot and an entry that waits in the macro is refilled from the
 macro, one refill a class a cycle, whether or not the queue has just issued.
+A refill read in flight holds its window slot, so no second read is started
+for it. A slot freed by a command becomes free for an arriving entry in the
+cycle after that command, so at *W* = 1 a stream to one bank issues one
+command every three cycles.
 A refill takes three cycles from the issue that frees the slot to the first
 cycle in which the refilled entry can issue, so a bank that issues from a
 backlog in its macro issues *W* commands every max(*W*, 3) cycles.
@@ -344,8 +348,9 @@ Normal pick
 
 Each bank has an open row, the row of the last normal command issued to it,
 and none after reset. A bank's candidate is the oldest window entry of its
-normal queue that hits the open row and has no older window entry to the same
-row and column; where no entry hits, the oldest entry. An entry may pass the
+normal queue that hits the open row, arrived before every compute entry that
+is still waiting, and has no older window entry to the same row and column;
+where no entry hits, the oldest entry. An entry may pass the
 oldest entry of its queue at most 4 times. After the fourth pass only the
 oldest entry may issue from that queue.
 
