@@ -18,6 +18,7 @@ export BUILD THREADS
 # ----------------------------------------------------------------------
 
 include $(wildcard tools/*.mk)
+include scripts/flat_timing.mk
 
 # ----------------------------------------------------------------------
 # Approved cells and Vt on placed databases
