@@ -27,14 +27,21 @@ set repair_dont_use {*_ASAP7_75t_SL}
 
 # The die follows from the partition outline: eight partitions with 10 um
 # channels and 5 um ends, a 4 um strip south of them for the link port
-# buffers, and a 20 um band north of them for the top's own logic.
+# buffers, and a band north of them for the top's own logic and flights.
+# The band is sized by its horizontal wires. About 1,200 nets cross each
+# vertical cut through its middle half, and a band of 20 um left 7,400
+# tracks of global routing overflow there, while M6 over the partitions
+# stayed below a quarter full. Each um of band adds about 27 usable tracks
+# on M4 and M6. At 32 um 70 tracks were still over, and at 36 um the
+# last 21 lie over a partition's north edge. The band then holds the top's
+# 5,800 um2 of cells and taps at about 36% along its central 450 um.
 set partition_master  adu_chan
 set partition_pattern *chan*
 set partition_count   8
 set channel_width     10.0
 set end_width         5.0
 set south_strip       4.0
-set north_band        20.0
+set north_band        36.0
 set core_margin       0.54
 set site_name         asap7sc7p5t
 

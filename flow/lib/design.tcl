@@ -120,8 +120,13 @@ proc report_stage {name} {
   set area 0.0
   set cells 0
   set taps 0
+  set fill 0
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
+    if {[$master getType] eq "CORE_SPACER"} {
+      incr fill
+      continue
+    }
     set area [expr {$area + double([$master getWidth]) * [$master getHeight] / 1e6}]
     switch [$master getType] {
       CORE_WELLTAP { incr taps }
@@ -133,7 +138,52 @@ proc report_stage {name} {
   puts $stream [format "%-16s %s" stage $name]
   puts $stream [format "%-16s %d" cells $cells]
   puts $stream [format "%-16s %d" taps $taps]
+  puts $stream [format "%-16s %d" fill $fill]
   puts $stream [format "%-16s %.1f" core_area_um2 $core_area]
   puts $stream [format "%-16s %.1f" utilization_pct [expr {100.0 * $area / $core_area}]]
   close $stream
+}
+
+# Setup slack and TNS at the slow corner, hold slack at the fast corner,
+# clock figures once the tree is built, and the worst paths of both
+proc report_stage_timing {name clocks} {
+  global results_dir
+  set stream [open $results_dir/$name.timing w]
+  puts $stream [format "%-20s %.1f" wns_ps [worst_slack -max -corner slow]]
+  puts $stream [format "%-20s %.1f" tns_ps [total_negative_slack -max -corner slow]]
+  puts $stream [format "%-20s %.1f" hold_wns_ps [worst_slack -min -corner fast]]
+  puts $stream [format "%-20s %.1f" hold_tns_ps [total_negative_slack -min -corner fast]]
+  if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    foreach clock $clocks {
+      dict for {corner figures} [clock_figures $clock] {
+        dict with figures {
+          puts $stream [format "%-28s %.1f" ${clock}_insertion_${corner}_ps $mean]
+          puts $stream [format "%-28s %.1f" ${clock}_earliest_${corner}_ps $min]
+          puts $stream [format "%-28s %.1f" ${clock}_latest_${corner}_ps $max]
+          puts $stream [format "%-28s %.1f" ${clock}_skew_${corner}_ps $spread]
+        }
+      }
+    }
+    # Earliest and latest arrival at every register, those inside blocks
+    # by their timing views, derates included
+    file delete -force $results_dir/$name.clock
+    foreach corner {slow fast} {
+      report_clock_latency -include_internal_latency -corner $corner -digits 1 \
+        >> $results_dir/$name.clock
+    }
+  }
+  close $stream
+  report_checks -path_delay max -corner slow -group_path_count 10 -fields {fanout cap slew} \
+    > $results_dir/$name.paths
+  report_checks -path_delay min -corner fast -group_path_count 10 -fields {fanout cap slew} \
+    > $results_dir/$name.hold_paths
+}
+
+# Markers left in a router violation report
+proc count_route_markers {report_file} {
+  if {![file exists $report_file]} { return 0 }
+  set stream [open $report_file]
+  set count [regexp -all -line {^\s*violation type} [read $stream]]
+  close $stream
+  return $count
 }

@@ -35,21 +35,28 @@ proc require_macros {insts count what} {
   }
 }
 
-# Places a macro with its lower-left corner at x y (um) in the given
-# orientation, snapped down to the site and row grid, and fixes it.
+# Places a macro with its lower-left corner near x y (um) in the given
+# orientation and fixes it. The placer moves it by less than a track so
+# that its pins lie on the routing tracks, which the router needs to reach
+# them. Where that move leaves the core, the macro is aimed further in.
 proc place_macro_at {inst x y orient} {
-  set block  [ord::get_db_block]
-  set dbu    [$block getDbUnitsPerMicron]
-  set row    [lindex [$block getRows] 0]
-  set site   [$row getSite]
-  set x_step [$site getWidth]
-  set y_step [$site getHeight]
-  set core   [$block getCoreArea]
-  set x_dbu  [expr {[$core xMin] + int(floor(($x * $dbu - [$core xMin]) / double($x_step))) * $x_step}]
-  set y_dbu  [expr {[$core yMin] + int(floor(($y * $dbu - [$core yMin]) / double($y_step))) * $y_step}]
-  $inst setOrient $orient
-  $inst setLocation $x_dbu $y_dbu
-  $inst setPlacementStatus FIRM
+  set block [ord::get_db_block]
+  set dbu   [expr {double([$block getDbUnitsPerMicron])}]
+  set core  [$block getCoreArea]
+  for {set attempt 1} {$attempt <= 10} {incr attempt} {
+    $inst setPlacementStatus PLACED
+    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient
+    set box [$inst getBBox]
+    set shift_x [expr {(max(0, [$core xMin] - [$box xMin]) - max(0, [$box xMax] - [$core xMax])) / $dbu}]
+    set shift_y [expr {(max(0, [$core yMin] - [$box yMin]) - max(0, [$box yMax] - [$core yMax])) / $dbu}]
+    if {$shift_x == 0 && $shift_y == 0} {
+      $inst setPlacementStatus FIRM
+      return
+    }
+    set x [expr {$x + $shift_x + 0.01 * $attempt * (($shift_x > 0) - ($shift_x < 0))}]
+    set y [expr {$y + $shift_y + 0.01 * $attempt * (($shift_y > 0) - ($shift_y < 0))}]
+  }
+  error "macro [$inst getName] finds no place on its tracks inside the core"
 }
 
 proc macro_width {inst} {

@@ -1,0 +1,15 @@
+# ----------------------------------------------------------------------
+# route.tcl   Top level routing settings
+# ----------------------------------------------------------------------
+
+# Share of each layer's tracks that global routing keeps back for pin
+# access and the detailed router's detours. The partitions block M1 to
+# M5, so the top crosses them on M6 and M7 alone. These two layers reach
+# no cell pin and keep all their tracks.
+set layer_adjustments  {M2-M5 0.25 M6-M7 0.0}
+set route_top_layer    M7
+
+set filler_masters     {}
+foreach vt {R L SL} {
+  lappend filler_masters FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+}

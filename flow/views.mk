@@ -1,0 +1,47 @@
+# ----------------------------------------------------------------------
+# views.mk   GDS merge and bump sources of both levels
+# ----------------------------------------------------------------------
+
+PLATFORM_DIR    := $(FLOW_HOME)/platforms/asap7
+KIT_TECH_LEF    := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+KIT_CELL_LEFS   := $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+KIT_CELL_GDS    := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+KIT_LAYOUT_TECH := $(PLATFORM_DIR)/KLayout/asap7.lyt
+MACRO_LEFS      := $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+
+# The kit ships no layout for the queue and table macros, so they stay
+# empty cells in the GDS and sign-off treats them as black boxes.
+GDS_EMPTY_CELLS := fake.*
+
+GDS_LEFS_adu_chan  := $(MACRO_LEFS)
+GDS_CELLS_adu_chan :=
+GDS_LEFS_adu_top   := $(CHAN_DIR)/adu_chan.lef
+GDS_CELLS_adu_top  := $(CHAN_DIR)/final.gds
+
+.PHONY: gds power-sources
+gds: $(foreach level,$(LAYOUT_LEVELS),$(LAYOUT_DIR)/$(level)/final.gds)
+power-sources: $(LAYOUT_DIR)/adu_top/power_sources.toml
+
+# ----------------------------------------------------------------------
+# GDS merge
+# ----------------------------------------------------------------------
+
+# KLayout looks for relative LEF and GDS paths beside the DEF, so every
+# path is given in full.
+define level_gds
+$(LAYOUT_DIR)/$(1)/final.gds: $(LAYOUT_DIR)/$(1)/final.def $(GDS_LEFS_$(1)) $(GDS_CELLS_$(1)) scripts/merge_gds.py
+	$(PYTHON) scripts/merge_gds.py --def $$< --tech $(KIT_LAYOUT_TECH) --out $$@ \
+	  $(foreach lef,$(KIT_TECH_LEF) $(KIT_CELL_LEFS) $(GDS_LEFS_$(1)),--lef $(abspath $(lef))) \
+	  $(foreach gds,$(GDS_CELLS_$(1)) $(KIT_CELL_GDS),--gds $(abspath $(gds))) \
+	  --allow-empty '$(GDS_EMPTY_CELLS)'
+endef
+
+$(foreach level,$(LAYOUT_LEVELS),$(eval $(call level_gds,$(level))))
+
+# ----------------------------------------------------------------------
+# Bump sources for the top's IR check
+# ----------------------------------------------------------------------
+
+$(LAYOUT_DIR)/adu_top/power_sources.toml: $(LAYOUT_DIR)/adu_top/final.def $(CHAN_DIR)/adu_chan.lef scripts/bump_sources.tcl
+	SOURCES_DEF=$< SOURCES_LEFS=$(CHAN_DIR)/adu_chan.lef SOURCES_OUT=$@ \
+	  $(OPENROAD_RUN) -log $(@:.toml=.log) scripts/bump_sources.tcl > /dev/null
