@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------
-# layout.mk   Floorplan, scan and placement stages with laypnr
+# layout.mk   Layout stages of both levels with laypnr
 # ----------------------------------------------------------------------
 
 LAYOUT_DIR      := $(BUILD)/layout
@@ -22,9 +22,9 @@ LAYOUT_SETTINGS_adu_chan ?=
 LAYOUT_SETTINGS_adu_top  ?=
 
 FLOW_LIB := flow/lib/design.tcl flow/lib/macros.tcl flow/lib/pins.tcl \
-            flow/lib/grid.tcl flow/lib/scan.tcl
+            flow/lib/grid.tcl flow/lib/scan.tcl flow/lib/clock.tcl
 
-.PHONY: floorplan place abstracts layout-images check-floorplan FORCE
+.PHONY: floorplan place route abstracts layout-images check-floorplan FORCE
 
 # ----------------------------------------------------------------------
 # Content-based rebuild
@@ -83,8 +83,28 @@ $(call stage_inputs,$(1),placed,$(LAYOUT_DIR)/$(1)/stitched.odb $(SDC_$(1)) $(SD
   $(FLOW_LIB) $(LAYOUT_HOOKS) flow/stages/place.tcl flow/$(1)/setup.tcl $(LAYOUT_SETTINGS_$(1)) flow/$(1)/place.tcl)
 $(call stage_run,$(1),placed,place)
 
+$(call stage_inputs,$(1),clock_tree,$(LAYOUT_DIR)/$(1)/placed.odb $(SDC_$(1)) $(SDC_SHARED) $(APPROVED_CELLS) \
+  $(FLOW_LIB) $(LAYOUT_HOOKS) flow/stages/clock_tree.tcl flow/$(1)/setup.tcl $(LAYOUT_SETTINGS_$(1)) flow/$(1)/clock.tcl)
+$(call stage_run,$(1),clock_tree,clock_tree)
+
+$(call stage_inputs,$(1),global_route,$(LAYOUT_DIR)/$(1)/clock_tree.odb $(SDC_$(1)) $(SDC_SHARED) $(APPROVED_CELLS) \
+  $(FLOW_LIB) $(LAYOUT_HOOKS) flow/stages/global_route.tcl flow/$(1)/setup.tcl $(LAYOUT_SETTINGS_$(1)) \
+  flow/$(1)/clock.tcl flow/$(1)/route.tcl)
+$(call stage_run,$(1),global_route,global_route)
+
+$(call stage_inputs,$(1),routed,$(LAYOUT_DIR)/$(1)/global_route.odb $(SDC_$(1)) $(SDC_SHARED) $(APPROVED_CELLS) \
+  $(FLOW_LIB) $(LAYOUT_HOOKS) flow/stages/detailed_route.tcl flow/$(1)/setup.tcl $(LAYOUT_SETTINGS_$(1)) \
+  flow/$(1)/clock.tcl flow/$(1)/route.tcl)
+$(call stage_run,$(1),routed,detailed_route)
+
+$(call stage_inputs,$(1),final,$(LAYOUT_DIR)/$(1)/routed.odb $(SDC_$(1)) $(SDC_SHARED) $(APPROVED_CELLS) \
+  $(FLOW_LIB) $(LAYOUT_HOOKS) flow/stages/final.tcl flow/$(1)/setup.tcl $(LAYOUT_SETTINGS_$(1)) \
+  flow/$(1)/clock.tcl flow/$(1)/route.tcl)
+$(call stage_run,$(1),final,final)
+
 $(LAYOUT_DIR)/$(1)/%.def: $(LAYOUT_DIR)/$(1)/%.odb ;
 $(LAYOUT_DIR)/$(1)/placed.v: $(LAYOUT_DIR)/$(1)/placed.odb ;
+$(LAYOUT_DIR)/$(1)/final.v $(LAYOUT_DIR)/$(1)/final.spef: $(LAYOUT_DIR)/$(1)/final.odb ;
 
 $(LAYOUT_DIR)/$(1)/%.png: $(LAYOUT_DIR)/$(1)/%.def scripts/layout_image.tcl
 	IMAGE_DEF=$$< IMAGE_PNG=$$@ IMAGE_LEFS="$(filter %.lef,$(BLOCK_VIEWS_$(1)))" \
@@ -99,12 +119,14 @@ endef
 CHAN_DIR := $(LAYOUT_DIR)/adu_chan
 BLOCK_VIEWS_adu_top := $(CHAN_DIR)/adu_chan.lef $(CHAN_DIR)/adu_chan_slow.lib $(CHAN_DIR)/adu_chan_fast.lib
 
-$(eval $(call stage_inputs,adu_chan,abstract,$(CHAN_DIR)/floorplan.odb $(FLOW_LIB) $(LAYOUT_HOOKS) \
+# The views are written from the routed partition, so that the top sees
+# its clock insertion delay and the wires of its port paths.
+$(eval $(call stage_inputs,adu_chan,abstract,$(CHAN_DIR)/final.odb $(FLOW_LIB) $(LAYOUT_HOOKS) \
   flow/stages/abstract.tcl flow/adu_chan/setup.tcl $(LAYOUT_SETTINGS_adu_chan)))
 $(CHAN_DIR)/adu_chan.lef: $(CHAN_DIR)/abstract.inputs
 	$(call layout_session,adu_chan,abstract,abstract)
 
-$(foreach corner,slow typical fast,$(eval $(call stage_inputs,adu_chan,model_$(corner),$(CHAN_DIR)/placed.odb \
+$(foreach corner,slow typical fast,$(eval $(call stage_inputs,adu_chan,model_$(corner),$(CHAN_DIR)/final.odb \
   $(SDC_adu_chan) $(SDC_SHARED) $(APPROVED_CELLS) $(FLOW_LIB) $(LAYOUT_HOOKS) flow/stages/timing_model.tcl \
   flow/adu_chan/setup.tcl $(LAYOUT_SETTINGS_adu_chan))))
 
@@ -122,7 +144,10 @@ $(foreach level,$(LAYOUT_LEVELS),$(eval $(call level_stages,$(level))))
 
 floorplan: $(foreach level,$(LAYOUT_LEVELS),$(LAYOUT_DIR)/$(level)/floorplan.odb)
 place: $(foreach level,$(LAYOUT_LEVELS),$(LAYOUT_DIR)/$(level)/placed.odb)
-layout-images: $(foreach level,$(LAYOUT_LEVELS),$(foreach stage,floorplan placed,$(LAYOUT_DIR)/$(level)/$(stage).png))
+route: $(foreach level,$(LAYOUT_LEVELS),$(LAYOUT_DIR)/$(level)/final.odb)
+layout-images: $(foreach level,$(LAYOUT_LEVELS),$(foreach stage,floorplan placed final,$(LAYOUT_DIR)/$(level)/$(stage).png))
+
+include flow/views.mk
 
 # ----------------------------------------------------------------------
 # Floorplan and scan check

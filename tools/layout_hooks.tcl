@@ -11,3 +11,12 @@
 if {$level eq "adu_top" && $stage in {global_place place}} {
   set_opt_config -area_per_period 20
 }
+
+# Noise cures
+# laypnr's repairs buffer nets that run over hardened blocks and that
+# neighbours may disturb, which no limit of this project asks for. On the
+# top's first global route that took 24,345 buffers and crowded the band,
+# so the cures are turned off at both levels.
+if {$stage ni {floorplan scan_swap global_place scan_stitch place timing_model}} {
+  set_signoff_parts -noise_cures 0
+}
