@@ -146,6 +146,9 @@ if {$sdc_mode eq "flow"} {
     set_multicycle_path -setup 11 -from $test_inputs
     # Hold of the same paths, moved back with the setup edge
     set_multicycle_path -hold 10 -from $test_inputs
+    # The same pace holds into the fab_clk registers. Without this bound the
+    # crossing's one-period limit between the clocks would apply to scan_en.
+    set_max_delay [expr {11 * $ctl_period}] -from $test_inputs -to [get_clocks fab_clk]
 }
 
 # ----------------------------------------------------------------------
