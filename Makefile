@@ -10,6 +10,7 @@ BUILD       ?= build
 THREADS     ?= 8
 LEVELS      := adu_chan adu_top
 PYTHON      ?= python3
+KIT         := $(FLOW_HOME)/platforms/asap7
 
 export BUILD THREADS
 
@@ -24,7 +25,7 @@ include scripts/flat_timing.mk
 # Approved cells and Vt on placed databases
 # ----------------------------------------------------------------------
 
-.PHONY: cell-report-synth cell-report-placed
+.PHONY: cell-report-synth cell-report-placed cell-report-routed
 
 cell-report-synth: synth
 	cat $(BUILD)/synth/adu_chan/cell_report.txt $(BUILD)/synth/adu_top/cell_report.txt
@@ -34,6 +35,12 @@ cell-report-placed: place cells
 	  --approved $(BUILD)/cells/approved.txt --report $(BUILD)/layout/adu_chan/cell_report.txt
 	$(PYTHON) scripts/cell_report.py $(BUILD)/layout/adu_top/placed.def \
 	  --approved $(BUILD)/cells/approved.txt --block adu_chan --report $(BUILD)/layout/adu_top/cell_report.txt
+
+cell-report-routed: route cells
+	$(PYTHON) scripts/cell_report.py $(BUILD)/layout/adu_chan/final.def \
+	  --approved $(BUILD)/cells/approved.txt --report $(BUILD)/layout/adu_chan/final_cell_report.txt
+	$(PYTHON) scripts/cell_report.py $(BUILD)/layout/adu_top/final.def \
+	  --approved $(BUILD)/cells/approved.txt --block adu_chan --report $(BUILD)/layout/adu_top/final_cell_report.txt
 
 # ----------------------------------------------------------------------
 # The project's own checks, each on an input that it must reject
@@ -50,6 +57,24 @@ check-selftest: cells
 	  --approved $(BUILD)/cells/approved.txt
 	CHECK_LEVEL=adu_chan CHECK_DEF=tests/cases/floorplan_bad/adu_chan.def \
 	  bash scripts/expect_fail.sh 1 openroad -exit -no_splash scripts/check_floorplan.tcl
+	bash scripts/expect_fail.sh 1 $(PYTHON) scripts/check_flow_results.py adu_chan \
+	  --dir tests/cases/flow_results
+	SOURCES_DEF=tests/cases/layout/grid_without_vss.def SOURCES_OUT=$(BUILD)/selftest/sources.toml \
+	  bash scripts/expect_fail.sh 1 openroad -exit -no_splash scripts/bump_sources.tcl
+	bash scripts/expect_fail.sh 1 $(PYTHON) scripts/merge_gds.py \
+	  --def tests/cases/layout/macro_without_gds.def --tech $(KIT)/KLayout/asap7.lyt \
+	  --lef $(KIT)/lef/asap7_tech_1x_201209.lef --lef $(KIT)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+	  --gds $(KIT)/gds/asap7sc7p5t_28_R_220121a.gds --out $(BUILD)/selftest/macro_without_gds.gds
+
+# ----------------------------------------------------------------------
+# Flow results: slack, hold and router violations of each routed level
+# ----------------------------------------------------------------------
+
+.PHONY: check-flow
+
+check-flow: route
+	$(PYTHON) scripts/check_flow_results.py adu_chan --dir $(BUILD)/layout/adu_chan
+	$(PYTHON) scripts/check_flow_results.py adu_top --dir $(BUILD)/layout/adu_top
 
 # ----------------------------------------------------------------------
 # Protocol models

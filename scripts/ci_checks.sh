@@ -46,11 +46,21 @@ step synth make synth THREADS="$threads"
 step cell-report-synth make cell-report-synth
 step place make place THREADS="$threads"
 step cell-report-placed make cell-report-placed
+step route make route gds THREADS="$threads"
+step check-flow make check-flow
+step cell-report-routed make cell-report-routed
 step floorplan-check make check-floorplan
 
 # Equivalence of the flow's last netlists
 step equiv make equiv THREADS="$threads"
 step equiv-fail-case make equiv-fail-case THREADS="$threads"
+
+# Scan shift through every chain and flat timing across the hierarchy
+step scan-shift make scan-shift SCAN_NETLIST_adu_chan=build/layout/adu_chan/final.v \
+  SCAN_NETLIST_adu_top=build/layout/adu_top/final.v
+step scan-selftest make scan-selftest
+step flat-timing make flat-timing
+step flat-selftest make flat-selftest
 
 # Constraints and taps on the placed databases
 for level in adu_chan adu_top; do
