@@ -20,12 +20,15 @@ R01    adu_chan  4cf1101     synthesis     -61.6     -1,059    --          --   
 R01    adu_top   4cf1101     synthesis     -41.2     -197      --          --         --     3,926        29,016
 R02    adu_chan  8cce179     placed        +48.9     0         --          --         --     6,525        27,615
 R02    adu_top   8cce179     placed        +18.8     0         --          --         --     --           39,415
+R03    adu_chan  2440644     routed        +28.4     0         +7.2        0          0      --           29,453
+R03    adu_top   2440644     routed        +19.4     0         +7.7        3 tracks   0      --           38,398
 =====  ========  ==========  ============  ========  ========  ==========  =========  =====  ===========  ========
 
 The records are:
 
 * R01, first synthesis and the window depth (``r01_window_depth.rst``);
-* R02, first placement of both levels (``r02_first_placement.rst``).
+* R02, first placement of both levels (``r02_first_placement.rst``);
+* R03, clock trees and routing of both levels (``r03_first_route.rst``).
 
 The layout pictures in ``img/`` are drawn from each run's DEF by
 ``scripts/layout_image.tcl`` and reduced to 32 colours.
