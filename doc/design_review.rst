@@ -134,12 +134,15 @@ The findings of the first review are given in the table below.
        macros' 1,826 um2. The scan flops of whole-entry windows and the
        other cells already take about 7,980 um2 at synthesis, before hold
        buffers and growth.
-     - The outline is now about 117 x 146 um (est.) and the die about
-       1,016 x 170 um (est.), both to be derived again from the first
-       scan-inserted synthesis (specification 8.1 and 8.2).
-     - The project's floorplan check (``make check-floorplan``) of
-       utilization on the placed partition (run record R02); on the routed
-       partition once it is routed.
+     - The outline is derived in the floorplan stage from the netlist, as
+       the cell area with scan flops and 8% growth plus the macros, over 63%
+       less the taps' share, at a height of 1.25 times the width. At
+       *W* = 1, with 8,411 flops, this gives a partition of 93.69 x
+       116.91 um and a die of 830.63 x 158.22 um (specification 8.1 and
+       8.2, run record R03).
+     - The project's floorplan check (``make check-floorplan``), which
+       passes on the placed partition at 60.8% utilization. The routed
+       partition is at 62.8% (run record R03).
    * - DR-10
      - major
      - A partition draws about 1.9 W/mm2. With one source point a bump and
@@ -169,8 +172,10 @@ The findings of the first review are given in the table below.
        middle of the north edge holds the clock, ``in_*`` and ``cfg_*`` pins
        (specification 5.3).
      - The project's floorplan check of pin sides and macro orientation
-       (``make check-floorplan``). The partition's clock tree report in
-       sign-off's timing checks, once the tree is built.
+       (``make check-floorplan``), which passes. The partition's tree is
+       built from the clock pin at x = 46.86 um, clear of the table macro,
+       with 216 ps of insertion delay and 52 ps of skew at SS (run record
+       R03).
 
 Second review
 =============

@@ -12,41 +12,71 @@ The block
 =========
 
 Selayar-ADU is delivered as one hard block, ``adu_top``, which contains eight
-copies of the hardened channel partition ``adu_chan``. It is about
-1,016 x 170 um (est.) and is placed in the strip between the fabric to the
-north and the HBM controller row to the south, whose command links it abuts.
-Its ports are listed in the Selayar-ADU interface specification, section 2,
-and their positions on the block's edges in the Selayar-ADU specification,
+copies of the hardened channel partition ``adu_chan``. The block is 830.63 x
+158.22 um and each partition 93.69 x 116.91 um (run record R03). It is placed
+in the strip between the fabric to the north and the HBM controller row to
+the south, whose command links it abuts.
+
+The block has 2,301 signal pins, all on M5. The 1,184 ``cmd_*`` pins lie on
+the south edge, each straight below the partition pin that drives or receives
+it. The fabric, AHB-Lite, clock, reset and test pins, 1,117 in all, lie on the
+north edge, with ``ctl_clk`` at its centre (x = 415.31 um) and the AHB-Lite
+pins, ``fab_clk`` and ``fab_rst_n`` within its first 40 um from the west end.
+``VDD`` and ``VSS`` are reached only through the bumps on the M9 straps
+(section 6). The ports are listed in the Selayar-ADU interface specification,
+section 2, and their positions on the edges in the Selayar-ADU specification,
 section 5.2. A figure marked *est.* has not yet been measured on a layout.
 
 Views
 =====
 
-The views delivered for each level are given in the table below. The top's
-views include its eight partitions. The partition's views are delivered for
-timing and debug at the top and are not needed to place the block.
+The views of each level are written by the make targets in the table below,
+into ``build/layout/adu_chan/`` and ``build/layout/adu_top/``. The top's GDS
+includes its eight partitions. The partition's views are delivered for timing
+and debug at the top and are not needed to place the block.
 
-============  ================================  ===================================
-View          Corners or modes                  Notes
-============  ================================  ===================================
-GDS           none                              the top's GDS contains the
-                                                partitions and the macros
-LEF           none                              pins on M5, obstructions on M1 to
-                                                M7, power on M8 and M9 at the top
-Liberty       SS 0.63 V 100 C, FF 0.77 V 0 C    one view a corner
-Netlist       none                              Verilog after routing, with the
-                                                partitions and macros as cells
-SPEF          SS and FF                         one a corner, for each level
-SDC           func, shift                       the constraints that the block was
-                                                closed with
-Cell reports  none                              approved-cell and Vt reports for
-                                                each level, and the script that
-                                                derives the approved list
-============  ================================  ===================================
+============  ========  ===============================  ===========================  ===============================
+View          Level     Target                           File                         Contents
+============  ========  ===============================  ===========================  ===============================
+GDS           both      ``make gds``                     ``final.gds``                the routed layout, the top's
+                                                                                      with the partitions' GDS merged
+                                                                                      in
+LEF           adu_chan  ``make abstracts``               ``adu_chan.lef``             signal and supply pins on M5,
+                                                                                      M1 to M5 blocked over the whole
+                                                                                      partition
+Liberty       adu_chan  ``make abstracts``               ``adu_chan_slow.lib``,       SS 0.63 V 100 C, TT 0.70 V
+                                                         ``adu_chan_typical.lib``,    25 C and FF 0.77 V 0 C, from
+                                                         ``adu_chan_fast.lib``        the routed partition
+Netlist       both      ``make route``                   ``final.v``                  Verilog after routing, without
+                                                                                      taps and fill, with the macros
+                                                                                      and partitions as cells
+SPEF          both      ``make route``                   ``final.spef``               one extraction a level, read at
+                                                                                      both corners
+Cell reports  both      ``make cell-report-routed``      ``final_cell_report.txt``    approved-list and Vt counts of
+                                                                                      the routed layout
+Bump sources  adu_top   ``make power-sources``           ``power_sources.toml``       the M9 points of every bump
+============  ========  ===============================  ===========================  ===============================
 
-The Liberty views are written from constraints without a driving cell on the
-clock port. The delay of the chip's own driver of ``ctl_clk`` and
-``fab_clk`` must therefore be timed at the chip level.
+The kit has one extraction rule set for ASAP7, so one SPEF serves both
+corners. The typical Liberty view is used by sign-off only. The approved list
+is written by ``make cells`` into ``build/cells/approved.txt`` by
+``scripts/approved_cells.py``, which derives it from the installed libraries.
+
+The queue and table macros are empty cells in both GDS files, because the kit
+has no layout of them. The chip's GDS merge must supply them or treat them as
+black boxes.
+
+No make target writes SDC. The constraints that the block was closed with are
+the mode files in ``constraints/`` (``adu_top_func.sdc``,
+``adu_top_shift.sdc``, ``adu_chan_func.sdc`` and ``adu_chan_shift.sdc``).
+Each reads its level's flow constraints and ``adu_common.sdc``, which reads
+the sign-off command's SDC procedures to count the port budgets from the mean
+clock arrival. They must therefore be read in the block's checkout, on a
+machine where that command is installed.
+
+The Liberty views are written from constraints without a driving cell on any
+input. The delay of the chip's own drivers, those of ``ctl_clk`` and
+``fab_clk`` included, must therefore be timed at the chip level.
 
 Clocks and resets
 =================
@@ -76,11 +106,13 @@ depth, so they leave reset together. Either domain may be reset alone. What
 each reset does at the ports is given in the interface specification,
 section 10.
 
-The block's Liberty gives the clock insertion delay from each clock pin to
-the registers. The port budgets of section 7 are counted from the mean clock
-arrival at the block's registers, so the chip's clock tree must deliver
-``ctl_clk`` to the block earlier than to its own registers by that insertion
-delay. Skew inside the block, across its partitions, is held within 120 ps.
+The port budgets of section 7 are counted from the mean clock arrival at the
+block's registers. The insertion delay from the ``ctl_clk`` pin to the top's
+own registers is 473 ps at SS and 282 ps at FF, and from the ``fab_clk`` pin
+104 ps and 64 ps (run record R03). The chip's clock tree must therefore
+deliver each clock to the block earlier than to its own registers by that
+delay. Skew inside the block, across its partitions and the top, is held
+within 120 ps and measured at 75.7 ps at SS (run record R03).
 
 Controller links
 ================
@@ -128,8 +160,10 @@ Both clocks shift at 100 MHz. ``scan_mode`` is held high for the whole test
 and ``scan_en`` is high while shifting. In functional use both are tied low.
 Because the partitions are identical, one pattern set for ``adu_chan`` is
 loaded into all eight through the broadcast inputs, and each partition's
-responses are compared on its own outputs. The length of each chain will be
-given in the scan report of the first routed run.
+responses are compared on its own outputs. Each partition chain holds 175 or
+176 flops, each of the top's ``ctl_clk`` chains 361 or 362 and its
+``fab_clk`` chain 91 (run record R03). The scan shift simulation shifts
+through all 405 chains of the routed netlists and passes.
 
 Power
 =====
@@ -137,12 +171,14 @@ Power
 The block has one supply of each kind, ``VDD`` and ``VSS``, with no power
 switch. The top's grid is on M8 and M9 and is fed from a micro-bump array of
 40 um pitch over the whole block, with VDD and VSS bumps alternating. The
-chip must place its bumps on that array, each over an M9 strap.
+array has 84 bumps, 21 columns by 4 rows, and each bump feeds its M9 strap at
+3 points under a pad of 16 um. The chip must place its bumps on that array,
+each over its M9 strap, at the positions that ``make power-sources`` writes.
 
 Static IR drop is limited to 2.5% a rail from the bump pads to any cell of the
 block, of which 0.5% is inside a partition and 2.0% on the top's grid. Drop
 in the package and above the bump pads is not part of this budget. A
-partition is estimated at 32.5 mW (est.), of which its macros draw 10.6 mW
+partition is estimated at 20.8 mW (est.), of which its macros draw 10.6 mW
 (2.2 mW a queue macro and 1.8 mW a table macro). The block's measured power
 will come from the workload run of the testbench.
 
@@ -168,10 +204,18 @@ must meet 305 ps with no more than the wire across the abutment.
 Not yet delivered
 =================
 
-The block is not yet signed off, and none of the views of section 2 has been
-built. No figure of area, timing, power, IR drop, clock insertion delay or
-chain length has been measured. The latency and throughput figures are those
-of the design and have not been simulated. These figures will come from the
-run records in ``runs/`` and from the sign-off reports, and each estimate in
-this document and the specification will then be replaced by its measured
-value.
+The block is not signed off. The result of the whole sign-off run on the
+routed layouts is still pending, so these notes give no figure of IR drop,
+power, DRC, LVS, antennas or sign-off timing. The slacks and clock figures
+above come from the flow's own timer and flat timing (run record R03).
+Latency and throughput are measured by the testbench on the RTL.
+
+The following are not yet delivered.
+
+* A LEF and Liberty views of ``adu_top``, which no make target writes yet.
+* Layouts of the queue and table macros, which are empty cells in the GDS.
+* The block's measured power, which will come from the workload run of the
+  testbench.
+
+Each estimate in this document and the specification will be replaced by its
+measured value from the run records in ``runs/`` and the sign-off reports.

@@ -20,10 +20,12 @@ corner using only the approved cell list. What is seen at the ports and
 registers is given in the Selayar-ADU interface specification. This document
 describes how the block is built and derives its sizes and margins.
 
-The main figures are given in the table below. A figure marked *est.* rests on
-an estimate of cell counts or power, or on a macro that has only a typical
-timing view. It will be replaced by the figure of the first run record that
-measures it.
+The main figures are given in the table below. A measured figure names the
+run record in ``runs/`` that measured it. Its slacks come from the flow's own
+timer, because the result of the whole sign-off run is still pending. A
+figure marked *est.* rests on an estimate of cell counts or power, or on a
+macro that has only a typical timing view. It will be replaced by the figure
+of the first run that measures it.
 
 =======================  =====================================================
 Item                     Value
@@ -39,12 +41,23 @@ Throughput               one request a cycle into each partition and one
 Latency, port to link    10 edges for a normal request, 12 for a compute
                          request that opens a batch, 14 for an all-channel
                          operation (limit 14)
-Window depth *W*         1 (range 1 to 6), set at the first synthesis
-Partition                about 33,000 cells (est.), four queue macros and one
-                         table macro, 117 x 146 um (est.)
-Top own logic            about 30,000 cells (est.), no macros
-Whole block              about 294,000 placed cells (est.), 40 macros,
-                         1,016 x 170 um (est.)
+Window depth *W*         1 (range 1 to 6), chosen at the first synthesis
+                         (run record R01)
+Partition                Four queue macros and one table macro. 25,372 cells
+                         and 8,411 flops at synthesis (run record R01).
+                         29,453 cells routed in 93.69 x 116.91 um at 62.8%
+                         utilization (run record R03).
+Top own logic            No macros. 27,871 cells and 7,329 flops at synthesis
+                         (run record R01), 38,398 cells routed (run record
+                         R03).
+Whole block              274,022 routed cells and 40 macros in 830.63 x
+                         158.22 um (run record R03)
+Routed slack             setup +28.4 ps and hold +7.2 ps in the partition,
+                         +19.4 ps and +7.7 ps in the top, and +1.3 ps and
+                         +7.5 ps in flat timing of the whole block (run
+                         record R03)
+``ctl_clk`` skew         75.7 ps at SS across the hierarchy, limit 120 ps
+                         (run record R03)
 Static IR drop           2.5% a rail, of which 0.5% inside a partition and
                          2.0% on the top
 Scan                     48 chains a partition with broadcast inputs, 21 at
@@ -92,8 +105,8 @@ The top holds the units in the table below.
 ===============  =====  =================  ======================================
 Unit             Count  Placed             Function
 ===============  =====  =================  ======================================
-``adu_port``     4      north band, above  registers the request port, drives
-                        channels 2p, 2p+1  ``req_ready`` and gives request IDs
+``adu_port``     4      band, near the     registers the request port, drives
+                        centre             ``req_ready`` and gives request IDs
 ``adu_walker``   4      beside its port    expands a compute request into
                                            elements, one a cycle, and picks each
                                            element's channel
@@ -101,8 +114,9 @@ Unit             Count  Placed             Function
                                            round-robin arbiter and a credit
                                            counter per channel, and the
                                            all-channel arbiter
-``adu_flight``   1      band, above each   the retiming station of each channel
-                        partition          and the barrier's delay stages
+``adu_flight``   1      band, between the  the retiming station of each channel
+                        crossbar and each  and the barrier's delay stages
+                        partition
 ``adu_barrier``  1      band centre        sense-reversing barrier over the
                                            eight partitions
 ``adu_cpl``      1      band centre        counts the outstanding elements of
@@ -110,9 +124,12 @@ Unit             Count  Placed             Function
                                            credits in order
 ``adu_ahb``      1      west end           AHB-Lite slave and the ``fab_clk``
                                            half of the configuration handshake
-``adu_cfg``      1      band centre        ADU_CTRL, the ``ctl_clk`` half of the
-                                           handshake and the configuration bus
+``adu_cfg``      1      south edge of the  ADU_CTRL, the ``ctl_clk`` half of the
+                        band, west half    handshake and the configuration bus
 ===============  =====  =================  ======================================
+
+The top's logic is placed by its connections, without fences (section 5.1).
+The column above gives where the placer puts the registers of each unit.
 
 Partition units
 ---------------
@@ -125,11 +142,11 @@ Unit             Count  Placed             Function
 ``chan_in``      1      north edge         8-entry input FIFO behind ``in_*``,
                                            which covers the credit round trip
                                            through the station
-``chan_map``     1      north edge, east   reads the layout table by region and
+``chan_map``     1      north half, east   reads the layout table by region and
                         of the table       forms pseudo-channel, bank, row and
                                            column
-``chan_bankq``   2      south half, next   per pseudo-channel, 16 banks x 2
-                        to its macros      classes of 8-entry queues, payloads
+``chan_bankq``   2      its own half,      per pseudo-channel, 16 banks x 2
+                        beside its macros  classes of 8-entry queues, payloads
                                            in the class's queue macro and the
                                            oldest *W* entries of each queue in
                                            window flops
@@ -218,77 +235,104 @@ Floorplan
 Die and partition row
 ---------------------
 
-The die is a strip of about 6:1, with the fabric to the north and the HBM
-controller row to the south. The regions of the die are given in the table
-below. Coordinates are from the south-west corner of the die and follow the
-outline derived in section 8.1, so they are estimates.
+The die is a strip with the fabric to the north and the HBM controller row to
+the south. At 830.63 x 158.22 um it is about 5.25:1 rather than the 6:1 of the
+first plan, because the partition became narrower at *W* = 1 while the band
+north of the partitions grew to 36 um (section 8.2). The regions of the die
+are given in the table below, in um from its south-west corner, as built in
+run record R03. The core is inset by 0.54 um on every side.
 
-============================  ======================  ============
-Region                        x (um)                  y (um)
-============================  ======================  ============
-Die                           0 to 1,016              0 to 170
-Partition *c* (0 to 7)        5 + 127 *c*, 117 wide   4 to 150
-Channel between partitions    10 wide (limit 12)      4 to 150
-``cmd_*`` buffer strip        0 to 1,016              0 to 4
-Top band                      0 to 1,016              150 to 170
-============================  ======================  ============
+============================  ==============================  ================
+Region                        x (um)                          y (um)
+============================  ==============================  ================
+Die                           0 to 830.63                     0 to 158.22
+Partition *c* (0 to 7)        5.57 + 103.68 *c* on the site   4.54 to 121.45
+                              grid, 93.69 wide
+Channel between partitions    10 wide (limit 12)              4.54 to 121.45
+``cmd_*`` buffer strip        0.54 to 830.09                  0.54 to 4.54
+Top band                      0.54 to 830.09                  121.45 to 157.68
+============================  ==============================  ================
 
 Channel 0 is at the west end. Each partition's links leave its south edge,
 pseudo-channel 0 under its west half and pseudo-channel 1 under its east
 half. The top's ``cmd_*`` pins lie straight below the partition's pins, with
-one buffer a port in the strip between them. Fabric port *p* and its walker
-sit in the band above channels 2 *p* and 2 *p* + 1. The crossbar, completion
-counter, barrier and ``adu_cfg`` sit at the centre of the band (x = 508 um),
-and the AHB-Lite slave and the ``fab_clk`` domain at its west end. Each
-channel's station stands in the band just above its partition's ``in_*``
-pins. The longest flight runs from the crossbar to the station above channel
-0 or 7, about 445 um.
+one buffer a port in the strip between them.
+
+The top's logic is placed by its connections alone. Placement fences for the
+port, AHB-Lite and centre logic were tried and dropped, because repair buffers
+stay outside a fence and stretch across the die. On the same inputs WNS was
+-309 ps without fences and -1,554 ps with them (run record R02). Placed this
+way, the registers of the ports, walkers, crossbar, completion counter and
+barrier gather in the middle of the band, and the AHB-Lite slave and the
+``fab_clk`` domain stay at the west end. Each channel's stations lie between
+the crossbar and its partition, not above the partition.
+The centre of the die is at x = 415.3 um, and the centres of partitions 0 and
+7 lie about 363 um from it.
 
 Pins
 ----
 
-The pin positions of both levels are given in the table below. Every pin is
-on M5.
+The pin positions of both levels are given in the table below. Every signal
+pin is on M5. The top has 2,301 signal pins, 1,184 on the south edge and 1,117
+on the north edge, and the partition has 426.
 
-=========  ======  ===========================  ===================================
-Level      Edge    Position                     Pins
-=========  ======  ===========================  ===================================
-adu_top    north   centre                       ``ctl_clk``, ``ctl_rst_n``
-adu_top    north   above channels 2 *p* and     ``req_*`` and ``cpl_credit`` of
-                   2 *p* + 1                    fabric port *p*
-adu_top    north   west end                     ``ahb_*``, ``fab_clk``,
-                                                ``fab_rst_n``
-adu_top    north   east end                     ``scan_*``
-adu_top    south   below the partition pins     ``cmd_*`` of link 2 *c* + *p*
-adu_chan   north   centre                       ``ctl_clk``, with ``ctl_rst_n``,
-                                                ``in_*`` and ``cfg_*`` beside it
-adu_chan   north   either side of the centre    ``bar_*``, ``done_*``, ``scan_*``
-adu_chan   south   west half                    ``cmd_*`` of pseudo-channel 0
-adu_chan   south   east half                    ``cmd_*`` of pseudo-channel 1
-=========  ======  ===========================  ===================================
+=========  ======  ===================================  ===================================
+Level      Edge    Position                             Pins
+=========  ======  ===================================  ===================================
+adu_top    north   centre                               ``ctl_clk``, and ``ctl_rst_n`` 1 um
+                                                        east of it
+adu_top    north   west end, the first 40 um            ``ahb_*``, ``fab_clk``,
+                                                        ``fab_rst_n``
+adu_top    north   above partitions 2 *p* and 2 *p* +   ``req_*`` and ``cpl_credit`` of
+                   1                                    fabric port *p*
+adu_top    north   the east 23 um of the span of        ``scan_out`` of those two
+                   partitions 2 *p* and 2 *p* + 1       partitions
+adu_top    north   the first 24 um above partition 4    ``scan_en``, ``scan_mode``,
+                                                        ``scan_in`` and the ``scan_out``
+                                                        of the top's own chains
+adu_top    south   below the partition pins             ``cmd_*`` of link 2 *c* + *p*
+adu_chan   north   from the table macro to the centre   ``ctl_rst_n``, ``cfg_*``
+adu_chan   north   centre                               ``ctl_clk``
+adu_chan   north   east of the centre                   ``in_*``, then ``bar_*``,
+                                                        ``done_*`` and ``scan_*``
+adu_chan   south   west half, from 12 um in             ``cmd_*`` of pseudo-channel 0
+adu_chan   south   east half, to 12 um from the edge    ``cmd_*`` of pseudo-channel 1
+=========  ======  ===================================  ===================================
+
+Fabric port 0's pins start east of the AHB-Lite pins, and port 2's east of the
+test pins.
 
 Inside the partition
 --------------------
 
-The macros of a partition are placed as given in the table below. A macro
-built without mirroring has its pins on its west edge.
+The macros of a partition are placed as given in the table below, in um from
+the partition's south-west corner. A macro built without mirroring has its
+pins on its west edge.
 
-=================  ==============================  ===========  ==============
-Macro              Position                        Orientation  Pin edge faces
-=================  ==============================  ===========  ==============
-layout table       north-west corner               mirrored     east, to the
-                                                   (MY)         mapper
-pseudo-channel 0   two stacked, flush with the     mirrored     east
-queue macros       west edge, in the south half    (MY)
-pseudo-channel 1   two stacked, flush with the     unmirrored   west
-queue macros       east edge, in the south half    (R0)
-=================  ==============================  ===========  ==============
+=================  ==================================  ===========  ==============
+Macro              Position                            Orientation  Pin edge faces
+=================  ==================================  ===========  ==============
+layout table       north-west corner, x 0.54 to        mirrored     east, to the
+                   17.26, y 74.35 to 116.35            (MY)         mapper
+pseudo-channel 0   two stacked on the south edge,      mirrored     east
+queue macros       flush west, y 0.58 to 68.06         (MY)
+pseudo-channel 1   two stacked on the south edge,      unmirrored   west
+queue macros       flush east, y 0.58 to 68.06         (R0)
+=================  ==================================  ===========  ==============
 
-The table macro covers x 0 to 16.72 um, which leaves the middle of the north
-edge free for the clock pin and the ``in_*`` and ``cfg_*`` pins. The input
-FIFO and the mapper lie along the north edge, east of the table. Each issue
-stage and its window flops lie between its two macros and its link pins. The
-macros are placed, and the pins ordered, by scripts that find them by query.
+The plan put the queue macros in the south half. At *W* = 1 the core is only
+115.83 um high, and a column of two queue macros, 67.5 um with the gap between
+them, reaches past the middle. The columns therefore stand on the south edge,
+and the table stands above the west column, 6.3 um clear of it. The clock pin
+is at x = 46.86 um, 29.6 um east of the table, with the ``ctl_rst_n`` and
+``cfg_*`` pins between them.
+
+The input FIFO lies along the north edge. Each pseudo-channel's window flops
+and issue stage fill its own half of the core, between its macro column and
+the middle, above its link pins. The macros are placed, and the pins ordered,
+by scripts that find them by query. Every macro, and at the top every
+partition, is placed so that its pins land on the routing tracks, because the
+router stopped on 979 macro pins that lay off their tracks (run record R03).
 
 Layers and power grid
 ---------------------
@@ -308,10 +352,11 @@ adu_top    M1 to M7           M6 and M7 only,     M1 and M2 rails and M5
 The top joins each partition's M5 straps from M8 and M9 through via stacks in
 M6 and M7. There is one supply net of each kind (``VDD``, ``VSS``) and no
 power switch. Power is fed from a micro-bump array of 40 um pitch over the
-die, with VDD and VSS bumps alternating. Each bump is given to sign-off as a
-set of points on the M9 straps under its pad, taken as 16 um across, and not
-as one point, because M9 is thin enough that a single point reads about twice
-the drop (section 8.5).
+die, with VDD and VSS bumps alternating. Over the die of run record R03 the
+array has 84 bumps, 21 columns by 4 rows. Each bump is given to sign-off as 3
+points on its M9 strap under its pad, taken as 16 um across, and not as one
+point, because M9 is thin enough that a single point reads about twice the
+drop (section 8.5).
 
 Clock entry
 -----------
@@ -328,19 +373,46 @@ ctl_clk
 
 The top's tree runs from the centre of the north edge to the top's own
 registers and to the eight partition clock pins, the farthest of which lies
-about 465 um away (est.). The tree treats each partition clock pin as a sink whose
-own insertion delay, from the partition's timing view, is already spent, and
-balances the partitions' registers against the top's own. Skew between any two
-``ctl_clk`` registers of the block, across the hierarchy, must stay within
-120 ps. Inside a partition, the queue and table macros hang on the register
-tree rather than a tree of their own, so that they are clocked within the
-flops' spread and hold repair at their pins stays small.
+about 400 um away. The tree treats each partition clock pin as a sink whose
+own insertion delay, taken from the partition's Liberty view, is already
+spent, and balances the partitions' registers against the top's own. Skew
+between any two ``ctl_clk`` registers of the block, across the hierarchy,
+must stay within 120 ps. It is counted from the mean of each register's early
+and late arrival, as the port budgets are.
+
+Inside a partition the tree starts at the clock pin at the centre of the north
+edge and is built of LVT buffers, which keep short the insertion delay that
+the top has to match. The queue and table macros hang on the register tree
+rather than a tree of their own. Their nine clock pins are taken off the clock
+before the tree is built, and each is joined to the nearest ungated leaf
+afterwards, so that the macros are clocked within the flops' spread and hold
+repair at their pins stays small.
+
+The measured trees are given in the table below (run record R03). The
+insertion delay is the mean arrival at the registers of the tree, and the
+skew is the spread between the earliest and the latest of them.
+
+==============================  ==============  =========  ==============  =========
+Tree                            Insertion, SS   Skew, SS   Insertion, FF   Skew, FF
+==============================  ==============  =========  ==============  =========
+``adu_chan``, ``ctl_clk``       216 ps          52 ps      128 ps          38 ps
+``adu_top``, ``ctl_clk``, own   473 ps          12 ps      282 ps          15 ps
+registers
+``adu_top``, ``fab_clk``        104 ps          2 ps       64 ps           2 ps
+==============================  ==============  =========  ==============  =========
+
+Flat timing of the whole block, from the routed netlists and parasitics of
+both levels, gives a ``ctl_clk`` skew across the hierarchy of 75.7 ps at SS
+and 62.0 ps at FF, against the limit of 120 ps (run record R03). Counted
+early against late with the 5% derates, the skew at SS reads 121.7 ps. Most of
+it is the partition's own 52 ps and a spread of about 30 ps between the
+partitions' clock pins.
 
 fab_clk
 -------
 
 ``fab_clk`` has a small tree at the west end for the AHB-Lite slave and its
-synchronizers. No partition uses it.
+synchronizers, measured in the table above. No partition uses it.
 
 Clock-domain crossing
 ---------------------
@@ -383,9 +455,9 @@ table below.
 ===========  =======  ===========  ==============  =================  ============
 Level        Clock    Chains       Flops           Flops a chain      Scan inputs
 ===========  =======  ===========  ==============  =================  ============
-adu_chan     ctl_clk  48           8,412           at most 176        broadcast
-adu_top      ctl_clk  20           7,192           at most 360        own
-adu_top      fab_clk  1            89              89                 own
+adu_chan     ctl_clk  48           8,411           175 or 176         broadcast
+adu_top      ctl_clk  20           7,238           361 or 362         own
+adu_top      fab_clk  1            91              91                 own
 ===========  =======  ===========  ==============  =================  ============
 
 The eight partitions are identical, so their 48 scan inputs are broadcast from
@@ -395,8 +467,9 @@ in any one shows on its own outputs. The port numbering is given in the
 interface specification, section 13. In shift mode ``scan_en`` is high and
 drives the test enable of every clock gate, so every gated flop shifts.
 ``scan_en`` reaches about 74,600 flops and every clock gate, so it is
-buffered as a tree. The flop counts are those of the first synthesis at
-*W* = 1 (run record R01).
+buffered as a tree. The flop counts and chain lengths are those of the
+routed layouts of run record R03. The scan shift simulation shifts through all
+405 chains of the routed netlists of both levels and passes.
 
 Sizes and margins
 =================
@@ -404,40 +477,61 @@ Sizes and margins
 Partition outline
 -----------------
 
-The outline is derived from the cell area at synthesis, the hold buffers at
-the macros and the growth to routing, at 63% utilization (cells and macros
-over the core) and an aspect of 1.25. The steps are given in the table below.
-Every figure in it is an estimate, and the outline will be derived again from
-the first scan-inserted synthesis, with the figures of that run's record.
+The outline is derived in the floorplan stage from the synthesized netlist,
+so that it follows the design. Each plain flop is counted at the size of the
+scan flop that replaces it, 8% is added for hold buffers and repair, and the
+macros are added. The sum is taken at 63% utilization less the share of the
+tap cells (0.7%), with a height of 1.25 times the width. The steps for the
+netlist of run record R03 are given in the table below.
 
 =============================================================  ============
 Item                                                           Area (um2)
 =============================================================  ============
-18,400 scan flops (16,384 of them in the windows) x 0.3645     6,707
-15,000 other cells x 0.085                                     1,275
-Hold buffers, 394 macro inputs x 5 x 0.0729                    144
-Cells after synthesis and hold repair                          8,126
-Growth to routing, 8%                                          650
+Cells, with the 8,411 flops at the size of scan flops          4,493
+Cells with 8% growth, 4,493 x 1.08                             4,852
 Four queue macros, 4 x 8.36 x 33.6                             1,124
 Table macro, 16.72 x 42.0                                      702
-Total                                                          10,602
-Core at 63%, 10,602 / 0.63                                     16,827
+Total                                                          6,678
+Core, 6,678 / (0.63 - 0.007)                                   10,720
 =============================================================  ============
 
-With an aspect of 1.25, the width is (16,827 / 1.25)^0.5 = 116.0 um and the
-height 145.0 um. These are rounded up to 117 x 146 um, which gives 62.1%
-utilization. The 394 macro inputs are 80 on each queue macro (its write mask
-is tied) and 74 on the table macro.
+The width is (10,720 / 1.25)^0.5 = 92.61 um, which is 1,715 sites of
+0.054 um. The height is 1.25 x 92.61 = 115.76 um, rounded up to 429 rows of
+0.27 um, or 115.83 um. The core of 92.61 x 115.83 um (10,727 um2) is inset by
+0.54 um on each side, so the partition is 93.69 x 116.91 um. It placed at
+60.8% and routed at 62.8% utilization with 29,453 cells (run record R03),
+against 63%.
+
+The first estimate of the plan, 117 x 146 um, rested on about 18,400 scan
+flops and 15,000 other cells at *W* = 4. At the chosen *W* = 1 the partition
+has 8,411 flops (run record R01), and its area is about a third smaller.
 
 Die
 ---
 
-The width is 8 x 117 um of partitions, 7 x 10 um of channels and 5 um at
-each end, 936 + 70 + 10 = 1,016 um. The height is the 4 um ``cmd_*`` strip,
-146 um of partition and a 20 um band, 170 um. The ratio is 6.0:1. The top's
-own cells, about 4,400 um2 (est.) with growth, fill about 14% of the band,
-channels and strip, so the band's height is set by the flights that run in it
-and not by area.
+The width is 8 x 93.69 um of partitions, 7 x 10 um of channels and 5 um at
+each end, 829.52 um, rounded up to whole sites, 829.55 um. The height is the
+4 um ``cmd_*`` strip, 116.91 um of partition and a 36 um band, 156.91 um,
+rounded up to 582 rows, 157.14 um. With 0.54 um on each side the die is
+830.63 x 158.22 um, about 5.25:1.
+
+The band's height is set by the wires that run along it and not by area.
+About 1,200 nets cross each vertical cut through the middle of the band, and
+the height was chosen by global routing of the placed top, as given in the
+table below (run record R03).
+
+=============================================  ==========================
+Band                                           Global routing overflow
+=============================================  ==========================
+20 um                                          7,425 tracks
+32 um                                          70 tracks
+36 um                                          21 tracks
+36 um, with M6 and M7 at their full capacity   3 tracks, on M4
+=============================================  ==========================
+
+The 3 tracks left over lie on three gcell edges of M4 in the band, and
+detailed routing finished with no violation. The top's own cells and taps,
+about 5,800 um2, fill about 36% of the band along its central 450 um.
 
 Latency
 -------
@@ -485,8 +579,8 @@ outputs
 ``cmd_*``, in and out                                  405 ps   869.5 - 25 - 405 = 439.5 ps
 =====================================================  =======  ============================
 
-The top's station registers sit just above each partition, and each partition
-port is driven by a register or drives one at the partition's edge. The
+Each partition port is driven by a register or drives one at the partition's
+edge, and the other end of its flight is a station register in the band. The
 partition then needs only a clock-to-output path or a pin-to-register path,
 about 130 ps at SS (est.), and the top gets 520 ps for the station's
 clock-to-output, the wire through the band to the M5 pin and the skew of up
@@ -503,9 +597,9 @@ drops of the two levels add, so the limit is split as 0.5% inside a
 partition and 2.0% on the top's grid. The top takes the larger share because
 it carries the whole block's current from the bumps down to every partition.
 
-A partition is taken to draw about 1.9 W/mm2 (est.), which is 32.5 mW over
-117 x 146 um. Of this, the macros draw 4 x 2.2 + 1.8 = 10.6 mW, or
-0.62 W/mm2. On ASAP7, a top at 1.6 W/mm2 with each rail's bumps 50 um apart
+A partition is taken to draw about 1.9 W/mm2 (est.), which is 20.8 mW over
+93.69 x 116.91 um. Of this, the macros draw 4 x 2.2 + 1.8 = 10.6 mW, or
+0.97 W/mm2. On ASAP7, a top at 1.6 W/mm2 with each rail's bumps 50 um apart
 (2,500 um2 a bump) has read 2.7% with one source point a bump and 1.3% with
 points on the straps under a 16 um pad, and a block's own grid about 0.2%.
 The drop is scaled below with power density and with the area that each bump
@@ -522,7 +616,7 @@ top, one point a bump                  2.7% x 1.9 / 1.6 x 3,200 / 2,500         
 Each of these drops is an estimate. The partition has about half its share in
 hand. The top needs the points under each pad, and even with them the
 estimate is at its share of 2.0%. The estimate takes 1.9 W/mm2 over the
-whole die, although the band, channels and strip (21% of the die) draw far
+whole die, although the band, channels and strip (33% of the die) draw far
 less, so the top's figure is expected to come out lower. Should the top's
 drop exceed 2.0%, its M8 and M9 straps are widened before any other change.
 
@@ -532,13 +626,12 @@ Scan chains
 The chain count is the flop count divided by 400 and rounded up with margin.
 The partition's 48 chains were sized for the plan's 18,400 flops at *W* = 4,
 which 48 chains of 400 can hold (19,200). At the chosen *W* = 1 the partition
-has 8,412 flops (run record R01), so 22 chains would do. The 48 chains and
-ports are kept, at about 176 flops a chain, so that a deeper window up to
-*W* = 4 needs no change of ports. The top has 7,192 ``ctl_clk`` flops at its
-first synthesis, mostly the completion counters (1,796), the ports (1,684),
-the crossbar (1,447) and the stations (1,432). It needs 7,192 / 400 = 18
-chains and uses 20, which hold 8,000 flops. Its ``fab_clk`` domain has 89
-flops and one chain.
+has 8,411 flops (run record R01), so 22 chains would do. The 48 chains and
+ports are kept, so that a deeper window up to *W* = 4 needs no change of
+ports. The top has 7,238 ``ctl_clk`` flops, mostly the completion counters
+(1,796), the ports (1,684), the crossbar (1,447) and the stations (1,432). It
+needs 7,238 / 400 = 18.1, or 19 chains, and uses 20, which hold 8,000 flops.
+Its ``fab_clk`` domain has 91 flops and one chain.
 
 Uncertainty, OCV and usable cycle
 ---------------------------------
@@ -557,10 +650,12 @@ derate on typical-only macros          10%          none
 
 The pick among 32 queue heads and the 72-bit command mux run from window
 flops to the command register in one cycle. With a flop's clock-to-output of
-about 90 ps and setup of about 40 ps at SS (RVT), and 5% of about 250 ps of
-partition clock tree below the common point (12.5 ps), the path must meet
-1.05 x (90 + *t*) <= 869.5 - 25 - 40 - 12.5 = 792 ps. This leaves
-*t* = 664 ps (est.) of logic and wire delay, before derating, for the pick and
-the mux. The same figure holds for a flight between two registers of the top. A
-path that starts at a queue macro's read data, such as a window refill, has
-(869.5 - 25 - 40 - 12.5 - 240) / 1.05 = 526 ps (est.) after the derated read.
+about 90 ps and setup of about 40 ps at SS (RVT), and 5% of the partition
+tree's 216 ps below the common point (10.8 ps, run record R03), the path must
+meet 1.05 x (90 + *t*) <= 869.5 - 25 - 40 - 10.8 = 793.7 ps. This leaves
+*t* = 666 ps (est.) of logic and wire delay, before derating, for the pick and
+the mux. A flight between two registers of the top can have up to 5% of the
+top's 473 ps below the common point (23.7 ps), which leaves *t* = 654 ps
+(est.). A path that starts at a queue macro's read data, such as a window
+refill, has (869.5 - 25 - 40 - 10.8 - 240) / 1.05 = 527 ps (est.) after the
+derated read.

@@ -21,7 +21,7 @@ R01    adu_top   4cf1101     synthesis     -41.2     -197      --          --   
 R02    adu_chan  8cce179     placed        +48.9     0         --          --         --     6,525        27,615
 R02    adu_top   8cce179     placed        +18.8     0         --          --         --     --           39,415
 R03    adu_chan  2440644     routed        +28.4     0         +7.2        0          0      --           29,453
-R03    adu_top   2440644     routed        +19.4     0         +7.7        3 tracks   0      --           38,398
+R03    adu_top   2440644     routed        +19.4     0         +7.7        13 tracks  0      --           42,223
 =====  ========  ==========  ============  ========  ========  ==========  =========  =====  ===========  ========
 
 The records are:

@@ -28,6 +28,10 @@ the per-bank candidate logic and of the read multiplexers, so every step of
 *W* costs about 15,800 cells a partition instead of the 4,000 or so that the
 plan assumed.
 
+The sweep ran while the partition's RTL was being completed. Synthesis of
+the completed RTL at commit ``5eb0aee`` gave 25,372 cells and 8,411 flops
+for the partition at *W* = 1, and 27,871 cells and 7,329 flops for the top.
+
 Decision
 ========
 

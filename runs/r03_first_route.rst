@@ -24,7 +24,7 @@ adu_chan  global route  29,453  62.8%        +19.7     +9.7       0           --
 adu_chan  final         29,453  62.8%        +28.4     +7.2       --          0
 adu_top   placed        36,859  71.5%        +59.8     --         --          --
 adu_top   global route  38,398  71.6%        +4.6      +7.7       3 tracks    --
-adu_top   final         38,398  71.6%        +19.4     +7.7       --          0
+adu_top   final         42,223  71.7%        +19.4     +7.7       13 tracks   0
 ========  ============  ======  ===========  ========  =========  ==========  =====
 
 The top's utilization counts the partitions as macros. Its ``placed`` and
@@ -80,7 +80,9 @@ registers failed by up to 218 ps (TNS -18,644 ps), because the crossing's
 one-period bound between the clocks took precedence over the test inputs'
 eleven-cycle multicycle once port delays counted from the tree's mean
 arrival. The flow's constraints now bound these paths at the scan pace, and
-the top routes at +19.4 ps.
+the top routes at +19.4 ps. That rerun ends with 42,223 cells and 13 tracks
+of global-route overflow on single gcell edges in the band, and detailed
+routing again finishes with no violation.
 
 =====================  ===========  ===========
 adu_top, final         Before       After
