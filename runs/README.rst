@@ -22,13 +22,15 @@ R02    adu_chan  8cce179     placed        +48.9     0         --          --   
 R02    adu_top   8cce179     placed        +18.8     0         --          --         --     --           39,415
 R03    adu_chan  2440644     routed        +28.4     0         +7.2        0          0      --           29,453
 R03    adu_top   2440644     routed        +19.4     0         +7.7        13 tracks  0      --           42,223
+R04    adu_chan  d5c6a91     sign-off      +32.3     0         +5.6        --         0      6,693        29,453
 =====  ========  ==========  ============  ========  ========  ==========  =========  =====  ===========  ========
 
 The records are:
 
 * R01, first synthesis and the window depth (``r01_window_depth.rst``);
 * R02, first placement of both levels (``r02_first_placement.rst``);
-* R03, clock trees and routing of both levels (``r03_first_route.rst``).
+* R03, clock trees and routing of both levels (``r03_first_route.rst``);
+* R04, first whole sign-off run of the partition (``r04_partition_signoff.rst``).
 
 The layout pictures in ``img/`` are drawn from each run's DEF by
 ``scripts/layout_image.tcl`` and reduced to 32 colours.

@@ -97,6 +97,20 @@ name  = "fakeram_256x64"
 model = ["rtl/macro/fakeram_256x64.sv"]
 
 # ----------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------
+
+[[allow]]
+what   = "unread_input"
+names  = ["in_data[27]", "in_data[28]", "in_data[29]", "in_data[30]", "in_data[31]", "in_data[32]", "in_data[33]", "in_data[34]", "in_data[35]", "in_data[36]", "in_data[37]", "in_data[38]", "in_data[39]"]
+reason = "the mapper takes row bits up to burst bit k + 19 and no higher bit selects anything"
+
+[[allow]]
+what   = "unread_input"
+names  = ["scan_mode"]
+reason = "nothing inside the partition depends on scan_mode; its clock gates open on scan_en"
+
+# ----------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------
 

@@ -103,6 +103,271 @@ name  = "fakeram_256x64"
 model = ["rtl/macro/fakeram_256x64.sv"]
 
 # ----------------------------------------------------------------------
+# Power
+# ----------------------------------------------------------------------
+
+# Bumps on a 40 um pitch, VDD and VSS alternating, each fed as three
+# points on its M9 strap under a 16 um pad. Written by
+# scripts/bump_sources.tcl from the routed top (make power-sources).
+[power]
+sources.VDD = [
+    ["M9", 12.540, 13.110],
+    ["M9", 12.540, 19.110],
+    ["M9", 12.540, 25.110],
+    ["M9", 12.540, 93.110],
+    ["M9", 12.540, 99.110],
+    ["M9", 12.540, 105.110],
+    ["M9", 52.540, 53.110],
+    ["M9", 52.540, 59.110],
+    ["M9", 52.540, 65.110],
+    ["M9", 52.540, 133.110],
+    ["M9", 52.540, 139.110],
+    ["M9", 52.540, 145.110],
+    ["M9", 92.540, 13.110],
+    ["M9", 92.540, 19.110],
+    ["M9", 92.540, 25.110],
+    ["M9", 92.540, 93.110],
+    ["M9", 92.540, 99.110],
+    ["M9", 92.540, 105.110],
+    ["M9", 132.540, 53.110],
+    ["M9", 132.540, 59.110],
+    ["M9", 132.540, 65.110],
+    ["M9", 132.540, 133.110],
+    ["M9", 132.540, 139.110],
+    ["M9", 132.540, 145.110],
+    ["M9", 172.540, 13.110],
+    ["M9", 172.540, 19.110],
+    ["M9", 172.540, 25.110],
+    ["M9", 172.540, 93.110],
+    ["M9", 172.540, 99.110],
+    ["M9", 172.540, 105.110],
+    ["M9", 212.540, 53.110],
+    ["M9", 212.540, 59.110],
+    ["M9", 212.540, 65.110],
+    ["M9", 212.540, 133.110],
+    ["M9", 212.540, 139.110],
+    ["M9", 212.540, 145.110],
+    ["M9", 252.540, 13.110],
+    ["M9", 252.540, 19.110],
+    ["M9", 252.540, 25.110],
+    ["M9", 252.540, 93.110],
+    ["M9", 252.540, 99.110],
+    ["M9", 252.540, 105.110],
+    ["M9", 292.540, 53.110],
+    ["M9", 292.540, 59.110],
+    ["M9", 292.540, 65.110],
+    ["M9", 292.540, 133.110],
+    ["M9", 292.540, 139.110],
+    ["M9", 292.540, 145.110],
+    ["M9", 332.540, 13.110],
+    ["M9", 332.540, 19.110],
+    ["M9", 332.540, 25.110],
+    ["M9", 332.540, 93.110],
+    ["M9", 332.540, 99.110],
+    ["M9", 332.540, 105.110],
+    ["M9", 372.540, 53.110],
+    ["M9", 372.540, 59.110],
+    ["M9", 372.540, 65.110],
+    ["M9", 372.540, 133.110],
+    ["M9", 372.540, 139.110],
+    ["M9", 372.540, 145.110],
+    ["M9", 412.540, 13.110],
+    ["M9", 412.540, 19.110],
+    ["M9", 412.540, 25.110],
+    ["M9", 412.540, 93.110],
+    ["M9", 412.540, 99.110],
+    ["M9", 412.540, 105.110],
+    ["M9", 452.540, 53.110],
+    ["M9", 452.540, 59.110],
+    ["M9", 452.540, 65.110],
+    ["M9", 452.540, 133.110],
+    ["M9", 452.540, 139.110],
+    ["M9", 452.540, 145.110],
+    ["M9", 492.540, 13.110],
+    ["M9", 492.540, 19.110],
+    ["M9", 492.540, 25.110],
+    ["M9", 492.540, 93.110],
+    ["M9", 492.540, 99.110],
+    ["M9", 492.540, 105.110],
+    ["M9", 532.540, 53.110],
+    ["M9", 532.540, 59.110],
+    ["M9", 532.540, 65.110],
+    ["M9", 532.540, 133.110],
+    ["M9", 532.540, 139.110],
+    ["M9", 532.540, 145.110],
+    ["M9", 572.540, 13.110],
+    ["M9", 572.540, 19.110],
+    ["M9", 572.540, 25.110],
+    ["M9", 572.540, 93.110],
+    ["M9", 572.540, 99.110],
+    ["M9", 572.540, 105.110],
+    ["M9", 612.540, 53.110],
+    ["M9", 612.540, 59.110],
+    ["M9", 612.540, 65.110],
+    ["M9", 612.540, 133.110],
+    ["M9", 612.540, 139.110],
+    ["M9", 612.540, 145.110],
+    ["M9", 652.540, 13.110],
+    ["M9", 652.540, 19.110],
+    ["M9", 652.540, 25.110],
+    ["M9", 652.540, 93.110],
+    ["M9", 652.540, 99.110],
+    ["M9", 652.540, 105.110],
+    ["M9", 692.540, 53.110],
+    ["M9", 692.540, 59.110],
+    ["M9", 692.540, 65.110],
+    ["M9", 692.540, 133.110],
+    ["M9", 692.540, 139.110],
+    ["M9", 692.540, 145.110],
+    ["M9", 732.540, 13.110],
+    ["M9", 732.540, 19.110],
+    ["M9", 732.540, 25.110],
+    ["M9", 732.540, 93.110],
+    ["M9", 732.540, 99.110],
+    ["M9", 732.540, 105.110],
+    ["M9", 772.540, 53.110],
+    ["M9", 772.540, 59.110],
+    ["M9", 772.540, 65.110],
+    ["M9", 772.540, 133.110],
+    ["M9", 772.540, 139.110],
+    ["M9", 772.540, 145.110],
+    ["M9", 812.540, 13.110],
+    ["M9", 812.540, 19.110],
+    ["M9", 812.540, 25.110],
+    ["M9", 812.540, 93.110],
+    ["M9", 812.540, 99.110],
+    ["M9", 812.540, 105.110],
+]
+sources.VSS = [
+    ["M9", 22.540, 53.110],
+    ["M9", 22.540, 59.110],
+    ["M9", 22.540, 65.110],
+    ["M9", 22.540, 133.110],
+    ["M9", 22.540, 139.110],
+    ["M9", 22.540, 145.110],
+    ["M9", 62.540, 13.110],
+    ["M9", 62.540, 19.110],
+    ["M9", 62.540, 25.110],
+    ["M9", 62.540, 93.110],
+    ["M9", 62.540, 99.110],
+    ["M9", 62.540, 105.110],
+    ["M9", 102.540, 53.110],
+    ["M9", 102.540, 59.110],
+    ["M9", 102.540, 65.110],
+    ["M9", 102.540, 133.110],
+    ["M9", 102.540, 139.110],
+    ["M9", 102.540, 145.110],
+    ["M9", 142.540, 13.110],
+    ["M9", 142.540, 19.110],
+    ["M9", 142.540, 25.110],
+    ["M9", 142.540, 93.110],
+    ["M9", 142.540, 99.110],
+    ["M9", 142.540, 105.110],
+    ["M9", 182.540, 53.110],
+    ["M9", 182.540, 59.110],
+    ["M9", 182.540, 65.110],
+    ["M9", 182.540, 133.110],
+    ["M9", 182.540, 139.110],
+    ["M9", 182.540, 145.110],
+    ["M9", 222.540, 13.110],
+    ["M9", 222.540, 19.110],
+    ["M9", 222.540, 25.110],
+    ["M9", 222.540, 93.110],
+    ["M9", 222.540, 99.110],
+    ["M9", 222.540, 105.110],
+    ["M9", 262.540, 53.110],
+    ["M9", 262.540, 59.110],
+    ["M9", 262.540, 65.110],
+    ["M9", 262.540, 133.110],
+    ["M9", 262.540, 139.110],
+    ["M9", 262.540, 145.110],
+    ["M9", 302.540, 13.110],
+    ["M9", 302.540, 19.110],
+    ["M9", 302.540, 25.110],
+    ["M9", 302.540, 93.110],
+    ["M9", 302.540, 99.110],
+    ["M9", 302.540, 105.110],
+    ["M9", 342.540, 53.110],
+    ["M9", 342.540, 59.110],
+    ["M9", 342.540, 65.110],
+    ["M9", 342.540, 133.110],
+    ["M9", 342.540, 139.110],
+    ["M9", 342.540, 145.110],
+    ["M9", 382.540, 13.110],
+    ["M9", 382.540, 19.110],
+    ["M9", 382.540, 25.110],
+    ["M9", 382.540, 93.110],
+    ["M9", 382.540, 99.110],
+    ["M9", 382.540, 105.110],
+    ["M9", 422.540, 53.110],
+    ["M9", 422.540, 59.110],
+    ["M9", 422.540, 65.110],
+    ["M9", 422.540, 133.110],
+    ["M9", 422.540, 139.110],
+    ["M9", 422.540, 145.110],
+    ["M9", 462.540, 13.110],
+    ["M9", 462.540, 19.110],
+    ["M9", 462.540, 25.110],
+    ["M9", 462.540, 93.110],
+    ["M9", 462.540, 99.110],
+    ["M9", 462.540, 105.110],
+    ["M9", 502.540, 53.110],
+    ["M9", 502.540, 59.110],
+    ["M9", 502.540, 65.110],
+    ["M9", 502.540, 133.110],
+    ["M9", 502.540, 139.110],
+    ["M9", 502.540, 145.110],
+    ["M9", 542.540, 13.110],
+    ["M9", 542.540, 19.110],
+    ["M9", 542.540, 25.110],
+    ["M9", 542.540, 93.110],
+    ["M9", 542.540, 99.110],
+    ["M9", 542.540, 105.110],
+    ["M9", 582.540, 53.110],
+    ["M9", 582.540, 59.110],
+    ["M9", 582.540, 65.110],
+    ["M9", 582.540, 133.110],
+    ["M9", 582.540, 139.110],
+    ["M9", 582.540, 145.110],
+    ["M9", 622.540, 13.110],
+    ["M9", 622.540, 19.110],
+    ["M9", 622.540, 25.110],
+    ["M9", 622.540, 93.110],
+    ["M9", 622.540, 99.110],
+    ["M9", 622.540, 105.110],
+    ["M9", 662.540, 53.110],
+    ["M9", 662.540, 59.110],
+    ["M9", 662.540, 65.110],
+    ["M9", 662.540, 133.110],
+    ["M9", 662.540, 139.110],
+    ["M9", 662.540, 145.110],
+    ["M9", 702.540, 13.110],
+    ["M9", 702.540, 19.110],
+    ["M9", 702.540, 25.110],
+    ["M9", 702.540, 93.110],
+    ["M9", 702.540, 99.110],
+    ["M9", 702.540, 105.110],
+    ["M9", 742.540, 53.110],
+    ["M9", 742.540, 59.110],
+    ["M9", 742.540, 65.110],
+    ["M9", 742.540, 133.110],
+    ["M9", 742.540, 139.110],
+    ["M9", 742.540, 145.110],
+    ["M9", 782.540, 13.110],
+    ["M9", 782.540, 19.110],
+    ["M9", 782.540, 25.110],
+    ["M9", 782.540, 93.110],
+    ["M9", 782.540, 99.110],
+    ["M9", 782.540, 105.110],
+    ["M9", 822.540, 53.110],
+    ["M9", 822.540, 59.110],
+    ["M9", 822.540, 65.110],
+    ["M9", 822.540, 133.110],
+    ["M9", 822.540, 139.110],
+    ["M9", 822.540, 145.110],
+]
+
+# ----------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------
 
