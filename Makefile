@@ -109,9 +109,20 @@ signoff-early: place
 	signoff run signoff/adu_chan.toml --early $(BUILD)/layout/adu_chan/placed.def
 	signoff run signoff/adu_top.toml  --early $(BUILD)/layout/adu_top/placed.def
 
-signoff: route
-	signoff run signoff/adu_chan.toml
-	signoff run signoff/adu_top.toml
+# Every level to GDS, the whole sign-off of each, the partition first since
+# the top's run reads its verdict, then the project's own checks on the
+# routed results. Every part runs, and any failure fails the target.
+signoff: route gds
+	status=0; \
+	signoff run signoff/adu_chan.toml -j $(THREADS) || status=1; \
+	signoff run signoff/adu_top.toml -j $(THREADS) || status=1; \
+	$(MAKE) -k own-checks || status=1; \
+	exit $$status
+
+.PHONY: own-checks
+own-checks: cell-report-synth cell-report-routed check-flow flat-timing sim-xcheck
+	$(MAKE) scan-shift SCAN_NETLIST_adu_chan=$(BUILD)/layout/adu_chan/final.v \
+	  SCAN_NETLIST_adu_top=$(BUILD)/layout/adu_top/final.v
 
 # ----------------------------------------------------------------------
 # Continuous integration

@@ -31,7 +31,7 @@ step() {
 # Sign-off function checks
 for level in adu_chan adu_top; do
   step "signoff-$level" signoff run "signoff/$level.toml" -j "$threads" \
-    --only lock,design,bench,mutants --out "build/signoff/ci_$level"
+    --only lock,design,bench,coverage,mutants --out "build/signoff/ci_$level"
 done
 
 # The bench in four states and the reset check
