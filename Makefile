@@ -113,11 +113,11 @@ signoff-early: place
 # the top's run reads its verdict, then the project's own checks on the
 # routed results. Every part runs, and any failure fails the target.
 signoff: route gds
-	status=0; \
-	signoff run signoff/adu_chan.toml -j $(THREADS) || status=1; \
-	signoff run signoff/adu_top.toml -j $(THREADS) || status=1; \
-	$(MAKE) -k own-checks || status=1; \
-	exit $$status
+	rm -f $(BUILD)/signoff.failed
+	signoff run signoff/adu_chan.toml -j $(THREADS) || touch $(BUILD)/signoff.failed
+	signoff run signoff/adu_top.toml -j $(THREADS) || touch $(BUILD)/signoff.failed
+	$(MAKE) -k own-checks || touch $(BUILD)/signoff.failed
+	test ! -e $(BUILD)/signoff.failed
 
 .PHONY: own-checks
 own-checks: cell-report-synth cell-report-routed check-flow flat-timing sim-xcheck
