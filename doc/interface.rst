@@ -514,7 +514,8 @@ Reset                  Outcome
                        link reset sequence runs before ``req_ready`` rises. ADU_CTRL
                        returns to its reset value. The layout tables keep their contents.
 ``fab_rst_n`` alone    The AHB slave returns to idle with ``ahb_hreadyout`` high and
-                       ``ahb_hresp`` low. The ``ctl_clk`` half of the handshake is reset
+                       ``ahb_hresp`` low, from the sixth ``fab_clk`` edge after
+                       ``fab_rst_n`` falls at the latest. The ``ctl_clk`` half of the handshake is reset
                        too. A transfer in progress is abandoned, and a write that the
                        ``ctl_clk`` side had already performed stays performed. A
                        transfer that starts while the slave's synchronized reset is

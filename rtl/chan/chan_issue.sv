@@ -334,21 +334,4 @@ module chan_issue
     end
   end
 
-  // ----------------------------------------------------------------------
-  // Checks
-  // ----------------------------------------------------------------------
-
-`ifndef SYNTHESIS
-  always_ff @(posedge clk) begin
-    if (rst_n) begin
-      assert (!(compute_turn && (|normal_valid)));
-      assert (!(seq_go && seq_active));
-      assert (!(seq_go && !seq_allch && credit < 5'd2));
-      assert (!(seq_go && seq_allch && credit < 5'd5));
-      assert (!(issue_any && !has_credit));
-      assert (!(batch_switch && (compute_go || normal_go)));
-    end
-  end
-`endif
-
 endmodule

@@ -72,19 +72,29 @@ module adu_ahb (
 
   // The synchronized reset ends two edges after fab_rst_n rises, and a
   // master may start in that gap. Its address phase is therefore taken even
-  // in reset and held in HELD with hreadyout low until the slave runs. A
-  // master that keeps the bus idle in reset sees hreadyout high throughout.
-  // A transfer caught by a ctl_clk reset is ended with ERROR, because the
-  // bus must see every data phase complete.
+  // in reset and held in HELD with hreadyout low until the slave runs. HELD
+  // lasts at most two cycles of reset, the length of that gap, so a slave
+  // that powers up in HELD still reaches idle early in a reset. A master
+  // that keeps the bus idle in reset sees hreadyout high from then on. A
+  // transfer caught by a ctl_clk reset is ended with ERROR, because the bus
+  // must see every data phase complete.
+  logic       held_age;
+
   always_ff @(posedge fab_clk) begin
     if (!rst_n) begin
       hs_req    <= 1'b0;
       ahb_hresp <= 1'b0;
-      if (start | (state == HELD)) begin
+      if (start) begin
         state         <= HELD;
+        held_age      <= 1'b0;
+        ahb_hreadyout <= 1'b0;
+      end else if (state == HELD && !held_age) begin
+        state         <= HELD;
+        held_age      <= 1'b1;
         ahb_hreadyout <= 1'b0;
       end else begin
         state         <= IDLE;
+        held_age      <= 1'b0;
         ahb_hreadyout <= 1'b1;
       end
     end else begin
