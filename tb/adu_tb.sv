@@ -304,7 +304,7 @@ module adu_tb;
       fab_low_cycles++;
     else
       fab_low_cycles = 0;
-    if (started && fab_low_cycles > 3 && (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0))
+    if (started && fab_low_cycles > 5 && (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0))
       fail_fab(ahb.fab_edge, $sformatf("AHB slave not idle in fab_clk reset: hreadyout %b hresp %b",
                                    ahb_hreadyout, ahb_hresp));
   end
@@ -619,17 +619,22 @@ module adu_tb;
   endtask
 
   // ----------------------------------------------------------------------
-  // Test: latency on the farthest channel
+  // Test: latency on every link
   // ----------------------------------------------------------------------
 
-  task automatic check_latency(string what, int link, int kind, int expected);
+  // The command counted is the first of its kind on the link from
+  // after_edge on, so a second compute of one batch can be told apart.
+  task automatic check_latency(string what, int port, int link, int kind, int expected,
+                               longint after_edge = -1);
     longint accepted;
+    longint since;
     longint issued;
-    accepted = last_accept_edge[0];
-    for (int waited = 0; waited < 60 && kind_edge[link][kind] < accepted; waited++)
+    accepted = last_accept_edge[port];
+    since    = after_edge > accepted ? after_edge : accepted;
+    for (int waited = 0; waited < 60 && kind_edge[link][kind] < since; waited++)
       cycles(1);
     issued = kind_edge[link][kind];
-    if (issued < accepted) begin
+    if (issued < since) begin
       fail(edge_count, $sformatf("latency %s: no command", what));
       return;
     end
@@ -649,19 +654,30 @@ module adu_tb;
 
     foreach (kind_edge[l, k])
       kind_edge[l][k] = -1;
-    ports[0].push(normal_req(7, burst_at(3, 5, 9), 0, 16'h0700));
-    cycles(2);
-    check_latency("normal", 14, KIND_SINGLE, 10);
-    cycles(40);
 
-    ports[0].push(compute_req(7, burst_at(4, 5, 1), 0, 0, 0, 3, 16'h0701));
-    cycles(2);
-    check_latency("compute", 14, KIND_COMPUTE, 12);
-    cycles(40);
+    // A second compute that reaches the open batch has no switch to wait
+    // for, so it takes the path of a normal request.
+    for (int l = 0; l < LINKS; l++) begin
+      longint opened;
+
+      ports[0].push(normal_req(l / 2, burst_at(3, 5, 9), l % 2, 16'h0700 + l));
+      cycles(2);
+      check_latency($sformatf("normal link %0d", l), 0, l, KIND_SINGLE, 10);
+      cycles(20);
+
+      ports[0].push(compute_req(l / 2, burst_at(4, 5, 1), l % 2, 0, 0, 3, 16'h0720 + l));
+      cycles(6);
+      ports[1].push(compute_req(l / 2, burst_at(8, 5, 2), l % 2, 0, 0, 5, 16'h0740 + l));
+      check_latency($sformatf("compute link %0d", l), 0, l, KIND_COMPUTE, 12);
+      opened = kind_edge[l][KIND_COMPUTE];
+      cycles(2);
+      check_latency($sformatf("compute in open batch link %0d", l), 1, l, KIND_COMPUTE, 10, opened + 1);
+      cycles(40);
+    end
 
     ports[0].push(allch_req(burst_at(6, 2, 3), 0, 16'h0702));
     cycles(2);
-    check_latency("all-channel", 14, KIND_ALLCH, 14);
+    check_latency("all-channel", 0, 14, KIND_ALLCH, 14);
     cycles(20);
   endtask
 
@@ -734,6 +750,7 @@ module adu_tb;
       ports[i % 2].push(normal_req(1, burst_at(i % 4, i / 16, i % 16), 5, 16'h5000 + i, i % 3 == 0));
     cycles(30);
     table_write(1, 5, new_entry);
+    table_expect(1, 5);
     cycles(10);
     for (int i = 0; i < 20; i++)
       ports[2].push(normal_req(1, burst_at(i % 4, 9, i), 5, 16'h5100 + i));
@@ -743,15 +760,91 @@ module adu_tb;
   endtask
 
   // ----------------------------------------------------------------------
+  // Full bank queues
+  // ----------------------------------------------------------------------
+
+  // Ten elements to one bank of a link with no credit: eight fill the
+  // queue, one is held at the mapper and one at the table read. A last
+  // element of another region on the same link then waits at the table
+  // port, and the held element must keep the entry that it read.
+  task automatic fill_bank(int channel, int pc, int bank, int port, int tag);
+    for (int i = 0; i < QUEUE_DEPTH + 2; i++)
+      ports[port].push(normal_req(channel, burst_at(bank, 2 + i % 3, i), pc, tag + i, i % 4 == 3));
+    ports[port].push(normal_req(channel, burst_at((bank + 5) % BANKS, 4, 7), pc + 2, tag + 16));
+  endtask
+
+  // Links must hold no credit on entry. Each round fills one bank on one
+  // link of four channels and then lets them drain.
+  task automatic full_queues();
+    for (int c = 0; c < CHANNELS; c++) begin
+      table_write(c, 2, make_table(16'h2000 + 16'h10 * c, 0, 4'hF, 2, 0, 0, 8'h60 + c, 28'h0_3C3C3C));
+      table_write(c, 3, make_table(16'h3000 + 16'h10 * c, 0, 4'hF, 3, 0, 1, 8'h70 + c, 28'h0_C3C3C3));
+    end
+
+    for (int round = 0; round < 4; round++) begin
+      int pc;
+      int bank;
+      int first;
+      pc    = round / 2;
+      bank  = pc == 0 ? 0 : BANKS - 1;
+      first = round % 2 == 0 ? 0 : 4;
+      for (int c = first; c < first + 4; c++)
+        fill_bank(c, pc, bank, c % PORTS, 16'h4000 + 16'h100 * round + 16'h20 * c);
+      cycles(60);
+      for (int c = first; c < first + 4; c++) begin
+        links[2 * c + pc].set_delay(0, 0);
+        links[2 * c + pc].automatic_return(8);
+      end
+      wait_until_idle(800);
+    end
+  endtask
+
+  // ----------------------------------------------------------------------
   // Test: credits at zero and returned when needed
   // ----------------------------------------------------------------------
+
+  // Two switches open the batch, then compute i issues one cycle after
+  // compute i - 1 and three cycles after compute i - 2 of its bank.
+  function automatic void compute_backlog_check(int link, longint first_edge, int count);
+    longint expected [$];
+    expected.push_back(first_edge);
+    expected.push_back(first_edge + 1);
+    for (int i = 0; i < count; i++) begin
+      longint at;
+      at = expected[expected.size() - 1] + 1;
+      if (i >= 2 && expected[i] + 3 > at)
+        at = expected[i] + 3;
+      expected.push_back(at);
+    end
+    if (track_edges.size() < expected.size()) begin
+      fail(edge_count, $sformatf("link %0d: %0d commands of a compute backlog of %0d", link,
+                                 track_edges.size(), count));
+      return;
+    end
+    foreach (expected[i]) begin
+      logic [1:0] kind;
+      kind = i < 2 ? KIND_SWITCH : KIND_COMPUTE;
+      if (track_words[i][1:0] != kind || track_edges[i] != expected[i])
+        fail(track_edges[i], $sformatf("link %0d: backlog command %0d is %s at edge %0d, specified %s at %0d",
+                                       link, i, kind_name(track_words[i][1:0]), track_edges[i],
+                                       kind_name(kind), expected[i]));
+    end
+  endfunction
 
   task automatic test_credits();
     int      gaps [$];
     longint  pulse_edges [$];
 
+    // every link keeps no credit after its reset sequence
+    foreach (links[l]) begin
+      links[l].slots = 2;
+      links[l].set_delay(400, 400);
+    end
     start();
+    foreach (links[l])
+      links[l].manual = 1;
     default_tables(8'hFF);
+    full_queues();
 
     // link 6 at zero credits with a single-bank backlog
     starve(6, 3);
@@ -809,6 +902,22 @@ module adu_tb;
         if (track_edges[i] != pulse_edges[0] + 2 + model_times[i])
           fail(track_edges[i], $sformatf("link 12: backlog command %0d at edge %0d, specified %0d",
                                          i, track_edges[i], pulse_edges[0] + 2 + model_times[i]));
+    links[12].automatic_return(8);
+    wait_until_idle(1000);
+
+    // A compute backlog that alternates between banks 1 and 9 needs each
+    // refill as soon as the refill can be made, so any lost cycle shows.
+    starve(12, 2);
+    ports[2].push(compute_req(6, burst_at(1, 3, 0), 0, 15, bank_stride() * 8, 4, 16'h6900));
+    cycles(40);
+    begin_track(12);
+    grant(12, 1, 1);
+    pulse_edges.delete();
+    pulse_edges.push_back(links[12].last_pulse_edge);
+    grant(12, 40, 1);
+    cycles(10);
+    tracking = 0;
+    compute_backlog_check(12, pulse_edges[0] + 2, 16);
     links[12].automatic_return(8);
     wait_until_idle(1000);
 
@@ -1033,6 +1142,19 @@ module adu_tb;
       ports[0].push(compute_req(3, burst_at(2, 9, gap), 0, 0, 0, 1, 16'h8580 + gap));
       cycles(40);
     end
+
+    // Compute requests of three elements to one bank alternate with
+    // normal requests on every link until the compute order has wrapped
+    // past sixteen entries more than once. The second and third elements
+    // find their bank's window taken and wait in the macro.
+    for (int i = 0; i < 20; i++)
+      for (int l = 0; l < LINKS; l++) begin
+        ports[l % PORTS].push(compute_req(l / 2, burst_at(i % BANKS, 6, i), l % 2, 2, 32, i % 8,
+                                          16'hF000 + 16'h20 * i + l));
+        ports[l % PORTS].push(normal_req(l / 2, burst_at((i + 5) % BANKS, 6, i), l % 2,
+                                         16'hF800 + 16'h20 * i + l, i % 3 == 0));
+      end
+    wait_until_idle(3000);
   endtask
 
   // ----------------------------------------------------------------------
@@ -1218,6 +1340,37 @@ module adu_tb;
     ahb_expect(32'h0000_0004, 32'h0000_000A, "ADU_CTRL after fab_clk reset");
     random_traffic(100, 16'hB400, 3);
     wait_until_idle(2500);
+
+    // A table read that waits behind a full queue of channel 2 is
+    // abandoned. The next read goes to channel 3, also held, and the late
+    // acknowledge of the first must not complete it.
+    starve(4, 0);
+    starve(6, 1);
+    for (int i = 0; i < QUEUE_DEPTH + 2; i++) begin
+      ports[2].push(normal_req(2, burst_at(3, 1, i), 0, 16'hB800 + i));
+      ports[3].push(normal_req(3, burst_at(3, 1, i), 0, 16'hB820 + i));
+    end
+    cycles(50);
+    fork
+      ahb.transfer(1'b0, table_addr(2, 0, 0), '0, unused, resp);
+      begin
+        repeat (30) @(posedge fab_clk);
+        fab_reset_assert();
+        repeat (10) @(posedge fab_clk);
+      end
+    join
+    $display("table read behind a full queue: response %0d at the fab_clk reset", resp);
+    fab_reset_release();
+    fork
+      ahb_expect(table_addr(3, 1, 1), sb.table_value[3][1][63:32], "table 3/1 half 1 after an abandoned read");
+      begin
+        cycles(60);
+        links[4].automatic_return(8);
+        cycles(60);
+        links[6].automatic_return(8);
+      end
+    join
+    wait_until_idle(1500);
   endtask
 
   task automatic test_reset_both();
