@@ -368,6 +368,67 @@ sources.VSS = [
 ]
 
 # ----------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------
+
+[[allow]]
+what   = "unread_input"
+names  = ["ahb_haddr[0]", "ahb_haddr[1]", "ahb_haddr[16]", "ahb_haddr[17]", "ahb_haddr[18]", "ahb_haddr[19]", "ahb_haddr[20]", "ahb_haddr[21]", "ahb_haddr[22]", "ahb_haddr[23]", "ahb_haddr[24]", "ahb_haddr[25]", "ahb_haddr[26]", "ahb_haddr[27]", "ahb_haddr[28]", "ahb_haddr[29]", "ahb_haddr[30]", "ahb_haddr[31]"]
+reason = "the slave decodes haddr[15:2] only, and every access is a word access"
+
+[[allow]]
+what   = "unread_input"
+names  = ["ahb_hburst", "ahb_hprot", "ahb_hsize", "ahb_htrans[0]"]
+reason = "bursts are taken beat by beat, protection and size are ignored, and a transfer starts on htrans[1]"
+
+[[allow]]
+what   = "unread_input"
+names  = ["req_data[69]", "req_data[70]", "req_data[71]", "req_data[197]", "req_data[198]", "req_data[199]", "req_data[325]", "req_data[326]", "req_data[327]", "req_data[453]", "req_data[454]", "req_data[455]"]
+reason = "bits 71 to 69 of each request word are reserved and ignored"
+
+# ----------------------------------------------------------------------
+# Crossings
+# ----------------------------------------------------------------------
+
+[[crossing]]
+scheme = "reset"
+from   = ["ctl_rst_n"]
+to     = ["u_ctl_rst_sync.stage1"]
+reason = "asynchronous reset pin into its two-flop synchronizer on ctl_clk"
+
+[[crossing]]
+scheme = "reset"
+from   = ["fab_rst_n"]
+to     = ["u_fab_rst_sync.stage1"]
+reason = "asynchronous reset pin into its two-flop synchronizer on fab_clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_ahb.hs_req", "u_cfg.hs_ack"]
+reason = "request and acknowledge of the four-phase configuration handshake"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["ctl_rst_q", "u_fab_rst_sync.stage2"]
+reason = "each domain's reset state, so that either reset clears both halves of the handshake"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ahb.hs_addr", "u_ahb.hs_wdata", "u_ahb.hs_write"]
+reason = "held from before hs_req rises until the acknowledge is seen, and read only after the synchronized request rises"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_cfg.hs_rdata"]
+reason = "held while hs_ack is high, and read only after the synchronized acknowledge rises"
+
+[[crossing]]
+scheme = "other"
+from   = ["scan_in"]
+to     = ["u_chan*.scan_in"]
+reason = "scan data, shifted only with scan_en high; in functional mode scan_en is low and no scan flop captures it"
+
+# ----------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------
 
