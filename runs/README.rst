@@ -2,9 +2,9 @@
 .. README.rst   Table of runs and their records
 .. ----------------------------------------------------------------------
 
-==========
+=========
 Run table
-==========
+=========
 
 Each run that decided something has a short record in this folder. The
 table below gives the figures of each run at the stage it reached. Slacks
@@ -23,6 +23,7 @@ R02    adu_top   8cce179     placed        +18.8     0         --          --   
 R03    adu_chan  2440644     routed        +28.4     0         +7.2        0          0      --           29,453
 R03    adu_top   2440644     routed        +19.4     0         +7.7        13 tracks  0      --           42,223
 R04    adu_chan  d5c6a91     sign-off      +32.3     0         +5.6        --         0      6,693        29,453
+R05    adu_top   6f2ec81     sign-off      +41.1     0         +7.8        --         0      --           42,223
 =====  ========  ==========  ============  ========  ========  ==========  =========  =====  ===========  ========
 
 The records are:
@@ -30,7 +31,8 @@ The records are:
 * R01, first synthesis and the window depth (``r01_window_depth.rst``);
 * R02, first placement of both levels (``r02_first_placement.rst``);
 * R03, clock trees and routing of both levels (``r03_first_route.rst``);
-* R04, first whole sign-off run of the partition (``r04_partition_signoff.rst``).
+* R04, first whole sign-off run of the partition (``r04_partition_signoff.rst``);
+* R05, first whole sign-off run of the top (``r05_top_signoff.rst``).
 
 The layout pictures in ``img/`` are drawn from each run's DEF by
 ``scripts/layout_image.tcl`` and reduced to 32 colours.

@@ -2,9 +2,9 @@
 .. r01_window_depth.rst   First synthesis and the window depth
 .. ----------------------------------------------------------------------
 
-=====================================
+====================================
 R01 First synthesis and window depth
-=====================================
+====================================
 
 The partition was synthesized at full size on the approved list at the slow
 corner, with its five macros as library cells, at window depths of 1, 2 and

@@ -2,9 +2,9 @@
 .. r02_first_placement.rst   First placement of both levels
 .. ----------------------------------------------------------------------
 
-=================================
+==================================
 R02 First placement of both levels
-=================================
+==================================
 
 Both levels were placed at full size from their netlists at *W* = 1, with
 scan flops swapped in after the floorplan and stitched by location after

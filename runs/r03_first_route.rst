@@ -2,9 +2,9 @@
 .. r03_first_route.rst   Clock trees and routing of both levels
 .. ----------------------------------------------------------------------
 
-======================================
+========================================
 R03 Clock trees and routing, both levels
-======================================
+========================================
 
 Both levels were taken from placement through the clock tree, setup and
 hold repair with the slow and fast corners loaded, global and detailed

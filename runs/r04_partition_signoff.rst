@@ -2,9 +2,9 @@
 .. r04_partition_signoff.rst   First whole sign-off run of the partition
 .. ----------------------------------------------------------------------
 
-============================================
+=============================================
 R04 First whole sign-off run of the partition
-============================================
+=============================================
 
 The whole sign-off run of ``adu_chan`` was made on the routed partition of
 run R03 (commit ``d5c6a91``), on eight cores, in about eleven minutes. It
