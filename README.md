@@ -9,43 +9,56 @@ eight channels of two pseudo-channels each. It is built as one top level,
 `adu_chan`, each with four 1R1W 128x64 queue macros and one 256x64 layout
 table, on ASAP7 at 1.15 GHz under a yield-approved cell list.
 
-![Placed top level](runs/img/adu_top_placed.png)
+![Routed top level](runs/img/adu_top_routed.png)
 
-The block is **not signed off**. Both levels are synthesized and placed at
-full size; clock trees, routing, GDS and the whole sign-off run are not done
-yet.
+The block is **not signed off**. Both levels are synthesized, placed, routed
+and streamed to GDS at full size, and each has had a whole sign-off run;
+the misses that remain are listed in `signoff/pending` and below.
 
 ## Targets and measured figures
 
-The figures below come from commit `aaa055a` and the runs recorded in
-[runs/](runs/README.rst). Slack is at the slow corner with 5% OCV and
-uncertainty, on ideal clocks before the clock tree.
+The figures below come from the runs recorded in [runs/](runs/README.rst):
+the whole sign-off runs R04 (partition, commit `d5c6a91`) and R05 (top,
+commit `6f2ec81`), the flow's own routing run R03 and the project's own
+scripts. Slack is at the slow corner with 5% OCV and uncertainty, hold at
+the fast corner, both from extracted parasitics.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| ctl_clk at SS, partition | 869.5 ps, WNS >= 0 | +48.9 ps at placement | run R02 |
-| ctl_clk at SS, top | 869.5 ps, WNS >= 0 | +18.8 ps at placement | run R02 |
+| ctl_clk setup at SS, partition / top | 869.5 ps, slack >= 0 | +32.3 ps / +41.1 ps | R04, R05 |
+| Hold at FF, partition / top | slack >= 0 | +5.6 ps / +7.8 ps | R04, R05 |
+| Flat timing across the hierarchy | slack >= 0 | +1.3 ps setup, +7.5 ps hold | R03, `make flat-timing` |
+| ctl_clk skew across the hierarchy | at most 120 ps | 75.7 ps (mean arrivals), 121.7 ps early against late | R03 |
+| Clock-pin slew at TT | at most 60 ps | 109.7 ps partition (open), 27.9 ps top | R04, R05 |
+| Static IR drop, partition / top | 0.5% / 2.0% | 0.36% / 1.18% (est., typical-only macro views) | R04, R05 |
 | Throughput, workload run | >= 990 commands per 1,000 cycles | 1000 | bench `+test=workload` |
 | Latency, normal / compute / all-channel | at most 14 edges | 10 / 12 / 14 | bench `+test=latency` |
-| Cells outside the approved list | 0 at each level | 0 (synthesized and placed) | `make cell-report-placed` |
-| SLVT share | at most 28% | 0.72% partition, 0.17% top (placed) | `make cell-report-placed` |
-| Partition utilization | 63% | 60.9% at placement | run R02 |
+| Cells outside the approved list | 0 in every netlist and database | 0 (synthesized, placed, routed) | `make cell-report-routed` |
+| SLVT share, partition / top | at most 28% | 0.19% / 0.01% (routed) | `make cell-report-routed` |
+| Partition utilization | 63% | 62.8% routed | R04 |
 | Channels between partitions | at most 12 um | 10 um | `make check-floorplan` |
-| Scan chains | at most 400 flops | 176 a partition chain, about 362 at the top | `make check-floorplan` |
-| Partition cells | about 33,000 | 27,615 placed at W = 1 | runs R01, R02 |
-| Hold at FF, skew across the hierarchy, IR drop, DRC, LVS | sign-off limits | not run | |
+| Scan chains | at most 400 flops | 176 a partition chain, 362 at the top; all 405 shift | `make scan-shift` |
+| Router violations, DRC, LVS | none | 0, 0, pass at both levels | R04, R05 |
+| Coverage, lines / branches | 90% | 99.5% / 99.4% partition, 98.6% / 98.5% top | R04, R05 |
+| Mutants caught, all / control | 85% / 70% | 86.7% / 95% partition, 86.7% / 75% top | R04, R05 |
+| Partition cells | about 33,000 | 29,453 placed at W = 1 | R01, R04 |
 
 ## What is closed and what is open
 
-Closed: the specification and interface specification (`doc/`), the review
-table, the RTL of both levels at full size, the self-checking testbench with
-its reference model, the approved-cell list and reports, constraints by mode,
-synthesis, and the floorplan, scan and placement flow of both levels.
+Closed: the specification with its interface, floorplan and clocking, the
+review table, the protocol models, the RTL of both levels at full size, the
+self-checking testbench with its reference model, the approved-cell list and
+reports, constraints by mode, synthesis, scan, the floorplan, clock tree,
+routing and GDS of both levels, the partition's hand-off views, equivalence
+of the routed netlists, flat timing, the scan shift simulation and the
+four-state reset check.
 
-Open: three bench runs fail on two RTL faults (see `signoff/pending`),
-mutants, coverage, clock trees, routing, GDS, hand-off views from the routed
-layout, power and IR, flat timing across the hierarchy, the scan shift
-simulation and the whole sign-off run.
+Open (each in `signoff/pending` with its figure): the partition's clock-pin
+slew where the macros' clock pins load register leaves, the top's input
+buffer on `fab_rst_n`, the gate-level runs of the top to be confirmed after
+the RTL fix, the `levels` check of the top (which needs a passing partition
+run) and the recorded figures of both levels. The top's LEF and Liberty
+views are not written yet.
 
 ## Building and testing
 
