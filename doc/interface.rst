@@ -296,6 +296,7 @@ normal read or write                  10      port, walker, crossbar in, out,
                                               station, partition input, table
                                               read, mapped, window, command
 compute, opening a batch              12      two mode switches at 10 and 11
+compute, batch already open           10      as a normal request
 all-channel compute                   14      switches at 12 and 13
 ====================================  ======  =================================
 
