@@ -74,10 +74,16 @@ set die_xc [expr {($die_x0 + $die_x1) / 2.0}]
 set blocks {}
 set area 0.0
 set unplaced 0
+# Fill and decap cells are left out, as sign-off's utilization does, so
+# that the routed database is held to the same figure as the placed one.
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master getType] eq "BLOCK"} { lappend blocks $inst }
   if {![$inst isPlaced]} { incr unplaced }
+  if {[string match CORE_SPACER* [$master getType]] || [string match {*FILLER*} [$master getName]] \
+      || [string match {DECAP*} [$master getName]]} {
+    continue
+  }
   set area [expr {$area + [um [$master getWidth]] * [um [$master getHeight]]}]
 }
 set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
@@ -375,18 +381,27 @@ if {[[$tech findLayer $highest] getRoutingLevel] > [[$tech findLayer $limit] get
 } else {
   pass "signal layers $signal_layers"
 }
+# Routed signal wires, read from the DEF's NETS section
 set high_wires 0
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND}} { continue }
-  set wire [$net getWire]
-  if {$wire eq "NULL"} { continue }
-  foreach shape [$wire getShapes] {
-    if {![$shape isVia] && [[$shape getTechLayer] getRoutingLevel] > [[$tech findLayer $limit] getRoutingLevel]} {
+set limit_level [[$tech findLayer $limit] getRoutingLevel]
+set stream [open $def_file]
+set in_nets 0
+set net_name ""
+set counted ""
+while {[gets $stream line] >= 0} {
+  if {[regexp {^NETS\s} $line]} { set in_nets 1; continue }
+  if {[regexp {^END NETS} $line]} { set in_nets 0; continue }
+  if {!$in_nets} { continue }
+  if {[regexp {^\s*-\s+(\S+)} $line -> name]} { set net_name $name }
+  if {$net_name ne $counted && [regexp {(ROUTED|NEW)\s+(\S+)} $line -> kind layer_name]} {
+    set layer [$tech findLayer $layer_name]
+    if {$layer ne "NULL" && [$layer getRoutingLevel] > $limit_level} {
       incr high_wires
-      break
+      set counted $net_name
     }
   }
 }
+close $stream
 if {$high_wires > 0} { miss "$high_wires signal nets are routed above $limit" }
 
 # At the top, each partition must block M1 to M5 over its whole area
