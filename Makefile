@@ -67,6 +67,18 @@ check-selftest: cells
 	  --gds $(KIT)/gds/asap7sc7p5t_28_R_220121a.gds --out $(BUILD)/selftest/macro_without_gds.gds
 
 # ----------------------------------------------------------------------
+# Floorplan and scan targets on the routed databases
+# ----------------------------------------------------------------------
+
+.PHONY: check-floorplan-routed
+check-floorplan-routed: route
+	CHECK_LEVEL=adu_chan CHECK_DEF=$(BUILD)/layout/adu_chan/final.def \
+	  openroad -exit -no_splash scripts/check_floorplan.tcl
+	CHECK_LEVEL=adu_top CHECK_DEF=$(BUILD)/layout/adu_top/final.def \
+	  CHECK_LEFS=$(BUILD)/layout/adu_chan/adu_chan.lef \
+	  openroad -exit -no_splash scripts/check_floorplan.tcl
+
+# ----------------------------------------------------------------------
 # Flow results: slack, hold and router violations of each routed level
 # ----------------------------------------------------------------------
 
@@ -120,7 +132,7 @@ signoff: route gds
 	test ! -e $(BUILD)/signoff.failed
 
 .PHONY: own-checks
-own-checks: cell-report-synth cell-report-routed check-flow flat-timing sim-xcheck
+own-checks: cell-report-synth cell-report-routed check-flow check-floorplan-routed flat-timing sim-xcheck
 	$(MAKE) scan-shift SCAN_NETLIST_adu_chan=$(BUILD)/layout/adu_chan/final.v \
 	  SCAN_NETLIST_adu_top=$(BUILD)/layout/adu_top/final.v
 

@@ -50,6 +50,7 @@ step route make route gds THREADS="$threads"
 step check-flow make check-flow
 step cell-report-routed make cell-report-routed
 step floorplan-check make check-floorplan
+step floorplan-check-routed make check-floorplan-routed
 
 # Equivalence of the flow's last netlists
 step equiv make equiv THREADS="$threads"
