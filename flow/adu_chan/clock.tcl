@@ -10,8 +10,10 @@ set clock_buffers     {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set clock_skew_limit  30.0
 set flop_pattern      {^SDFH}
 
-# The queue and table macros hang on the register tree after it is built
+# The queue and table macros join the register tree after it is built,
+# each behind a buffer of its own beside its clock pins.
 set clock_macros      [list $table_master $queue_master]
+set macro_clock_cell  BUFx12_ASAP7_75t_L
 
 # ----------------------------------------------------------------------
 # Repair

@@ -7,6 +7,13 @@
 set layer_adjustments  {M2-M5 0.25}
 set route_top_layer    M5
 
+# A queue macro's M4 pins stand three tracks apart along one edge, and a
+# via on a pin itself breaks spacing to the macro's own M4 rails, so each
+# pin needs an M5 landing just outside. The write-data nets that the two
+# macros of a column share also run up that edge on M5. Global routing
+# therefore leaves half of M5 over the pin side's halo to the pins.
+set pin_edge_reserve   [list $queue_master M5 $macro_halo_x 0.5]
+
 # Row fill after routing, in each threshold flavour so that every gap
 # takes the implant of its neighbours. Decaps are left out, because their
 # metal can break spacing to wires that are already routed.

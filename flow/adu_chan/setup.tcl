@@ -69,8 +69,10 @@ set scan_fanout        24
 # ----------------------------------------------------------------------
 
 set place_density      0.70
+set place_options      {}
 set hold_strip         4.0
 set setup_margin       0.0
+set port_buffer        BUFx2_ASAP7_75t_R
 
 if {[info exists ::env(LAYOUT_SETTINGS)] && $::env(LAYOUT_SETTINGS) ne ""} {
   source $::env(LAYOUT_SETTINGS)

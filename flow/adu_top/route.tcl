@@ -7,6 +7,7 @@
 # M5, so the top crosses them on M6 and M7 alone. These two layers reach
 # no cell pin and keep all their tracks.
 set layer_adjustments  {M2-M5 0.25 M6-M7 0.0}
+set pin_edge_reserve   {}
 set route_top_layer    M7
 
 set filler_masters     {}

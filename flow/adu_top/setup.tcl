@@ -80,7 +80,13 @@ set scan_fanout        24
 # ----------------------------------------------------------------------
 
 set place_density      0.60
+# Plain timing-driven placement left the busiest 5% of the band's
+# horizontal routing 10 to 24% over its target by its own estimate, and
+# global routing then overflowed single gcell edges of M4 there, so the
+# placer also swells cells where routes crowd.
+set place_options      {-routability_driven}
 set setup_margin       0.0
+set port_buffer        BUFx2_ASAP7_75t_R
 
 if {[info exists ::env(LAYOUT_SETTINGS)] && $::env(LAYOUT_SETTINGS) ne ""} {
   source $::env(LAYOUT_SETTINGS)

@@ -51,41 +51,88 @@ proc box_middle {box} {
   list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
-# Hangs each detached macro clock pin on the leaf net of the register
-# tree nearest to it, never behind a clock gate, so that the macro is
-# clocked within the spread of the flops around it.
-proc attach_macro_clocks {detached clock_port flop_pattern} {
-  set leaves {}
-  foreach inst [[ord::get_db_block] getInsts] {
+# Gives each macro with detached clock pins a clock buffer of its own,
+# placed just outside the halo beside those pins and fed from the input
+# net of the nearest ungated leaf buffer, so that it drives the macro in
+# step with that leaf. A queue macro's two clock pins load 50 fF, about
+# twice a leaf's flops and wire, and hung on a leaf they slowed the edges
+# of every flop on it beyond the clock slew limit.
+proc drive_macro_clocks {detached clock_port flop_pattern buffer_master halo} {
+  set block  [ord::get_db_block]
+  set dbu    [expr {double([$block getDbUnitsPerMicron])}]
+  set master [[ord::get_db] findMaster $buffer_master]
+  if {$master eq "NULL"} { error "no clock buffer $buffer_master" }
+
+  # Input nets of the ungated leaf buffers
+  set seen  {}
+  set feeds {}
+  foreach inst [$block getInsts] {
     if {![regexp $flop_pattern [[$inst getMaster] getName]]} { continue }
     set clock_pin [$inst findITerm CLK]
     if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} { continue }
-    set net [$clock_pin getNet]
-    if {![dict exists $leaves $net]} {
-      dict set leaves $net [ungated_clock_net $net $clock_port]
-    }
-    if {[dict get $leaves $net]} {
-      lappend sinks [concat [box_middle [$inst getBBox]] [list $net]]
+    set leaf [$clock_pin getNet]
+    if {[dict exists $seen $leaf]} { continue }
+    dict set seen $leaf 1
+    if {![ungated_clock_net $leaf $clock_port]} { continue }
+    foreach iterm [$leaf getITerms] {
+      if {![$iterm isOutputSignal]} { continue }
+      set input [[$iterm getInst] findITerm A]
+      if {$input ne "NULL" && [$input getNet] ne "NULL"} {
+        lappend feeds [concat [box_middle [[$iterm getInst] getBBox]] [list [$input getNet]]]
+      }
     }
   }
-  if {![info exists sinks]} { error "no flop hangs on an ungated leaf of $clock_port" }
+  if {![llength $feeds]} { error "no ungated leaf buffer of $clock_port" }
 
-  foreach iterm $detached {
-    lassign [box_middle [$iterm getBBox]] x y
+  # Clock pins by macro
+  set pins_of {}
+  foreach iterm $detached { dict lappend pins_of [$iterm getInst] $iterm }
+
+  set index 0
+  dict for {macro pins} $pins_of {
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $pins {
+      lassign [box_middle [$iterm getBBox]] x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+    set x [expr {$sum_x / [llength $pins]}]
+    set y [expr {$sum_y / [llength $pins]}]
+
     set best ""
-    set best_distance ""
-    foreach sink $sinks {
-      lassign $sink sink_x sink_y net
-      set distance [expr {abs($sink_x - $x) + abs($sink_y - $y)}]
+    foreach feed $feeds {
+      lassign $feed feed_x feed_y net
+      set distance [expr {abs($feed_x - $x) + abs($feed_y - $y)}]
       if {$best eq "" || $distance < $best_distance} {
         set best $net
         set best_distance $distance
       }
     }
-    $iterm connect $best
-    puts [format "macro %s pin %s on %s, %.1f um from its nearest flop" \
-      [[$iterm getInst] getName] [[$iterm getMTerm] getName] [$best getName] \
-      [expr {$best_distance / double([[ord::get_db_block] getDbUnitsPerMicron])}]]
+
+    # Legalizing finishes the place
+    set box    [$macro getBBox]
+    set offset [expr {round($halo * $dbu)}]
+    if {$x < ([$box xMin] + [$box xMax]) / 2} {
+      set place_x [expr {[$box xMin] - $offset - [$master getWidth]}]
+    } else {
+      set place_x [expr {[$box xMax] + $offset}]
+    }
+    set place_y [expr {$y - [$master getHeight] / 2}]
+
+    set name   clkbuf_macro_${index}_${clock_port}
+    set buffer [odb::dbInst_create $block $master $name]
+    $buffer setLocation $place_x $place_y
+    $buffer setPlacementStatus PLACED
+    set net [odb::dbNet_create $block clknet_macro_${index}_${clock_port}]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $best
+    [$buffer findITerm Y] connect $net
+    foreach iterm $pins { $iterm connect $net }
+    set_dont_touch [get_cells $name]
+    puts [format "macro %s: %s fed from %s, %.1f um from its leaf buffer" \
+      [$macro getName] $name [$best getName] [expr {$best_distance / $dbu}]]
+    incr index
   }
 }
 

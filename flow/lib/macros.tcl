@@ -86,3 +86,26 @@ proc place_macro_column {insts side y orient} {
     set y [expr {[[$inst getBBox] yMax] / double($dbu) + $row_height}]
   }
 }
+
+# Strip of the given width (um) outside the edge of a macro that holds its
+# signal pins, as {x0 y0 x1 y1} in um
+proc pin_edge_strip {inst width} {
+  set dbu  [expr {double([[ord::get_db_block] getDbUnitsPerMicron])}]
+  set box  [$inst getBBox]
+  set sum  0.0
+  set pins 0
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] ne "SIGNAL"} { continue }
+    set pin [$iterm getBBox]
+    set sum [expr {$sum + ([$pin xMin] + [$pin xMax]) / 2}]
+    incr pins
+  }
+  set y0 [expr {[$box yMin] / $dbu}]
+  set y1 [expr {[$box yMax] / $dbu}]
+  if {$sum / $pins < ([$box xMin] + [$box xMax]) / 2} {
+    set x1 [expr {[$box xMin] / $dbu}]
+    return [list [expr {$x1 - $width}] $y0 $x1 $y1]
+  }
+  set x0 [expr {[$box xMax] / $dbu}]
+  return [list $x0 $y0 [expr {$x0 + $width}] $y1]
+}

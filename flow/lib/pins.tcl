@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------
-# pins.tcl   Port placement by interface along die edges
+# pins.tcl   Port placement along die edges and port buffers
 # ----------------------------------------------------------------------
 
 # Snapping a pin to its track is expected here
@@ -71,4 +71,34 @@ proc place_ports_at_block_pins {names edge layer_name} {
     if {$x eq ""} { error "port $name reaches no block pin" }
     place_pin -pin_name $name -layer $layer_name -location [list $x $y] -force_to_die_boundary
   }
+}
+
+# ----------------------------------------------------------------------
+# Port buffers
+# ----------------------------------------------------------------------
+
+# Puts a buffer behind each input port whose net reaches a cell other than
+# a buffer, an inverter or a partition, and keeps it. Timing repair removes
+# buffers that placement left behind ports, and a port that then meets a
+# register directly breaks the sign-off rule on port buffers.
+proc buffer_bare_inputs {buffer_master clock_ports} {
+  set block [ord::get_db_block]
+  set added 0
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "INPUT" || [$bterm getName] in $clock_ports} { continue }
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} { continue }
+    set bare 0
+    foreach iterm [$net getITerms] {
+      set master [[$iterm getInst] getMaster]
+      if {![$master isBlock] && ![regexp {^(BUF|HB|INV)} [$master getName]]} { set bare 1 }
+    }
+    if {!$bare} { continue }
+    set buffer [insert_buffer -buffer_cell $buffer_master -net [$net getName] \
+      -buffer_name port_buffer -net_name port_net]
+    set_dont_touch $buffer
+    puts "port [$bterm getName] gets buffer [get_full_name $buffer]"
+    incr added
+  }
+  return $added
 }

@@ -4,6 +4,7 @@
 
 source [file join [file dirname [info script]] .. lib design.tcl]
 source $flow_dir/lib/clock.tcl
+source $flow_dir/lib/pins.tcl
 source $flow_dir/$level/setup.tcl
 source $flow_dir/$level/clock.tcl
 
@@ -17,7 +18,8 @@ estimate_parasitics -placement
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -max_skew $clock_skew_limit
 if {[llength $detached]} {
-  attach_macro_clocks $detached [lindex $clock_ports 0] $flop_pattern
+  drive_macro_clocks $detached [lindex $clock_ports 0] $flop_pattern \
+    $macro_clock_cell $macro_halo_x
 }
 
 # Port budgets now count from the mean arrival that the tree gives, so the
@@ -30,6 +32,7 @@ estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
+buffer_bare_inputs $port_buffer $clock_ports
 detailed_placement
 check_placement -verbose
 global_connect

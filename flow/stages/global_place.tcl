@@ -10,7 +10,7 @@ read_constraints $sdc_file
 run_tool_settings global_place
 source $flow_dir/$level/place.tcl
 
-global_placement -timing_driven -density $place_density
+global_placement -timing_driven -density $place_density {*}$place_options
 
 report_stage global_place
 save_stage global_place

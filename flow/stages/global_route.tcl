@@ -4,6 +4,8 @@
 
 source [file join [file dirname [info script]] .. lib design.tcl]
 source $flow_dir/lib/clock.tcl
+source $flow_dir/lib/pins.tcl
+source $flow_dir/lib/macros.tcl
 source $flow_dir/$level/setup.tcl
 source $flow_dir/$level/clock.tcl
 source $flow_dir/$level/route.tcl
@@ -15,6 +17,11 @@ run_tool_settings global_route
 
 foreach {layers share} $layer_adjustments {
   set_global_routing_layer_adjustment $layers $share
+}
+foreach {master layer width share} $pin_edge_reserve {
+  foreach inst [find_macros_like $master *] {
+    set_global_routing_region_adjustment [pin_edge_strip $inst $width] -layer $layer -adjustment $share
+  }
 }
 set_routing_layers -signal $signal_layers -clock $clock_layers
 global_route -verbose -congestion_report_file $results_dir/global_route.congestion
@@ -31,6 +38,7 @@ estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 global_route -start_incremental
+buffer_bare_inputs $port_buffer $clock_ports
 detailed_placement
 global_route -end_incremental -verbose -congestion_report_file $results_dir/global_route.congestion
 

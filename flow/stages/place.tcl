@@ -11,7 +11,7 @@ run_tool_settings place
 source $flow_dir/$level/place.tcl
 
 # Incremental placement of the chains and the enable tree
-global_placement -incremental -timing_driven -density $place_density
+global_placement -incremental -timing_driven -density $place_density {*}$place_options
 
 # Ports and electrical limits
 estimate_parasitics -placement
