@@ -24,6 +24,7 @@ R03    adu_chan  2440644     routed        +28.4     0         +7.2        0    
 R03    adu_top   2440644     routed        +19.4     0         +7.7        13 tracks  0      --           42,223
 R04    adu_chan  d5c6a91     sign-off      +32.3     0         +5.6        --         0      6,693        29,453
 R05    adu_top   6f2ec81     sign-off      +41.1     0         +7.8        --         0      --           42,223
+R06    adu_chan  c9ce4f8     signed off    +32.3     0         +4.6        0          0      6,693        29,511
 =====  ========  ==========  ============  ========  ========  ==========  =========  =====  ===========  ========
 
 The records are:
@@ -32,7 +33,8 @@ The records are:
 * R02, first placement of both levels (``r02_first_placement.rst``);
 * R03, clock trees and routing of both levels (``r03_first_route.rst``);
 * R04, first whole sign-off run of the partition (``r04_partition_signoff.rst``);
-* R05, first whole sign-off run of the top (``r05_top_signoff.rst``).
+* R05, first whole sign-off run of the top (``r05_top_signoff.rst``);
+* R06, the partition's clock fix and its SIGNOFF PASS (``r06_partition_signed_off.rst``).
 
 The layout pictures in ``img/`` are drawn from each run's DEF by
 ``scripts/layout_image.tcl`` and reduced to 32 colours.
