@@ -41,38 +41,63 @@ View          Level     Target                           File                   
 GDS           both      ``make gds``                     ``final.gds``                the routed layout, the top's
                                                                                       with the partitions' GDS merged
                                                                                       in
+LEF           adu_top   ``make abstracts``               ``adu_top.lef``              signal pins on M5, ``VDD`` and
+                                                                                      ``VSS`` on the M9 straps, M1 to
+                                                                                      M9 blocked over the whole block
 LEF           adu_chan  ``make abstracts``               ``adu_chan.lef``             signal and supply pins on M5,
                                                                                       M1 to M5 blocked over the whole
                                                                                       partition
-Liberty       adu_chan  ``make abstracts``               ``adu_chan_slow.lib``,       SS 0.63 V 100 C, TT 0.70 V
-                                                         ``adu_chan_typical.lib``,    25 C and FF 0.77 V 0 C, from
-                                                         ``adu_chan_fast.lib``        the routed partition
+Liberty       adu_top   ``make abstracts``               ``adu_top_slow.lib``,        SS 0.63 V 100 C, TT 0.70 V
+                                                         ``adu_top_typical.lib``,     25 C and FF 0.77 V 0 C, from
+                                                         ``adu_top_fast.lib``         the routed top, with the
+                                                                                      partitions timed by their own
+                                                                                      view of the same corner
+Liberty       adu_chan  ``make abstracts``               ``adu_chan_slow.lib``,       the same three corners, from
+                                                         ``adu_chan_typical.lib``,    the routed partition
+                                                         ``adu_chan_fast.lib``
 Netlist       both      ``make route``                   ``final.v``                  Verilog after routing, without
                                                                                       taps and fill, with the macros
                                                                                       and partitions as cells
 SPEF          both      ``make route``                   ``final.spef``               one extraction a level, read at
-                                                                                      both corners
+                                                                                      every corner
+SDC           both      ``make views``                   ``LEVEL_func.sdc``,          the sign-off constraints of each
+                                                         ``LEVEL_shift.sdc``,         mode, with the flow constraints
+                                                         ``LEVEL.sdc``,               and the shared file that they
+                                                         ``adu_common.sdc``           read
+Manifest      both      ``make views``                   ``manifest.txt``             each delivered file with its
+                                                                                      MD5 sum, size and source
 Cell reports  both      ``make cell-report-routed``      ``final_cell_report.txt``    approved-list and Vt counts of
                                                                                       the routed layout
 Bump sources  adu_top   ``make power-sources``           ``power_sources.toml``       the M9 points of every bump
 ============  ========  ===============================  ===========================  ===============================
 
-The kit has one extraction rule set for ASAP7, so one SPEF serves both
-corners. The typical Liberty view is used by sign-off only. The approved list
-is written by ``make cells`` into ``build/cells/approved.txt`` by
-``scripts/approved_cells.py``, which derives it from the installed libraries.
+``make views`` gathers the hand-off set of each level into
+``build/views/adu_chan/`` and ``build/views/adu_top/``. The set is the GDS,
+LEF, the three Liberty views, the netlist, the SPEF, the four SDC files and
+the manifest. A view that is missing or out of date in ``build/layout/`` is
+built first. Each file is compared with its source and is copied only if it
+differs, so a file that keeps its time there has not changed. The cell
+reports and bump sources stay in ``build/layout/``.
+
+Each Liberty view is written in a session of its own with only its corner
+loaded. The kit has one extraction rule set for ASAP7, so one SPEF serves
+every corner. The partition's typical view is used by sign-off only. The
+approved list is written by ``make cells`` into ``build/cells/approved.txt``
+by ``scripts/approved_cells.py``, which derives it from the installed
+libraries.
 
 The queue and table macros are empty cells in both GDS files, because the kit
 has no layout of them. The chip's GDS merge must supply them or treat them as
 black boxes.
 
-No make target writes SDC. The constraints that the block was closed with are
-the mode files in ``constraints/`` (``adu_top_func.sdc``,
-``adu_top_shift.sdc``, ``adu_chan_func.sdc`` and ``adu_chan_shift.sdc``).
-Each reads its level's flow constraints and ``adu_common.sdc``, which reads
-the sign-off command's SDC procedures to count the port budgets from the mean
-clock arrival. They must therefore be read in the block's checkout, on a
-machine where that command is installed.
+The SDC files are the mode files that the block was closed with
+(``adu_top_func.sdc`` and ``adu_top_shift.sdc``, and the same pair for
+``adu_chan``). Each reads its level's flow constraints, which read
+``adu_common.sdc``, and that file reads the sign-off command's SDC procedures
+to count the port budgets from the mean clock arrival. Each file is found
+beside the one that reads it, so the four files of a level must be kept in one
+folder, and they can be read only on a machine where that command is
+installed.
 
 The Liberty views are written from constraints without a driving cell on any
 input. The delay of the chip's own drivers, those of ``ctl_clk`` and
@@ -212,7 +237,6 @@ Latency and throughput are measured by the testbench on the RTL.
 
 The following are not yet delivered.
 
-* A LEF and Liberty views of ``adu_top``, which no make target writes yet.
 * Layouts of the queue and table macros, which are empty cells in the GDS.
 * The block's measured power, which will come from the workload run of the
   testbench.

@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------
-# views.mk   GDS merge and bump sources of both levels
+# views.mk   GDS merge, bump sources and hand-off views
 # ----------------------------------------------------------------------
 
 PLATFORM_DIR    := $(FLOW_HOME)/platforms/asap7
@@ -18,7 +18,7 @@ GDS_CELLS_adu_chan :=
 GDS_LEFS_adu_top   := $(CHAN_DIR)/adu_chan.lef
 GDS_CELLS_adu_top  := $(CHAN_DIR)/final.gds
 
-.PHONY: gds power-sources
+.PHONY: gds power-sources views
 gds: $(foreach level,$(LAYOUT_LEVELS),$(LAYOUT_DIR)/$(level)/final.gds)
 power-sources: $(LAYOUT_DIR)/adu_top/power_sources.toml
 
@@ -45,3 +45,43 @@ $(foreach level,$(LAYOUT_LEVELS),$(eval $(call level_gds,$(level))))
 $(LAYOUT_DIR)/adu_top/power_sources.toml: $(LAYOUT_DIR)/adu_top/final.def $(CHAN_DIR)/adu_chan.lef scripts/bump_sources.tcl
 	SOURCES_DEF=$< SOURCES_LEFS=$(CHAN_DIR)/adu_chan.lef SOURCES_OUT=$@ \
 	  $(OPENROAD_RUN) -log $(@:.toml=.log) scripts/bump_sources.tcl > /dev/null
+
+# ----------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------
+
+# Each level's views are gathered into a folder of its own. A view is
+# compared with its source every time and copied only if it differs, so
+# the folder's times show what changed.
+VIEWS_DIR    := $(BUILD)/views
+VIEW_CORNERS := slow typical fast
+
+define view_copy
+$(VIEWS_DIR)/$(1)/$(notdir $(2)): $(2) FORCE
+	@mkdir -p $$(@D)
+	@cmp -s $$< $$@ || { cp $$< $$@.part && mv $$@.part $$@ && echo "view $(1)/$$(@F) updated"; }
+endef
+
+# The mode files read the level's flow constraints and the shared file,
+# so all four are delivered together.
+define level_views
+VIEW_SOURCES_$(1) := $(LAYOUT_DIR)/$(1)/final.gds $(LAYOUT_DIR)/$(1)/$(1).lef \
+  $(foreach corner,$(VIEW_CORNERS),$(LAYOUT_DIR)/$(1)/$(1)_$(corner).lib) \
+  $(LAYOUT_DIR)/$(1)/final.v $(LAYOUT_DIR)/$(1)/final.spef \
+  constraints/$(1)_func.sdc constraints/$(1)_shift.sdc constraints/$(1).sdc $(SDC_SHARED)
+
+$$(foreach source,$$(VIEW_SOURCES_$(1)),$$(eval $$(call view_copy,$(1),$$(source))))
+
+$(VIEWS_DIR)/$(1)/manifest.txt: $$(foreach source,$$(VIEW_SOURCES_$(1)),$(VIEWS_DIR)/$(1)/$$(notdir $$(source)))
+	@{ printf '%-22s %-32s %12s  %s\n' file md5 bytes source; \
+	  for source in $$(VIEW_SOURCES_$(1)); do \
+	    view=$(VIEWS_DIR)/$(1)/$$$${source##*/}; \
+	    printf '%-22s %-32s %12s  %s\n' $$$${source##*/} $$$$(md5sum < $$$$view | cut -c1-32) \
+	      $$$$(stat -c %s $$$$view) $$$$source; \
+	  done; } > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; touch $$@; else mv $$@.new $$@; echo "manifest of $(1) updated"; fi
+endef
+
+$(foreach level,$(LAYOUT_LEVELS),$(eval $(call level_views,$(level))))
+
+views: $(foreach level,$(LAYOUT_LEVELS),$(VIEWS_DIR)/$(level)/manifest.txt)

@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------
-# timing_model.tcl   Partition Liberty model of one corner
+# timing_model.tcl   Liberty model of a level at one corner
 # ----------------------------------------------------------------------
 
 source [file join [file dirname [info script]] .. lib design.tcl]
@@ -8,6 +8,16 @@ source $flow_dir/$level/setup.tcl
 # One corner a session, because a model written with both loaded takes
 # the slow clock-to-output into the fast view.
 set corner $::env(MODEL_CORNER)
+
+# Blocks inside the level are timed by their own view of this corner.
+# The level's setup lists only the corners that its layout stages load,
+# so make passes the others.
+if {[info exists ::env(MODEL_BLOCK_LIBS)] && $::env(MODEL_BLOCK_LIBS) ne ""} {
+  dict set block_libs $corner $::env(MODEL_BLOCK_LIBS)
+}
+if {[llength $block_lefs] && ![dict exists $block_libs $corner]} {
+  error "no $corner Liberty view of the blocks in $design"
+}
 read_views [list $corner]
 read_db $results_dir/final.odb
 
