@@ -137,6 +137,30 @@ $(CHAN_DIR)/adu_chan_%.lib: $(CHAN_DIR)/model_%.inputs
 abstracts: $(BLOCK_VIEWS_adu_top) $(CHAN_DIR)/adu_chan_typical.lib
 
 # ----------------------------------------------------------------------
+# Top views for the chip
+# ----------------------------------------------------------------------
+
+TOP_DIR   := $(LAYOUT_DIR)/adu_top
+TOP_VIEWS := $(TOP_DIR)/adu_top.lef $(foreach corner,slow typical fast,$(TOP_DIR)/adu_top_$(corner).lib)
+
+$(eval $(call stage_inputs,adu_top,abstract,$(TOP_DIR)/final.odb $(BLOCK_VIEWS_adu_top) $(FLOW_LIB) \
+  $(LAYOUT_HOOKS) flow/stages/abstract.tcl flow/adu_top/setup.tcl $(LAYOUT_SETTINGS_adu_top)))
+$(TOP_DIR)/adu_top.lef: $(TOP_DIR)/abstract.inputs
+	$(call layout_session,adu_top,abstract,abstract)
+
+# Each corner's model reads the partition's Liberty of that corner
+$(foreach corner,slow typical fast,$(eval $(call stage_inputs,adu_top,model_$(corner),$(TOP_DIR)/final.odb \
+  $(CHAN_DIR)/adu_chan.lef $(CHAN_DIR)/adu_chan_$(corner).lib $(SDC_adu_top) $(SDC_SHARED) $(APPROVED_CELLS) \
+  $(FLOW_LIB) $(LAYOUT_HOOKS) flow/stages/timing_model.tcl flow/adu_top/setup.tcl $(LAYOUT_SETTINGS_adu_top))))
+
+TOP_MODEL_ENV = MODEL_CORNER=$* MODEL_BLOCK_LIBS=$(abspath $(CHAN_DIR)/adu_chan_$*.lib)
+
+$(TOP_DIR)/adu_top_%.lib: $(TOP_DIR)/model_%.inputs
+	$(call layout_session,adu_top,model_$*,timing_model,$(TOP_MODEL_ENV))
+
+abstracts: $(TOP_VIEWS)
+
+# ----------------------------------------------------------------------
 # Targets
 # ----------------------------------------------------------------------
 
