@@ -149,6 +149,8 @@ help:
 	@echo "make cells      approved cell list from the installed libraries"
 	@echo "make synth      synthesis of both levels"
 	@echo "make place      floorplan, scan and placement of both levels"
+	@echo "make route      clock trees, routing and fill of both levels"
+	@echo "make views      hand-off views of both levels in build/views"
 	@echo "make model      protocol models"
 	@echo "make ci         the checks that CI runs"
 	@echo "make signoff    every level to GDS and the whole sign-off"

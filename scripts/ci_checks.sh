@@ -47,6 +47,7 @@ step cell-report-synth make cell-report-synth
 step place make place THREADS="$threads"
 step cell-report-placed make cell-report-placed
 step route make route gds THREADS="$threads"
+step views make views THREADS="$threads"
 step check-flow make check-flow
 step cell-report-routed make cell-report-routed
 step floorplan-check make check-floorplan
