@@ -25,6 +25,7 @@ R03    adu_top   2440644     routed        +19.4     0         +7.7        13 tr
 R04    adu_chan  d5c6a91     sign-off      +32.3     0         +5.6        --         0      6,693        29,453
 R05    adu_top   6f2ec81     sign-off      +41.1     0         +7.8        --         0      --           42,223
 R06    adu_chan  c9ce4f8     signed off    +32.3     0         +4.6        0          0      6,693        29,511
+R07    adu_top   549aef7     sign-off      +47.3     0         +6.5        13 tracks  0      --           40,865
 =====  ========  ==========  ============  ========  ========  ==========  =========  =====  ===========  ========
 
 The records are:
@@ -34,7 +35,8 @@ The records are:
 * R03, clock trees and routing of both levels (``r03_first_route.rst``);
 * R04, first whole sign-off run of the partition (``r04_partition_signoff.rst``);
 * R05, first whole sign-off run of the top (``r05_top_signoff.rst``);
-* R06, the partition's clock fix and its SIGNOFF PASS (``r06_partition_signed_off.rst``).
+* R06, the partition's clock fix and its SIGNOFF PASS (``r06_partition_signed_off.rst``);
+* R07, second whole sign-off run of the top (``r07_top_second_signoff.rst``).
 
 The layout pictures in ``img/`` are drawn from each run's DEF by
 ``scripts/layout_image.tcl`` and reduced to 32 colours.
