@@ -11,37 +11,39 @@ table, on ASAP7 at 1.15 GHz under a yield-approved cell list.
 
 ![Routed top level](runs/img/adu_top_routed.png)
 
-The block is **not signed off**. Both levels are synthesized, placed, routed
-and streamed to GDS at full size, and each has had a whole sign-off run;
-the misses that remain are listed in `signoff/pending` and below.
+The block is **not signed off**. The partition `adu_chan` gives SIGNOFF PASS
+(run R06). The top `adu_top` passes every check of its whole sign-off run but
+the static IR drop (run R07), which stands in `signoff/pending` with its
+figure.
 
 ## Targets and measured figures
 
 The figures below come from the runs recorded in [runs/](runs/README.rst):
-the whole sign-off runs R04 (partition, commit `d5c6a91`) and R05 (top,
-commit `6f2ec81`), the flow's own routing run R03 and the project's own
-scripts. Slack is at the slow corner with 5% OCV and uncertainty, hold at
-the fast corner, both from extracted parasitics.
+the whole sign-off runs R06 (partition, commit `c9ce4f8`) and R07 (top,
+commit `549aef7`), the flow's routing runs and the project's own scripts.
+Slack is at the slow corner with 5% OCV and uncertainty, hold at the fast
+corner, both from extracted parasitics.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| ctl_clk setup at SS, partition / top | 869.5 ps, slack >= 0 | +32.3 ps / +41.1 ps | R04, R05 |
-| Hold at FF, partition / top | slack >= 0 | +5.6 ps / +7.8 ps | R04, R05 |
-| Flat timing across the hierarchy | slack >= 0 | +1.3 ps setup, +7.5 ps hold | R03, `make flat-timing` |
-| ctl_clk skew across the hierarchy | at most 120 ps | 75.7 ps (mean arrivals), 121.7 ps early against late | R03 |
-| Clock-pin slew at TT | at most 60 ps | 109.7 ps partition (open), 27.9 ps top | R04, R05 |
-| Static IR drop, partition / top | 0.5% / 2.0% | 0.36% / 1.18% (est., typical-only macro views) | R04, R05 |
+| ctl_clk setup at SS, partition / top | 869.5 ps, slack >= 0 | +32.3 ps / +47.3 ps | R06, R07 |
+| Hold at FF, partition / top | slack >= 0 | +4.6 ps / +6.5 ps | R06, R07 |
+| Flat timing across the hierarchy | slack >= 0 | +25.4 ps setup, +6.7 ps hold | `make flat-timing`, commit `c9ce4f8` |
+| ctl_clk skew across the hierarchy | at most 120 ps | 50.0 ps slow, 40.1 ps fast (mean arrivals) | `make flat-timing`, commit `c9ce4f8` |
+| Clock-pin slew at TT, partition / top | at most 60 ps | 32.9 ps / 26.3 ps | R06, R07 |
+| Static IR drop, partition | 0.5% | 0.39% (est., typical-only macro views) | R06 |
+| Static IR drop, top | 2.0% | **7.84% VDD, 8.58% VSS (open)** | R07 |
 | Throughput, workload run | >= 990 commands per 1,000 cycles | 1000 | bench `+test=workload` |
 | Latency, normal / compute / all-channel | at most 14 edges | 10 / 12 / 14 | bench `+test=latency` |
 | Cells outside the approved list | 0 in every netlist and database | 0 (synthesized, placed, routed) | `make cell-report-routed` |
 | SLVT share, partition / top | at most 28% | 0.19% / 0.01% (routed) | `make cell-report-routed` |
-| Partition utilization | 63% | 62.8% routed | R04 |
-| Channels between partitions | at most 12 um | 10 um | `make check-floorplan` |
+| Partition utilization | 63% | 62.7% routed | R06 |
+| Channels between partitions | at most 12 um | 10 um | `make check-floorplan-routed` |
 | Scan chains | at most 400 flops | 176 a partition chain, 362 at the top; all 405 shift | `make scan-shift` |
-| Router violations, DRC, LVS | none | 0, 0, pass at both levels | R04, R05 |
-| Coverage, lines / branches | 90% | 99.5% / 99.4% partition, 98.6% / 98.5% top | R04, R05 |
-| Mutants caught, all / control | 85% / 70% | 86.7% / 95% partition, 86.7% / 75% top | R04, R05 |
-| Partition cells | about 33,000 | 29,453 placed at W = 1 | R01, R04 |
+| Router violations, DRC, LVS | none | 0, 0, pass at both levels | R06, R07 |
+| Coverage, lines / branches | 90% | 99.5% / 99.4% partition, 98.6% / 98.5% top | R06, R07 |
+| Mutants caught, all / control | 85% / 70% | 96.7% / 95% partition, 100% / 75% top | R06, R07 |
+| Cells, both levels | about 294,000 | 230,532 at W = 1 | R01, R07 |
 
 ## What is closed and what is open
 
@@ -49,28 +51,35 @@ Closed: the specification with its interface, floorplan and clocking, the
 review table, the protocol models, the RTL of both levels at full size, the
 self-checking testbench with its reference model, the approved-cell list and
 reports, constraints by mode, synthesis, scan, the floorplan, clock tree,
-routing and GDS of both levels, the partition's hand-off views, equivalence
-of the routed netlists, flat timing, the scan shift simulation and the
-four-state reset check.
+routing and GDS of both levels, the hand-off views of both levels
+(`make views`), equivalence of the routed netlists, flat timing, the scan
+shift simulation, the four-state reset check, and the partition's sign-off.
 
-Open (each in `signoff/pending` with its figure): the partition's clock-pin
-slew where the macros' clock pins load register leaves, the top's input
-buffer on `fab_rst_n`, the gate-level runs of the top to be confirmed after
-the RTL fix, the `levels` check of the top (which needs a passing partition
-run) and the recorded figures of both levels. The top's LEF and Liberty
-views are not written yet.
+Open: the top's static IR drop (`signoff/pending`). Each partition draws
+46.8 mW, 4.3 W/mm2 against the plan's 1.9 W/mm2, because the macros'
+Liberty gives each clock pin an internal energy on top of the
+specification's macro power, and the top's grid does not carry it within
+2.0%. Widening the M8 and M9 straps is the first fix (run records R07 and
+R08). The power and IR figures rest on typical-only macro views and are
+estimates.
 
 ## Building and testing
 
 The test command is `make ci`, which `.ci/run` calls after installing the
 Debian packages that the project uses (`scripts/install_deps.sh`). It runs
-the sign-off command's lock, design, bench and mutant checks at both levels,
-synthesis and placement at full size, the cell reports, the floorplan and
-scan check, equivalence of the placed netlists with the RTL, the project's
-own checks against their bad inputs, and the sign-off command's early check
-on both placed databases. It ends with a line `ci: N passed, N failed`.
+the sign-off command's lock, design, bench, coverage and mutant checks at
+both levels; the bench in four states and the reset check; synthesis,
+placement, clock trees, routing and GDS of both levels at full size; the
+hand-off views; the cell reports on every netlist and database; the flow's
+slack, hold and router results; the floorplan and scan check on the placed
+and routed databases; equivalence of the routed netlists with the RTL; the
+scan shift through every chain; flat timing across the hierarchy; each of
+the project's own checks against its bad input; and the sign-off command's
+early check on both placed databases. It ends with a line
+`ci: N passed, N failed`, in about 30 minutes.
 
-Other targets: `make cells`, `make synth`, `make place`, `make abstracts`,
+Other targets: `make cells`, `make synth`, `make place`, `make route`,
+`make abstracts`, `make views`,
 `make check-floorplan`, `make model` (protocol models, outside CI), and
 `make signoff`.
 
