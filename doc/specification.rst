@@ -619,6 +619,9 @@ estimate is at its share of 2.0%. The estimate takes 1.9 W/mm2 over the
 whole die, although the band, channels and strip (33% of the die) draw far
 less, so the top's figure is expected to come out lower. Should the top's
 drop exceed 2.0%, its M8 and M9 straps are widened before any other change.
+The measured drop exceeded it (run record R07, 7.84% and 8.58% with each
+partition at 46.8 mW), and the straps are now 2.0 um wide on a 6.0 um pitch,
+which gave 4.64% and 4.50% (run record R08); the drop is still open.
 
 Scan chains
 -----------

@@ -40,8 +40,11 @@ proc build_top_grid {partition_master} {
   add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4  -offset 0.3
   add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4  -offset 0.513
   add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.256 -pitch 10.8 -offset 1.0
-  add_pdn_stripe -grid core -layer M8 -width 1.6   -spacing 8.4   -pitch 20.0 -offset 2.0
-  add_pdn_stripe -grid core -layer M9 -width 1.6   -spacing 8.4   -pitch 20.0 -offset 2.0
+  # M8 and M9 carry all eight partitions' current from the bumps, so their
+  # straps take the layers' 2.0 um maximum width at the 1.0 um spacing of
+  # wide metal.
+  add_pdn_stripe -grid core -layer M8 -width 2.0   -spacing 1.0   -pitch 6.0  -offset 0.5
+  add_pdn_stripe -grid core -layer M9 -width 2.0   -spacing 1.0   -pitch 6.0  -offset 0.5
   add_pdn_connect -grid core -layers {M1 M2}
   add_pdn_connect -grid core -layers {M2 M5}
   add_pdn_connect -grid core -layers {M5 M6}
