@@ -32,7 +32,7 @@ corner, both from extracted parasitics.
 | ctl_clk skew across the hierarchy | at most 120 ps | 50.0 ps slow, 40.1 ps fast (mean arrivals) | `make flat-timing`, commit `c9ce4f8` |
 | Clock-pin slew at TT, partition / top | at most 60 ps | 32.9 ps / 26.3 ps | R06, R07 |
 | Static IR drop, partition | 0.5% | 0.39% (est., typical-only macro views) | R06 |
-| Static IR drop, top | 2.0% | **7.84% VDD, 8.58% VSS (open)** | R07 |
+| Static IR drop, top | 2.0% | **7.84% VDD, 8.58% VSS (open)**; 4.64% / 4.50% with the wider M8 and M9 straps of commit `25f6932` | R07, R08 |
 | Throughput, workload run | >= 990 commands per 1,000 cycles | 1000 | bench `+test=workload` |
 | Latency, normal / compute / all-channel | at most 14 edges | 10 / 12 / 14 | bench `+test=latency` |
 | Cells outside the approved list | 0 in every netlist and database | 0 (synthesized, placed, routed) | `make cell-report-routed` |
