@@ -32,3 +32,11 @@ name           = "ctl_clk"
 modes          = ["shift"]
 period_ns      = 10.0                 # scan shift, 100 MHz
 uncertainty_ns = [0.008, 0.025]
+
+# ----------------------------------------------------------------------
+# Goals
+# ----------------------------------------------------------------------
+
+[[goal]]
+figure = "die_area_um2"               # outline at 63% utilization, RTL freeze
+max    = 11000

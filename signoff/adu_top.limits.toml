@@ -84,3 +84,7 @@ load_ff   = 4.0
 [[goal]]
 figure = "bench_cmd_per_kcycle"       # one command a cycle a pseudo-channel
 min    = 990
+
+[[goal]]
+figure = "die_area_um2"               # strip of about 6:1 at the partition row's width
+max    = 120000
