@@ -151,6 +151,7 @@ module adu_chan
   chan_map u_map (
     .clk          (clk),
     .rst_n        (rst_n),
+    .scan_en      (scan_en),
     .head_valid   (head_valid),
     .head_data    (head_data),
     .head_take    (head_take),

@@ -155,13 +155,14 @@ module chan_bankq
 
     // Queue macro
     adu_rf_128x64 u_macro (
-      .clk   (clk),
-      .wen   (arrive & (enq_class == 1'(c))),
-      .waddr ({enq_bank, macro_tail[enq_bank]}),
-      .wdata (enq_entry),
-      .ren   (refill_read),
-      .raddr ({refill_bank, refill_slot}),
-      .rdata (read_data)
+      .clk     (clk),
+      .scan_en (scan_en),
+      .wen     (arrive & (enq_class == 1'(c))),
+      .waddr   ({enq_bank, macro_tail[enq_bank]}),
+      .wdata   (enq_entry),
+      .ren     (refill_read),
+      .raddr   ({refill_bank, refill_slot}),
+      .rdata   (read_data)
     );
 
     // Window write bus

@@ -7,6 +7,7 @@ module chan_map
 (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               scan_en,
 
   input  logic               head_valid,
   input  logic [ELEM_W-1:0]  head_data,
@@ -68,12 +69,13 @@ module chan_map
   assign table_addr = tbl_req ? tbl_region : head_data[EL_REGION_LSB +: 8];
 
   adu_sram_256x64 u_table (
-    .clk   (clk),
-    .ce    (table_ce),
-    .we    (table_we),
-    .addr  (table_addr),
-    .wdata (tbl_wdata),
-    .rdata (tbl_rdata)
+    .clk     (clk),
+    .scan_en (scan_en),
+    .ce      (table_ce),
+    .we      (table_we),
+    .addr    (table_addr),
+    .wdata   (tbl_wdata),
+    .rdata   (tbl_rdata)
   );
 
   // ----------------------------------------------------------------------
