@@ -56,30 +56,63 @@ $(LAYOUT_DIR)/adu_top/power_sources.toml: $(LAYOUT_DIR)/adu_top/final.def $(CHAN
 VIEWS_DIR    := $(BUILD)/views
 VIEW_CORNERS := slow typical fast
 
+# The run record that the views belong to, such as R09, for the manifest
+VIEWS_RUN    ?= unrecorded
+
+# A view is given as SOURCE:NAME
+view_source = $(word 1,$(subst :, ,$(1)))
+view_name   = $(word 2,$(subst :, ,$(1)))
+
 define view_copy
-$(VIEWS_DIR)/$(1)/$(notdir $(2)): $(2) FORCE
+$(VIEWS_DIR)/$(1)/$(call view_name,$(2)): $(call view_source,$(2)) FORCE
 	@mkdir -p $$(@D)
 	@cmp -s $$< $$@ || { cp $$< $$@.part && mv $$@.part $$@ && echo "view $(1)/$$(@F) updated"; }
 endef
 
-# The mode files read the level's flow constraints and the shared file,
-# so all four are delivered together.
+# Run, commit and state of the checkout, then the layout that the views
+# come from. The optional lock of git status is skipped, so that the index
+# is never rewritten.
+define view_header
+printf '%-10s %s\n' level $(1) run '$(VIEWS_RUN)' \
+  commit "$$(git rev-parse HEAD 2>/dev/null || echo unknown)" \
+  tree "$$(if ! git --no-optional-locks status > /dev/null 2>&1; then echo unknown; \
+    elif git --no-optional-locks status --porcelain | grep -q .; then echo dirty; else echo clean; fi)" ; \
+git --no-optional-locks status --porcelain 2>/dev/null | sed 's/^.. /changed    /' ; \
+printf '%-10s %s\n' layout "$(LAYOUT_DIR)/$(1)/final.odb, written $$(date -u -r $(LAYOUT_DIR)/$(1)/final.odb '+%F %T') UTC" \
+  models "$(1)_CORNER.lib func mode, $(1)_shift_CORNER.lib shift mode" \
+  spef "the final stage's one extraction (kit rules rcx_patterns.rules) under each corner's name" ; \
+echo
+endef
+
+# The kit has one set of extraction rules, so the final stage's one
+# extraction is delivered under each corner's name. The mode files read
+# the level's flow constraints and the shared file, so all four go
+# together.
 define level_views
-VIEW_SOURCES_$(1) := $(LAYOUT_DIR)/$(1)/final.gds $(LAYOUT_DIR)/$(1)/$(1).lef \
-  $(foreach corner,$(VIEW_CORNERS),$(LAYOUT_DIR)/$(1)/$(1)_$(corner).lib) \
-  $(LAYOUT_DIR)/$(1)/final.v $(LAYOUT_DIR)/$(1)/final.spef \
-  constraints/$(1)_func.sdc constraints/$(1)_shift.sdc constraints/$(1).sdc $(SDC_SHARED)
+VIEWS_$(1) := $(LAYOUT_DIR)/$(1)/final.gds:final.gds $(LAYOUT_DIR)/$(1)/$(1).lef:$(1).lef \
+  $(foreach mode,$(MODEL_MODES),$(foreach corner,$(VIEW_CORNERS),\
+    $(LAYOUT_DIR)/$(1)/$(call model_name,$(1),$(mode),$(corner)).lib:$(call model_name,$(1),$(mode),$(corner)).lib)) \
+  $(LAYOUT_DIR)/$(1)/final.v:final.v \
+  $(foreach corner,$(VIEW_CORNERS),$(LAYOUT_DIR)/$(1)/final.spef:$(1)_$(corner).spef) \
+  $(foreach sdc,constraints/$(1)_func.sdc constraints/$(1)_shift.sdc constraints/$(1).sdc $(SDC_SHARED),$(sdc):$(notdir $(sdc)))
 
-$$(foreach source,$$(VIEW_SOURCES_$(1)),$$(eval $$(call view_copy,$(1),$$(source))))
+$$(foreach view,$$(VIEWS_$(1)),$$(eval $$(call view_copy,$(1),$$(view))))
 
-$(VIEWS_DIR)/$(1)/manifest.txt: $$(foreach source,$$(VIEW_SOURCES_$(1)),$(VIEWS_DIR)/$(1)/$$(notdir $$(source)))
-	@{ printf '%-22s %-32s %12s  %s\n' file md5 bytes source; \
-	  for source in $$(VIEW_SOURCES_$(1)); do \
-	    view=$(VIEWS_DIR)/$(1)/$$$${source##*/}; \
-	    printf '%-22s %-32s %12s  %s\n' $$$${source##*/} $$$$(md5sum < $$$$view | cut -c1-32) \
-	      $$$$(stat -c %s $$$$view) $$$$source; \
+$(VIEWS_DIR)/$(1)/manifest.txt: $$(foreach view,$$(VIEWS_$(1)),$(VIEWS_DIR)/$(1)/$$(call view_name,$$(view))) FORCE
+	@for file in $(VIEWS_DIR)/$(1)/*; do \
+	  case " $$(foreach view,$$(VIEWS_$(1)),$$(call view_name,$$(view))) manifest.txt " in \
+	    *" $$$${file##*/} "*) ;; \
+	    *) rm $$$$file; echo "view $(1)/$$$${file##*/} removed" ;; \
+	  esac; \
+	done
+	@{ $$(call view_header,$(1)); \
+	  printf '%-26s %-32s %12s  %-19s  %s\n' view md5 bytes written source; \
+	  for view in $$(VIEWS_$(1)); do \
+	    source=$$$${view%%:*}; name=$$$${view##*:}; file=$(VIEWS_DIR)/$(1)/$$$$name; \
+	    printf '%-26s %-32s %12s  %-19s  %s\n' $$$$name $$$$(md5sum < $$$$file | cut -c1-32) \
+	      $$$$(stat -c %s $$$$file) "$$$$(date -u -r $$$$source '+%F %T')" $$$$source; \
 	  done; } > $$@.new
-	@if cmp -s $$@.new $$@; then rm $$@.new; touch $$@; else mv $$@.new $$@; echo "manifest of $(1) updated"; fi
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "manifest of $(1) updated"; fi
 endef
 
 $(foreach level,$(LAYOUT_LEVELS),$(eval $(call level_views,$(level))))
