@@ -119,6 +119,18 @@ endef
 CHAN_DIR := $(LAYOUT_DIR)/adu_chan
 BLOCK_VIEWS_adu_top := $(CHAN_DIR)/adu_chan.lef $(CHAN_DIR)/adu_chan_slow.lib $(CHAN_DIR)/adu_chan_fast.lib
 
+MODEL_CORNERS := slow typical fast
+MODEL_MODES   := func shift
+
+# The top's flow and sign-off read <level>_<corner>.lib, one file for both
+# of their modes, so that name holds the func model. The shift models carry
+# the mode in their name.
+model_name = $(1)$(if $(filter func,$(2)),,_$(2))_$(3)
+
+# One session for each mode and corner, from the mode's constraints
+model_env = MODEL_MODE=$(2) MODEL_CORNER=$(3) MODEL_NAME=$(call model_name,$(1),$(2),$(3)) \
+  SDC_FILE=$(abspath constraints/$(1)_$(2).sdc)
+
 # The views are written from the routed partition, so that the top sees
 # its clock insertion delay and the wires of its port paths.
 $(eval $(call stage_inputs,adu_chan,abstract,$(CHAN_DIR)/final.odb $(FLOW_LIB) $(LAYOUT_HOOKS) \
@@ -126,37 +138,50 @@ $(eval $(call stage_inputs,adu_chan,abstract,$(CHAN_DIR)/final.odb $(FLOW_LIB) $
 $(CHAN_DIR)/adu_chan.lef: $(CHAN_DIR)/abstract.inputs
 	$(call layout_session,adu_chan,abstract,abstract)
 
-$(foreach corner,slow typical fast,$(eval $(call stage_inputs,adu_chan,model_$(corner),$(CHAN_DIR)/final.odb \
-  $(SDC_adu_chan) $(SDC_SHARED) $(APPROVED_CELLS) $(FLOW_LIB) $(LAYOUT_HOOKS) flow/stages/timing_model.tcl \
-  flow/adu_chan/setup.tcl $(LAYOUT_SETTINGS_adu_chan))))
+define chan_model
+$(call stage_inputs,adu_chan,model_$(1)_$(2),$(CHAN_DIR)/final.odb $(CHAN_DIR)/final.spef \
+  constraints/adu_chan_$(1).sdc $(SDC_adu_chan) $(SDC_SHARED) $(APPROVED_CELLS) $(FLOW_LIB) $(LAYOUT_HOOKS) \
+  flow/stages/timing_model.tcl flow/adu_chan/setup.tcl $(LAYOUT_SETTINGS_adu_chan))
 
-$(CHAN_DIR)/adu_chan_%.lib: $(CHAN_DIR)/model_%.inputs
-	$(call layout_session,adu_chan,model_$*,timing_model,MODEL_CORNER=$*)
+$(CHAN_DIR)/$(call model_name,adu_chan,$(1),$(2)).lib: $(CHAN_DIR)/model_$(1)_$(2).inputs
+	$$(call layout_session,adu_chan,model_$(1)_$(2),timing_model,$(call model_env,adu_chan,$(1),$(2)))
+endef
 
-# The typical view is for sign-off only; the top's flow times slow and fast.
-abstracts: $(BLOCK_VIEWS_adu_top) $(CHAN_DIR)/adu_chan_typical.lib
+$(foreach mode,$(MODEL_MODES),$(foreach corner,$(MODEL_CORNERS),$(eval $(call chan_model,$(mode),$(corner)))))
+
+CHAN_VIEWS := $(CHAN_DIR)/adu_chan.lef \
+  $(foreach mode,$(MODEL_MODES),$(foreach corner,$(MODEL_CORNERS),$(CHAN_DIR)/$(call model_name,adu_chan,$(mode),$(corner)).lib))
+
+abstracts: $(CHAN_VIEWS)
 
 # ----------------------------------------------------------------------
 # Top views for the chip
 # ----------------------------------------------------------------------
 
 TOP_DIR   := $(LAYOUT_DIR)/adu_top
-TOP_VIEWS := $(TOP_DIR)/adu_top.lef $(foreach corner,slow typical fast,$(TOP_DIR)/adu_top_$(corner).lib)
+TOP_VIEWS := $(TOP_DIR)/adu_top.lef \
+  $(foreach mode,$(MODEL_MODES),$(foreach corner,$(MODEL_CORNERS),$(TOP_DIR)/$(call model_name,adu_top,$(mode),$(corner)).lib))
 
 $(eval $(call stage_inputs,adu_top,abstract,$(TOP_DIR)/final.odb $(BLOCK_VIEWS_adu_top) $(FLOW_LIB) \
   $(LAYOUT_HOOKS) flow/stages/abstract.tcl flow/adu_top/setup.tcl $(LAYOUT_SETTINGS_adu_top)))
 $(TOP_DIR)/adu_top.lef: $(TOP_DIR)/abstract.inputs
 	$(call layout_session,adu_top,abstract,abstract)
 
-# Each corner's model reads the partition's Liberty of that corner
-$(foreach corner,slow typical fast,$(eval $(call stage_inputs,adu_top,model_$(corner),$(TOP_DIR)/final.odb \
-  $(CHAN_DIR)/adu_chan.lef $(CHAN_DIR)/adu_chan_$(corner).lib $(SDC_adu_top) $(SDC_SHARED) $(APPROVED_CELLS) \
-  $(FLOW_LIB) $(LAYOUT_HOOKS) flow/stages/timing_model.tcl flow/adu_top/setup.tcl $(LAYOUT_SETTINGS_adu_top))))
+# Each model times the partitions by their own model of the same mode and corner
+define top_model
+$(call stage_inputs,adu_top,model_$(1)_$(2),$(TOP_DIR)/final.odb $(TOP_DIR)/final.spef $(CHAN_DIR)/adu_chan.lef \
+  $(CHAN_DIR)/$(call model_name,adu_chan,$(1),$(2)).lib constraints/adu_top_$(1).sdc $(SDC_adu_top) $(SDC_SHARED) \
+  $(APPROVED_CELLS) $(FLOW_LIB) $(LAYOUT_HOOKS) flow/stages/timing_model.tcl flow/adu_top/setup.tcl \
+  $(LAYOUT_SETTINGS_adu_top))
 
-TOP_MODEL_ENV = MODEL_CORNER=$* MODEL_BLOCK_LIBS=$(abspath $(CHAN_DIR)/adu_chan_$*.lib)
+$(TOP_DIR)/$(call model_name,adu_top,$(1),$(2)).lib: $(TOP_DIR)/model_$(1)_$(2).inputs
+	$$(call layout_session,adu_top,model_$(1)_$(2),timing_model,$(call top_model_env,$(1),$(2)))
+endef
 
-$(TOP_DIR)/adu_top_%.lib: $(TOP_DIR)/model_%.inputs
-	$(call layout_session,adu_top,model_$*,timing_model,$(TOP_MODEL_ENV))
+top_model_env = $(call model_env,adu_top,$(1),$(2)) \
+  MODEL_BLOCK_LIBS=$(abspath $(CHAN_DIR)/$(call model_name,adu_chan,$(1),$(2)).lib)
+
+$(foreach mode,$(MODEL_MODES),$(foreach corner,$(MODEL_CORNERS),$(eval $(call top_model,$(mode),$(corner)))))
 
 abstracts: $(TOP_VIEWS)
 
