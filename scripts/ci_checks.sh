@@ -38,6 +38,10 @@ done
 step sim make sim
 step sim-xcheck make sim-xcheck
 step sim-xcheck-fail-case make sim-xcheck-fail-case
+step sim-w2 make sim-w2
+step sim-workload-fail-case make sim-workload-fail-case
+step sim-w2-fail-case make sim-w2-fail-case
+step sim-collision-fail-case make sim-collision-fail-case
 
 # Approved cells, synthesis and placement at full size
 step cells make cells

@@ -6,6 +6,10 @@ package adu_ref_pkg;
 
   import adu_pkg::*;
 
+  // The interface specification's pass limit, kept apart from the design's
+  // own constant so that a design built with another limit fails.
+  localparam int SPECIFIED_PASS_LIMIT = 4;
+
   // ----------------------------------------------------------------------
   // Error count
   // ----------------------------------------------------------------------
@@ -34,6 +38,29 @@ package adu_ref_pkg;
   function automatic void assert_fail(longint at_edge, string text);
     fail(at_edge, text);
     $error("edge %0d: %s", at_edge, text);
+  endfunction
+
+  // ----------------------------------------------------------------------
+  // Macro activity
+  // ----------------------------------------------------------------------
+
+  // Queue macro 2p + k of a partition holds class k of pseudo-channel p,
+  // and macro 4 is the layout table.
+  localparam int MACROS      = 5;
+  localparam int TABLE_MACRO = 4;
+
+  // Running counts kept by adu_macro_watch. The watch probes the macro
+  // wrappers inside the design, so it is compiled into the four-state
+  // simulator runs alone and never into the sign-off bench, which leaves
+  // macro_watch at 0.
+  bit      macro_watch = 0;
+  longint  macro_reads  [CHANNELS][MACROS];
+  longint  macro_writes [CHANNELS][MACROS];
+
+  function automatic string macro_name(int macro);
+    if (macro == TABLE_MACRO)
+      return "table";
+    return $sformatf("queue_pc%0d_%s", macro / 2, macro % 2 == 0 ? "normal" : "compute");
   endfunction
 
   // ----------------------------------------------------------------------
@@ -721,8 +748,9 @@ package adu_ref_pkg;
         oldest.passed++;
         if (oldest.passed > max_pass)
           max_pass = oldest.passed;
-        if (oldest.passed > PASS_LIMIT)
-          fail(at_edge, $sformatf("link %0d bank %0d: oldest entry passed %0d times", link, rec.bank, oldest.passed));
+        if (oldest.passed > SPECIFIED_PASS_LIMIT)
+          assert_fail(at_edge, $sformatf("link %0d bank %0d: oldest entry passed %0d times, limit %0d",
+                                         link, rec.bank, oldest.passed, SPECIFIED_PASS_LIMIT));
       end
     endfunction
 

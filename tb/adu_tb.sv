@@ -152,10 +152,19 @@ module adu_tb;
   longint  track_edges [$];
   logic [71:0] track_words [$];
 
-  // throughput
+  // throughput and macro activity
   bit      measuring = 0;
   longint  measure_count [LINKS];
   longint  port_stalls = 0;
+  longint  access_seen_reads  [CHANNELS][MACROS];
+  longint  access_seen_writes [CHANNELS][MACROS];
+  longint  access_reads  [CHANNELS][MACROS];
+  longint  access_writes [CHANNELS][MACROS];
+  longint  access_cycles = 0;
+  bit      refill_watch = 0;
+  int      refill_partition = 0;
+  int      refill_macro = 0;
+  longint  last_refill = 0;
   int      batch_idle [LINKS];
 
   always @(posedge ctl_clk)
@@ -246,6 +255,8 @@ module adu_tb;
         fail(e, $sformatf("no command for %0d cycles with %0d elements or requests outstanding",
                           STALL_LIMIT, sb.outstanding()));
     end
+
+    macro_activity(e);
 
     // credits for the next edge
     foreach (links[l])
@@ -560,16 +571,126 @@ module adu_tb;
   // Test: workload
   // ----------------------------------------------------------------------
 
+  localparam int MEASURE_CYCLES   = 2000;
+  localparam int STREAM_REQUESTS  = 2200;
+  localparam int BACKLOG_REQUESTS = 600;
+  localparam int BACKLOG_DEPTH    = 4;
+  localparam int BACKLOG_LINK     = 0;
+  localparam int ENQUEUE_CYCLES   = 80;
+  localparam int HOLD_LIMIT       = 400;
+  localparam int REFILL_GAP       = 100;
+
+  // Entries that each bank queue of a link holds, counted from the
+  // requests accepted and the commands issued. An element accepted
+  // ENQUEUE_CYCLES ago has reached its queue: the channel takes one element
+  // a cycle, the four ports' 64 request IDs leave at most 63 elements
+  // ahead of it, and the rest of its path is nine edges.
+  function automatic bit backlog_reached(int link, int depth);
+    int queued [BANKS];
+    foreach (queued[b])
+      queued[b] = 0;
+    foreach (sb.link_q[link][i])
+      if (sb.link_q[link][i].kind == CLASS_NORMAL &&
+          edge_count - sb.link_q[link][i].accept_edge >= ENQUEUE_CYCLES)
+        queued[sb.link_q[link][i].bank]++;
+    foreach (queued[b])
+      if (queued[b] < depth)
+        return 0;
+    return 1;
+  endfunction
+
+  // Macro counts of one edge, added up while measuring
+  function automatic void macro_activity(longint e);
+    bit refilled;
+    refilled = macro_reads[refill_partition][refill_macro] != access_seen_reads[refill_partition][refill_macro];
+    foreach (macro_reads[c, m]) begin
+      if (measuring) begin
+        access_reads[c][m]  += macro_reads[c][m] - access_seen_reads[c][m];
+        access_writes[c][m] += macro_writes[c][m] - access_seen_writes[c][m];
+      end
+      access_seen_reads[c][m]  = macro_reads[c][m];
+      access_seen_writes[c][m] = macro_writes[c][m];
+    end
+    if (measuring)
+      access_cycles++;
+
+    // refills throughout the backlog interval
+    if (!(measuring && refill_watch))
+      return;
+    if (refilled)
+      last_refill = e;
+    else if (e - last_refill == REFILL_GAP)
+      assert_fail(e, $sformatf("no read of the %s macro of u_chan%0d in %0d cycles of the backlog interval",
+                               macro_name(refill_macro), refill_partition, REFILL_GAP));
+  endfunction
+
+  // Commands on each streamed link over MEASURE_CYCLES, and the macro
+  // activity of their partitions
+  task automatic measure(string interval, int stream_links [$], output int fewest);
+    bit shown [CHANNELS];
+
+    foreach (measure_count[l])
+      measure_count[l] = 0;
+    foreach (access_reads[c, m]) begin
+      access_reads[c][m]  = 0;
+      access_writes[c][m] = 0;
+    end
+    access_cycles = 0;
+    last_refill   = edge_count;
+    measuring     = 1;
+    cycles(MEASURE_CYCLES);
+    measuring     = 0;
+
+    foreach (ports[p])
+      if (!ports[p].busy())
+        fail(edge_count, $sformatf("bench: port %0d ran out of requests before the end of the %s interval",
+                                   p, interval));
+
+    fewest = 1 << 30;
+    foreach (stream_links[i]) begin
+      int link;
+      int rate;
+      link = stream_links[i];
+      rate = int'(measure_count[link] * 1000 / MEASURE_CYCLES);
+      $display("%s interval, link %0d: %0d commands in %0d cycles", interval, link,
+               measure_count[link], MEASURE_CYCLES);
+      if (rate < fewest)
+        fewest = rate;
+    end
+
+    // access rates for the power record
+    foreach (shown[c])
+      shown[c] = 0;
+    if (macro_watch)
+      foreach (stream_links[i]) begin
+        int partition;
+        partition = stream_links[i] / 2;
+        if (!shown[partition])
+          for (int m = 0; m < MACROS; m++)
+            $display("ACCESS u_chan%0d %s reads=%.3f writes=%.3f per_cycle interval=%s cycles=%0d",
+                     partition, macro_name(m), real'(access_reads[partition][m]) / real'(access_cycles),
+                     real'(access_writes[partition][m]) / real'(access_cycles), interval, access_cycles);
+        shown[partition] = 1;
+      end
+  endtask
+
   task automatic test_workload();
-    int      stream_links [PORTS];
+    int      stream_links [$];
     int      channel;
-    longint  release_edge;
+    bit      backlog;
+    string   backlog_text;
+    longint  hold_start;
     longint  first_edge;
     int      fewest;
+    int      backlog_rate;
+
+    backlog = 1;
+    if ($value$plusargs("backlog=%s", backlog_text))
+      backlog = backlog_text != "off";
 
     for (int p = 0; p < PORTS; p++) begin
       channel = 2 * p + 1;
-      stream_links[p] = 2 * channel + p % 2;
+      stream_links.push_back(2 * channel + p % 2);
       links[stream_links[p]].slots = 2;
       links[stream_links[p]].set_delay(40, 40);
     end
@@ -579,11 +700,13 @@ module adu_tb;
 
     for (int p = 0; p < PORTS; p++)
       table_write(2 * p + 1, p, make_table(16'h1000 * p, 0, 4'hF, 0, 0, p % 2, 8'h10 + p, '0));
+    default_tables(8'h01);
     cycles(50);
 
-    // request i goes to bank i mod 16, and each bank's bursts are sequential
+    // Stream: each port into its own partition and pseudo-channel. Request
+    // i goes to bank i mod 16, and each bank's bursts are sequential.
     for (int p = 0; p < PORTS; p++)
-      for (int i = 0; i < 2200; i++)
+      for (int i = 0; i < STREAM_REQUESTS; i++)
         ports[p].push(normal_req(2 * p + 1, burst_at(i % BANKS, i / 1024, (i / BANKS) % 64), p, i));
 
     // credits held while the queues back up
@@ -593,26 +716,54 @@ module adu_tb;
       links[stream_links[p]].withhold = 0;
       links[stream_links[p]].add_slots(14);
     end
-    release_edge = edge_count;
-
-    // measured window
-    first_edge = release_edge + 3;
+    first_edge = edge_count + 3;
     while (edge_count < first_edge)
       cycles(1);
-    foreach (measure_count[l])
-      measure_count[l] = 0;
-    measuring = 1;
-    cycles(2000);
-    measuring = 0;
+    measure("stream", stream_links, fewest);
+    wait_until_idle(DRAIN_LIMIT);
 
-    fewest = 1 << 30;
-    foreach (stream_links[p]) begin
-      int rate;
-      rate = int'(measure_count[stream_links[p]] * 1000 / 2000);
-      $display("link %0d: %0d commands in 2000 cycles", stream_links[p], measure_count[stream_links[p]]);
-      if (rate < fewest)
-        fewest = rate;
+    // Backlog: all four ports into pseudo-channel 0 of channel 0. A port
+    // holds at most 16 requests, so only one pseudo-channel can be given
+    // four entries in each of its 16 bank queues. The ports cycle through
+    // the banks together, and each bank's bursts are sequential.
+    starve(BACKLOG_LINK, 0);
+    for (int p = 0; p < PORTS; p++)
+      for (int i = 0; i < BACKLOG_REQUESTS; i++)
+        ports[p].push(normal_req(0, burst_at((PORTS * i + p) % BANKS, i / 256, (i / PORTS) % 64), 0,
+                                 16'h8000 + i));
+
+    // Credits held until every bank queue holds four entries, three of
+    // them in the queue macro at W = 1, then returned as soon as used
+    hold_start = edge_count;
+    if (backlog) begin
+      while (!backlog_reached(BACKLOG_LINK, BACKLOG_DEPTH) && edge_count - hold_start < HOLD_LIMIT)
+        cycles(1);
+      if (!backlog_reached(BACKLOG_LINK, BACKLOG_DEPTH))
+        fail(edge_count, $sformatf("bench: bank queues of link %0d below %0d entries after %0d cycles",
+                                   BACKLOG_LINK, BACKLOG_DEPTH, HOLD_LIMIT));
+    end else
+      cycles(16);
+    $display("link %0d credits held for %0d cycles", BACKLOG_LINK, edge_count - hold_start);
+    links[BACKLOG_LINK].automatic_return(16);
+
+    first_edge = edge_count + 3;
+    while (edge_count < first_edge)
+      cycles(1);
+    refill_partition = BACKLOG_LINK / 2;
+    refill_macro     = 2 * (BACKLOG_LINK % 2);
+    refill_watch     = macro_watch;
+    measure("backlog", '{BACKLOG_LINK}, backlog_rate);
+    refill_watch     = 0;
+    if (backlog_rate < fewest)
+      fewest = backlog_rate;
+
+    if (!macro_watch) begin
+      if ($test$plusargs("macro_watch"))
+        fail(edge_count, "bench: +macro_watch given, but adu_macro_watch is not in the build");
+      else
+        $display("macro watch not in this build: no ACCESS lines and no refill check");
     end
+
     $display("FIGURE cmd_per_kcycle %0d", fewest);
     if (fewest < 990)
       fail(edge_count, $sformatf("throughput %0d commands per 1,000 cycles, below 990", fewest));
@@ -804,16 +955,21 @@ module adu_tb;
   // ----------------------------------------------------------------------
 
   // Two switches open the batch, then compute i issues one cycle after
-  // compute i - 1 and three cycles after compute i - 2 of its bank.
+  // compute i - 1 and three cycles after compute i - 2W, which freed the
+  // window slot of its bank.
   function automatic void compute_backlog_check(int link, longint first_edge, int count);
     longint expected [$];
     expected.push_back(first_edge);
     expected.push_back(first_edge + 1);
     for (int i = 0; i < count; i++) begin
       longint at;
+      longint freed;
       at = expected[expected.size() - 1] + 1;
-      if (i >= 2 && expected[i] + 3 > at)
-        at = expected[i] + 3;
+      if (i >= 2 * WINDOW_DEPTH) begin
+        freed = expected[i - 2 * WINDOW_DEPTH + 2];
+        if (freed + 3 > at)
+          at = freed + 3;
+      end
       expected.push_back(at);
     end
     if (track_edges.size() < expected.size()) begin
@@ -1006,7 +1162,7 @@ module adu_tb;
 
       // oldest row hit with no older entry to its row and column
       pick = -1;
-      if (passes < PASS_LIMIT)
+      if (passes < SPECIFIED_PASS_LIMIT)
         for (int i = 0; i < count && pick < 0; i++)
           if (!done[i] && ready_at[i] >= 0 && ready_at[i] <= t && model_rows[i] == open_row) begin
             bit blocked;
@@ -1155,6 +1311,73 @@ module adu_tb;
                                          16'hF800 + 16'h20 * i + l, i % 3 == 0));
       end
     wait_until_idle(3000);
+  endtask
+
+  // ----------------------------------------------------------------------
+  // Test: pass limit of the row-hit lookahead
+  // ----------------------------------------------------------------------
+
+  localparam int PASS_STREAM = 24;
+
+  // Each round opens a row of one bank of link 0, then queues an entry to
+  // another row of that bank with a stream of hits to the open row behind
+  // it. Credits come every four cycles, so that each pick finds a hit
+  // refilled into the window, since a refill takes three cycles. At W = 1
+  // the window holds the oldest entry alone, so no pass can happen.
+  task automatic test_passlimit();
+    int rounds [3][3];
+    int most;
+
+    rounds = '{'{6, 1, 2}, '{11, 5, 9}, '{0, 3, 4}};
+    start();
+    default_tables(8'h01);
+    starve(0, 0);
+
+    most = 0;
+    foreach (rounds[r]) begin
+      int bank;
+      int open_row;
+      int other_row;
+      int passes;
+      bank      = rounds[r][0];
+      open_row  = rounds[r][1];
+      other_row = rounds[r][2];
+
+      ports[0].push(normal_req(0, burst_at(bank, open_row, 63), 0, 16'hA000 + 16'h40 * r));
+      grant(0, 1, 1);
+      cycles(20);
+      ports[0].push(normal_req(0, burst_at(bank, other_row, 0), 0, 16'hA001 + 16'h40 * r));
+      for (int i = 1; i <= PASS_STREAM; i++)
+        ports[0].push(normal_req(0, burst_at(bank, open_row, i), 0, 16'hA001 + 16'h40 * r + i));
+      cycles(40);
+      begin_track(0);
+      grant(0, PASS_STREAM + 1, 4);
+      cycles(10);
+      tracking = 0;
+
+      // passes of the oldest entry, from its place among the commands
+      passes = -1;
+      foreach (track_words[i])
+        if (passes < 0 && int'(track_words[i][CMD_ENTRY_LSB + EN_ROW_LSB +: 16]) == other_row)
+          passes = i;
+      $display("passlimit bank %0d: oldest entry issued after %0d passes at W = %0d",
+               bank, passes, WINDOW_DEPTH);
+      if (passes < 0)
+        fail(edge_count, $sformatf("passlimit bank %0d: oldest entry not issued", bank));
+      else if (passes > SPECIFIED_PASS_LIMIT)
+        assert_fail(track_edges[passes], $sformatf("passlimit bank %0d: oldest entry passed %0d times, limit %0d",
+                                                   bank, passes, SPECIFIED_PASS_LIMIT));
+      else if (WINDOW_DEPTH == 1 && passes != 0)
+        fail(track_edges[passes], $sformatf("passlimit bank %0d: %0d passes with a window of one entry",
+                                            bank, passes));
+      if (passes > most)
+        most = passes;
+    end
+
+    if (WINDOW_DEPTH > 1 && most < SPECIFIED_PASS_LIMIT)
+      assert_fail(edge_count, $sformatf("passlimit: at most %0d passes, the limit of %0d never reached at W = %0d",
+                                        most, SPECIFIED_PASS_LIMIT, WINDOW_DEPTH));
+    links[0].automatic_return(8);
   endtask
 
   // ----------------------------------------------------------------------
@@ -1535,6 +1758,7 @@ module adu_tb;
       "registers":  test_registers();
       "credits":    test_credits();
       "ordering":   test_ordering();
+      "passlimit":  test_passlimit();
       "allchannel": test_allchannel();
       "reset_ctl":  test_reset_ctl();
       "reset_fab":  test_reset_fab();
