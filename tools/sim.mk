@@ -9,6 +9,12 @@ SIM_CONFIG      := signoff/adu_top.toml
 SIM_CELL_MODELS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 SIM_RUN          = poppy sim --timescale 1ns/1ps --threads $(SIM_THREADS) --build-threads $(SIM_THREADS)
 
+# The macro watch reads enables inside the design, which the sign-off
+# bench may not do, so it is a second top that only these runs compile.
+# +macro_watch makes the workload run fail if the watch is missing.
+SIM_WATCH       := tb/adu_macro_watch.sv
+SIM_BENCH_TOP   := --top adu_tb --top adu_macro_watch +macro_watch
+
 # Sources, runs and the first clock's period, from the design description.
 # A run's plusargs are joined by @ here, so that each run is one word.
 sim_json = $(shell $(PYTHON) -c 'import json, sys; design = json.load(open(sys.argv[1])); print($(1))' $(SIM_DESIGN))
@@ -17,7 +23,7 @@ sim_files_expression    := " ".join(design["files"] + design["bench"]["files"])
 sim_plusargs_expression := " ".join(run.replace(" ", "@") for run in design["bench"]["plusargs"])
 sim_period_expression   := design["clocks"][0]["period_ns"]
 
-SIM_SOURCES   := $(call sim_json,$(sim_files_expression)) $(wildcard rtl/macro/*.sv)
+SIM_SOURCES   := $(call sim_json,$(sim_files_expression)) $(wildcard rtl/macro/*.sv) $(SIM_WATCH)
 SIM_PLUSARGS  := $(call sim_json,$(sim_plusargs_expression))
 SIM_PERIOD_NS := $(call sim_json,$(sim_period_expression))
 
@@ -27,7 +33,15 @@ sim_seed = $(or $(patsubst +seed=%,%,$(filter +seed=%,$(subst @, ,$(1)))),1)
 
 SIM_NAMES := $(foreach run,$(SIM_PLUSARGS),$(call sim_name,$(run)))
 
-.PHONY: sim sim-xcheck sim-xcheck-fail-case $(addprefix sim-,$(SIM_NAMES)) FORCE
+# The design is built at window depth 1, where lookahead and the pass
+# limit cannot act. These runs take a copy of the package at depth 2.
+SIM_W2_DIR    := $(SIM_DIR)/w2
+SIM_W2_RUNS   := +test=ordering +test=passlimit +test=credits +test=allchannel \
+                 +test=random@+seed=1 +test=random@+seed=2
+sim_w2_window := s/(localparam int WINDOW_DEPTH +=) *[0-9]+;/\1 2;/
+
+.PHONY: sim sim-w2 sim-xcheck sim-xcheck-fail-case sim-workload-fail-case sim-w2-fail-case sim-collision-fail-case \
+        $(addprefix sim-,$(SIM_NAMES)) FORCE
 
 # ----------------------------------------------------------------------
 # File lists
@@ -38,12 +52,23 @@ sim_list_command = $(PYTHON) tools/sim_files.py $(SIM_DESIGN) --config $(SIM_CON
 
 $(SIM_DIR)/bench.f: $(SIM_DESIGN) $(SIM_CONFIG) tools/sim_files.py FORCE
 	@mkdir -p $(@D)
-	@$(sim_list_command) --bench --out $@.new
+	@$(sim_list_command) --bench --extra $(SIM_WATCH) --out $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(SIM_DIR)/xcheck.f: $(SIM_DESIGN) $(SIM_CONFIG) tools/sim_files.py FORCE
 	@mkdir -p $(@D)
 	@$(sim_list_command) --extra tests/xcheck_tb.sv --out $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(SIM_W2_DIR)/adu_pkg.sv: rtl/adu_pkg.sv
+	@mkdir -p $(@D)
+	@sed -E '$(sim_w2_window)' $< > $@.new
+	@grep -qE 'WINDOW_DEPTH +=  *2;' $@.new || { echo "$@: WINDOW_DEPTH not set" ; exit 1 ; }
+	@mv $@.new $@
+
+$(SIM_W2_DIR)/bench.f: $(SIM_W2_DIR)/adu_pkg.sv $(SIM_DESIGN) $(SIM_CONFIG) tools/sim_files.py FORCE
+	@$(sim_list_command) --bench --extra $(SIM_WATCH) \
+	  --replace rtl/adu_pkg.sv=$(SIM_W2_DIR)/adu_pkg.sv --out $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 # ----------------------------------------------------------------------
@@ -53,30 +78,66 @@ $(SIM_DIR)/xcheck.f: $(SIM_DESIGN) $(SIM_CONFIG) tools/sim_files.py FORCE
 # A run passes on exit 0 when its last BENCH line is BENCH PASS and no
 # BENCH FAIL was printed. Its result file is written either way, and
 # sim fails afterwards, so that one call reports every run.
+# $(1) is the run, $(2) its folder, $(3) its file list and $(4) a label.
 define sim_bench_run
-$(SIM_DIR)/runs/$(call sim_name,$(1)).result: $(SIM_DIR)/bench.f $(SIM_SOURCES)
+$(2)/runs/$(call sim_name,$(1)).result: $(3) $(SIM_SOURCES)
 	@mkdir -p $$(@D)
-	@echo "simulation $(call sim_name,$(1))"
+	@echo "simulation $(4)$(call sim_name,$(1))"
 	@log=$$(@:.result=.log) ; start=$$$$(date +%s) ; status=0 ; \
-	  $$(SIM_RUN) -f $$< --top adu_tb --seed $(call sim_seed,$(1)) $(subst @, ,$(1)) \
+	  $$(SIM_RUN) -f $$< $$(SIM_BENCH_TOP) --seed $(call sim_seed,$(1)) $(subst @, ,$(1)) \
 	    +period_ns=$$(SIM_PERIOD_NS) > $$$$log 2>&1 || status=$$$$? ; \
 	  seconds=$$$$(( $$$$(date +%s) - start )) ; \
 	  last=$$$$(grep -E '^BENCH (PASS|FAIL)' $$$$log | tail -n 1 || true) ; \
 	  if [ $$$$status -eq 0 ] && [ "$$$$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $$$$log ; then \
 	    verdict=PASS ; else verdict="FAIL exit $$$$status" ; fi ; \
 	  echo "$(call sim_name,$(1)) $$$$verdict $$$${seconds}s" > $$@
+endef
 
+define sim_bench_target
 sim-$(call sim_name,$(1)): $(SIM_DIR)/runs/$(call sim_name,$(1)).result
 	@cat $$< ; grep -q ' PASS ' $$< || { rm -f $$< ; exit 1 ; }
 endef
 
-$(foreach run,$(SIM_PLUSARGS),$(eval $(call sim_bench_run,$(run))))
+$(foreach run,$(SIM_PLUSARGS),$(eval $(call sim_bench_run,$(run),$(SIM_DIR),$(SIM_DIR)/bench.f)))
+$(foreach run,$(SIM_PLUSARGS),$(eval $(call sim_bench_target,$(run))))
+$(foreach run,$(SIM_W2_RUNS),$(eval $(call sim_bench_run,$(run),$(SIM_W2_DIR),$(SIM_W2_DIR)/bench.f,w2 )))
 
 # A failed run's result is removed once reported, so the next call runs
 # it again.
 sim: $(foreach name,$(SIM_NAMES),$(SIM_DIR)/runs/$(name).result)
 	@cat $^ | column -t | tee $(SIM_DIR)/summary.txt
 	@failed=$$(grep -L ' PASS ' $^ || true) ; rm -f $$failed ; [ -z "$$failed" ]
+
+sim-w2: $(foreach run,$(SIM_W2_RUNS),$(SIM_W2_DIR)/runs/$(call sim_name,$(run)).result)
+	@cat $^ | column -t | tee $(SIM_W2_DIR)/summary.txt
+	@failed=$$(grep -L ' PASS ' $^ || true) ; rm -f $$failed ; [ -z "$$failed" ]
+
+# ----------------------------------------------------------------------
+# Bench assertions on inputs that they must reject
+# ----------------------------------------------------------------------
+
+# Credits held only briefly leave the queue macros unread, so the refill
+# assertion of the workload must fail.
+sim-workload-fail-case: $(SIM_DIR)/bench.f $(SIM_SOURCES)
+	@log=$(SIM_DIR)/workload_fail.log ; status=0 ; \
+	  bash scripts/expect_fail.sh 1 $(SIM_RUN) -f $< $(SIM_BENCH_TOP) --seed 1 +test=workload \
+	    +backlog=off +period_ns=$(SIM_PERIOD_NS) > $$log 2>&1 || status=$$? ; \
+	  grep -m 1 -E '^ERROR edge' $$log || true ; tail -n 1 $$log ; \
+	  [ $$status -eq 0 ] && grep -q 'no read of the queue_pc0_normal macro' $$log
+
+# A design whose pass limit is raised above the specified 4 must fail the
+# passlimit run at depth 2.
+sim-w2-fail-case: $(SIM_W2_DIR)/adu_pkg.sv tests/cases/bench/pass_limit_raised.sed $(SIM_SOURCES)
+	@mkdir -p $(SIM_DIR)/w2_fail
+	@sed -f tests/cases/bench/pass_limit_raised.sed $< > $(SIM_DIR)/w2_fail/adu_pkg.sv
+	@! cmp -s $< $(SIM_DIR)/w2_fail/adu_pkg.sv
+	@$(sim_list_command) --bench --extra $(SIM_WATCH) \
+	  --replace rtl/adu_pkg.sv=$(SIM_DIR)/w2_fail/adu_pkg.sv --out $(SIM_DIR)/w2_fail/bench.f
+	@log=$(SIM_DIR)/w2_fail/passlimit.log ; status=0 ; \
+	  bash scripts/expect_fail.sh 1 $(SIM_RUN) -f $(SIM_DIR)/w2_fail/bench.f $(SIM_BENCH_TOP) --seed 1 \
+	    +test=passlimit +period_ns=$(SIM_PERIOD_NS) > $$log 2>&1 || status=$$? ; \
+	  grep -m 1 -E '^ERROR edge' $$log || true ; tail -n 1 $$log ; \
+	  [ $$status -eq 0 ] && grep -q 'oldest entry passed [0-9]* times, limit 4' $$log
 
 # ----------------------------------------------------------------------
 # X check after reset
@@ -94,3 +155,17 @@ sim-xcheck-fail-case: $(SIM_DIR)/xcheck.f tests/xcheck_tb.sv
 	  if [ $$status -ne 0 ] && grep -q 'xcheck: unknown' $(SIM_DIR)/xcheck_fail.log ; then \
 	    echo "X check failed without reset, as expected" ; \
 	  else echo "X check did not fail without reset (exit $$status)" ; exit 1 ; fi
+
+# A queue macro whose refill reads the slot being written must fail the
+# collision assertion of the macro watch in the workload run.
+sim-collision-fail-case: $(SIM_DIR)/bench.f tests/cases/bench/refill_reads_tail.sed $(SIM_SOURCES)
+	@mkdir -p $(SIM_DIR)/collision_fail
+	@sed -f tests/cases/bench/refill_reads_tail.sed rtl/chan/chan_bankq.sv > $(SIM_DIR)/collision_fail/chan_bankq.sv
+	@! cmp -s rtl/chan/chan_bankq.sv $(SIM_DIR)/collision_fail/chan_bankq.sv
+	@$(sim_list_command) --bench --extra $(SIM_WATCH) \
+	  --replace rtl/chan/chan_bankq.sv=$(SIM_DIR)/collision_fail/chan_bankq.sv --out $(SIM_DIR)/collision_fail/bench.f
+	@log=$(SIM_DIR)/collision_fail/workload.log ; status=0 ; \
+	  bash scripts/expect_fail.sh 1 $(SIM_RUN) -f $(SIM_DIR)/collision_fail/bench.f $(SIM_BENCH_TOP) --seed 1 \
+	    +test=workload +period_ns=$(SIM_PERIOD_NS) > $$log 2>&1 || status=$$? ; \
+	  grep -m 1 'queue macro collision' $$log || true ; tail -n 1 $$log ; \
+	  [ $$status -eq 0 ] && grep -q 'queue macro collision' $$log

@@ -16,6 +16,7 @@ def main():
     parser.add_argument("--cell-model", action="append", default=[])
     parser.add_argument("--bench", action="store_true")
     parser.add_argument("--extra", action="append", default=[])
+    parser.add_argument("--replace", action="append", default=[], metavar="FILE=COPY")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -31,7 +32,14 @@ def main():
         lines.append(f"+incdir+{folder}")
     for define in design.get("defines") or []:
         lines.append(f"+define+{define}")
-    lines += design["files"]
+
+    # A generated copy, such as a package built at another window depth,
+    # takes the place of its original.
+    replace = dict(pair.split("=", 1) for pair in args.replace)
+    unknown = sorted(set(replace) - set(design["files"]))
+    if unknown:
+        sys.exit(f"{args.design}: no design file {' '.join(unknown)} to replace")
+    lines += [replace.get(name, name) for name in design["files"]]
 
     # Macro models
     # A macro that is hardened from the design's own RTL (the partition)
