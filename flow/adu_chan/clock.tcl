@@ -10,10 +10,10 @@ set clock_buffers     {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set clock_skew_limit  30.0
 set flop_pattern      {^SDFH}
 
-# The queue and table macros join the register tree after it is built,
-# each behind a buffer of its own beside its clock pins.
+# The macros' clock gates join the register tree after it is built, each
+# as a leaf beside the macro clock pin that it drives.
 set clock_macros      [list $table_master $queue_master]
-set macro_clock_cell  BUFx12_ASAP7_75t_L
+set macro_gate_cell   ICGx2_ASAP7_75t_L
 
 # ----------------------------------------------------------------------
 # Repair

@@ -66,6 +66,19 @@ require_macros $queue1 2 "pseudo-channel 1 queue macros"
 place_macro_column $queue0 west $core_y0 MY
 place_macro_column $queue1 east $core_y0 R0
 
+# No via may land on a queue macro pin: its M4 enclosure reaches the end
+# of the macro's own M4 supply rails, 48 nm inside the pin edge. An M5
+# blockage over the pin edge's last 60 nm sends each pin out on M4 to a
+# landing beyond the edge, where the router moves through-wires aside.
+set pin_via_keepout 0.06
+foreach inst [concat $queue0 $queue1] {
+  lassign [pin_edge_strip $inst $pin_via_keepout] x0 y0 x1 y1
+  set shift [expr {$x0 < [[$inst getBBox] xMin] / double($dbu) ? $pin_via_keepout : -$pin_via_keepout}]
+  odb::dbObstruction_create [ord::get_db_block] [[ord::get_db_tech] findLayer M5] \
+    [expr {round(($x0 + $shift) * $dbu)}] [expr {round($y0 * $dbu)}] \
+    [expr {round(($x1 + $shift) * $dbu)}] [expr {round($y1 * $dbu)}]
+}
+
 set column_top [expr {[[[lindex $queue0 end] getBBox] yMax] / double($dbu)}]
 if {$column_top + 2 * $macro_halo_y > $table_y} {
   error "the queue column and the table do not fit on the west edge"
@@ -86,7 +99,7 @@ tapcell -distance $tap_distance \
 # Power grid
 # ----------------------------------------------------------------------
 
-build_partition_grid [list $table_master $queue_master] $strap_pitch
+build_partition_grid [list $table_master $queue_master] $strap_width $strap_pitch
 
 # ----------------------------------------------------------------------
 # Pins

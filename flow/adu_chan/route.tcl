@@ -21,3 +21,6 @@ set filler_masters     {}
 foreach vt {R L SL} {
   lappend filler_masters FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
 }
+
+# Detailed routing passes on the nets left at markers
+set reroute_passes     2

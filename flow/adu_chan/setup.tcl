@@ -44,6 +44,10 @@ set macro_halo_y       1.08
 set row_min_width      14.0
 set tap_distance       25
 set tap_master         TAPCELL_ASAP7_75t_R
+# The top feeds each partition at the crossings of its M6 straps with
+# these M5 straps, so their width sets most of the drop at the partition's
+# supply pins (run record R09).
+set strap_width        0.312
 set strap_pitch        5.4
 
 set pin_layer          M5

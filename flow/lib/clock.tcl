@@ -6,18 +6,28 @@
 # Macro clock pins
 # ----------------------------------------------------------------------
 
-# Takes every macro pin on the clock port's net off it, so that the tree
-# builder does not give the macros a tree of their own, and returns them.
-proc detach_macro_clocks {masters clock_port} {
+# Takes the clock gates in front of the macros off the clock port's net,
+# so that the tree builder does not give the macros a tree of their own,
+# and returns the gates' clock pins. A gate is a macro gate when its
+# gated net reaches a clock pin of one of the macro masters.
+proc detach_macro_gates {masters clock_port} {
   set block [ord::get_db_block]
   set clock_net [[$block findBTerm $clock_port] getNet]
   set detached {}
   foreach iterm [$clock_net getITerms] {
-    if {[[[$iterm getInst] getMaster] getName] ni $masters} { continue }
-    lappend detached $iterm
+    set inst [$iterm getInst]
+    if {![string match ICG* [[$inst getMaster] getName]]} { continue }
+    set gated [[$inst findITerm GCLK] getNet]
+    if {$gated eq "NULL"} { continue }
+    foreach load [$gated getITerms] {
+      if {[[[$load getInst] getMaster] getName] in $masters} {
+        lappend detached $iterm
+        break
+      }
+    }
   }
   foreach iterm $detached { $iterm disconnect }
-  puts "[llength $detached] macro clock pins taken off $clock_port"
+  puts "[llength $detached] macro clock gates taken off $clock_port"
   return $detached
 }
 
@@ -51,17 +61,16 @@ proc box_middle {box} {
   list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
-# Gives each macro with detached clock pins a clock buffer of its own,
-# placed just outside the halo beside those pins and fed from the input
-# net of the nearest ungated leaf buffer, so that it drives the macro in
-# step with that leaf. A queue macro's two clock pins load 50 fF, about
-# twice a leaf's flops and wire, and hung on a leaf they slowed the edges
-# of every flop on it beyond the clock slew limit.
-proc drive_macro_clocks {detached clock_port flop_pattern buffer_master halo} {
+# Feeds each detached macro clock gate from the input net of the nearest
+# ungated leaf buffer, so that the macro is clocked in step with that
+# leaf, and moves the gate just outside the halo beside the macro clock
+# pins that it drives. The gate takes the place of a leaf buffer, so it is
+# swapped to the tree's Vt and a drive that holds the macro pin's edge.
+proc drive_macro_gates {detached clock_port flop_pattern gate_master halo} {
   set block  [ord::get_db_block]
   set dbu    [expr {double([$block getDbUnitsPerMicron])}]
-  set master [[ord::get_db] findMaster $buffer_master]
-  if {$master eq "NULL"} { error "no clock buffer $buffer_master" }
+  set master [[ord::get_db] findMaster $gate_master]
+  if {$master eq "NULL"} { error "no clock gate $gate_master" }
 
   # Input nets of the ungated leaf buffers
   set seen  {}
@@ -84,12 +93,15 @@ proc drive_macro_clocks {detached clock_port flop_pattern buffer_master halo} {
   }
   if {![llength $feeds]} { error "no ungated leaf buffer of $clock_port" }
 
-  # Clock pins by macro
-  set pins_of {}
-  foreach iterm $detached { dict lappend pins_of [$iterm getInst] $iterm }
-
-  set index 0
-  dict for {macro pins} $pins_of {
+  foreach clock_pin $detached {
+    set gate  [$clock_pin getInst]
+    set pins  {}
+    set macro ""
+    foreach load [[[$gate findITerm GCLK] getNet] getITerms] {
+      if {[$load isOutputSignal]} { continue }
+      lappend pins $load
+      set macro [$load getInst]
+    }
     set sum_x 0
     set sum_y 0
     foreach iterm $pins {
@@ -111,6 +123,7 @@ proc drive_macro_clocks {detached clock_port flop_pattern buffer_master halo} {
     }
 
     # Legalizing finishes the place
+    $gate swapMaster $master
     set box    [$macro getBBox]
     set offset [expr {round($halo * $dbu)}]
     if {$x < ([$box xMin] + [$box xMax]) / 2} {
@@ -119,20 +132,12 @@ proc drive_macro_clocks {detached clock_port flop_pattern buffer_master halo} {
       set place_x [expr {[$box xMax] + $offset}]
     }
     set place_y [expr {$y - [$master getHeight] / 2}]
-
-    set name   clkbuf_macro_${index}_${clock_port}
-    set buffer [odb::dbInst_create $block $master $name]
-    $buffer setLocation $place_x $place_y
-    $buffer setPlacementStatus PLACED
-    set net [odb::dbNet_create $block clknet_macro_${index}_${clock_port}]
-    $net setSigType CLOCK
-    [$buffer findITerm A] connect $best
-    [$buffer findITerm Y] connect $net
-    foreach iterm $pins { $iterm connect $net }
-    set_dont_touch [get_cells $name]
-    puts [format "macro %s: %s fed from %s, %.1f um from its leaf buffer" \
-      [$macro getName] $name [$best getName] [expr {$best_distance / $dbu}]]
-    incr index
+    $gate setLocation $place_x $place_y
+    $gate setPlacementStatus PLACED
+    $clock_pin connect $best
+    set_dont_touch [get_cells [$gate getName]]
+    puts [format "macro %s: gate %s fed from %s, %.1f um from its leaf buffer" \
+      [$macro getName] [$gate getName] [$best getName] [expr {$best_distance / $dbu}]]
   }
 }
 

@@ -187,3 +187,19 @@ proc count_route_markers {report_file} {
   close $stream
   return $count
 }
+
+# Signal nets named in a detailed-route marker report
+proc route_marker_nets {report_file} {
+  set names {}
+  if {![file exists $report_file]} { return $names }
+  set stream [open $report_file]
+  foreach line [split [read $stream] \n] {
+    if {![regexp {^\s*srcs:} $line]} { continue }
+    foreach {- name} [regexp -all -inline {net:(\S+)} $line] {
+      if {$name in {VDD VSS}} { continue }
+      if {$name ni $names} { lappend names $name }
+    }
+  }
+  close $stream
+  return $names
+}

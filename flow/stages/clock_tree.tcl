@@ -13,13 +13,13 @@ read_constraints $sdc_file
 run_tool_settings clock_tree
 
 # Tree
-set detached [detach_macro_clocks $clock_macros [lindex $clock_ports 0]]
+set detached [detach_macro_gates $clock_macros [lindex $clock_ports 0]]
 estimate_parasitics -placement
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -max_skew $clock_skew_limit
 if {[llength $detached]} {
-  drive_macro_clocks $detached [lindex $clock_ports 0] $flop_pattern \
-    $macro_clock_cell $macro_halo_x
+  drive_macro_gates $detached [lindex $clock_ports 0] $flop_pattern \
+    $macro_gate_cell $macro_halo_x
 }
 
 # Port budgets now count from the mean arrival that the tree gives, so the
