@@ -68,7 +68,8 @@ tapcell -distance $tap_distance \
 # Power grid
 # ----------------------------------------------------------------------
 
-build_top_grid $partition_master
+set partition_m6_offset 1.0
+build_top_grid $partition_master $partition_m6_offset
 
 # ----------------------------------------------------------------------
 # Pins

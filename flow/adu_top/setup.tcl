@@ -41,7 +41,7 @@ set partition_count   8
 set channel_width     10.0
 set end_width         5.0
 set south_strip       4.0
-set north_band        36.0
+set north_band        22.4
 set core_margin       0.54
 set site_name         asap7sc7p5t
 

@@ -11,13 +11,13 @@ proc connect_supplies {} {
 
 # Partition grid: M1 and M2 rails under the rows, M5 straps as the
 # block's supply pins, and the macros' M4 rails joined to those straps
-proc build_partition_grid {macro_masters strap_pitch} {
+proc build_partition_grid {macro_masters strap_width strap_pitch} {
   connect_supplies
 
   define_pdn_grid -name core -voltage_domains CORE -pins M5
   add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
   add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-  add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $strap_pitch -offset 0.3
+  add_pdn_stripe -grid core -layer M5 -width $strap_width -spacing 0.072 -pitch $strap_pitch -offset 0.3
   add_pdn_connect -grid core -layers {M1 M2}
   add_pdn_connect -grid core -layers {M2 M5}
 
@@ -31,7 +31,7 @@ proc build_partition_grid {macro_masters strap_pitch} {
 # Top grid: rails and M5 straps for the top's own rows, M6 and M7 across
 # the whole die, M8 and M9 for the bumps, and each partition's M5 straps
 # joined from the M6 straps that cross it
-proc build_top_grid {partition_master} {
+proc build_top_grid {partition_master partition_m6_offset} {
   connect_supplies
 
   define_pdn_grid -name core -voltage_domains CORE -pins M9
@@ -53,9 +53,17 @@ proc build_top_grid {partition_master} {
   add_pdn_connect -grid core -layers {M7 M8}
   add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
+  # The core's M6 straps stop at the partitions. Over them, M6 straps at
+  # twice the core's density take each partition's current down to its M5
+  # straps, so that its supply pins are never far from a V5 array, and
+  # leave three quarters of M6 to the top's long buses. The band keeps the
+  # core's pitch for its own routing (run record R09).
   define_pdn_grid -name partitions -voltage_domains CORE -macro -cells $partition_master \
     -orient {R0 R180 MX MY} -halo {0.5 0.5 0.5 0.5}
+  add_pdn_stripe -grid partitions -layer M6 -width 0.288 -spacing 0.096 -pitch 2.7 \
+    -offset $partition_m6_offset
   add_pdn_connect -grid partitions -layers {M5 M6}
+  add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch {0.078 0.078}
 
   pdngen
 }
