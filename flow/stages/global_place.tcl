@@ -11,7 +11,6 @@ run_tool_settings global_place
 source $flow_dir/$level/place.tcl
 
 global_placement -timing_driven -density $place_density {*}$place_options
-if {[llength [info commands release_register_groups]]} { release_register_groups }
 
 report_stage global_place
 save_stage global_place

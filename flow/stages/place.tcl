@@ -12,7 +12,6 @@ source $flow_dir/$level/place.tcl
 
 # Incremental placement of the chains and the enable tree
 global_placement -incremental -timing_driven -density $place_density {*}$place_options
-if {[llength [info commands release_register_groups]]} { release_register_groups }
 
 # Ports and electrical limits
 estimate_parasitics -placement
