@@ -28,13 +28,14 @@ set repair_dont_use {*_ASAP7_75t_SL}
 # The die follows from the partition outline: eight partitions with 10 um
 # channels and 5 um ends, a 4 um strip south of them for the link port
 # buffers, and a band north of them for the top's own logic and flights.
-# The band is sized by its horizontal wires. About 1,200 nets cross each
-# vertical cut through its middle half, and a band of 20 um left 7,400
-# tracks of global routing overflow there, while M6 over the partitions
-# stayed below a quarter full. Each um of band adds about 27 usable tracks
-# on M4 and M6. At 32 um 70 tracks were still over, and at 36 um the
-# last 21 lie over a partition's north edge. The band then holds the top's
-# 5,800 um2 of cells and taps at about 36% along its central 450 um.
+# The band is sized by its horizontal wires. With the band's logic placed
+# by its connections, the most crowded vertical cut is crossed by about 960
+# nets (scripts/cut_count.py on the placed DEF). The top's M6 straps over
+# the partitions take about a quarter of the M6 tracks there, and the rest
+# carries the long horizontal buses. A 22.4 um band gives a die of
+# 830.2 x 144.45 um (119,922 um2), within the 120,000 um2 goal, and global
+# routing then ends with a few single-track overflows under the M5 straps
+# (run record R10).
 set partition_master  adu_chan
 set partition_pattern *chan*
 set partition_count   8
@@ -85,7 +86,9 @@ set place_density      0.60
 # global routing then overflowed single gcell edges of M4 there, so the
 # placer also swells cells where routes crowd.
 set place_options      {-routability_driven}
-set setup_margin       0.0
+# Placement and repair aim 10 ps past the clock, so that the routed
+# database keeps margin after the detours of detailed routing (R10).
+set setup_margin       10.0
 set port_buffer        BUFx2_ASAP7_75t_R
 
 if {[info exists ::env(LAYOUT_SETTINGS)] && $::env(LAYOUT_SETTINGS) ne ""} {
