@@ -111,674 +111,674 @@ model = ["rtl/macro/fakeram_256x64.sv"]
 # scripts/bump_sources.tcl from the routed top (make power-sources).
 [power]
 sources.VDD = [
-    ["M9", 4.040, 13.110],
-    ["M9", 4.040, 19.110],
-    ["M9", 4.040, 25.110],
-    ["M9", 10.040, 13.110],
-    ["M9", 10.040, 19.110],
-    ["M9", 10.040, 25.110],
-    ["M9", 4.040, 93.110],
-    ["M9", 4.040, 99.110],
-    ["M9", 4.040, 105.110],
-    ["M9", 10.040, 93.110],
-    ["M9", 10.040, 99.110],
-    ["M9", 10.040, 105.110],
-    ["M9", 40.040, 53.110],
-    ["M9", 40.040, 59.110],
-    ["M9", 40.040, 65.110],
-    ["M9", 46.040, 53.110],
-    ["M9", 46.040, 59.110],
-    ["M9", 46.040, 65.110],
-    ["M9", 52.040, 53.110],
-    ["M9", 52.040, 59.110],
-    ["M9", 52.040, 65.110],
-    ["M9", 40.040, 133.110],
-    ["M9", 40.040, 139.110],
-    ["M9", 40.040, 145.110],
-    ["M9", 46.040, 133.110],
-    ["M9", 46.040, 139.110],
-    ["M9", 46.040, 145.110],
-    ["M9", 52.040, 133.110],
-    ["M9", 52.040, 139.110],
-    ["M9", 52.040, 145.110],
-    ["M9", 82.040, 13.110],
-    ["M9", 82.040, 19.110],
-    ["M9", 82.040, 25.110],
-    ["M9", 88.040, 13.110],
-    ["M9", 88.040, 19.110],
-    ["M9", 88.040, 25.110],
-    ["M9", 82.040, 93.110],
-    ["M9", 82.040, 99.110],
-    ["M9", 82.040, 105.110],
-    ["M9", 88.040, 93.110],
-    ["M9", 88.040, 99.110],
-    ["M9", 88.040, 105.110],
-    ["M9", 118.040, 53.110],
-    ["M9", 118.040, 59.110],
-    ["M9", 118.040, 65.110],
-    ["M9", 124.040, 53.110],
-    ["M9", 124.040, 59.110],
-    ["M9", 124.040, 65.110],
-    ["M9", 130.040, 53.110],
-    ["M9", 130.040, 59.110],
-    ["M9", 130.040, 65.110],
-    ["M9", 118.040, 133.110],
-    ["M9", 118.040, 139.110],
-    ["M9", 118.040, 145.110],
-    ["M9", 124.040, 133.110],
-    ["M9", 124.040, 139.110],
-    ["M9", 124.040, 145.110],
-    ["M9", 130.040, 133.110],
-    ["M9", 130.040, 139.110],
-    ["M9", 130.040, 145.110],
-    ["M9", 160.040, 13.110],
-    ["M9", 160.040, 19.110],
-    ["M9", 160.040, 25.110],
-    ["M9", 166.040, 13.110],
-    ["M9", 166.040, 19.110],
-    ["M9", 166.040, 25.110],
-    ["M9", 172.040, 13.110],
-    ["M9", 172.040, 19.110],
-    ["M9", 172.040, 25.110],
-    ["M9", 160.040, 93.110],
-    ["M9", 160.040, 99.110],
-    ["M9", 160.040, 105.110],
-    ["M9", 166.040, 93.110],
-    ["M9", 166.040, 99.110],
-    ["M9", 166.040, 105.110],
-    ["M9", 172.040, 93.110],
-    ["M9", 172.040, 99.110],
-    ["M9", 172.040, 105.110],
-    ["M9", 202.040, 53.110],
-    ["M9", 202.040, 59.110],
-    ["M9", 202.040, 65.110],
-    ["M9", 208.040, 53.110],
-    ["M9", 208.040, 59.110],
-    ["M9", 208.040, 65.110],
-    ["M9", 202.040, 133.110],
-    ["M9", 202.040, 139.110],
-    ["M9", 202.040, 145.110],
-    ["M9", 208.040, 133.110],
-    ["M9", 208.040, 139.110],
-    ["M9", 208.040, 145.110],
-    ["M9", 238.040, 13.110],
-    ["M9", 238.040, 19.110],
-    ["M9", 238.040, 25.110],
-    ["M9", 244.040, 13.110],
-    ["M9", 244.040, 19.110],
-    ["M9", 244.040, 25.110],
-    ["M9", 250.040, 13.110],
-    ["M9", 250.040, 19.110],
-    ["M9", 250.040, 25.110],
-    ["M9", 238.040, 93.110],
-    ["M9", 238.040, 99.110],
-    ["M9", 238.040, 105.110],
-    ["M9", 244.040, 93.110],
-    ["M9", 244.040, 99.110],
-    ["M9", 244.040, 105.110],
-    ["M9", 250.040, 93.110],
-    ["M9", 250.040, 99.110],
-    ["M9", 250.040, 105.110],
-    ["M9", 280.040, 53.110],
-    ["M9", 280.040, 59.110],
-    ["M9", 280.040, 65.110],
-    ["M9", 286.040, 53.110],
-    ["M9", 286.040, 59.110],
-    ["M9", 286.040, 65.110],
-    ["M9", 292.040, 53.110],
-    ["M9", 292.040, 59.110],
-    ["M9", 292.040, 65.110],
-    ["M9", 280.040, 133.110],
-    ["M9", 280.040, 139.110],
-    ["M9", 280.040, 145.110],
-    ["M9", 286.040, 133.110],
-    ["M9", 286.040, 139.110],
-    ["M9", 286.040, 145.110],
-    ["M9", 292.040, 133.110],
-    ["M9", 292.040, 139.110],
-    ["M9", 292.040, 145.110],
-    ["M9", 322.040, 13.110],
-    ["M9", 322.040, 19.110],
-    ["M9", 322.040, 25.110],
-    ["M9", 328.040, 13.110],
-    ["M9", 328.040, 19.110],
-    ["M9", 328.040, 25.110],
-    ["M9", 322.040, 93.110],
-    ["M9", 322.040, 99.110],
-    ["M9", 322.040, 105.110],
-    ["M9", 328.040, 93.110],
-    ["M9", 328.040, 99.110],
-    ["M9", 328.040, 105.110],
-    ["M9", 358.040, 53.110],
-    ["M9", 358.040, 59.110],
-    ["M9", 358.040, 65.110],
-    ["M9", 364.040, 53.110],
-    ["M9", 364.040, 59.110],
-    ["M9", 364.040, 65.110],
-    ["M9", 370.040, 53.110],
-    ["M9", 370.040, 59.110],
-    ["M9", 370.040, 65.110],
-    ["M9", 358.040, 133.110],
-    ["M9", 358.040, 139.110],
-    ["M9", 358.040, 145.110],
-    ["M9", 364.040, 133.110],
-    ["M9", 364.040, 139.110],
-    ["M9", 364.040, 145.110],
-    ["M9", 370.040, 133.110],
-    ["M9", 370.040, 139.110],
-    ["M9", 370.040, 145.110],
-    ["M9", 400.040, 13.110],
-    ["M9", 400.040, 19.110],
-    ["M9", 400.040, 25.110],
-    ["M9", 406.040, 13.110],
-    ["M9", 406.040, 19.110],
-    ["M9", 406.040, 25.110],
-    ["M9", 412.040, 13.110],
-    ["M9", 412.040, 19.110],
-    ["M9", 412.040, 25.110],
-    ["M9", 400.040, 93.110],
-    ["M9", 400.040, 99.110],
-    ["M9", 400.040, 105.110],
-    ["M9", 406.040, 93.110],
-    ["M9", 406.040, 99.110],
-    ["M9", 406.040, 105.110],
-    ["M9", 412.040, 93.110],
-    ["M9", 412.040, 99.110],
-    ["M9", 412.040, 105.110],
-    ["M9", 442.040, 53.110],
-    ["M9", 442.040, 59.110],
-    ["M9", 442.040, 65.110],
-    ["M9", 448.040, 53.110],
-    ["M9", 448.040, 59.110],
-    ["M9", 448.040, 65.110],
-    ["M9", 442.040, 133.110],
-    ["M9", 442.040, 139.110],
-    ["M9", 442.040, 145.110],
-    ["M9", 448.040, 133.110],
-    ["M9", 448.040, 139.110],
-    ["M9", 448.040, 145.110],
-    ["M9", 478.040, 13.110],
-    ["M9", 478.040, 19.110],
-    ["M9", 478.040, 25.110],
-    ["M9", 484.040, 13.110],
-    ["M9", 484.040, 19.110],
-    ["M9", 484.040, 25.110],
-    ["M9", 490.040, 13.110],
-    ["M9", 490.040, 19.110],
-    ["M9", 490.040, 25.110],
-    ["M9", 478.040, 93.110],
-    ["M9", 478.040, 99.110],
-    ["M9", 478.040, 105.110],
-    ["M9", 484.040, 93.110],
-    ["M9", 484.040, 99.110],
-    ["M9", 484.040, 105.110],
-    ["M9", 490.040, 93.110],
-    ["M9", 490.040, 99.110],
-    ["M9", 490.040, 105.110],
-    ["M9", 520.040, 53.110],
-    ["M9", 520.040, 59.110],
-    ["M9", 520.040, 65.110],
-    ["M9", 526.040, 53.110],
-    ["M9", 526.040, 59.110],
-    ["M9", 526.040, 65.110],
-    ["M9", 532.040, 53.110],
-    ["M9", 532.040, 59.110],
-    ["M9", 532.040, 65.110],
-    ["M9", 520.040, 133.110],
-    ["M9", 520.040, 139.110],
-    ["M9", 520.040, 145.110],
-    ["M9", 526.040, 133.110],
-    ["M9", 526.040, 139.110],
-    ["M9", 526.040, 145.110],
-    ["M9", 532.040, 133.110],
-    ["M9", 532.040, 139.110],
-    ["M9", 532.040, 145.110],
-    ["M9", 562.040, 13.110],
-    ["M9", 562.040, 19.110],
-    ["M9", 562.040, 25.110],
-    ["M9", 568.040, 13.110],
-    ["M9", 568.040, 19.110],
-    ["M9", 568.040, 25.110],
-    ["M9", 562.040, 93.110],
-    ["M9", 562.040, 99.110],
-    ["M9", 562.040, 105.110],
-    ["M9", 568.040, 93.110],
-    ["M9", 568.040, 99.110],
-    ["M9", 568.040, 105.110],
-    ["M9", 598.040, 53.110],
-    ["M9", 598.040, 59.110],
-    ["M9", 598.040, 65.110],
-    ["M9", 604.040, 53.110],
-    ["M9", 604.040, 59.110],
-    ["M9", 604.040, 65.110],
-    ["M9", 610.040, 53.110],
-    ["M9", 610.040, 59.110],
-    ["M9", 610.040, 65.110],
-    ["M9", 598.040, 133.110],
-    ["M9", 598.040, 139.110],
-    ["M9", 598.040, 145.110],
-    ["M9", 604.040, 133.110],
-    ["M9", 604.040, 139.110],
-    ["M9", 604.040, 145.110],
-    ["M9", 610.040, 133.110],
-    ["M9", 610.040, 139.110],
-    ["M9", 610.040, 145.110],
-    ["M9", 640.040, 13.110],
-    ["M9", 640.040, 19.110],
-    ["M9", 640.040, 25.110],
-    ["M9", 646.040, 13.110],
-    ["M9", 646.040, 19.110],
-    ["M9", 646.040, 25.110],
-    ["M9", 652.040, 13.110],
-    ["M9", 652.040, 19.110],
-    ["M9", 652.040, 25.110],
-    ["M9", 640.040, 93.110],
-    ["M9", 640.040, 99.110],
-    ["M9", 640.040, 105.110],
-    ["M9", 646.040, 93.110],
-    ["M9", 646.040, 99.110],
-    ["M9", 646.040, 105.110],
-    ["M9", 652.040, 93.110],
-    ["M9", 652.040, 99.110],
-    ["M9", 652.040, 105.110],
-    ["M9", 682.040, 53.110],
-    ["M9", 682.040, 59.110],
-    ["M9", 682.040, 65.110],
-    ["M9", 688.040, 53.110],
-    ["M9", 688.040, 59.110],
-    ["M9", 688.040, 65.110],
-    ["M9", 682.040, 133.110],
-    ["M9", 682.040, 139.110],
-    ["M9", 682.040, 145.110],
-    ["M9", 688.040, 133.110],
-    ["M9", 688.040, 139.110],
-    ["M9", 688.040, 145.110],
-    ["M9", 718.040, 13.110],
-    ["M9", 718.040, 19.110],
-    ["M9", 718.040, 25.110],
-    ["M9", 724.040, 13.110],
-    ["M9", 724.040, 19.110],
-    ["M9", 724.040, 25.110],
-    ["M9", 730.040, 13.110],
-    ["M9", 730.040, 19.110],
-    ["M9", 730.040, 25.110],
-    ["M9", 718.040, 93.110],
-    ["M9", 718.040, 99.110],
-    ["M9", 718.040, 105.110],
-    ["M9", 724.040, 93.110],
-    ["M9", 724.040, 99.110],
-    ["M9", 724.040, 105.110],
-    ["M9", 730.040, 93.110],
-    ["M9", 730.040, 99.110],
-    ["M9", 730.040, 105.110],
-    ["M9", 760.040, 53.110],
-    ["M9", 760.040, 59.110],
-    ["M9", 760.040, 65.110],
-    ["M9", 766.040, 53.110],
-    ["M9", 766.040, 59.110],
-    ["M9", 766.040, 65.110],
-    ["M9", 772.040, 53.110],
-    ["M9", 772.040, 59.110],
-    ["M9", 772.040, 65.110],
-    ["M9", 760.040, 133.110],
-    ["M9", 760.040, 139.110],
-    ["M9", 760.040, 145.110],
-    ["M9", 766.040, 133.110],
-    ["M9", 766.040, 139.110],
-    ["M9", 766.040, 145.110],
-    ["M9", 772.040, 133.110],
-    ["M9", 772.040, 139.110],
-    ["M9", 772.040, 145.110],
-    ["M9", 802.040, 13.110],
-    ["M9", 802.040, 19.110],
-    ["M9", 802.040, 25.110],
-    ["M9", 808.040, 13.110],
-    ["M9", 808.040, 19.110],
-    ["M9", 808.040, 25.110],
-    ["M9", 802.040, 93.110],
-    ["M9", 802.040, 99.110],
-    ["M9", 802.040, 105.110],
-    ["M9", 808.040, 93.110],
-    ["M9", 808.040, 99.110],
-    ["M9", 808.040, 105.110],
+    ["M9", 4.040, 6.225],
+    ["M9", 4.040, 12.225],
+    ["M9", 4.040, 18.225],
+    ["M9", 10.040, 6.225],
+    ["M9", 10.040, 12.225],
+    ["M9", 10.040, 18.225],
+    ["M9", 4.040, 86.225],
+    ["M9", 4.040, 92.225],
+    ["M9", 4.040, 98.225],
+    ["M9", 10.040, 86.225],
+    ["M9", 10.040, 92.225],
+    ["M9", 10.040, 98.225],
+    ["M9", 40.040, 46.225],
+    ["M9", 40.040, 52.225],
+    ["M9", 40.040, 58.225],
+    ["M9", 46.040, 46.225],
+    ["M9", 46.040, 52.225],
+    ["M9", 46.040, 58.225],
+    ["M9", 52.040, 46.225],
+    ["M9", 52.040, 52.225],
+    ["M9", 52.040, 58.225],
+    ["M9", 40.040, 126.225],
+    ["M9", 40.040, 132.225],
+    ["M9", 40.040, 138.225],
+    ["M9", 46.040, 126.225],
+    ["M9", 46.040, 132.225],
+    ["M9", 46.040, 138.225],
+    ["M9", 52.040, 126.225],
+    ["M9", 52.040, 132.225],
+    ["M9", 52.040, 138.225],
+    ["M9", 82.040, 6.225],
+    ["M9", 82.040, 12.225],
+    ["M9", 82.040, 18.225],
+    ["M9", 88.040, 6.225],
+    ["M9", 88.040, 12.225],
+    ["M9", 88.040, 18.225],
+    ["M9", 82.040, 86.225],
+    ["M9", 82.040, 92.225],
+    ["M9", 82.040, 98.225],
+    ["M9", 88.040, 86.225],
+    ["M9", 88.040, 92.225],
+    ["M9", 88.040, 98.225],
+    ["M9", 118.040, 46.225],
+    ["M9", 118.040, 52.225],
+    ["M9", 118.040, 58.225],
+    ["M9", 124.040, 46.225],
+    ["M9", 124.040, 52.225],
+    ["M9", 124.040, 58.225],
+    ["M9", 130.040, 46.225],
+    ["M9", 130.040, 52.225],
+    ["M9", 130.040, 58.225],
+    ["M9", 118.040, 126.225],
+    ["M9", 118.040, 132.225],
+    ["M9", 118.040, 138.225],
+    ["M9", 124.040, 126.225],
+    ["M9", 124.040, 132.225],
+    ["M9", 124.040, 138.225],
+    ["M9", 130.040, 126.225],
+    ["M9", 130.040, 132.225],
+    ["M9", 130.040, 138.225],
+    ["M9", 160.040, 6.225],
+    ["M9", 160.040, 12.225],
+    ["M9", 160.040, 18.225],
+    ["M9", 166.040, 6.225],
+    ["M9", 166.040, 12.225],
+    ["M9", 166.040, 18.225],
+    ["M9", 172.040, 6.225],
+    ["M9", 172.040, 12.225],
+    ["M9", 172.040, 18.225],
+    ["M9", 160.040, 86.225],
+    ["M9", 160.040, 92.225],
+    ["M9", 160.040, 98.225],
+    ["M9", 166.040, 86.225],
+    ["M9", 166.040, 92.225],
+    ["M9", 166.040, 98.225],
+    ["M9", 172.040, 86.225],
+    ["M9", 172.040, 92.225],
+    ["M9", 172.040, 98.225],
+    ["M9", 202.040, 46.225],
+    ["M9", 202.040, 52.225],
+    ["M9", 202.040, 58.225],
+    ["M9", 208.040, 46.225],
+    ["M9", 208.040, 52.225],
+    ["M9", 208.040, 58.225],
+    ["M9", 202.040, 126.225],
+    ["M9", 202.040, 132.225],
+    ["M9", 202.040, 138.225],
+    ["M9", 208.040, 126.225],
+    ["M9", 208.040, 132.225],
+    ["M9", 208.040, 138.225],
+    ["M9", 238.040, 6.225],
+    ["M9", 238.040, 12.225],
+    ["M9", 238.040, 18.225],
+    ["M9", 244.040, 6.225],
+    ["M9", 244.040, 12.225],
+    ["M9", 244.040, 18.225],
+    ["M9", 250.040, 6.225],
+    ["M9", 250.040, 12.225],
+    ["M9", 250.040, 18.225],
+    ["M9", 238.040, 86.225],
+    ["M9", 238.040, 92.225],
+    ["M9", 238.040, 98.225],
+    ["M9", 244.040, 86.225],
+    ["M9", 244.040, 92.225],
+    ["M9", 244.040, 98.225],
+    ["M9", 250.040, 86.225],
+    ["M9", 250.040, 92.225],
+    ["M9", 250.040, 98.225],
+    ["M9", 280.040, 46.225],
+    ["M9", 280.040, 52.225],
+    ["M9", 280.040, 58.225],
+    ["M9", 286.040, 46.225],
+    ["M9", 286.040, 52.225],
+    ["M9", 286.040, 58.225],
+    ["M9", 292.040, 46.225],
+    ["M9", 292.040, 52.225],
+    ["M9", 292.040, 58.225],
+    ["M9", 280.040, 126.225],
+    ["M9", 280.040, 132.225],
+    ["M9", 280.040, 138.225],
+    ["M9", 286.040, 126.225],
+    ["M9", 286.040, 132.225],
+    ["M9", 286.040, 138.225],
+    ["M9", 292.040, 126.225],
+    ["M9", 292.040, 132.225],
+    ["M9", 292.040, 138.225],
+    ["M9", 322.040, 6.225],
+    ["M9", 322.040, 12.225],
+    ["M9", 322.040, 18.225],
+    ["M9", 328.040, 6.225],
+    ["M9", 328.040, 12.225],
+    ["M9", 328.040, 18.225],
+    ["M9", 322.040, 86.225],
+    ["M9", 322.040, 92.225],
+    ["M9", 322.040, 98.225],
+    ["M9", 328.040, 86.225],
+    ["M9", 328.040, 92.225],
+    ["M9", 328.040, 98.225],
+    ["M9", 358.040, 46.225],
+    ["M9", 358.040, 52.225],
+    ["M9", 358.040, 58.225],
+    ["M9", 364.040, 46.225],
+    ["M9", 364.040, 52.225],
+    ["M9", 364.040, 58.225],
+    ["M9", 370.040, 46.225],
+    ["M9", 370.040, 52.225],
+    ["M9", 370.040, 58.225],
+    ["M9", 358.040, 126.225],
+    ["M9", 358.040, 132.225],
+    ["M9", 358.040, 138.225],
+    ["M9", 364.040, 126.225],
+    ["M9", 364.040, 132.225],
+    ["M9", 364.040, 138.225],
+    ["M9", 370.040, 126.225],
+    ["M9", 370.040, 132.225],
+    ["M9", 370.040, 138.225],
+    ["M9", 400.040, 6.225],
+    ["M9", 400.040, 12.225],
+    ["M9", 400.040, 18.225],
+    ["M9", 406.040, 6.225],
+    ["M9", 406.040, 12.225],
+    ["M9", 406.040, 18.225],
+    ["M9", 412.040, 6.225],
+    ["M9", 412.040, 12.225],
+    ["M9", 412.040, 18.225],
+    ["M9", 400.040, 86.225],
+    ["M9", 400.040, 92.225],
+    ["M9", 400.040, 98.225],
+    ["M9", 406.040, 86.225],
+    ["M9", 406.040, 92.225],
+    ["M9", 406.040, 98.225],
+    ["M9", 412.040, 86.225],
+    ["M9", 412.040, 92.225],
+    ["M9", 412.040, 98.225],
+    ["M9", 442.040, 46.225],
+    ["M9", 442.040, 52.225],
+    ["M9", 442.040, 58.225],
+    ["M9", 448.040, 46.225],
+    ["M9", 448.040, 52.225],
+    ["M9", 448.040, 58.225],
+    ["M9", 442.040, 126.225],
+    ["M9", 442.040, 132.225],
+    ["M9", 442.040, 138.225],
+    ["M9", 448.040, 126.225],
+    ["M9", 448.040, 132.225],
+    ["M9", 448.040, 138.225],
+    ["M9", 478.040, 6.225],
+    ["M9", 478.040, 12.225],
+    ["M9", 478.040, 18.225],
+    ["M9", 484.040, 6.225],
+    ["M9", 484.040, 12.225],
+    ["M9", 484.040, 18.225],
+    ["M9", 490.040, 6.225],
+    ["M9", 490.040, 12.225],
+    ["M9", 490.040, 18.225],
+    ["M9", 478.040, 86.225],
+    ["M9", 478.040, 92.225],
+    ["M9", 478.040, 98.225],
+    ["M9", 484.040, 86.225],
+    ["M9", 484.040, 92.225],
+    ["M9", 484.040, 98.225],
+    ["M9", 490.040, 86.225],
+    ["M9", 490.040, 92.225],
+    ["M9", 490.040, 98.225],
+    ["M9", 520.040, 46.225],
+    ["M9", 520.040, 52.225],
+    ["M9", 520.040, 58.225],
+    ["M9", 526.040, 46.225],
+    ["M9", 526.040, 52.225],
+    ["M9", 526.040, 58.225],
+    ["M9", 532.040, 46.225],
+    ["M9", 532.040, 52.225],
+    ["M9", 532.040, 58.225],
+    ["M9", 520.040, 126.225],
+    ["M9", 520.040, 132.225],
+    ["M9", 520.040, 138.225],
+    ["M9", 526.040, 126.225],
+    ["M9", 526.040, 132.225],
+    ["M9", 526.040, 138.225],
+    ["M9", 532.040, 126.225],
+    ["M9", 532.040, 132.225],
+    ["M9", 532.040, 138.225],
+    ["M9", 562.040, 6.225],
+    ["M9", 562.040, 12.225],
+    ["M9", 562.040, 18.225],
+    ["M9", 568.040, 6.225],
+    ["M9", 568.040, 12.225],
+    ["M9", 568.040, 18.225],
+    ["M9", 562.040, 86.225],
+    ["M9", 562.040, 92.225],
+    ["M9", 562.040, 98.225],
+    ["M9", 568.040, 86.225],
+    ["M9", 568.040, 92.225],
+    ["M9", 568.040, 98.225],
+    ["M9", 598.040, 46.225],
+    ["M9", 598.040, 52.225],
+    ["M9", 598.040, 58.225],
+    ["M9", 604.040, 46.225],
+    ["M9", 604.040, 52.225],
+    ["M9", 604.040, 58.225],
+    ["M9", 610.040, 46.225],
+    ["M9", 610.040, 52.225],
+    ["M9", 610.040, 58.225],
+    ["M9", 598.040, 126.225],
+    ["M9", 598.040, 132.225],
+    ["M9", 598.040, 138.225],
+    ["M9", 604.040, 126.225],
+    ["M9", 604.040, 132.225],
+    ["M9", 604.040, 138.225],
+    ["M9", 610.040, 126.225],
+    ["M9", 610.040, 132.225],
+    ["M9", 610.040, 138.225],
+    ["M9", 640.040, 6.225],
+    ["M9", 640.040, 12.225],
+    ["M9", 640.040, 18.225],
+    ["M9", 646.040, 6.225],
+    ["M9", 646.040, 12.225],
+    ["M9", 646.040, 18.225],
+    ["M9", 652.040, 6.225],
+    ["M9", 652.040, 12.225],
+    ["M9", 652.040, 18.225],
+    ["M9", 640.040, 86.225],
+    ["M9", 640.040, 92.225],
+    ["M9", 640.040, 98.225],
+    ["M9", 646.040, 86.225],
+    ["M9", 646.040, 92.225],
+    ["M9", 646.040, 98.225],
+    ["M9", 652.040, 86.225],
+    ["M9", 652.040, 92.225],
+    ["M9", 652.040, 98.225],
+    ["M9", 682.040, 46.225],
+    ["M9", 682.040, 52.225],
+    ["M9", 682.040, 58.225],
+    ["M9", 688.040, 46.225],
+    ["M9", 688.040, 52.225],
+    ["M9", 688.040, 58.225],
+    ["M9", 682.040, 126.225],
+    ["M9", 682.040, 132.225],
+    ["M9", 682.040, 138.225],
+    ["M9", 688.040, 126.225],
+    ["M9", 688.040, 132.225],
+    ["M9", 688.040, 138.225],
+    ["M9", 718.040, 6.225],
+    ["M9", 718.040, 12.225],
+    ["M9", 718.040, 18.225],
+    ["M9", 724.040, 6.225],
+    ["M9", 724.040, 12.225],
+    ["M9", 724.040, 18.225],
+    ["M9", 730.040, 6.225],
+    ["M9", 730.040, 12.225],
+    ["M9", 730.040, 18.225],
+    ["M9", 718.040, 86.225],
+    ["M9", 718.040, 92.225],
+    ["M9", 718.040, 98.225],
+    ["M9", 724.040, 86.225],
+    ["M9", 724.040, 92.225],
+    ["M9", 724.040, 98.225],
+    ["M9", 730.040, 86.225],
+    ["M9", 730.040, 92.225],
+    ["M9", 730.040, 98.225],
+    ["M9", 760.040, 46.225],
+    ["M9", 760.040, 52.225],
+    ["M9", 760.040, 58.225],
+    ["M9", 766.040, 46.225],
+    ["M9", 766.040, 52.225],
+    ["M9", 766.040, 58.225],
+    ["M9", 772.040, 46.225],
+    ["M9", 772.040, 52.225],
+    ["M9", 772.040, 58.225],
+    ["M9", 760.040, 126.225],
+    ["M9", 760.040, 132.225],
+    ["M9", 760.040, 138.225],
+    ["M9", 766.040, 126.225],
+    ["M9", 766.040, 132.225],
+    ["M9", 766.040, 138.225],
+    ["M9", 772.040, 126.225],
+    ["M9", 772.040, 132.225],
+    ["M9", 772.040, 138.225],
+    ["M9", 802.040, 6.225],
+    ["M9", 802.040, 12.225],
+    ["M9", 802.040, 18.225],
+    ["M9", 808.040, 6.225],
+    ["M9", 808.040, 12.225],
+    ["M9", 808.040, 18.225],
+    ["M9", 802.040, 86.225],
+    ["M9", 802.040, 92.225],
+    ["M9", 802.040, 98.225],
+    ["M9", 808.040, 86.225],
+    ["M9", 808.040, 92.225],
+    ["M9", 808.040, 98.225],
 ]
 sources.VSS = [
-    ["M9", 1.040, 53.110],
-    ["M9", 1.040, 59.110],
-    ["M9", 1.040, 65.110],
-    ["M9", 7.040, 53.110],
-    ["M9", 7.040, 59.110],
-    ["M9", 7.040, 65.110],
-    ["M9", 13.040, 53.110],
-    ["M9", 13.040, 59.110],
-    ["M9", 13.040, 65.110],
-    ["M9", 1.040, 133.110],
-    ["M9", 1.040, 139.110],
-    ["M9", 1.040, 145.110],
-    ["M9", 7.040, 133.110],
-    ["M9", 7.040, 139.110],
-    ["M9", 7.040, 145.110],
-    ["M9", 13.040, 133.110],
-    ["M9", 13.040, 139.110],
-    ["M9", 13.040, 145.110],
-    ["M9", 43.040, 13.110],
-    ["M9", 43.040, 19.110],
-    ["M9", 43.040, 25.110],
-    ["M9", 49.040, 13.110],
-    ["M9", 49.040, 19.110],
-    ["M9", 49.040, 25.110],
-    ["M9", 43.040, 93.110],
-    ["M9", 43.040, 99.110],
-    ["M9", 43.040, 105.110],
-    ["M9", 49.040, 93.110],
-    ["M9", 49.040, 99.110],
-    ["M9", 49.040, 105.110],
-    ["M9", 79.040, 53.110],
-    ["M9", 79.040, 59.110],
-    ["M9", 79.040, 65.110],
-    ["M9", 85.040, 53.110],
-    ["M9", 85.040, 59.110],
-    ["M9", 85.040, 65.110],
-    ["M9", 91.040, 53.110],
-    ["M9", 91.040, 59.110],
-    ["M9", 91.040, 65.110],
-    ["M9", 79.040, 133.110],
-    ["M9", 79.040, 139.110],
-    ["M9", 79.040, 145.110],
-    ["M9", 85.040, 133.110],
-    ["M9", 85.040, 139.110],
-    ["M9", 85.040, 145.110],
-    ["M9", 91.040, 133.110],
-    ["M9", 91.040, 139.110],
-    ["M9", 91.040, 145.110],
-    ["M9", 121.040, 13.110],
-    ["M9", 121.040, 19.110],
-    ["M9", 121.040, 25.110],
-    ["M9", 127.040, 13.110],
-    ["M9", 127.040, 19.110],
-    ["M9", 127.040, 25.110],
-    ["M9", 133.040, 13.110],
-    ["M9", 133.040, 19.110],
-    ["M9", 133.040, 25.110],
-    ["M9", 121.040, 93.110],
-    ["M9", 121.040, 99.110],
-    ["M9", 121.040, 105.110],
-    ["M9", 127.040, 93.110],
-    ["M9", 127.040, 99.110],
-    ["M9", 127.040, 105.110],
-    ["M9", 133.040, 93.110],
-    ["M9", 133.040, 99.110],
-    ["M9", 133.040, 105.110],
-    ["M9", 163.040, 53.110],
-    ["M9", 163.040, 59.110],
-    ["M9", 163.040, 65.110],
-    ["M9", 169.040, 53.110],
-    ["M9", 169.040, 59.110],
-    ["M9", 169.040, 65.110],
-    ["M9", 163.040, 133.110],
-    ["M9", 163.040, 139.110],
-    ["M9", 163.040, 145.110],
-    ["M9", 169.040, 133.110],
-    ["M9", 169.040, 139.110],
-    ["M9", 169.040, 145.110],
-    ["M9", 199.040, 13.110],
-    ["M9", 199.040, 19.110],
-    ["M9", 199.040, 25.110],
-    ["M9", 205.040, 13.110],
-    ["M9", 205.040, 19.110],
-    ["M9", 205.040, 25.110],
-    ["M9", 211.040, 13.110],
-    ["M9", 211.040, 19.110],
-    ["M9", 211.040, 25.110],
-    ["M9", 199.040, 93.110],
-    ["M9", 199.040, 99.110],
-    ["M9", 199.040, 105.110],
-    ["M9", 205.040, 93.110],
-    ["M9", 205.040, 99.110],
-    ["M9", 205.040, 105.110],
-    ["M9", 211.040, 93.110],
-    ["M9", 211.040, 99.110],
-    ["M9", 211.040, 105.110],
-    ["M9", 241.040, 53.110],
-    ["M9", 241.040, 59.110],
-    ["M9", 241.040, 65.110],
-    ["M9", 247.040, 53.110],
-    ["M9", 247.040, 59.110],
-    ["M9", 247.040, 65.110],
-    ["M9", 253.040, 53.110],
-    ["M9", 253.040, 59.110],
-    ["M9", 253.040, 65.110],
-    ["M9", 241.040, 133.110],
-    ["M9", 241.040, 139.110],
-    ["M9", 241.040, 145.110],
-    ["M9", 247.040, 133.110],
-    ["M9", 247.040, 139.110],
-    ["M9", 247.040, 145.110],
-    ["M9", 253.040, 133.110],
-    ["M9", 253.040, 139.110],
-    ["M9", 253.040, 145.110],
-    ["M9", 283.040, 13.110],
-    ["M9", 283.040, 19.110],
-    ["M9", 283.040, 25.110],
-    ["M9", 289.040, 13.110],
-    ["M9", 289.040, 19.110],
-    ["M9", 289.040, 25.110],
-    ["M9", 283.040, 93.110],
-    ["M9", 283.040, 99.110],
-    ["M9", 283.040, 105.110],
-    ["M9", 289.040, 93.110],
-    ["M9", 289.040, 99.110],
-    ["M9", 289.040, 105.110],
-    ["M9", 319.040, 53.110],
-    ["M9", 319.040, 59.110],
-    ["M9", 319.040, 65.110],
-    ["M9", 325.040, 53.110],
-    ["M9", 325.040, 59.110],
-    ["M9", 325.040, 65.110],
-    ["M9", 331.040, 53.110],
-    ["M9", 331.040, 59.110],
-    ["M9", 331.040, 65.110],
-    ["M9", 319.040, 133.110],
-    ["M9", 319.040, 139.110],
-    ["M9", 319.040, 145.110],
-    ["M9", 325.040, 133.110],
-    ["M9", 325.040, 139.110],
-    ["M9", 325.040, 145.110],
-    ["M9", 331.040, 133.110],
-    ["M9", 331.040, 139.110],
-    ["M9", 331.040, 145.110],
-    ["M9", 361.040, 13.110],
-    ["M9", 361.040, 19.110],
-    ["M9", 361.040, 25.110],
-    ["M9", 367.040, 13.110],
-    ["M9", 367.040, 19.110],
-    ["M9", 367.040, 25.110],
-    ["M9", 373.040, 13.110],
-    ["M9", 373.040, 19.110],
-    ["M9", 373.040, 25.110],
-    ["M9", 361.040, 93.110],
-    ["M9", 361.040, 99.110],
-    ["M9", 361.040, 105.110],
-    ["M9", 367.040, 93.110],
-    ["M9", 367.040, 99.110],
-    ["M9", 367.040, 105.110],
-    ["M9", 373.040, 93.110],
-    ["M9", 373.040, 99.110],
-    ["M9", 373.040, 105.110],
-    ["M9", 403.040, 53.110],
-    ["M9", 403.040, 59.110],
-    ["M9", 403.040, 65.110],
-    ["M9", 409.040, 53.110],
-    ["M9", 409.040, 59.110],
-    ["M9", 409.040, 65.110],
-    ["M9", 403.040, 133.110],
-    ["M9", 403.040, 139.110],
-    ["M9", 403.040, 145.110],
-    ["M9", 409.040, 133.110],
-    ["M9", 409.040, 139.110],
-    ["M9", 409.040, 145.110],
-    ["M9", 439.040, 13.110],
-    ["M9", 439.040, 19.110],
-    ["M9", 439.040, 25.110],
-    ["M9", 445.040, 13.110],
-    ["M9", 445.040, 19.110],
-    ["M9", 445.040, 25.110],
-    ["M9", 451.040, 13.110],
-    ["M9", 451.040, 19.110],
-    ["M9", 451.040, 25.110],
-    ["M9", 439.040, 93.110],
-    ["M9", 439.040, 99.110],
-    ["M9", 439.040, 105.110],
-    ["M9", 445.040, 93.110],
-    ["M9", 445.040, 99.110],
-    ["M9", 445.040, 105.110],
-    ["M9", 451.040, 93.110],
-    ["M9", 451.040, 99.110],
-    ["M9", 451.040, 105.110],
-    ["M9", 481.040, 53.110],
-    ["M9", 481.040, 59.110],
-    ["M9", 481.040, 65.110],
-    ["M9", 487.040, 53.110],
-    ["M9", 487.040, 59.110],
-    ["M9", 487.040, 65.110],
-    ["M9", 493.040, 53.110],
-    ["M9", 493.040, 59.110],
-    ["M9", 493.040, 65.110],
-    ["M9", 481.040, 133.110],
-    ["M9", 481.040, 139.110],
-    ["M9", 481.040, 145.110],
-    ["M9", 487.040, 133.110],
-    ["M9", 487.040, 139.110],
-    ["M9", 487.040, 145.110],
-    ["M9", 493.040, 133.110],
-    ["M9", 493.040, 139.110],
-    ["M9", 493.040, 145.110],
-    ["M9", 523.040, 13.110],
-    ["M9", 523.040, 19.110],
-    ["M9", 523.040, 25.110],
-    ["M9", 529.040, 13.110],
-    ["M9", 529.040, 19.110],
-    ["M9", 529.040, 25.110],
-    ["M9", 523.040, 93.110],
-    ["M9", 523.040, 99.110],
-    ["M9", 523.040, 105.110],
-    ["M9", 529.040, 93.110],
-    ["M9", 529.040, 99.110],
-    ["M9", 529.040, 105.110],
-    ["M9", 559.040, 53.110],
-    ["M9", 559.040, 59.110],
-    ["M9", 559.040, 65.110],
-    ["M9", 565.040, 53.110],
-    ["M9", 565.040, 59.110],
-    ["M9", 565.040, 65.110],
-    ["M9", 571.040, 53.110],
-    ["M9", 571.040, 59.110],
-    ["M9", 571.040, 65.110],
-    ["M9", 559.040, 133.110],
-    ["M9", 559.040, 139.110],
-    ["M9", 559.040, 145.110],
-    ["M9", 565.040, 133.110],
-    ["M9", 565.040, 139.110],
-    ["M9", 565.040, 145.110],
-    ["M9", 571.040, 133.110],
-    ["M9", 571.040, 139.110],
-    ["M9", 571.040, 145.110],
-    ["M9", 601.040, 13.110],
-    ["M9", 601.040, 19.110],
-    ["M9", 601.040, 25.110],
-    ["M9", 607.040, 13.110],
-    ["M9", 607.040, 19.110],
-    ["M9", 607.040, 25.110],
-    ["M9", 613.040, 13.110],
-    ["M9", 613.040, 19.110],
-    ["M9", 613.040, 25.110],
-    ["M9", 601.040, 93.110],
-    ["M9", 601.040, 99.110],
-    ["M9", 601.040, 105.110],
-    ["M9", 607.040, 93.110],
-    ["M9", 607.040, 99.110],
-    ["M9", 607.040, 105.110],
-    ["M9", 613.040, 93.110],
-    ["M9", 613.040, 99.110],
-    ["M9", 613.040, 105.110],
-    ["M9", 643.040, 53.110],
-    ["M9", 643.040, 59.110],
-    ["M9", 643.040, 65.110],
-    ["M9", 649.040, 53.110],
-    ["M9", 649.040, 59.110],
-    ["M9", 649.040, 65.110],
-    ["M9", 643.040, 133.110],
-    ["M9", 643.040, 139.110],
-    ["M9", 643.040, 145.110],
-    ["M9", 649.040, 133.110],
-    ["M9", 649.040, 139.110],
-    ["M9", 649.040, 145.110],
-    ["M9", 679.040, 13.110],
-    ["M9", 679.040, 19.110],
-    ["M9", 679.040, 25.110],
-    ["M9", 685.040, 13.110],
-    ["M9", 685.040, 19.110],
-    ["M9", 685.040, 25.110],
-    ["M9", 691.040, 13.110],
-    ["M9", 691.040, 19.110],
-    ["M9", 691.040, 25.110],
-    ["M9", 679.040, 93.110],
-    ["M9", 679.040, 99.110],
-    ["M9", 679.040, 105.110],
-    ["M9", 685.040, 93.110],
-    ["M9", 685.040, 99.110],
-    ["M9", 685.040, 105.110],
-    ["M9", 691.040, 93.110],
-    ["M9", 691.040, 99.110],
-    ["M9", 691.040, 105.110],
-    ["M9", 721.040, 53.110],
-    ["M9", 721.040, 59.110],
-    ["M9", 721.040, 65.110],
-    ["M9", 727.040, 53.110],
-    ["M9", 727.040, 59.110],
-    ["M9", 727.040, 65.110],
-    ["M9", 733.040, 53.110],
-    ["M9", 733.040, 59.110],
-    ["M9", 733.040, 65.110],
-    ["M9", 721.040, 133.110],
-    ["M9", 721.040, 139.110],
-    ["M9", 721.040, 145.110],
-    ["M9", 727.040, 133.110],
-    ["M9", 727.040, 139.110],
-    ["M9", 727.040, 145.110],
-    ["M9", 733.040, 133.110],
-    ["M9", 733.040, 139.110],
-    ["M9", 733.040, 145.110],
-    ["M9", 763.040, 13.110],
-    ["M9", 763.040, 19.110],
-    ["M9", 763.040, 25.110],
-    ["M9", 769.040, 13.110],
-    ["M9", 769.040, 19.110],
-    ["M9", 769.040, 25.110],
-    ["M9", 763.040, 93.110],
-    ["M9", 763.040, 99.110],
-    ["M9", 763.040, 105.110],
-    ["M9", 769.040, 93.110],
-    ["M9", 769.040, 99.110],
-    ["M9", 769.040, 105.110],
-    ["M9", 799.040, 53.110],
-    ["M9", 799.040, 59.110],
-    ["M9", 799.040, 65.110],
-    ["M9", 805.040, 53.110],
-    ["M9", 805.040, 59.110],
-    ["M9", 805.040, 65.110],
-    ["M9", 811.040, 53.110],
-    ["M9", 811.040, 59.110],
-    ["M9", 811.040, 65.110],
-    ["M9", 799.040, 133.110],
-    ["M9", 799.040, 139.110],
-    ["M9", 799.040, 145.110],
-    ["M9", 805.040, 133.110],
-    ["M9", 805.040, 139.110],
-    ["M9", 805.040, 145.110],
-    ["M9", 811.040, 133.110],
-    ["M9", 811.040, 139.110],
-    ["M9", 811.040, 145.110],
+    ["M9", 1.040, 46.225],
+    ["M9", 1.040, 52.225],
+    ["M9", 1.040, 58.225],
+    ["M9", 7.040, 46.225],
+    ["M9", 7.040, 52.225],
+    ["M9", 7.040, 58.225],
+    ["M9", 13.040, 46.225],
+    ["M9", 13.040, 52.225],
+    ["M9", 13.040, 58.225],
+    ["M9", 1.040, 126.225],
+    ["M9", 1.040, 132.225],
+    ["M9", 1.040, 138.225],
+    ["M9", 7.040, 126.225],
+    ["M9", 7.040, 132.225],
+    ["M9", 7.040, 138.225],
+    ["M9", 13.040, 126.225],
+    ["M9", 13.040, 132.225],
+    ["M9", 13.040, 138.225],
+    ["M9", 43.040, 6.225],
+    ["M9", 43.040, 12.225],
+    ["M9", 43.040, 18.225],
+    ["M9", 49.040, 6.225],
+    ["M9", 49.040, 12.225],
+    ["M9", 49.040, 18.225],
+    ["M9", 43.040, 86.225],
+    ["M9", 43.040, 92.225],
+    ["M9", 43.040, 98.225],
+    ["M9", 49.040, 86.225],
+    ["M9", 49.040, 92.225],
+    ["M9", 49.040, 98.225],
+    ["M9", 79.040, 46.225],
+    ["M9", 79.040, 52.225],
+    ["M9", 79.040, 58.225],
+    ["M9", 85.040, 46.225],
+    ["M9", 85.040, 52.225],
+    ["M9", 85.040, 58.225],
+    ["M9", 91.040, 46.225],
+    ["M9", 91.040, 52.225],
+    ["M9", 91.040, 58.225],
+    ["M9", 79.040, 126.225],
+    ["M9", 79.040, 132.225],
+    ["M9", 79.040, 138.225],
+    ["M9", 85.040, 126.225],
+    ["M9", 85.040, 132.225],
+    ["M9", 85.040, 138.225],
+    ["M9", 91.040, 126.225],
+    ["M9", 91.040, 132.225],
+    ["M9", 91.040, 138.225],
+    ["M9", 121.040, 6.225],
+    ["M9", 121.040, 12.225],
+    ["M9", 121.040, 18.225],
+    ["M9", 127.040, 6.225],
+    ["M9", 127.040, 12.225],
+    ["M9", 127.040, 18.225],
+    ["M9", 133.040, 6.225],
+    ["M9", 133.040, 12.225],
+    ["M9", 133.040, 18.225],
+    ["M9", 121.040, 86.225],
+    ["M9", 121.040, 92.225],
+    ["M9", 121.040, 98.225],
+    ["M9", 127.040, 86.225],
+    ["M9", 127.040, 92.225],
+    ["M9", 127.040, 98.225],
+    ["M9", 133.040, 86.225],
+    ["M9", 133.040, 92.225],
+    ["M9", 133.040, 98.225],
+    ["M9", 163.040, 46.225],
+    ["M9", 163.040, 52.225],
+    ["M9", 163.040, 58.225],
+    ["M9", 169.040, 46.225],
+    ["M9", 169.040, 52.225],
+    ["M9", 169.040, 58.225],
+    ["M9", 163.040, 126.225],
+    ["M9", 163.040, 132.225],
+    ["M9", 163.040, 138.225],
+    ["M9", 169.040, 126.225],
+    ["M9", 169.040, 132.225],
+    ["M9", 169.040, 138.225],
+    ["M9", 199.040, 6.225],
+    ["M9", 199.040, 12.225],
+    ["M9", 199.040, 18.225],
+    ["M9", 205.040, 6.225],
+    ["M9", 205.040, 12.225],
+    ["M9", 205.040, 18.225],
+    ["M9", 211.040, 6.225],
+    ["M9", 211.040, 12.225],
+    ["M9", 211.040, 18.225],
+    ["M9", 199.040, 86.225],
+    ["M9", 199.040, 92.225],
+    ["M9", 199.040, 98.225],
+    ["M9", 205.040, 86.225],
+    ["M9", 205.040, 92.225],
+    ["M9", 205.040, 98.225],
+    ["M9", 211.040, 86.225],
+    ["M9", 211.040, 92.225],
+    ["M9", 211.040, 98.225],
+    ["M9", 241.040, 46.225],
+    ["M9", 241.040, 52.225],
+    ["M9", 241.040, 58.225],
+    ["M9", 247.040, 46.225],
+    ["M9", 247.040, 52.225],
+    ["M9", 247.040, 58.225],
+    ["M9", 253.040, 46.225],
+    ["M9", 253.040, 52.225],
+    ["M9", 253.040, 58.225],
+    ["M9", 241.040, 126.225],
+    ["M9", 241.040, 132.225],
+    ["M9", 241.040, 138.225],
+    ["M9", 247.040, 126.225],
+    ["M9", 247.040, 132.225],
+    ["M9", 247.040, 138.225],
+    ["M9", 253.040, 126.225],
+    ["M9", 253.040, 132.225],
+    ["M9", 253.040, 138.225],
+    ["M9", 283.040, 6.225],
+    ["M9", 283.040, 12.225],
+    ["M9", 283.040, 18.225],
+    ["M9", 289.040, 6.225],
+    ["M9", 289.040, 12.225],
+    ["M9", 289.040, 18.225],
+    ["M9", 283.040, 86.225],
+    ["M9", 283.040, 92.225],
+    ["M9", 283.040, 98.225],
+    ["M9", 289.040, 86.225],
+    ["M9", 289.040, 92.225],
+    ["M9", 289.040, 98.225],
+    ["M9", 319.040, 46.225],
+    ["M9", 319.040, 52.225],
+    ["M9", 319.040, 58.225],
+    ["M9", 325.040, 46.225],
+    ["M9", 325.040, 52.225],
+    ["M9", 325.040, 58.225],
+    ["M9", 331.040, 46.225],
+    ["M9", 331.040, 52.225],
+    ["M9", 331.040, 58.225],
+    ["M9", 319.040, 126.225],
+    ["M9", 319.040, 132.225],
+    ["M9", 319.040, 138.225],
+    ["M9", 325.040, 126.225],
+    ["M9", 325.040, 132.225],
+    ["M9", 325.040, 138.225],
+    ["M9", 331.040, 126.225],
+    ["M9", 331.040, 132.225],
+    ["M9", 331.040, 138.225],
+    ["M9", 361.040, 6.225],
+    ["M9", 361.040, 12.225],
+    ["M9", 361.040, 18.225],
+    ["M9", 367.040, 6.225],
+    ["M9", 367.040, 12.225],
+    ["M9", 367.040, 18.225],
+    ["M9", 373.040, 6.225],
+    ["M9", 373.040, 12.225],
+    ["M9", 373.040, 18.225],
+    ["M9", 361.040, 86.225],
+    ["M9", 361.040, 92.225],
+    ["M9", 361.040, 98.225],
+    ["M9", 367.040, 86.225],
+    ["M9", 367.040, 92.225],
+    ["M9", 367.040, 98.225],
+    ["M9", 373.040, 86.225],
+    ["M9", 373.040, 92.225],
+    ["M9", 373.040, 98.225],
+    ["M9", 403.040, 46.225],
+    ["M9", 403.040, 52.225],
+    ["M9", 403.040, 58.225],
+    ["M9", 409.040, 46.225],
+    ["M9", 409.040, 52.225],
+    ["M9", 409.040, 58.225],
+    ["M9", 403.040, 126.225],
+    ["M9", 403.040, 132.225],
+    ["M9", 403.040, 138.225],
+    ["M9", 409.040, 126.225],
+    ["M9", 409.040, 132.225],
+    ["M9", 409.040, 138.225],
+    ["M9", 439.040, 6.225],
+    ["M9", 439.040, 12.225],
+    ["M9", 439.040, 18.225],
+    ["M9", 445.040, 6.225],
+    ["M9", 445.040, 12.225],
+    ["M9", 445.040, 18.225],
+    ["M9", 451.040, 6.225],
+    ["M9", 451.040, 12.225],
+    ["M9", 451.040, 18.225],
+    ["M9", 439.040, 86.225],
+    ["M9", 439.040, 92.225],
+    ["M9", 439.040, 98.225],
+    ["M9", 445.040, 86.225],
+    ["M9", 445.040, 92.225],
+    ["M9", 445.040, 98.225],
+    ["M9", 451.040, 86.225],
+    ["M9", 451.040, 92.225],
+    ["M9", 451.040, 98.225],
+    ["M9", 481.040, 46.225],
+    ["M9", 481.040, 52.225],
+    ["M9", 481.040, 58.225],
+    ["M9", 487.040, 46.225],
+    ["M9", 487.040, 52.225],
+    ["M9", 487.040, 58.225],
+    ["M9", 493.040, 46.225],
+    ["M9", 493.040, 52.225],
+    ["M9", 493.040, 58.225],
+    ["M9", 481.040, 126.225],
+    ["M9", 481.040, 132.225],
+    ["M9", 481.040, 138.225],
+    ["M9", 487.040, 126.225],
+    ["M9", 487.040, 132.225],
+    ["M9", 487.040, 138.225],
+    ["M9", 493.040, 126.225],
+    ["M9", 493.040, 132.225],
+    ["M9", 493.040, 138.225],
+    ["M9", 523.040, 6.225],
+    ["M9", 523.040, 12.225],
+    ["M9", 523.040, 18.225],
+    ["M9", 529.040, 6.225],
+    ["M9", 529.040, 12.225],
+    ["M9", 529.040, 18.225],
+    ["M9", 523.040, 86.225],
+    ["M9", 523.040, 92.225],
+    ["M9", 523.040, 98.225],
+    ["M9", 529.040, 86.225],
+    ["M9", 529.040, 92.225],
+    ["M9", 529.040, 98.225],
+    ["M9", 559.040, 46.225],
+    ["M9", 559.040, 52.225],
+    ["M9", 559.040, 58.225],
+    ["M9", 565.040, 46.225],
+    ["M9", 565.040, 52.225],
+    ["M9", 565.040, 58.225],
+    ["M9", 571.040, 46.225],
+    ["M9", 571.040, 52.225],
+    ["M9", 571.040, 58.225],
+    ["M9", 559.040, 126.225],
+    ["M9", 559.040, 132.225],
+    ["M9", 559.040, 138.225],
+    ["M9", 565.040, 126.225],
+    ["M9", 565.040, 132.225],
+    ["M9", 565.040, 138.225],
+    ["M9", 571.040, 126.225],
+    ["M9", 571.040, 132.225],
+    ["M9", 571.040, 138.225],
+    ["M9", 601.040, 6.225],
+    ["M9", 601.040, 12.225],
+    ["M9", 601.040, 18.225],
+    ["M9", 607.040, 6.225],
+    ["M9", 607.040, 12.225],
+    ["M9", 607.040, 18.225],
+    ["M9", 613.040, 6.225],
+    ["M9", 613.040, 12.225],
+    ["M9", 613.040, 18.225],
+    ["M9", 601.040, 86.225],
+    ["M9", 601.040, 92.225],
+    ["M9", 601.040, 98.225],
+    ["M9", 607.040, 86.225],
+    ["M9", 607.040, 92.225],
+    ["M9", 607.040, 98.225],
+    ["M9", 613.040, 86.225],
+    ["M9", 613.040, 92.225],
+    ["M9", 613.040, 98.225],
+    ["M9", 643.040, 46.225],
+    ["M9", 643.040, 52.225],
+    ["M9", 643.040, 58.225],
+    ["M9", 649.040, 46.225],
+    ["M9", 649.040, 52.225],
+    ["M9", 649.040, 58.225],
+    ["M9", 643.040, 126.225],
+    ["M9", 643.040, 132.225],
+    ["M9", 643.040, 138.225],
+    ["M9", 649.040, 126.225],
+    ["M9", 649.040, 132.225],
+    ["M9", 649.040, 138.225],
+    ["M9", 679.040, 6.225],
+    ["M9", 679.040, 12.225],
+    ["M9", 679.040, 18.225],
+    ["M9", 685.040, 6.225],
+    ["M9", 685.040, 12.225],
+    ["M9", 685.040, 18.225],
+    ["M9", 691.040, 6.225],
+    ["M9", 691.040, 12.225],
+    ["M9", 691.040, 18.225],
+    ["M9", 679.040, 86.225],
+    ["M9", 679.040, 92.225],
+    ["M9", 679.040, 98.225],
+    ["M9", 685.040, 86.225],
+    ["M9", 685.040, 92.225],
+    ["M9", 685.040, 98.225],
+    ["M9", 691.040, 86.225],
+    ["M9", 691.040, 92.225],
+    ["M9", 691.040, 98.225],
+    ["M9", 721.040, 46.225],
+    ["M9", 721.040, 52.225],
+    ["M9", 721.040, 58.225],
+    ["M9", 727.040, 46.225],
+    ["M9", 727.040, 52.225],
+    ["M9", 727.040, 58.225],
+    ["M9", 733.040, 46.225],
+    ["M9", 733.040, 52.225],
+    ["M9", 733.040, 58.225],
+    ["M9", 721.040, 126.225],
+    ["M9", 721.040, 132.225],
+    ["M9", 721.040, 138.225],
+    ["M9", 727.040, 126.225],
+    ["M9", 727.040, 132.225],
+    ["M9", 727.040, 138.225],
+    ["M9", 733.040, 126.225],
+    ["M9", 733.040, 132.225],
+    ["M9", 733.040, 138.225],
+    ["M9", 763.040, 6.225],
+    ["M9", 763.040, 12.225],
+    ["M9", 763.040, 18.225],
+    ["M9", 769.040, 6.225],
+    ["M9", 769.040, 12.225],
+    ["M9", 769.040, 18.225],
+    ["M9", 763.040, 86.225],
+    ["M9", 763.040, 92.225],
+    ["M9", 763.040, 98.225],
+    ["M9", 769.040, 86.225],
+    ["M9", 769.040, 92.225],
+    ["M9", 769.040, 98.225],
+    ["M9", 799.040, 46.225],
+    ["M9", 799.040, 52.225],
+    ["M9", 799.040, 58.225],
+    ["M9", 805.040, 46.225],
+    ["M9", 805.040, 52.225],
+    ["M9", 805.040, 58.225],
+    ["M9", 811.040, 46.225],
+    ["M9", 811.040, 52.225],
+    ["M9", 811.040, 58.225],
+    ["M9", 799.040, 126.225],
+    ["M9", 799.040, 132.225],
+    ["M9", 799.040, 138.225],
+    ["M9", 805.040, 126.225],
+    ["M9", 805.040, 132.225],
+    ["M9", 805.040, 138.225],
+    ["M9", 811.040, 126.225],
+    ["M9", 811.040, 132.225],
+    ["M9", 811.040, 138.225],
 ]
 
 # ----------------------------------------------------------------------
