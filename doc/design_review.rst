@@ -210,10 +210,13 @@ A second review of the revised plan found the four cases in the table below.
        entry waits for as long as the stream lasts.
      - An entry may pass the oldest entry of its queue at most 4 times, after
        which only the oldest entry may issue from that queue (interface 6.3).
-     - ``+test=ordering``, in which the testbench counts the passes of each
-       oldest entry; at the chosen *W* = 1 no entry can pass another, so the
-       bench reaches no pass. The issue-pipeline model at *W* = 2 reaches the
-       limit.
+     - ``make sim-w2``: the top testbench on the RTL built at *W* = 2, with
+       ``+test=ordering`` and ``+test=passlimit``, an endless row-hit stream
+       in which the oldest entry must issue after at most 4 passes and the
+       limit must be reached. ``make sim-w2-fail-case`` raises the limit in
+       a copy of the package and must fail. At the chosen *W* = 1 the same
+       test checks that no entry is passed. The issue-pipeline model at
+       *W* = 2 also reaches the limit.
    * - S-3
      - critical
      - A ``ctl_clk`` reset during a compute batch returns the issue stages to
@@ -238,3 +241,177 @@ A second review of the revised plan found the four cases in the table below.
        whichever bank queue holds them (interface 6.2).
      - ``+test=ordering``, with compute entries in two banks. The
        issue-pipeline model.
+
+Changes at RTL freeze
+=====================
+
+The plan's changes at RTL freeze (specification section on the outline, the
+band and the macro clocks) were reviewed from the requirements and the
+changed plan, and the five findings in the table below were fixed in the
+plan before any RTL or layout change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 34 30 22
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - F-1
+     - major
+     - With each channel's credit counter above its partition and the
+       all-channel arbiter at the centre, the pending state and the hold
+       bits cross the band twice, and an all-channel compute command leaves
+       at edge 18 instead of 14. Granting from a delayed copy of the credit
+       state lets a channel spend its last credit on a normal element while
+       its bit is in flight, and an element is lost.
+     - The arbitration (per-channel arbiters, credit counters, all-channel
+       arbiter, barrier and completion counters) stays at the centre. Only
+       each channel's element output register and flight registers move
+       above its partition.
+     - ``+test=latency`` on the farthest channel (10, 12 and 14 edges),
+       ``+test=allchannel`` under streaming traffic, both Murphi models.
+       No RTL change was made. Placement groups for the moved registers
+       were tried and dropped (run record R10); the top places its band
+       logic by its connections.
+   * - F-2
+     - major
+     - With completion counters at the ports the cut beside the centre
+       keeps about 950 nets, which at the first pass's density needs a band
+       of 28.5 um and a die of about 125,200 um2 against 120,000 um2.
+     - Completion counters stay at the centre, long buses route on M6 over
+       the partitions, and the cut is counted from the netlist and the
+       global route.
+     - Run record R10 (cut count, global-route overflow by layer, band
+       height) and sign-off's ``die_area_um2`` goal.
+   * - F-3
+     - major
+     - A macro clock pin costs 3.1 mW at 1.15 GHz, and the table clock runs
+       for every request, so a gated partition still draws about 28 mW with
+       a macro backlog, and the drop scaled from R08 stays near 2.8%.
+     - The supply path into the partitions is improved as well as the
+       macro clocks gated.
+     - Sign-off's ``power`` and ``ir`` checks at both levels, with the power
+       breakdown and the drop map's worst points in run record R09.
+   * - F-4
+     - major
+     - A 16-cycle credit stall queues one entry a bank, which the window
+       flops hold at *W* = 1, so the workload measures throughput without a
+       single refill and the power activity has the queue macro clocks idle.
+     - The workload has two intervals. A stream interval keeps the plan's
+       traffic shape on all four ports. A backlog interval then sends all
+       four ports into one pseudo-channel and withholds its link's credits
+       until each of its 16 bank queues holds at least four entries, since
+       a port holds at most 16 requests outstanding and four links cannot
+       be filled to four entries a bank at once; the credits are then
+       returned at once and the figure is taken over the following
+       cycles. The power activity comes from that run.
+     - ``+test=workload`` with the macro watch's assertion that a refill
+       occurs at least every 100 cycles of the measured interval, and
+       ``cmd_per_kcycle`` of at least 990 (1,000 in R09).
+       ``make sim-workload-fail-case`` shows the assertion failing without
+       the backlog.
+   * - F-5
+     - minor
+     - 830.63 x 144.5 um is 120,026 um2, over the goal, and two 33.6 um
+       queue macros cannot stand in the south half of a 116.91 um partition.
+     - The die is at most 144.46 um tall, and the queue macros stand below
+       the table macro on the west edge, as built.
+     - Sign-off's ``die_area_um2`` goal and ``make check-floorplan``.
+
+Implementation of the changes
+=============================
+
+The implementation of the band and of the macro clock gates was then
+reviewed from the requirements, the changed plan and a description of the
+change, by a reviewer who had no part in it. The description proposed to
+move the crossbar's output station ahead of the channel multiplexers. The
+findings are given in the table below. Five cases were worked without a
+fault: normal latency and order (C-6), back-to-back grants with a skid
+refill (C-7), the all-channel grant with the last credit (C-8), scan shift
+through the macro clock gates (C-10) and a table write while a read is
+pending (C-12).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 34 30 22
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - C-1
+     - critical
+     - With a port's input registers above its pins and the arbiter at the
+       centre, the request bits reach the centre and the grant returns to
+       pop the input register in the same cycle, two flights of about
+       317 um. Registering the grant instead would duplicate an element.
+     - No RTL change. The crossbar's input control registers (valid,
+       channel, all-channel, skid valid) are placed with the arbitration at
+       the centre, and only the element data registers of each port above
+       its pins. Every flight in a cycle then goes one way: the walker's
+       valid to the centre, and the load enable from the centre to the data
+       registers.
+     - The slack of the top's sign-off and of flat timing (run record
+       R10). The placement groups were tried and gave a larger cut than
+       placement by connection (run record R10), so they are not used.
+   * - C-2
+     - major
+     - A port's element bus to the farthest channel's output register is
+       about 674 um in one cycle, and a station to relieve it would add a
+       cycle to the all-channel latency (15 edges).
+     - Kept as one cycle, since the crossbar's output station already
+       follows the multiplexer. If the path fails, near and far copies of a
+       port's element registers are loaded on the same edge.
+     - The top's setup slack at the slow corner (run record R10).
+   * - C-3
+     - major
+     - The channel multiplexers are combinational, and wirelength alone can
+       leave them at the centre, so a cut beside the centre would carry the
+       channels' output buses again.
+     - Tried: each channel's output and flight registers held above its
+       partition during global placement. The most crowded cut then rose
+       from 956 nets (placement by connection) to between 1,236 and
+       2,535, so the groups were dropped.
+     - The cut count from the placed DEF (run record R10).
+   * - C-4
+     - major
+     - About 750 nets would remain in a 22 um band with about 800
+       horizontal tracks on M4 and M6.
+     - The long buses route on M6 over the partitions, and the count is
+       taken from the placed DEF before the band height is set.
+     - Global-route overflow by layer and the cut count (run record R10).
+   * - C-5
+     - minor
+     - A denser M6 pitch across the whole die would take the band's tracks.
+     - Dense M6 straps only over the partitions, found by query as the
+       partitions' grid. The band keeps the core's pitch.
+     - ``flow/lib/grid.tcl`` and run record R09.
+   * - C-9
+     - minor
+     - A reset station on one branch of the crossbar could release a
+       channel's flight registers after the centre, and an element granted
+       in the first cycle would be lost.
+     - The RTL is unchanged: the crossbar and the flight registers take
+       the same synchronized reset, and each partition's reset passes one
+       flight register.
+     - ``+test=reset_ctl`` with an access in the first cycle after reset.
+   * - C-11
+     - minor
+     - A queue macro's read and write clocks come from two gates, so a read
+       and a write of one address in one cycle would depend on their skew.
+     - By design a refill reads the oldest entry that only the macro holds,
+       and an arrival writes a free slot. The two gates of a macro stand
+       side by side.
+     - The macro watch's assertion that no queue macro is read and
+       written at one address in one cycle, run with every bench test;
+       ``make sim-collision-fail-case`` shows it failing.
+   * - C-13
+     - minor
+     - A queue read enable formed in the pick cycle must now meet the
+       gate's setup at the gate's clock pin, earlier than the macro pin.
+     - Kept as combinational enables, judged by the partition's setup slack.
+     - The partition's sign-off slack (run record R09).

@@ -27,6 +27,8 @@ R05    adu_top   6f2ec81     sign-off      +41.1     0         +7.8        --   
 R06    adu_chan  c9ce4f8     signed off    +32.3     0         +4.6        0          0      6,693        29,511
 R07    adu_top   549aef7     sign-off      +47.3     0         +6.5        13 tracks  0      --           40,865
 R08    adu_top   --          grid trial    +45.8     0         +9.3        20 tracks  0      --           --
+R09    adu_chan  4c5b58f     signed off    +37.1     0         +5.2        0          0      4,865        29,310
+R10    adu_top   4c5b58f     routed        +18.0     0         +6.2        19 tracks  0      --           42,321
 =====  ========  ==========  ============  ========  ========  ==========  =========  =====  ===========  ========
 
 The records are:
@@ -38,7 +40,11 @@ The records are:
 * R05, first whole sign-off run of the top (``r05_top_signoff.rst``);
 * R06, the partition's clock fix and its SIGNOFF PASS (``r06_partition_signed_off.rst``);
 * R07, second whole sign-off run of the top (``r07_top_second_signoff.rst``);
-* R08, wider M8 and M9 straps for the top's IR drop (``r08_top_grid.rst``).
+* R08, wider M8 and M9 straps for the top's IR drop (``r08_top_grid.rst``);
+* R09, macro clock gates, the macro backlog and the partition's supply
+  (``r09_macro_clock_gates.rst``);
+* R10, the top's band, outline and supply path into the partitions
+  (``r10_top_band.rst``).
 
 The layout pictures in ``img/`` are drawn from each run's DEF by
 ``scripts/layout_image.tcl`` and reduced to 32 colours.
