@@ -13,16 +13,16 @@ adu_chan,synth_cells,25282
 adu_chan,timed_endpoints,34990
 adu_chan,wire_length_um,159435
 adu_top,bench_cmd_per_kcycle,1000
-adu_top,cell_area_um2,5622
-adu_top,core_area_um2,130355
-adu_top,die_area_um2,131422
+adu_top,cell_area_um2,5688.01
+adu_top,core_area_um2,118870
+adu_top,die_area_um2,119922
 adu_top,excepted_endpoints,1258
 adu_top,exceptions,12
-adu_top,hold_slack_ns,0.00654
+adu_top,hold_slack_ns,0.004576
 adu_top,max_delays_ns,10.8695
 adu_top,period_ns,0.8695
-adu_top,power_mw,392.2
-adu_top,setup_slack_ns,0.047336
+adu_top,power_mw,205.439
+adu_top,setup_slack_ns,0.016438
 adu_top,synth_cells,27850
 adu_top,timed_endpoints,33900
-adu_top,wire_length_um,595426
+adu_top,wire_length_um,697909

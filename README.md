@@ -12,56 +12,92 @@ table, on ASAP7 at 1.15 GHz under a yield-approved cell list.
 ![Routed top level](runs/img/adu_top_routed.png)
 
 The block is **not signed off**. The partition `adu_chan` gives SIGNOFF PASS
-(run R06). The top `adu_top` passes every check of its whole sign-off run but
-the static IR drop (run R07), which stands in `signoff/pending` with its
-figure.
+(run R09). The top `adu_top` passes 28 checks of its whole sign-off run,
+the static IR drop and the die-area goal among them, and fails only the DRC
+check on 52 markers of one M4 width rule (run R11), which stands in
+`signoff/pending` with its figure.
+
+The RTL is frozen at commit `6c59440`. Every later change to `rtl/` names its
+reason in its commit message and in the run record that follows it. The one
+change so far gates each macro clock in the memory wrappers (commit
+`7800260`), for the IR reports of runs R07 and R08 and review finding F-3
+(run record R09).
 
 ## Targets and measured figures
 
 The figures below come from the runs recorded in [runs/](runs/README.rst):
-the whole sign-off runs R06 (partition, commit `c9ce4f8`) and R07 (top,
-commit `549aef7`), the flow's routing runs and the project's own scripts.
-Slack is at the slow corner with 5% OCV and uncertainty, hold at the fast
-corner, both from extracted parasitics.
+the whole sign-off runs R09 (partition) and R11 (top), both on the layouts
+built from commit `4c5b58f` (the top's run on `30cd32e`, which differs only
+in the pending list), the flow's own figures (R10) and the project's own
+scripts on the same build. Slack is at the slow corner with 5% OCV and
+uncertainty, hold at the fast corner, both from extracted parasitics.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| ctl_clk setup at SS, partition / top | 869.5 ps, slack >= 0 | +32.3 ps / +47.3 ps | R06, R07 |
-| Hold at FF, partition / top | slack >= 0 | +4.6 ps / +6.5 ps | R06, R07 |
-| Flat timing across the hierarchy | slack >= 0 | +25.4 ps setup, +6.7 ps hold | `make flat-timing`, commit `c9ce4f8` |
-| ctl_clk skew across the hierarchy | at most 120 ps | 50.0 ps slow, 40.1 ps fast (mean arrivals) | `make flat-timing`, commit `c9ce4f8` |
-| Clock-pin slew at TT, partition / top | at most 60 ps | 32.9 ps / 26.3 ps | R06, R07 |
-| Static IR drop, partition | 0.5% | 0.39% (est., typical-only macro views) | R06 |
-| Static IR drop, top | 2.0% | **7.84% VDD, 8.58% VSS (open)**; 4.64% / 4.50% with the wider M8 and M9 straps of commit `25f6932` | R07, R08 |
-| Throughput, workload run | >= 990 commands per 1,000 cycles | 1000 | bench `+test=workload` |
+| ctl_clk setup at SS, partition / top | 869.5 ps, slack >= 0 | +37.1 ps / +16.4 ps | R09, R11 |
+| Hold, partition / top | slack >= 0 | +5.2 ps / +4.6 ps | R09, R11 |
+| Flat timing across the hierarchy | slack >= 0 | +13.8 ps setup at SS, +6.2 ps hold at FF | `make flat-timing`, commit `4c5b58f` |
+| ctl_clk skew across the hierarchy | at most 120 ps | 52.5 ps slow, 33.5 ps fast | `make flat-timing`, commit `4c5b58f` |
+| Clock-pin slew at TT, partition / top | at most 60 ps | 33.6 ps / 30.3 ps | R09, R11 |
+| Power on the workload, partition / whole block | estimate | 23.48 mW / 205.4 mW | R09, R11 |
+| Static IR drop, partition | 0.5% | 0.249% (VSS), 0.196% (VDD) | R09 |
+| Static IR drop, top | 2.0% | 1.02% VDD, 1.08% VSS (7.17 / 7.54 mV at u_chan3) | R11 |
+| Die area, partition / top | at most 11,000 / 120,000 um2 | 10,947 / 119,922 um2 | R09, R11 |
+| Throughput, workload run with a macro backlog | >= 990 commands per 1,000 cycles | 1000 | bench `+test=workload` |
 | Latency, normal / compute / all-channel | at most 14 edges | 10 / 12 / 14 | bench `+test=latency` |
 | Cells outside the approved list | 0 in every netlist and database | 0 (synthesized, placed, routed) | `make cell-report-routed` |
-| SLVT share, partition / top | at most 28% | 0.19% / 0.01% (routed) | `make cell-report-routed` |
-| Partition utilization | 63% | 62.7% routed | R06 |
+| SLVT share, partition / top | at most 28% | 0.24% / 0.04% (routed) | `make cell-report-routed` |
+| Partition utilization | 63% | 62.8% routed | R09 |
 | Channels between partitions | at most 12 um | 10 um | `make check-floorplan-routed` |
 | Scan chains | at most 400 flops | 176 a partition chain, 362 at the top; all 405 shift | `make scan-shift` |
-| Router violations, DRC, LVS | none | 0, 0, pass at both levels | R06, R07 |
-| Coverage, lines / branches | 90% | 99.5% / 99.4% partition, 98.6% / 98.5% top | R06, R07 |
-| Mutants caught, all / control | 85% / 70% | 96.7% / 95% partition, 100% / 75% top | R06, R07 |
-| Cells, both levels | about 294,000 | 230,532 at W = 1 | R01, R07 |
+| Router violations, DRC, LVS | none | 0 at both levels; DRC 0 partition, **52 M4.W.3 markers top (open)**; LVS pass at both | R09, R11 |
+| Coverage, lines / branches | 90% | 99.5% / 99.4% partition, 98.6% / 98.5% top | R09, R11 |
+| Mutants caught, all / control | 85% / 70% | 86.7% / 85% partition, 100% / 75% top | R09, R11 |
+| Placed cells, whole block | about 294,000 | 8 x 29,310 + 42,321 = 276,801 | R09, R10 |
+| Placed cells, partition / top | about 33,000 / 30,000 | 29,310 / 42,321 | R09, R10 |
+
+Placed cells leave out taps and fill. The top's own count is over its
+estimate because it holds the port buffers, the long-wire repeaters and the
+hold buffers of the band.
 
 ## What is closed and what is open
 
 Closed: the specification with its interface, floorplan and clocking, the
-review table, the protocol models, the RTL of both levels at full size, the
-self-checking testbench with its reference model, the approved-cell list and
-reports, constraints by mode, synthesis, scan, the floorplan, clock tree,
-routing and GDS of both levels, the hand-off views of both levels
-(`make views`), equivalence of the routed netlists, flat timing, the scan
-shift simulation, the four-state reset check, and the partition's sign-off.
+review table (with the changes at RTL freeze, F-1 to F-5, and the review
+of their implementation, C-1 to C-13), the protocol models, the RTL of both
+levels at full size, the self-checking testbench with its reference model
+and the macro watch, the top testbench on the RTL built at W = 2
+(`make sim-w2`, review S-2), the approved-cell list and reports, constraints
+by mode, synthesis, scan, the floorplan, clock tree, routing and GDS of both
+levels, the hand-off views of both levels (`make views`), equivalence of the
+routed netlists, flat timing, the scan shift simulation, the four-state reset
+check, the partition's sign-off, and every check of the top's sign-off but DRC. A clean-clone run of `.ci/run` on commit `4c5b58f` ended `ci: 29 passed, 0 failed`.
 
-Open: the top's static IR drop (`signoff/pending`). Each partition draws
-46.8 mW, 4.3 W/mm2 against the plan's 1.9 W/mm2, because the macros'
-Liberty gives each clock pin an internal energy on top of the
-specification's macro power, and the top's grid does not carry it within
-2.0%. Widening the M8 and M9 straps is the first fix (run records R07 and
-R08). The power and IR figures rest on typical-only macro views and are
-estimates.
+Open:
+
+* The top's DRC: 52 markers of rule M4.W.3 (an M4 vertical wire whose
+  width is an even multiple of the minimum) at about x = 616.6 um over
+  `u_chan6`, found by the whole run R11 on 252 of 1,260 windows. The cause
+  was not yet traced, and `signoff/pending` lists it.
+* Global routing of the top still ends with 19 gcell edges one track over
+  (M2 and M4, under the top's M5 strap columns), where zero is asked for
+  before detailed routing; detailed routing ends with no violation (run
+  record R10).
+* The band is not built along the data flow. Register groups for the
+  ports' and channels' registers raised the most crowded cut from 956 to
+  between 1,236 and 2,535 nets, so the top places its band logic by its
+  connections (run record R10, review rows F-1, C-1 and C-3).
+* The plan's workload shape cannot fill four links to four entries a bank,
+  because a port holds at most 16 requests outstanding; the workload
+  therefore fills one link from all four ports (run record R09, review row
+  F-4).
+* Power and IR figures rest on the macros' own Liberty and the
+  specification's macro power, and are estimates. Parasitics use the kit's
+  one RC rule set at every corner. The top's shift-mode timing uses the
+  partitions' func-mode models.
+* The pass counter of the bank queue is 3 bits wide, so a pass limit of 8
+  or more would be cut short; the specified limit is 4.
+* Release 1.0 has not been made.
 
 ## Building and testing
 
@@ -79,7 +115,7 @@ early check on both placed databases. It ends with a line
 `ci: N passed, N failed`, in about 30 minutes.
 
 Other targets: `make cells`, `make synth`, `make place`, `make route`,
-`make abstracts`, `make views`,
+`make abstracts`, `make views`, `make sim-w2`, `make power-sources`,
 `make check-floorplan`, `make model` (protocol models, outside CI), and
 `make signoff`.
 
