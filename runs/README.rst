@@ -29,6 +29,7 @@ R07    adu_top   549aef7     sign-off      +47.3     0         +6.5        13 tr
 R08    adu_top   --          grid trial    +45.8     0         +9.3        20 tracks  0      --           --
 R09    adu_chan  4c5b58f     signed off    +37.1     0         +5.2        0          0      4,865        29,310
 R10    adu_top   4c5b58f     routed        +18.0     0         +6.2        19 tracks  0      --           42,321
+R11    adu_top   30cd32e     sign-off      +16.4     0         +4.6        19 tracks  52     --           42,321
 =====  ========  ==========  ============  ========  ========  ==========  =========  =====  ===========  ========
 
 The records are:
@@ -44,7 +45,8 @@ The records are:
 * R09, macro clock gates, the macro backlog and the partition's supply
   (``r09_macro_clock_gates.rst``);
 * R10, the top's band, outline and supply path into the partitions
-  (``r10_top_band.rst``).
+  (``r10_top_band.rst``);
+* R11, third whole sign-off run of the top (``r11_top_signoff.rst``).
 
 The layout pictures in ``img/`` are drawn from each run's DEF by
 ``scripts/layout_image.tcl`` and reduced to 32 colours.
