@@ -11,161 +11,396 @@ Selayar-ADU integration notes
 The block
 =========
 
-Selayar-ADU is delivered as one hard block, ``adu_top``, which contains eight
-copies of the hardened channel partition ``adu_chan``. The block is 830.63 x
-158.22 um and each partition 93.69 x 116.91 um (run record R03). It is placed
-in the strip between the fabric to the north and the HBM controller row to
-the south, whose command links it abuts.
+Selayar-ADU is delivered as one hard block, ``adu_top``, that holds eight
+copies of the hardened channel partition ``adu_chan`` in one row. It is
+placed in the strip between the fabric to the north and the HBM controller
+row to the south, and its sixteen command links abut the controller row. The
+block runs ``ctl_clk`` at 1.15 GHz and ``fab_clk`` at 800 MHz on ASAP7, and
+uses only the approved cell list (section 10).
 
-The block has 2,301 signal pins, all on M5. The 1,184 ``cmd_*`` pins lie on
-the south edge, each straight below the partition pin that drives or receives
-it. The fabric, AHB-Lite, clock, reset and test pins, 1,117 in all, lie on the
-north edge, with ``ctl_clk`` at its centre (x = 415.31 um) and the AHB-Lite
-pins, ``fab_clk`` and ``fab_rst_n`` within its first 40 um from the west end.
-``VDD`` and ``VSS`` are reached only through the bumps on the M9 straps
-(section 6). The ports are listed in the Selayar-ADU interface specification,
-section 2, and their positions on the edges in the Selayar-ADU specification,
-section 5.2. A figure marked *est.* has not yet been measured on a layout.
+The block is not signed off. The partition, with its macro clocks gated
+(section 4.3), passes its whole sign-off run (run R09). The top has a new
+outline and a new supply path into the partitions (run R10), and its whole
+sign-off run on that layout is run R11. Until the figures of run R11 are
+recorded, the top's sign-off figures below are those of runs R07 and R08,
+which were made on the earlier, taller layout with ungated partitions.
 
-Views
-=====
+The block holds 276,801 placed cells without taps and fill, against an
+estimate of about 294,000. Each partition has 29,310 against its estimate of
+33,000 (run R09), and the top's own logic 42,321 against 30,000 (run R10).
 
-The views of each level are written by the make targets in the table below,
-into ``build/layout/adu_chan/`` and ``build/layout/adu_top/``. The top's GDS
-includes its eight partitions. The partition's views are delivered for timing
-and debug at the top and are not needed to place the block.
+Each figure below names the run record or report that gave it. Figures that
+rest on the macros' typical-only views or stated power, or on the partition's
+abstract, are estimates and are marked *est.*.
 
-============  ========  ===============================  ===========================  ===============================
-View          Level     Target                           File                         Contents
-============  ========  ===============================  ===========================  ===============================
-GDS           both      ``make gds``                     ``final.gds``                the routed layout, the top's
-                                                                                      with the partitions' GDS merged
-                                                                                      in
-LEF           adu_top   ``make abstracts``               ``adu_top.lef``              signal pins on M5, ``VDD`` and
-                                                                                      ``VSS`` on the M9 straps, M1 to
-                                                                                      M9 blocked over the whole block
-LEF           adu_chan  ``make abstracts``               ``adu_chan.lef``             signal and supply pins on M5,
-                                                                                      M1 to M5 blocked over the whole
-                                                                                      partition
-Liberty       adu_top   ``make abstracts``               ``adu_top_slow.lib``,        SS 0.63 V 100 C, TT 0.70 V
-                                                         ``adu_top_typical.lib``,     25 C and FF 0.77 V 0 C, from
-                                                         ``adu_top_fast.lib``         the routed top, with the
-                                                                                      partitions timed by their own
-                                                                                      view of the same corner
-Liberty       adu_chan  ``make abstracts``               ``adu_chan_slow.lib``,       the same three corners, from
-                                                         ``adu_chan_typical.lib``,    the routed partition
-                                                         ``adu_chan_fast.lib``
-Netlist       both      ``make route``                   ``final.v``                  Verilog after routing, without
-                                                                                      taps and fill, with the macros
-                                                                                      and partitions as cells
-SPEF          both      ``make route``                   ``final.spef``               one extraction a level, read at
-                                                                                      every corner
-SDC           both      ``make views``                   ``LEVEL_func.sdc``,          the sign-off constraints of each
-                                                         ``LEVEL_shift.sdc``,         mode, with the flow constraints
-                                                         ``LEVEL.sdc``,               and the shared file that they
-                                                         ``adu_common.sdc``           read
-Manifest      both      ``make views``                   ``manifest.txt``             each delivered file with its
-                                                                                      MD5 sum, size and source
-Cell reports  both      ``make cell-report-routed``      ``final_cell_report.txt``    approved-list and Vt counts of
-                                                                                      the routed layout
-Bump sources  adu_top   ``make power-sources``           ``power_sources.toml``       the M9 points of every bump
-============  ========  ===============================  ===========================  ===============================
+Outline, pins and layers
+========================
 
-``make views`` gathers the hand-off set of each level into
-``build/views/adu_chan/`` and ``build/views/adu_top/``. The set is the GDS,
-LEF, the three Liberty views, the netlist, the SPEF, the four SDC files and
-the manifest. A view that is missing or out of date in ``build/layout/`` is
-built first. Each file is compared with its source and is copied only if it
-differs, so a file that keeps its time there has not changed. The cell
-reports and bump sources stay in ``build/layout/``.
+Outline
+-------
 
-Each Liberty view is written in a session of its own with only its corner
-loaded. The kit has one extraction rule set for ASAP7, so one SPEF serves
-every corner. The partition's typical view is used by sign-off only. The
-approved list is written by ``make cells`` into ``build/cells/approved.txt``
-by ``scripts/approved_cells.py``, which derives it from the installed
-libraries.
+The outline of each level is given in the table below, from the DEF of the
+routed layout of each run. The core is inset by 0.54 um on every side.
 
-The queue and table macros are empty cells in both GDS files, because the kit
-has no layout of them. The chip's GDS merge must supply them or treat them as
-black boxes.
+========  ==================  ==========  ===============  ===================  =====
+Level     Die (um)            Die (um2)   Goal (um2)       Core (um)            Run
+========  ==================  ==========  ===============  ===================  =====
+adu_chan  93.636 x 116.91     10,947      at most 11,000   92.556 x 115.83      R09
+adu_top   830.196 x 144.45    119,922     at most 120,000  829.116 x 143.37     R10
+========  ==================  ==========  ===============  ===================  =====
 
-The SDC files are the mode files that the block was closed with
-(``adu_top_func.sdc`` and ``adu_top_shift.sdc``, and the same pair for
-``adu_chan``). Each reads its level's flow constraints, which read
-``adu_common.sdc``, and that file reads the sign-off command's SDC procedures
-to count the port budgets from the mean clock arrival. Each file is found
-beside the one that reads it, so the four files of a level must be kept in one
-folder, and they can be read only on a machine where that command is
-installed.
+Partition *c* (0 to 7, channel 0 at the west) stands at
+x = 5.568 + 103.632 *c* um on the site grid and from y = 4.54 to 121.45 um,
+unmirrored (run R10). The 10 um channels between partitions and the band
+north of them hold the top's own logic, and a 4 um strip along the south
+edge holds one buffer for each ``cmd_*`` port. The band is 22.4 um in run
+R10, down from 36 um in run R07, so that the die meets its area goal at the
+width that the partition row sets. The partition row and the strip are the
+same as before.
 
-The Liberty views are written from constraints without a driving cell on any
-input. The delay of the chip's own drivers, those of ``ctl_clk`` and
-``fab_clk`` included, must therefore be timed at the chip level.
+Pins
+----
 
-Clocks and resets
-=================
+Every signal pin of both levels is on M5, at the north or south edge. The
+top has 2,301 signal pins and the partition 426, as given in the table
+below. The positions are read from the routed DEF of each level (the
+partition of run R09 and the top of run R10), in um from the level's
+south-west corner. The top's north pins lie at y = 144.41 um.
 
-The clock and reset requirements at the block's pins are given in the table
-below.
+=========  ======  ========  ===================================  ===========================
+Level      Edge    Pins      Position                             Ports
+=========  ======  ========  ===================================  ===========================
+adu_top    north   1         x = 415.12, the centre               ``ctl_clk``
+adu_top    north   1         x = 416.08                           ``ctl_rst_n``
+adu_top    north   115       x = 1.69 to 40.38                    ``ahb_*``, ``fab_clk`` at
+                                                                  x = 40.04, ``fab_rst_n``
+adu_top    north   131 each  above partitions 2 *p* and           ``req_*`` and
+                             2 *p* + 1                            ``cpl_credit`` of fabric
+                                                                  port *p*
+adu_top    north   96 each   x = 179.96 + 207.264 *p* to          ``scan_out`` of
+                             202.72 + 207.264 *p*, the east       partitions 2 *p* and
+                             23 um of partition 2 *p* + 1         2 *p* + 1
+adu_top    north   92        x = 420.20 to 443.96, above          ``scan_en``,
+                             partition 4                          ``scan_in``,
+                                                                  ``scan_mode`` and
+                                                                  ``scan_out[404:384]``
+adu_top    south   1,184     below the partition pins             ``cmd_*`` (section 3)
+adu_chan   north   77        x = 19.60 to 46.14, from the         ``cfg_*``, ``ctl_rst_n``
+                             table macro to the centre
+adu_chan   north   1         x = 46.81, the centre                ``ctl_clk``
+adu_chan   north   200       x = 47.44 to 92.46                   ``in_*``, then ``bar_*``,
+                                                                  ``done_*`` and ``scan_*``
+adu_chan   south   148       x = 12.78 to 80.84                   ``cmd_*`` of
+                                                                  pseudo-channels 0 and 1
+=========  ======  ========  ===================================  ===========================
 
-=============  =============================================================
-Port           Requirement
-=============  =============================================================
-``ctl_clk``    869.5 ps in functional mode and 10 ns in scan shift. It must
-               run while ``ctl_rst_n`` is asserted.
-``fab_clk``    1,250 ps in functional mode and 10 ns in scan shift, with no
-               phase relation to ``ctl_clk``. It must run while
-               ``fab_rst_n`` is asserted.
-``ctl_rst_n``  Asserted low for at least 8 ``ctl_clk`` cycles. It may be
-               asserted and released at any time, since it is synchronized
-               inside the block.
-``fab_rst_n``  Asserted low for at least 8 ``fab_clk`` cycles, with the same
-               freedom.
-=============  =============================================================
+The partition's north edge holds 278 pins in all. The fabric ports' pins
+span the x ranges given in the table below (run R10). Port 0 starts east of
+the AHB-Lite pins and port 2 east of the test pins.
 
-Every register of the block resets synchronously, so a reset that is held
-while the clock is stopped has no effect. Inside the block, the synchronized
-``ctl_clk`` reset reaches the eight partitions through pipelines of equal
-depth, so they leave reset together. Either domain may be reset alone. What
-each reset does at the ports is given in the interface specification,
-section 10.
+===========  ====================
+Fabric port  Pins, x (um)
+===========  ====================
+0            42.06 to 178.33
+1            213.52 to 385.45
+2            445.64 to 592.81
+3            628.04 to 799.98
+===========  ====================
 
-The port budgets of section 7 are counted from the mean clock arrival at the
-block's registers. The insertion delay from the ``ctl_clk`` pin to the top's
-own registers is 473 ps at SS and 282 ps at FF, and from the ``fab_clk`` pin
-104 ps and 64 ps (run record R03). The chip's clock tree must therefore
-deliver each clock to the block earlier than to its own registers by that
-delay. Skew inside the block, across its partitions and the top, is held
-within 120 ps and measured at 75.7 ps at SS (run record R03).
+The ports themselves are listed in the Selayar-ADU interface specification,
+sections 2 and 3.
+
+Layers
+------
+
+The layers of each level are given in the table below.
+
+=========  =================  =====================  ==================================
+Level      Signal routing     Supply pins            Blocked in the LEF
+=========  =================  =====================  ==================================
+adu_chan   M1 to M5           ``VDD``, ``VSS`` on    M1 to M5 over the whole partition
+                              its M5 straps
+adu_top    M1 to M7, over     ``VDD``, ``VSS`` on    M1 to M9 over the whole block
+           partitions on M6   its M9 straps
+           and M7 only
+=========  =================  =====================  ==================================
+
+The chip can route over the block on no layer. M8 and M9 of the top carry
+power only.
 
 Controller links
 ================
 
-The sixteen command links carry credits from the controller, and the block
-relies on the following rules at the controller side.
+The sixteen ``cmd_*`` links leave the top's south edge at y = 0, and the
+controller row abuts that edge. Link *l* = 2 *c* + *p* is pseudo-channel *p*
+of channel *c*, and it lies straight below the partition pins that drive it.
+Link 2 *c* runs from x = 18.348 + 103.632 *c* to 51.660 + 103.632 *c* um and
+link 2 *c* + 1 from x = 53.100 + 103.632 *c* to 86.412 + 103.632 *c* um
+(run R10). Within a link the pins run west to east as ``cmd_credit``,
+``cmd_valid`` and ``cmd_data`` from its low bit, 0.432 or 0.48 um apart on
+the M5 tracks. Each pin is an M5 shape 0.024 um wide and 0.084 um deep at the
+edge, so the controller's pins must meet them on M5 in the abutment.
 
-* The controller's link logic is reset by the same ``ctl_rst_n`` as the
-  block. The block's credit count of every link is zero after reset, and
-  ``cmd_credit`` is ignored while the block is in reset.
-* After a reset the controller returns one ``cmd_credit`` pulse for each
-  command slot that it has free, and one more for each slot that it frees
-  later. It must have at most 31 slots a link, since the block counts at most
-  31 credits.
+Every ``cmd_*`` port passes through one buffer in the strip between the
+partition pin and the top pin. The controller's registers must meet the
+305 ps budget of section 5 with only the wire across the abutment, and each
+link pin is timed with a 2 fF load.
+
+The block relies on the following rules at the controller side, which the
+Selayar-ADU interface specification gives in full (sections 4.6, 6.5 and 6.6).
+
+* The controller's link logic is reset by the block's ``ctl_rst_n``. It
+  returns no credit earlier than 8 cycles after ``ctl_rst_n`` rises at the
+  block's pin, and ``cmd_credit`` is ignored while the block is in reset.
+* After a reset the controller returns one ``cmd_credit`` pulse for each free
+  command slot, and one for each slot that it frees later. It must offer at
+  least 5 and at most 31 slots a link.
 * A credit returned at edge *t* can be used by a command driven from edge
-  *t* + 2. Each command takes one credit, and the controller must accept every
-  command that it has given a credit for.
-* After every ``ctl_clk`` reset the memory can be in any mode, so every link
-  first sends a switch to all-bank and then a switch to single-bank. Both are
-  sent on all sixteen links in the same cycle, once every link holds 2
-  credits. ``req_ready`` rises only after this sequence, so no request is
-  accepted until the controller has returned its first credits.
+  *t* + 2. The controller must accept every command that it has given a
+  credit for.
+* After every ``ctl_clk`` reset every link first sends a switch to all-bank
+  and then a switch to single-bank, on all sixteen links in the same cycle,
+  once every link holds 2 credits. ``req_ready`` rises only after this.
 
-The command word and these rules are specified in the interface
-specification, sections 4.6, 6.5 and 6.6.
+Clocks
+======
 
-Scan
-====
+Clock entry
+-----------
+
+``ctl_clk`` enters at the centre of the north edge and ``fab_clk`` at its west
+end (section 2.2). The requirements at the block's clock and reset pins are
+given in the table below.
+
+=============  ================  ==============  ================================
+Port           func              shift           Requirement
+=============  ================  ==============  ================================
+``ctl_clk``    869.5 ps          10 ns           runs while ``ctl_rst_n`` is
+                                                 asserted
+``fab_clk``    1,250 ps          10 ns           no phase relation to
+                                                 ``ctl_clk``, runs while
+                                                 ``fab_rst_n`` is asserted
+=============  ================  ==============  ================================
+
+The block's timing takes a setup uncertainty of 25 ps on ``ctl_clk`` and 30 ps
+on ``fab_clk``, a hold uncertainty of 8 ps, and 5% OCV on cells and nets, so
+the chip's clock need not add these for paths inside the block.
+
+Insertion delay and skew
+------------------------
+
+The insertion delay of each tree, the mean arrival at its registers from the
+level's clock pin, is given in the table below at each corner, from the
+sign-off runs R09 (partition) and R07 (top). The top's figures count its own
+registers only, and are of the R07 layout. The top's tree on the layout of
+run R10 is measured in run R11.
+The skew is the spread of the registers' arrivals at SS. The partition's
+tree starts at its own clock pin, so a partition register sees the top's
+delay to that pin plus the partition's own.
+
+==============================  ========  ========  ========  ==========  =====
+Tree                            SS        TT        FF        Skew, SS    Run
+==============================  ========  ========  ========  ==========  =====
+``adu_chan``, ``ctl_clk``       204.9 ps  152.7 ps  122.9 ps  23.2 ps     R09
+``adu_top``, ``ctl_clk``        457.4 ps  341.4 ps  275.4 ps  17.4 ps     R07
+``adu_top``, ``fab_clk``        139.2 ps  105.2 ps  85.6 ps   --          R07
+==============================  ========  ========  ========  ==========  =====
+
+The top's tree balances the partitions' registers against its own. Flat
+timing of both routed levels (commit ``c9ce4f8``, the layouts of runs R06
+and R07) gives a ``ctl_clk`` skew across the whole block of 50.0 ps at SS and
+40.1 ps at FF, against the limit of 120 ps. Flat timing was not run at TT,
+nor on the layouts of runs R09 and R10. Inside the partition the skew at its
+port registers is 11.1 ps at SS (run R09).
+
+The port budgets of section 5 count from the mean arrival at the block's
+port registers, not from the clock pin. A chip register that talks to the
+block sees the whole budget when it is clocked in phase with those
+registers, which is about the insertion delay of the table after the edge at
+the block's clock pin. The Liberty views carry the insertion delay as their
+clock tree path.
+
+Macro clocks
+------------
+
+The clocks of the queue and table macros are gated in the memory wrappers,
+each through an ``adu_clk_gate``, as given in the table below. ``scan_en``
+holds every gate open, so in shift mode every macro clock runs in every
+cycle.
+
+=====================  ================  =================  ==============
+Wrapper                Gate              Enable             Macro clock
+=====================  ================  =================  ==============
+``adu_rf_128x64``      ``u_read_gate``   read enable        read clock
+``adu_rf_128x64``      ``u_write_gate``  write enable       write clock
+``adu_sram_256x64``    ``u_gate``        read or write      clock
+=====================  ================  =================  ==============
+
+The gates are the only change to the RTL frozen at commit ``6c59440``. They
+were added because the top's IR drop reports of runs R07 and R08 put most of
+a partition's power in macro clock edges (Selayar-ADU design review, finding
+F-3). In the layout each gate is an ``ICGx2_ASAP7_75t_L`` placed beside its
+macro's clock pins and fed from the nearest ungated leaf of the tree (run
+R09). No port changes, and every partition port is still registered at the
+partition's edge.
+
+Port budgets
+============
+
+The time that the chip may use outside the block, in each direction, is given
+in the table below for the functional mode. Each budget counts from the mean
+clock arrival at the block's port registers, and covers the chip's register,
+its wire to the block's pin and the clock skew between them. The block was
+timed with the driver and load of the table on every port of the group. The
+share left inside the block is derived in the Selayar-ADU specification,
+section 8.4.
+
+=========================  =========  ===============  ===================  =======
+Ports                      Clock      Outside, in/out  Driver               Load
+=========================  =========  ===============  ===================  =======
+``req_*``, ``cpl_credit``  ctl_clk    400 ps           BUFx2_ASAP7_75t_R    4 fF
+``cmd_*``                  ctl_clk    305 ps           BUFx2_ASAP7_75t_R    2 fF
+``ahb_*``                  fab_clk    550 ps           BUFx2_ASAP7_75t_R    4 fF
+``scan_*``                 ctl_clk    400 ps           BUFx2_ASAP7_75t_R    4 fF
+=========================  =========  ===============  ===================  =======
+
+The fabric's registers are taken to be near the north edge, over the span of
+their port, and the AHB-Lite master near the west end. ``cmd_*`` assumes that
+the controller's registers abut the south edge (section 3).
+
+In shift mode both clocks run at 10 ns, and ``scan_in`` and ``scan_out`` have
+2.5 ns outside, each bit on the clock of its chain (``scan_in[68]`` and
+``scan_out[404]`` on ``fab_clk``). ``scan_en`` and ``scan_mode`` are static in
+each mode and are held by case analysis, so the tester must settle them
+before the clocks start. The fabric, link and AHB-Lite budgets stay as in the
+table in shift mode.
+
+``ctl_rst_n`` and ``fab_rst_n`` are asynchronous. Each enters a two-flop
+synchronizer in its own domain, and its flight to the first stage is bounded
+by one ``ctl_clk`` period (869.5 ps) from the pin, without clock latency and
+without a hold check. They may be asserted and released at any time.
+
+Resets
+======
+
+Every register of the block resets synchronously, so a reset must be held
+for at least 8 cycles of its clock with the clock running. A reset held while
+the clock is stopped has no effect. The synchronized ``ctl_clk`` reset
+reaches the eight partitions through pipelines of equal depth, so all of
+them leave reset in the same cycle.
+
+Either domain can be reset alone. What the ports do during and after each
+reset is given in the table below. The full outcome, including the state
+that is kept, is given in the Selayar-ADU interface specification, section
+10.
+
+=====================  =================================================================
+Reset                  At the ports
+=====================  =================================================================
+``ctl_rst_n`` alone    ``req_ready``, ``cpl_credit`` and ``cmd_valid`` are low and
+                       ``cmd_credit`` is ignored. An AHB-Lite transfer is answered with
+                       ERROR. Accepted requests and their completion credits are lost.
+                       After the reset, each link's credits come back from the controller
+                       and the link reset sequence runs before ``req_ready`` rises. The
+                       layout tables keep their contents.
+``fab_rst_n`` alone    The AHB-Lite slave goes idle with ``ahb_hreadyout`` high and
+                       ``ahb_hresp`` low by the sixth ``fab_clk`` edge after
+                       ``fab_rst_n`` falls. A transfer in progress is abandoned, and a
+                       write that had already been performed stays performed. A transfer
+                       that starts after ``fab_rst_n`` rises but before the slave leaves
+                       reset is held with ``ahb_hreadyout`` low and then performed.
+                       Request and link traffic continue.
+both                   Both of the above.
+=====================  =================================================================
+
+No port accepts a transfer while the logic behind it is in reset.
+
+Power
+=====
+
+Supply pins and bumps
+---------------------
+
+The block has one supply of each kind, ``VDD`` and ``VSS``, with no power
+switch, and reaches it only through its M9 straps. The grid of each level is
+given in the table below.
+
+========  ======  ===============================================  =====
+Level     Layer   Straps                                           Run
+========  ======  ===============================================  =====
+adu_chan  M5      0.312 um wide, each net on a 5.4 um pitch, the   R09
+                  partition's supply pins
+adu_top   M6      over the partitions, 2.7 um apart, joined to     R10
+                  the partitions' M5 straps and to M7
+adu_top   M8, M9  2.0 um wide, each net on a 6.0 um pitch          R08
+========  ======  ===============================================  =====
+
+The partition's M5 straps were 0.12 um wide before run R09, and the top's M8
+and M9 straps 1.6 um on a 20 um pitch in run R07. The top's M6 straps take
+about a quarter of the M6 tracks over a partition, and the rest is left to
+the top's long horizontal buses.
+
+Power is fed from a micro-bump array of 40 um pitch over the whole block,
+with VDD and VSS bumps alternating along rows and columns. The array has 84
+bumps, 21 columns by 4 rows, over the die of 144.45 um (run R10). Each
+bump feeds its net through points on the M9 straps under a 16 um pad, three
+points on each strap. ``make power-sources`` writes these points from the
+routed top, and the chip must place its bumps at the same positions.
+
+Power and current
+-----------------
+
+The power that each level draws in the workload run of the testbench, at the
+typical corner (0.70 V), and the static IR drop, are given in the table
+below. Both rest on the macros' stated power and typical-only views, so they
+are estimates. The current is the power over 0.70 V. The partition's rows
+are of its gated macro clocks. The top's rows are of the R07 layout with
+ungated partitions, and the top's power and drop on the layout of run R10
+are measured in run R11.
+
+==============================  ===============  ==========  ========  =========
+Figure                          Value            Current     Limit     Run
+==============================  ===============  ==========  ========  =========
+partition power                 23.48 mW (est.)  33.5 mA     --        R09
+of it, its five macros          15.56 mW (est.)  22.2 mA     --        R09
+of it, sequential cells         5.25 mW (est.)   7.5 mA      --        R09
+of it, clock network            2.44 mW (est.)   3.5 mA      --        R09
+of it, combinational cells      0.23 mW (est.)   0.3 mA      --        R09
+whole block, ungated            392.2 mW         560 mA      --        R07
+                                (est.)
+of it, the top's own logic      17.7 mW (est.)   25.2 mA     --        R07
+static IR drop, partition,      0.196% / 0.249%  --          0.5%      R09
+VDD / VSS                       (est.)
+static IR drop, top, VDD / VSS  7.84% / 8.58%    --          2.0%      R07
+                                (est.)
+the same, 2.0 um straps         4.64% / 4.50%    --          2.0%      R08 trial
+                                (est.)
+==============================  ===============  ==========  ========  =========
+
+The partition's worst drop is 1.74 mV on VSS, at a clock leaf buffer, and
+1.37 mV on VDD (run R09). Most of a partition's power is still in its
+macros, whose Liberty charges an internal energy on every edge of every
+macro clock pin, and sign-off adds the specification's 2.2 mW a queue macro
+and 1.8 mW a table macro to that. With the gates, a queue macro's write
+clock runs only when an entry arrives for it and its read clock only on a
+refill, so the partition draws half of the 46.8 mW of run R06.
+
+IR drop between the levels
+--------------------------
+
+The static IR drop is limited to 2.5% a rail from the bump pads to any cell
+of the block. The drops of the two levels add, so the limit is shared as
+0.5% inside a partition, from its M5 supply pins, and 2.0% on the top's grid,
+from the bumps to the partitions' pins and the top's own cells. The top takes
+the larger share because it carries the whole block's current. Drop in the
+package and above the bump pads is outside this budget. In run R08 the
+remaining drop lay at the partitions' supply pins, about 30 mV, against 2 to
+8 mV at the top's own cells. The wider M5 straps of the partition and the
+top's M6 straps over the partitions (section 7.1) were added for this drop,
+which is measured again in run R11.
+
+Scan and test pins
+==================
 
 The block has full scan with at most 400 flops a chain. Its scan ports are
 connected as given in the table below.
@@ -179,67 +414,190 @@ Ports                   Connection
 ``scan_out[48c+k]``     chain *k* of partition *c*
 ``scan_out[403:384]``   the top's ``ctl_clk`` chains, in order
 ``scan_out[404]``       the top's ``fab_clk`` chain
+``scan_en``             shift enable, and the test enable of every clock gate
+``scan_mode``           held at 1 for the whole test, not read by the partitions
 ======================  =======================================================
 
-Both clocks shift at 100 MHz. ``scan_mode`` is held high for the whole test
-and ``scan_en`` is high while shifting. In functional use both are tied low.
-Because the partitions are identical, one pattern set for ``adu_chan`` is
-loaded into all eight through the broadcast inputs, and each partition's
-responses are compared on its own outputs. Each partition chain holds 175 or
-176 flops, each of the top's ``ctl_clk`` chains 361 or 362 and its
-``fab_clk`` chain 91 (run record R03). The scan shift simulation shifts
-through all 405 chains of the routed netlists and passes.
+Both clocks shift at 100 MHz. In functional use ``scan_en`` and ``scan_mode``
+are tied low. Because the partitions are identical, one pattern set for
+``adu_chan`` is loaded into all eight through the broadcast inputs, and each
+partition's responses are compared on its own outputs. Each partition chain
+holds 175 or 176 flops, each of the top's ``ctl_clk`` chains 361 or 362 and
+its ``fab_clk`` chain 91 (run R03). The scan shift simulation shifts through
+all 405 chains of the routed netlists and passes.
 
-Power
+Views
 =====
 
-The block has one supply of each kind, ``VDD`` and ``VSS``, with no power
-switch. The top's grid is on M8 and M9 and is fed from a micro-bump array of
-40 um pitch over the whole block, with VDD and VSS bumps alternating. The
-array has 84 bumps, 21 columns by 4 rows, and each bump feeds its M9 strap at
-3 points under a pad of 16 um. The chip must place its bumps on that array,
-each over its M9 strap, at the positions that ``make power-sources`` writes.
+Delivered files
+---------------
 
-Static IR drop is limited to 2.5% a rail from the bump pads to any cell of the
-block, of which 0.5% is inside a partition and 2.0% on the top's grid. Drop
-in the package and above the bump pads is not part of this budget. A
-partition is estimated at 20.8 mW (est.), of which its macros draw 10.6 mW
-(2.2 mW a queue macro and 1.8 mW a table macro). The block's measured power
-will come from the workload run of the testbench.
+``make views`` builds the hand-off set of each level into
+``build/views/adu_chan/`` and ``build/views/adu_top/`` from a clean
+checkout, with every layout step that it needs. The set is given in the
+table below.
 
-Port budgets
-============
+==================================  =====================================================
+File                                Contents
+==================================  =====================================================
+``final.gds``                       the routed layout merged with the kit's cell
+                                    layouts, the top's with the partition's GDS. The
+                                    queue and table macros are empty cells, because the
+                                    kit has no layout of them.
+``<level>.lef``                     the abstract of section 2.3
+``<level>_<corner>.lib``            timing model in func mode. The top's flow and
+                                    sign-off read these files for the partition.
+``<level>_shift_<corner>.lib``      timing model in shift mode
+``final.v``                         the routed netlist with its scan chains, without
+                                    taps and fill, with the macros and partitions as
+                                    cells
+``<level>_<corner>.spef``           the final stage's extraction of the routed layout
+``<level>_func.sdc``                constraints of func mode
+``<level>_shift.sdc``               constraints of shift mode
+``<level>.sdc``                     the flow constraints, which both mode files read
+``adu_common.sdc``                  derates and outside drivers, read by the flow
+                                    constraints
+``manifest.txt``                    the run, the commit and every file with its sum
+==================================  =====================================================
 
-The time that the chip may use outside the block, in each direction, is given
-in the table below, with the driver and load that the block was timed with.
-Each budget is counted from the mean clock arrival at the block's registers.
-The block's share is derived in the Selayar-ADU specification, section 8.4.
+The corners are ``slow`` (SS, 0.63 V, 100 C), ``typical`` (TT, 0.70 V, 25 C)
+and ``fast`` (FF, 0.77 V, 0 C), and the levels ``adu_chan`` and ``adu_top``.
+A view that is missing or out of date is built first, and is copied into the
+folder only if it differs from the file there, so a file that keeps its time
+has not changed. A file that is no longer part of the set is removed.
 
-====================  =========  ================  ===================  =======
-Ports                 Clock      Outside, in/out   Driver               Load
-====================  =========  ================  ===================  =======
-``req_*``, ``cpl_*``  ctl_clk    400 ps            BUFx2_ASAP7_75t_R    4 fF
-``cmd_*``             ctl_clk    305 ps            BUFx2_ASAP7_75t_R    2 fF
-``ahb_*``             fab_clk    550 ps of 1,250   BUFx2_ASAP7_75t_R    4 fF
-====================  =========  ================  ===================  =======
+Timing models
+-------------
 
-The controller row abuts the block's south edge, so its ``cmd_*`` registers
-must meet 305 ps with no more than the wire across the abutment.
+Each timing model is written from the routed layout and the final stage's
+extraction, in a session of its own with only its corner loaded, because a
+model written with several corners loaded takes the slow clock-to-output
+into the fast view. Each is written from the constraints of its mode, in
+which ``scan_en`` and ``scan_mode`` are held by case analysis, so neither
+model has an arc on them. The func model leaves out setup into ``scan_in``,
+which is checked only in shift mode, and the shift model has it. The models
+are written without a driving cell on any input, so the delay of the chip's
+own drivers, those of ``ctl_clk`` and ``fab_clk`` included, must be timed at
+the chip level.
 
-Not yet delivered
+The top's models time each partition by the partition's own model of the
+same mode and corner. The top's sign-off takes one partition view a corner
+for both of its modes, so it reads the func model in shift mode as well. The
+partition's own run signs off its shift mode.
+
+Every partition port is registered at the partition's edge, so no arc of
+either model passes through a queue or table macro. The top's ``cmd_*`` and
+``scan_*`` arcs pass through the partition's model, and rest on that
+abstract. A path exception given with ``-to`` or ``-through`` is left out of
+a model, so the func model also times setup to ``scan_out``, which the func
+constraints waive. A model is therefore never looser than its constraints.
+
+Parasitics and constraints
+--------------------------
+
+The kit has one set of extraction rules, so one extraction serves every
+corner. Each level's SPEF files of the three corners are the same file under
+three names, as in sign-off, which extracts again from the DEF with the same
+rules. On the top of run R07 the delivered extraction holds 116.0 pF of
+total net capacitance, and sign-off's 107.9 pF, so the delivered file is the
+more pessimistic by 7.5%.
+
+The SDC files are the mode files that the block was closed with. Each reads
+its level's flow constraints beside it, and those read ``adu_common.sdc``,
+which reads the sign-off command's SDC procedures (``/opt/signoff/sdc.tcl``)
+to count the port budgets from the mean clock arrival. The four files of a
+level must be kept in one folder, and they can be read only where that
+command is installed.
+
+Manifest
+--------
+
+Each folder's ``manifest.txt`` names the level, the run (``VIEWS_RUN``, such
+as ``make views VIEWS_RUN=R09``, else ``unrecorded``), the commit of the
+checkout that built the views and whether its tree was dirty, with each
+changed path. It then names the routed database with its time, states which
+mode each model holds and how the SPEF files were made, and lists every view
+with its MD5 sum, size, the time of its source and the source's path.
+
+Approved cells
+==============
+
+The approved list is derived at build time by ``scripts/approved_cells.py``
+from the kit's Liberty and cell LEF files, and ``make cells`` writes it to
+``build/cells/approved.txt``. The script only removes cells from the kit. It
+removes every cell with an xp33 fractional drive, found by the drive in its
+name, every cell with four or more devices in series, and every flop with an
+asynchronous set or reset, found by a clear or preset in its Liberty.
+
+The series depth of a cell is taken from the function of each output. The
+script builds the function's truth table and finds the prime implicant with
+the most literals, both of the function and of its complement. Each literal
+of a product term is one device in series in the network that drives that
+value, so the larger of the two counts is the cell's deepest stack. A cell
+deeper than 3 is removed. The name is then checked against the function, and
+a cell named as a NAND, NOR, AND or OR of four or more inputs whose function
+shows 3 or fewer in series stops the script. A cell must also be present, and
+read the same, at every corner.
+
+The cells kept and removed are given by Liberty family in the table below,
+counting each Vt. The kit's 46 Liberty files hold 606 cells, and its LEFs
+add 30 cells that have no timing view (fill, tap and decap), which are kept.
+
+============  =====  ====  =======  ====================================================
+Family        Cells  Kept  Removed  Removed for
+============  =====  ====  =======  ====================================================
+INVBUF        111    108   3        xp33 drive
+SIMPLE        168    114   54       4 or 5 in series (42: the four- and five-input
+                                    NAND, NOR, AND and OR), xp33 drive (12)
+AO            126    90    36       xp33 drive
+OA            102    63    39       xp33 drive
+SEQ           99     96    3        asynchronous set and reset (DFFASRHQNx1)
+physical      30     30    0        --
+total         636    501   135      --
+============  =====  ====  =======  ====================================================
+
+No AOI or OAI cell of the kit has more than 3 in series, so the stack rule
+removes none of them, and every AO and OA cell removed is an xp33 drive.
+
+``scripts/cell_report.py`` counts every instance of a netlist or routed DEF
+by Vt and lists any that is not on the list. On the routed layouts of runs R06
+and R07 no instance is outside the list at either level. The partition has
+319 SLVT instances, 0.20% of all its instances with fill and taps (1.1% of
+its 29,511 logic cells), and the top 128, 0.01% (0.3% of 40,865), against
+the limit of 28%.
+
+Each check is also run against inputs that it must reject, kept in
+``tests/cases/cells/``. These are listed in the table below, and
+``make check-selftest`` runs them in CI.
+
+=========================  ==========================================  =========
+Input                      Fault                                       Result
+=========================  ==========================================  =========
+``stack_named_wrong.lib``  a cell named NAND4 with a two-input         exit 2
+                           function
+``unclosed_cell.lib``      a file that ends inside a cell              exit 2
+``outside_list.v``         a netlist with a NAND4, an SLVT xp33        exit 1
+                           inverter and an SLVT flop
+=========================  ==========================================  =========
+
+Known limitations
 =================
 
-The block is not signed off. The result of the whole sign-off run on the
-routed layouts is still pending, so these notes give no figure of IR drop,
-power, DRC, LVS, antennas or sign-off timing. The slacks and clock figures
-above come from the flow's own timer and flat timing (run record R03).
-Latency and throughput are measured by the testbench on the RTL.
+The following limits hold for the delivered block.
 
-The following are not yet delivered.
-
-* Layouts of the queue and table macros, which are empty cells in the GDS.
-* The block's measured power, which will come from the workload run of the
-  testbench.
-
-Each estimate in this document and the specification will be replaced by its
-measured value from the run records in ``runs/`` and the sign-off reports.
+* The window depth *W* is 1, the nearest of its range to the planned
+  partition size (run R01). At this depth a window holds no younger entry,
+  so row-grouping lookahead never acts, and a bank that issues from a backlog
+  in its queue macro issues one command every three cycles. A stream that
+  cycles through the banks still issues one command a cycle on each link
+  (1,000 commands per 1,000 cycles on every measured link in the workload
+  run, runs R06 and R07).
+* The top's DRC is open: 52 markers of rule M4.W.3 over ``u_chan6`` in
+  run R11 (pending row ``adu_top:drc``). The static IR drop (1.02% and
+  1.08%) and the die area (119,922 um2) pass in the same run.
+* The queue and table macros have no layout and only a typical timing view.
+  They are empty cells in the GDS, which the chip's merge must fill or treat
+  as black boxes, and sign-off derates them by 10% at every corner.
+* The top's sign-off times the partitions by their func models in shift mode
+  too (section 9.2).
+* The SDC files need the sign-off command's SDC procedures (section 9.3).
