@@ -20,10 +20,13 @@ uses only the approved cell list (section 10).
 
 The block is not signed off. The partition, with its macro clocks gated
 (section 4.3), passes its whole sign-off run (run R09). The top has a new
-outline and a new supply path into the partitions (run R10), and its whole
-sign-off run on that layout is run R11. Until the figures of run R11 are
-recorded, the top's sign-off figures below are those of runs R07 and R08,
-which were made on the earlier, taller layout with ungated partitions.
+outline and a new supply path into the partitions (run R10). Its whole
+sign-off run on that layout (run R11) meets the timing, IR drop and die area
+limits, and fails only DRC, on 52 markers of one M4 width rule. The worst
+sign-off slacks are +37.1 ps setup at SS and +5.2 ps hold at FF in the
+partition (run R09), and +16.4 ps and +4.6 ps in the top (run R11). The top's
+clock tree and parasitics figures below are still those of run R07, made on
+the earlier, taller layout with ungated partitions.
 
 The block holds 276,801 placed cells without taps and fill, against an
 estimate of about 294,000. Each partition has 29,310 against its estimate of
@@ -192,9 +195,8 @@ Insertion delay and skew
 The insertion delay of each tree, the mean arrival at its registers from the
 level's clock pin, is given in the table below at each corner, from the
 sign-off runs R09 (partition) and R07 (top). The top's figures count its own
-registers only, and are of the R07 layout. The top's tree on the layout of
-run R10 is measured in run R11.
-The skew is the spread of the registers' arrivals at SS. The partition's
+registers only, and are of the R07 layout, before the band was cut. The skew
+is the spread of the registers' arrivals at SS. The partition's
 tree starts at its own clock pin, so a partition register sees the top's
 delay to that pin plus the partition's own.
 
@@ -354,9 +356,8 @@ The power that each level draws in the workload run of the testbench, at the
 typical corner (0.70 V), and the static IR drop, are given in the table
 below. Both rest on the macros' stated power and typical-only views, so they
 are estimates. The current is the power over 0.70 V. The partition's rows
-are of its gated macro clocks. The top's rows are of the R07 layout with
-ungated partitions, and the top's power and drop on the layout of run R10
-are measured in run R11.
+are of its gated macro clocks, and the top's are of the layout of run R10,
+in which each partition counts with the power of its own run.
 
 ==============================  ===============  ==========  ========  =========
 Figure                          Value            Current     Limit     Run
@@ -366,14 +367,10 @@ of it, its five macros          15.56 mW (est.)  22.2 mA     --        R09
 of it, sequential cells         5.25 mW (est.)   7.5 mA      --        R09
 of it, clock network            2.44 mW (est.)   3.5 mA      --        R09
 of it, combinational cells      0.23 mW (est.)   0.3 mA      --        R09
-whole block, ungated            392.2 mW         560 mA      --        R07
-                                (est.)
-of it, the top's own logic      17.7 mW (est.)   25.2 mA     --        R07
+whole block                     205.4 mW (est.)  293 mA      --        R11
 static IR drop, partition,      0.196% / 0.249%  --          0.5%      R09
 VDD / VSS                       (est.)
-static IR drop, top, VDD / VSS  7.84% / 8.58%    --          2.0%      R07
-                                (est.)
-the same, 2.0 um straps         4.64% / 4.50%    --          2.0%      R08 trial
+static IR drop, top, VDD / VSS  1.025% / 1.077%  --          2.0%      R11
                                 (est.)
 ==============================  ===============  ==========  ========  =========
 
@@ -385,6 +382,11 @@ and 1.8 mW a table macro to that. With the gates, a queue macro's write
 clock runs only when an entry arrives for it and its read clock only on a
 refill, so the partition draws half of the 46.8 mW of run R06.
 
+The top's worst drop is 7.17 mV on VDD and 7.54 mV on VSS, both at partition
+3 (``u_chan3``), in run R11. It was 7.84% and 8.58% with ungated partitions
+in run R07, and 4.64% and 4.50% with the wider M8 and M9 straps in the grid
+trial of run R08.
+
 IR drop between the levels
 --------------------------
 
@@ -395,9 +397,10 @@ from the bumps to the partitions' pins and the top's own cells. The top takes
 the larger share because it carries the whole block's current. Drop in the
 package and above the bump pads is outside this budget. In run R08 the
 remaining drop lay at the partitions' supply pins, about 30 mV, against 2 to
-8 mV at the top's own cells. The wider M5 straps of the partition and the
-top's M6 straps over the partitions (section 7.1) were added for this drop,
-which is measured again in run R11.
+8 mV at the top's own cells. The gated macro clocks, the wider M5 straps of
+the partition and the top's M6 straps over the partitions (section 7.1) were
+added for this drop. Both levels' drops together come to at most
+1.077% + 0.249% = 1.33% in run R11 and run R09, against 2.5%.
 
 Scan and test pins
 ==================
@@ -445,13 +448,16 @@ File                                Contents
                                     queue and table macros are empty cells, because the
                                     kit has no layout of them.
 ``<level>.lef``                     the abstract of section 2.3
-``<level>_<corner>.lib``            timing model in func mode. The top's flow and
-                                    sign-off read these files for the partition.
-``<level>_shift_<corner>.lib``      timing model in shift mode
+``<level>_<corner>.lib``            timing model in func mode, one a corner. The
+                                    top's flow and sign-off read these files for
+                                    the partition.
+``<level>_shift_<corner>.lib``      timing model in shift mode, one a corner
 ``final.v``                         the routed netlist with its scan chains, without
                                     taps and fill, with the macros and partitions as
                                     cells
-``<level>_<corner>.spef``           the final stage's extraction of the routed layout
+``<level>_<corner>.spef``           the final stage's extraction of the routed
+                                    layout, one file copied under each corner's
+                                    name (section 9.3)
 ``<level>_func.sdc``                constraints of func mode
 ``<level>_shift.sdc``               constraints of shift mode
 ``<level>.sdc``                     the flow constraints, which both mode files read
@@ -560,11 +566,20 @@ No AOI or OAI cell of the kit has more than 3 in series, so the stack rule
 removes none of them, and every AO and OA cell removed is an xp33 drive.
 
 ``scripts/cell_report.py`` counts every instance of a netlist or routed DEF
-by Vt and lists any that is not on the list. On the routed layouts of runs R06
-and R07 no instance is outside the list at either level. The partition has
-319 SLVT instances, 0.20% of all its instances with fill and taps (1.1% of
-its 29,511 logic cells), and the top 128, 0.01% (0.3% of 40,865), against
-the limit of 28%.
+by Vt and lists any that is not on the list. Its counts on the routed
+layouts of runs R09 (partition) and R10 (top) are given in the table below.
+No instance is outside the list at either level. Shares are of all
+instances, fill and taps included, and the limit is 28%.
+
+========  ==========  ============  ==========  ======  ===========  =====
+Level     All         Fill, taps    Logic       SLVT    SLVT share   Run
+========  ==========  ============  ==========  ======  ===========  =====
+adu_chan  156,751     127,441       29,310      371     0.24%        R09
+adu_top   793,944     751,623       42,321      308     0.04%        R10
+========  ==========  ============  ==========  ======  ===========  =====
+
+Of the logic cells alone, SLVT is 1.3% in the partition and 0.7% in the top.
+The partition's five macros and the top's eight partitions are not counted.
 
 Each check is also run against inputs that it must reject, kept in
 ``tests/cases/cells/``. These are listed in the table below, and
@@ -591,10 +606,13 @@ The following limits hold for the delivered block.
   in its queue macro issues one command every three cycles. A stream that
   cycles through the banks still issues one command a cycle on each link
   (1,000 commands per 1,000 cycles on every measured link in the workload
-  run, runs R06 and R07).
+  run, runs R09 and R11).
 * The top's DRC is open: 52 markers of rule M4.W.3 over ``u_chan6`` in
   run R11 (pending row ``adu_top:drc``). The static IR drop (1.02% and
   1.08%) and the die area (119,922 um2) pass in the same run.
+* Global routing of the top ends with 19 gcell edges over by one track
+  (4 on M2, 15 on M4), each with free tracks beside it. Detailed routing
+  ends with no violations (run R10).
 * The queue and table macros have no layout and only a typical timing view.
   They are empty cells in the GDS, which the chip's merge must fill or treat
   as black boxes, and sign-off derates them by 10% at every corner.
