@@ -21,9 +21,13 @@ registers is given in the Selayar-ADU interface specification. This document
 describes how the block is built and derives its sizes and margins.
 
 The main figures are given in the table below. A measured figure names the
-run record in ``runs/`` that measured it. Its slacks come from the flow's own
-timer, because the result of the whole sign-off run is still pending. A
-figure marked *est.* rests on an estimate of cell counts or power, or on a
+run record that measured it. The partition's figures come from its whole
+sign-off run, which gave SIGNOFF PASS on commit 4c5b58f (run record R09). The
+top's outline and cell counts come from the flow on the same commit (run
+record R10), and its slack, power and IR drop from its whole sign-off run of
+that layout (run record R11). That run did not pass, because its DRC check
+found 52 markers of rule M4.W.3, and every other check of that run passed.
+A figure marked *est.* rests on an estimate of cell counts or power, or on a
 macro that has only a typical timing view. It will be replaced by the figure
 of the first run that measures it.
 
@@ -37,29 +41,43 @@ Process                  ASAP7, approved cell list, SLVT at most 28% of
 ``fab_clk``              800 MHz (1,250 ps), asynchronous to ``ctl_clk``
 Scan shift               100 MHz on both clocks
 Throughput               one request a cycle into each partition and one
-                         command a cycle on each link
+                         command a cycle on each link, 1,000 commands per
+                         1,000 cycles in the workload, limit 990 (run record
+                         R09)
 Latency, port to link    10 edges for a normal request, 12 for a compute
                          request that opens a batch, 14 for an all-channel
                          operation (limit 14)
 Window depth *W*         1 (range 1 to 6), chosen at the first synthesis
                          (run record R01)
-Partition                Four queue macros and one table macro. 25,372 cells
-                         and 8,411 flops at synthesis (run record R01).
-                         29,453 cells routed in 93.69 x 116.91 um at 62.8%
-                         utilization (run record R03).
-Top own logic            No macros. 27,871 cells and 7,329 flops at synthesis
-                         (run record R01), 38,398 cells routed (run record
-                         R03).
-Whole block              274,022 routed cells and 40 macros in 830.63 x
-                         158.22 um (run record R03)
-Routed slack             setup +28.4 ps and hold +7.2 ps in the partition,
-                         +19.4 ps and +7.7 ps in the top, and +1.3 ps and
-                         +7.5 ps in flat timing of the whole block (run
-                         record R03)
+Partition                Four queue macros and one table macro. 25,282
+                         cells at synthesis and 8,411 flops (run record
+                         R09). 29,310 placed cells, against the estimate of
+                         about 33,000, in 93.636 x 116.91 um (10,947 um2,
+                         goal at most 11,000 um2) at 62.8% utilization (run
+                         record R09).
+Top own logic            No macros. 42,321 placed cells, against the estimate
+                         of about 30,000 (run record R10).
+Whole block              8 x 29,310 + 42,321 = 276,801 placed cells, against
+                         the estimate of about 294,000, and 40 macros in
+                         830.196 x 144.45 um (119,922 um2, goal at most
+                         120,000 um2, run record R10)
+Slack                    setup +37.1 ps at SS and hold +5.2 ps at FF in the
+                         partition's sign-off (run record R09). Setup
+                         +16.4 ps at SS and hold +4.6 ps at FF in the top's
+                         sign-off (run record R11), +18.0 ps and +6.2 ps in
+                         its flow (run record R10). +1.3 ps and +7.5 ps in
+                         flat timing of the whole block (run record R03).
 ``ctl_clk`` skew         75.7 ps at SS across the hierarchy, limit 120 ps
-                         (run record R03)
+                         (run record R03). 11.1 ps at SS at the partition's
+                         port registers (run record R09).
+Power, workload          23.48 mW a partition, 15.56 mW of it in the macros
+                         (run record R09, est.). 205.4 mW for the whole
+                         block, 187.9 mW of it in the eight partitions (run
+                         record R11, est.).
 Static IR drop           2.5% a rail, of which 0.5% inside a partition and
-                         2.0% on the top
+                         2.0% on the top. The partition reads 0.249% (run
+                         record R09, est.) and the top 1.077% (run record
+                         R11, est.).
 Scan                     48 chains a partition with broadcast inputs, 21 at
                          the top, at most 400 flops a chain
 =======================  =====================================================
@@ -201,6 +219,17 @@ through the same stations. The pick and the command mux read only window
 flops, so the command register at edge 10 is one cycle after the window
 entry.
 
+RTL freeze
+----------
+
+The RTL is frozen at commit 6c59440. Every later change to the RTL names its
+reason in its commit message and in the run record that follows it. The one
+change so far is the macro clock gating in the memory wrappers (commit
+7800260, section 4). Its reason is the top's IR reports of runs R07 and R08
+and finding F-3 of the design review, and it is recorded in run record R09.
+The testbench, the four-state simulation, equivalence, scan shift and the
+mutants pass on the changed RTL as before (run record R09).
+
 Memories
 ========
 
@@ -221,6 +250,25 @@ The whole block holds 32 queue macros and 8 table macros. A queue macro is
 addressed as bank x 8 + slot. Its write mask is tied high, and each entry is
 read from it at most once, when the entry refills its window.
 
+Every macro clock is gated in its memory wrapper by an ``adu_clk_gate``, as
+given in the table below. ``scan_en`` holds every gate open, and it reaches
+the wrappers through ``adu_chan``, ``chan_map`` and ``chan_bankq``.
+
+===================  ================  ===============  =======================
+Wrapper              Gate              Macro clock      Enabled by
+===================  ================  ===============  =======================
+``adu_rf_128x64``    ``u_read_gate``   read clock       read enable
+``adu_rf_128x64``    ``u_write_gate``  write clock      write enable
+``adu_sram_256x64``  ``u_gate``        clock            read or write
+===================  ================  ===============  =======================
+
+The macros' Liberty charges 1.345 pJ on every edge of a macro clock pin, so a
+macro clocked in every cycle draws far more than its stated power. With the
+gates, a queue macro's write clock runs only on arrivals and its read clock
+only on refills. A partition then draws 23.48 mW in the workload, 15.56 mW of
+it in its macros, where it drew 46.8 mW without the gates (run records R06
+and R09, est.).
+
 Both macros have a typical timing view only, so sign-off derates them by 10%,
 and every path through them is an estimate. The kit's behavioural models of
 these macros are not usable, so the project writes its own (``rtl/macro``).
@@ -236,21 +284,21 @@ Die and partition row
 ---------------------
 
 The die is a strip with the fabric to the north and the HBM controller row to
-the south. At 830.63 x 158.22 um it is about 5.25:1 rather than the 6:1 of the
-first plan, because the partition became narrower at *W* = 1 while the band
-north of the partitions grew to 36 um (section 8.2). The regions of the die
+the south. At 830.196 x 144.45 um it is about 5.75:1 rather than the 6:1 of
+the first plan, because the partition became narrower at *W* = 1. The band
+north of the partitions is 22.4 um high (section 8.2). The regions of the die
 are given in the table below, in um from its south-west corner, as built in
-run record R03. The core is inset by 0.54 um on every side.
+run record R10. The core is inset by 0.54 um on every side.
 
 ============================  ==============================  ================
 Region                        x (um)                          y (um)
 ============================  ==============================  ================
-Die                           0 to 830.63                     0 to 158.22
-Partition *c* (0 to 7)        5.57 + 103.68 *c* on the site   4.54 to 121.45
-                              grid, 93.69 wide
+Die                           0 to 830.196                    0 to 144.45
+Partition *c* (0 to 7)        5.568 + 103.632 *c*, 93.636     4.54 to 121.45
+                              wide
 Channel between partitions    10 wide (limit 12)              4.54 to 121.45
-``cmd_*`` buffer strip        0.54 to 830.09                  0.54 to 4.54
-Top band                      0.54 to 830.09                  121.45 to 157.68
+``cmd_*`` buffer strip        0.54 to 829.656                 0.54 to 4.54
+Top band                      0.54 to 829.656                 121.45 to 143.91
 ============================  ==============================  ================
 
 Channel 0 is at the west end. Each partition's links leave its south edge,
@@ -261,12 +309,15 @@ one buffer a port in the strip between them.
 The top's logic is placed by its connections alone. Placement fences for the
 port, AHB-Lite and centre logic were tried and dropped, because repair buffers
 stay outside a fence and stretch across the die. On the same inputs WNS was
--309 ps without fences and -1,554 ps with them (run record R02). Placed this
-way, the registers of the ports, walkers, crossbar, completion counter and
-barrier gather in the middle of the band, and the AHB-Lite slave and the
+-309 ps without fences and -1,554 ps with them (run record R02). Register
+groups along the data flow were also tried in the 22.4 um band and dropped,
+because every set raised the most crowded vertical cut through the band from
+956 nets to between 1,236 and 2,535 nets (run record R10). Placed by
+connection, the registers of the ports, walkers, crossbar, completion counter
+and barrier gather in the middle of the band, and the AHB-Lite slave and the
 ``fab_clk`` domain stay at the west end. Each channel's stations lie between
 the crossbar and its partition, not above the partition.
-The centre of the die is at x = 415.3 um, and the centres of partitions 0 and
+The centre of the die is at x = 415.1 um, and the centres of partitions 0 and
 7 lie about 363 um from it.
 
 Pins
@@ -343,16 +394,27 @@ The routing and power layers are given in the table below.
 Level      Signal routing     Crossing            Power
 =========  =================  ==================  ==========================
 adu_chan   M1 to M5           none                M1 and M2 rails, M5 straps
+                                                  0.312 um wide
 adu_top    M1 to M7           M6 and M7 only,     M1 and M2 rails and M5
-                              over partitions     straps in its own rows, M8
-                                                  and M9 straps, via stacks
-                                                  through M6 and M7
+                              over partitions     straps in its own rows, M6
+                                                  and M7 straps, M6 straps
+                                                  2.7 um apart over the
+                                                  partitions, M8 and M9
+                                                  straps
 =========  =================  ==================  ==========================
 
-The top joins each partition's M5 straps from M8 and M9 through via stacks in
-M6 and M7. There is one supply net of each kind (``VDD``, ``VSS``) and no
+The top joins each partition's M5 straps from M8 and M9 through its M7 and M6
+straps. Over the partitions its M6 straps are 2.7 um apart, twice as dense as
+elsewhere, and each crossing with a partition's M5 strap has a V5 array, so a
+partition's supply pins are never far from a feed (run record R10). These
+straps take about a quarter of the 1,827 M6 tracks over a partition and leave
+the rest to the top's long horizontal buses. The partition's M5 straps are
+0.312 um wide, because the top's drop map showed the partition's current
+crossing its former 0.12 um straps (run record R09).
+
+There is one supply net of each kind (``VDD``, ``VSS``) and no
 power switch. Power is fed from a micro-bump array of 40 um pitch over the
-die, with VDD and VSS bumps alternating. Over the die of run record R03 the
+die, with VDD and VSS bumps alternating. Over the die of run record R10 the
 array has 84 bumps, 21 columns by 4 rows. Each bump is given to sign-off as 3
 points on its M9 strap under its pad, taken as 16 um across, and not as one
 point, because M9 is thin enough that a single point reads about twice the
@@ -383,10 +445,14 @@ and late arrival, as the port budgets are.
 Inside a partition the tree starts at the clock pin at the centre of the north
 edge and is built of LVT buffers, which keep short the insertion delay that
 the top has to match. The queue and table macros hang on the register tree
-rather than a tree of their own. Their nine clock pins are taken off the clock
-before the tree is built, and each is joined to the nearest ungated leaf
-afterwards, so that the macros are clocked within the flops' spread and hold
-repair at their pins stays small.
+rather than a tree of their own. Each macro clock pin is driven by its own
+clock gate (section 4). The nine gates are taken off the clock before the tree
+is built. Afterwards each is fed from the nearest ungated leaf buffer, sized to
+``ICGx2_ASAP7_75t_L`` and placed beside its macro clock pin (run record R09),
+so that the macros are clocked within the flops' spread and hold repair at
+their pins stays small. A gate delays its macro clock pin, so the enable must
+reach the gate that much earlier, and the read data reaches the window flops
+that much later.
 
 The measured trees are given in the table below (run record R03). The
 insertion delay is the mean arrival at the registers of the tree, and the
@@ -498,9 +564,15 @@ Core, 6,678 / (0.63 - 0.007)                                   10,720
 The width is (10,720 / 1.25)^0.5 = 92.61 um, which is 1,715 sites of
 0.054 um. The height is 1.25 x 92.61 = 115.76 um, rounded up to 429 rows of
 0.27 um, or 115.83 um. The core of 92.61 x 115.83 um (10,727 um2) is inset by
-0.54 um on each side, so the partition is 93.69 x 116.91 um. It placed at
+0.54 um on each side, so that partition was 93.69 x 116.91 um. It placed at
 60.8% and routed at 62.8% utilization with 29,453 cells (run record R03),
 against 63%.
+
+The same steps on the netlist of run record R09 give a core one site
+narrower, 1,714 sites or 92.556 um, so the core is 92.556 x 115.83 um
+(10,720.8 um2) and the partition is 93.636 x 116.91 um (10,947 um2), within
+the goal of at most 11,000 um2. It routed at 62.8% utilization with 29,310
+placed cells, taps and fill aside (run record R09).
 
 The first estimate of the plan, 117 x 146 um, rested on about 18,400 scan
 flops and 15,000 other cells at *W* = 4. At the chosen *W* = 1 the partition
@@ -509,16 +581,18 @@ has 8,411 flops (run record R01), and its area is about a third smaller.
 Die
 ---
 
-The width is 8 x 93.69 um of partitions, 7 x 10 um of channels and 5 um at
-each end, 829.52 um, rounded up to whole sites, 829.55 um. The height is the
-4 um ``cmd_*`` strip, 116.91 um of partition and a 36 um band, 156.91 um,
-rounded up to 582 rows, 157.14 um. With 0.54 um on each side the die is
-830.63 x 158.22 um, about 5.25:1.
+The width is 8 x 93.636 um of partitions, 7 x 10 um of channels and 5 um at
+each end, 829.088 um, rounded up to whole sites, 829.116 um. The height is
+the 4 um ``cmd_*`` strip, 116.91 um of partition and a 22.4 um band,
+143.31 um, rounded up to 531 rows, 143.37 um. With 0.54 um on each side the
+die is 830.196 x 144.45 um (119,922 um2), about 5.75:1, within the goal of
+at most 120,000 um2 (run record R10). The core is 118,870 um2.
 
-The band's height is set by the wires that run along it and not by area.
-About 1,200 nets cross each vertical cut through the middle of the band, and
-the height was chosen by global routing of the placed top, as given in the
-table below (run record R03).
+The band's height is set by the die-area goal. At the width that the
+partition row sets, 120,000 um2 allows a die at most 144.46 um tall, which
+leaves the 22.4 um band. Because the band's wires run along it, the 36 um
+band of the earlier layouts had been chosen by global routing of the placed
+top, as given in the table below (run record R03).
 
 =============================================  ==========================
 Band                                           Global routing overflow
@@ -529,9 +603,18 @@ Band                                           Global routing overflow
 36 um, with M6 and M7 at their full capacity   3 tracks, on M4
 =============================================  ==========================
 
-The 3 tracks left over lie on three gcell edges of M4 in the band, and
-detailed routing finished with no violation. The top's own cells and taps,
-about 5,800 um2, fill about 36% of the band along its central 450 um.
+In that layout the 3 tracks left over lay on three gcell edges of M4 in the
+band, detailed routing finished with no violation, and the top's own cells
+and taps, about 5,800 um2, filled about 36% of the band along its central
+450 um.
+
+In the 22.4 um band the most crowded vertical cut carries 956 nets at global
+placement, against 1,119 in the 36 um band of run record R08. Global routing
+keeps back 10% of M2 to M5 and ends with 19 gcell edges over by one track
+each (4 on M2, 15 on M4), all with free tracks beside them, and detailed
+routing ends with no violation (run record R10). The top's flow gives setup
++18.0 ps and hold +6.2 ps with 42,321 placed cells, taps and fill aside
+(run record R10).
 
 Latency
 -------
@@ -616,12 +699,30 @@ top, one point a bump                  2.7% x 1.9 / 1.6 x 3,200 / 2,500         
 Each of these drops is an estimate. The partition has about half its share in
 hand. The top needs the points under each pad, and even with them the
 estimate is at its share of 2.0%. The estimate takes 1.9 W/mm2 over the
-whole die, although the band, channels and strip (33% of the die) draw far
+whole die, although the band, channels and strip (27% of the die) draw far
 less, so the top's figure is expected to come out lower. Should the top's
 drop exceed 2.0%, its M8 and M9 straps are widened before any other change.
 The measured drop exceeded it (run record R07, 7.84% and 8.58% with each
 partition at 46.8 mW), and the straps are now 2.0 um wide on a 6.0 um pitch,
-which gave 4.64% and 4.50% (run record R08); the drop is still open.
+which gave 4.64% and 4.50% (run record R08).
+
+Two further changes followed. The macro clock gates of section 4 bring a
+partition down to 23.48 mW in the workload (run record R09). The top's M6
+straps over the partitions, 2.7 um apart, feed each partition's M5 straps,
+now 0.312 um wide, through V5 arrays (section 5.4). The drops measured with
+both changes are given in the table below. Both rest on the macros' stated
+power, so they are estimates.
+
+=========  ==========================  ==========================  ========
+Level      VDD                         VSS                         Limit
+=========  ==========================  ==========================  ========
+adu_chan   0.196% (1.37 mV), R09       0.249% (1.74 mV), R09       0.5%
+adu_top    1.025% (7.17 mV), R11       1.077% (7.54 mV), R11       2.0%
+=========  ==========================  ==========================  ========
+
+The top's worst points lie over partition 3 (``u_chan3``), near x = 363 um,
+y = 63 um. Each level is within its share, and the two VSS drops together,
+0.249% + 1.077% = 1.33%, are within the 2.5% of a rail.
 
 Scan chains
 -----------
