@@ -40,7 +40,7 @@ SIM_W2_RUNS   := +test=ordering +test=passlimit +test=credits +test=allchannel \
                  +test=random@+seed=1 +test=random@+seed=2
 sim_w2_window := s/(localparam int WINDOW_DEPTH +=) *[0-9]+;/\1 2;/
 
-.PHONY: sim sim-w2 sim-xcheck sim-xcheck-fail-case sim-workload-fail-case sim-w2-fail-case sim-collision-fail-case \
+.PHONY: sim sim-w2 sim-bench-faults sim-bench-faults-fail-case sim-xcheck sim-xcheck-fail-case sim-workload-fail-case sim-w2-fail-case sim-collision-fail-case \
         $(addprefix sim-,$(SIM_NAMES)) FORCE
 
 # ----------------------------------------------------------------------
@@ -138,6 +138,42 @@ sim-w2-fail-case: $(SIM_W2_DIR)/adu_pkg.sv tests/cases/bench/pass_limit_raised.s
 	    +test=passlimit +period_ns=$(SIM_PERIOD_NS) > $$log 2>&1 || status=$$? ; \
 	  grep -m 1 -E '^ERROR edge' $$log || true ; tail -n 1 $$log ; \
 	  [ $$status -eq 0 ] && grep -q 'oldest entry passed [0-9]* times, limit 4' $$log
+
+# Each line of tests/cases/bench_faults.txt gives a run with a fault put
+# into the bench's own models (+fault=...) and the text that one of its
+# errors must hold. The run must end in the bench's own report, BENCH FAIL
+# with no BENCH PASS, and hold that text. Its exit code is 1 when an
+# assertion of the reference model fired and 0 when only the bench's
+# checks did; any other code (a crash, a missing simulator) fails.
+BENCH_FAULTS ?= tests/cases/bench_faults.txt
+
+sim-bench-faults: $(SIM_DIR)/bench.f $(BENCH_FAULTS) $(SIM_SOURCES)
+	@mkdir -p $(SIM_DIR)/bench_faults
+	@n=0 ; bad=0 ; \
+	  while IFS= read -r line ; do \
+	    case "$$line" in ''|'#'*) continue ;; esac ; \
+	    args=$$(printf '%s\n' "$$line" | sed -E 's/^((\+[^ ]+ +)*\+[^ ]+) {2,}.*$$/\1/') ; \
+	    text=$$(printf '%s\n' "$$line" | sed -E 's/^(\+[^ ]+ +)*\+[^ ]+ {2,}//') ; \
+	    [ "$$args" != "$$line" ] && [ -n "$$text" ] || { echo "unparsed line: $$line" ; exit 1 ; } ; \
+	    n=$$((n + 1)) ; log=$(SIM_DIR)/bench_faults/fault$$n.log ; status=0 ; \
+	    $(SIM_RUN) -f $< $(SIM_BENCH_TOP) --seed 1 $$args \
+	      +period_ns=$(SIM_PERIOD_NS) > $$log 2>&1 || status=$$? ; \
+	    if [ $$status -le 1 ] && grep -qF -- "$$text" $$log && grep -q '^BENCH FAIL' $$log && \
+	       ! grep -q '^BENCH PASS' $$log ; then \
+	      echo "failed as expected (exit $$status): $$args ($$text)" ; \
+	    else echo "not rejected as expected: $$args (see $$log)" ; bad=$$((bad + 1)) ; fi ; \
+	  done < $(BENCH_FAULTS) ; \
+	  [ $$n -gt 0 ] || { echo "no fault runs in $(BENCH_FAULTS)" ; exit 1 ; } ; \
+	  echo "bench faults: $$n runs, $$bad not rejected" ; [ $$bad -eq 0 ]
+
+# The runner itself must fail on a fault that the bench does not have.
+sim-bench-faults-fail-case: tests/cases/bench_faults_none.txt
+	@status=0 ; $(MAKE) --no-print-directory sim-bench-faults BENCH_FAULTS=$< \
+	  > $(SIM_DIR)/bench_faults_none.log 2>&1 || status=$$? ; \
+	  grep -E 'not rejected|bench faults:' $(SIM_DIR)/bench_faults_none.log || true ; \
+	  if [ $$status -ne 0 ] && grep -q '1 runs, 1 not rejected' $(SIM_DIR)/bench_faults_none.log ; then \
+	    echo "bench-fault runner failed on a missing fault, as expected" ; \
+	  else echo "bench-fault runner did not fail on a missing fault (exit $$status)" ; exit 1 ; fi
 
 # ----------------------------------------------------------------------
 # X check after reset
