@@ -26,6 +26,64 @@ proc build_partition_grid {macro_masters strap_width strap_pitch} {
   add_pdn_connect -grid macros -layers {M4 M5}
 
   pdngen
+  trim_even_m4_via_pads
+}
+
+# Where a strap covers only the end of a macro's 96 nm M4 supply pin,
+# pdngen joins them with a via whose M4 pad takes the pin's whole height.
+# The macros' layouts are empty, so that pad stands alone in the GDS, and
+# the deck forbids an M4 height that is an even multiple of the layer's
+# minimum width (rule M4.W.3: 48, 96, ... nm). Each such via is replaced
+# by a copy whose M4 pad is the largest odd multiple that fits in the old
+# one, centred as before; cuts and M5 are unchanged. Run record R12.
+proc trim_even_m4_via_pads {} {
+  set block [ord::get_db_block]
+  set m4 [[$block getTech] findLayer M4]
+  set min_w [$m4 getWidth]
+  set swaps {}
+  foreach via [$block getVias] {
+    set boxes [$via getBoxes]
+    set trim 0
+    foreach b $boxes {
+      if {[$b getTechLayer] ne "NULL" && [[$b getTechLayer] getName] eq "M4"} {
+        set h [expr {[$b yMax] - [$b yMin]}]
+        if {$h % (2 * $min_w) == 0} { set trim 1 }
+      }
+    }
+    if {!$trim} { continue }
+    set new [odb::dbVia_create $block "[$via getName]_m4odd"]
+    foreach b $boxes {
+      set l [$b getTechLayer]
+      set y0 [$b yMin]
+      set y1 [$b yMax]
+      if {[$l getName] eq "M4"} {
+        set h [expr {$y1 - $y0}]
+        set n [expr {$h / $min_w - 1}]
+        set yc [expr {($y0 + $y1) / 2}]
+        set y0 [expr {$yc - $n * $min_w / 2}]
+        set y1 [expr {$yc + $n * $min_w / 2}]
+      }
+      odb::dbBox_create $new $l [$b xMin] $y0 [$b xMax] $y1
+    }
+    dict set swaps $via $new
+  }
+  set count 0
+  foreach net [$block getNets] {
+    if {![$net isSpecial]} { continue }
+    foreach swire [$net getSWires] {
+      foreach sbox [$swire getWires] {
+        if {![$sbox isVia]} { continue }
+        set via [$sbox getBlockVia]
+        if {$via eq "NULL" || ![dict exists $swaps $via]} { continue }
+        lassign [$sbox getViaXY] x y
+        set shape [$sbox getWireShapeType]
+        odb::dbSBox_destroy $sbox
+        odb::dbSBox_create $swire [dict get $swaps $via] $x $y $shape
+        incr count
+      }
+    }
+  }
+  puts "grid: [dict size $swaps] via kinds with an even M4 pad height, $count vias replaced"
 }
 
 # Top grid: rails and M5 straps for the top's own rows, M6 and M7 across
