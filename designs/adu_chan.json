@@ -59,6 +59,7 @@
       "+test=registers",
       "+test=credits",
       "+test=ordering",
+      "+test=passlimit",
       "+test=allchannel",
       "+test=reset_ctl",
       "+test=reset_fab",
