@@ -59,6 +59,8 @@ check-selftest: cells
 	  bash scripts/expect_fail.sh 1 openroad -exit -no_splash scripts/check_floorplan.tcl
 	bash scripts/expect_fail.sh 1 $(PYTHON) scripts/check_flow_results.py adu_chan \
 	  --dir tests/cases/flow_results
+	bash scripts/expect_fail.sh 1 $(PYTHON) scripts/check_flow_results.py adu_chan \
+	  --dir tests/cases/flow_results_overflow
 	SOURCES_DEF=tests/cases/layout/grid_without_vss.def SOURCES_OUT=$(BUILD)/selftest/sources.toml \
 	  bash scripts/expect_fail.sh 1 openroad -exit -no_splash scripts/bump_sources.tcl
 	bash scripts/expect_fail.sh 1 $(PYTHON) scripts/merge_gds.py \

@@ -3,8 +3,9 @@
 # check_flow_results.py   Flow slack and router result gate
 # ----------------------------------------------------------------------
 """Fails on negative setup or hold slack, router violations or global
-route overflow in a level's final flow reports, unless signoff/pending
-lists the miss under the project's own key (one without a colon)."""
+route overflow (gcells over capacity after the last global route) in
+a level's flow reports, unless signoff/pending lists the miss under the
+project's own key (one without a colon)."""
 
 import argparse
 import re
@@ -47,11 +48,13 @@ def main():
     try:
         timing = read_figures(folder / "final.timing")
         route = read_figures(folder / "routed.route")
+        global_route = read_figures(folder / "global_route.route")
     except (OSError, ValueError) as error:
         print(f"cannot read the flow's results: {error}")
         return 2
 
-    needed = {"wns_ps": timing, "hold_wns_ps": timing, "router_violations": route}
+    needed = {"wns_ps": timing, "hold_wns_ps": timing, "router_violations": route,
+              "overflow_gcells": global_route}
     for name, figures in needed.items():
         if name not in figures:
             print(f"{args.level}: no {name} in the flow's reports")
@@ -62,6 +65,7 @@ def main():
         ("setup", timing["wns_ps"], timing["wns_ps"] >= 0.0),
         ("hold", timing["hold_wns_ps"], timing["hold_wns_ps"] >= 0.0),
         ("router_drc", route["router_violations"], route["router_violations"] == 0),
+        ("gr_overflow", global_route["overflow_gcells"], global_route["overflow_gcells"] == 0),
     ]
     misses = 0
     for name, value, met in checks:

@@ -24,6 +24,7 @@ foreach {master layer width share} $pin_edge_reserve {
   }
 }
 set_routing_layers -signal $signal_layers -clock $clock_layers
+file delete $results_dir/global_route.congestion
 global_route -verbose -congestion_report_file $results_dir/global_route.congestion
 
 # Electrical limits, then setup and hold, each followed by legal places
@@ -41,6 +42,13 @@ global_route -start_incremental
 buffer_bare_inputs $port_buffer $clock_ports
 detailed_placement
 global_route -end_incremental -verbose -congestion_report_file $results_dir/global_route.congestion
+
+# Gcells over capacity after the last route, for the flow-results check.
+# The router writes the report only when some gcell is over, so an earlier
+# build's report is removed at the start of the stage.
+set stream [open $results_dir/global_route.route w]
+puts $stream [format "%-20s %d" overflow_gcells [count_route_markers $results_dir/global_route.congestion]]
+close $stream
 
 check_placement -verbose
 global_connect
