@@ -30,6 +30,8 @@ R08    adu_top   --          grid trial    +45.8     0         +9.3        20 tr
 R09    adu_chan  4c5b58f     signed off    +37.1     0         +5.2        0          0      4,865        29,310
 R10    adu_top   4c5b58f     routed        +18.0     0         +6.2        19 tracks  0      --           42,321
 R11    adu_top   30cd32e     sign-off      +16.4     0         +4.6        19 tracks  52     --           42,321
+R12    adu_chan  0934154     signed off    +37.1     0         +5.2        0          0      4,865        29,310
+R12    adu_top   b6d0dd5     signed off    +16.4     0         +4.6        19 tracks  0      --           42,321
 =====  ========  ==========  ============  ========  ========  ==========  =========  =====  ===========  ========
 
 The records are:
@@ -46,7 +48,9 @@ The records are:
   (``r09_macro_clock_gates.rst``);
 * R10, the top's band, outline and supply path into the partitions
   (``r10_top_band.rst``);
-* R11, third whole sign-off run of the top (``r11_top_signoff.rst``).
+* R11, third whole sign-off run of the top (``r11_top_signoff.rst``);
+* R12, the partition grid's M4 via pads, SIGNOFF PASS at both levels, and
+  further global-route trials (``r12_m4_via_pads.rst``).
 
 The layout pictures in ``img/`` are drawn from each run's DEF by
 ``scripts/layout_image.tcl`` and reduced to 32 colours.
