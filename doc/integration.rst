@@ -18,15 +18,13 @@ row to the south, and its sixteen command links abut the controller row. The
 block runs ``ctl_clk`` at 1.15 GHz and ``fab_clk`` at 800 MHz on ASAP7, and
 uses only the approved cell list (section 10).
 
-The block is not signed off. The partition, with its macro clocks gated
-(section 4.3), passes its whole sign-off run (run R09). The top has a new
-outline and a new supply path into the partitions (run R10). Its whole
-sign-off run on that layout (run R11) meets the timing, IR drop and die area
-limits, and fails only DRC, on 52 markers of one M4 width rule. The worst
-sign-off slacks are +37.1 ps setup at SS and +5.2 ps hold at FF in the
-partition (run R09), and +16.4 ps and +4.6 ps in the top (run R11). The top's
-clock tree and parasitics figures below are still those of run R07, made on
-the earlier, taller layout with ungated partitions.
+Both levels are signed off: the partition, with its macro clocks gated
+(section 4.3), and the top each give SIGNOFF PASS in their whole sign-off
+runs (run R12). The worst sign-off slacks are +37.1 ps setup at SS and
++5.2 ps hold at FF in the partition, and +16.4 ps and +4.6 ps in the top
+(run R12). The top's clock tree and parasitics figures below are still
+those of run R07, made on the earlier, taller layout with ungated
+partitions.
 
 The block holds 276,801 placed cells without taps and fill, against an
 estimate of about 294,000. Each partition has 29,310 against its estimate of
@@ -607,12 +605,13 @@ The following limits hold for the delivered block.
   cycles through the banks still issues one command a cycle on each link
   (1,000 commands per 1,000 cycles on every measured link in the workload
   run, runs R09 and R11).
-* The top's DRC is open: 52 markers of rule M4.W.3 over ``u_chan6`` in
-  run R11 (pending row ``adu_top:drc``). The static IR drop (1.02% and
-  1.08%) and the die area (119,922 um2) pass in the same run.
-* Global routing of the top ends with 19 gcell edges over by one track
-  (4 on M2, 15 on M4), each with free tracks beside it. Detailed routing
-  ends with no violations (run R10).
+* The static IR drop (1.02% and 1.08%) and the die area (119,922 um2) of
+  the top pass in run R12.
+* Global routing of the top ends with 18 gcells one track over (4 on M2, 15
+  on M4), each with free tracks beside it. Detailed routing ends with no
+  violations (runs R10 and R12).
+* The sign-off DRC check reads a sample of each die's 10 um windows (36 of
+  the partition's 120 and 252 of the top's 1,260 in run R12).
 * The queue and table macros have no layout and only a typical timing view.
   They are empty cells in the GDS, which the chip's merge must fill or treat
   as black boxes, and sign-off derates them by 10% at every corner.

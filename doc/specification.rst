@@ -22,11 +22,12 @@ describes how the block is built and derives its sizes and margins.
 
 The main figures are given in the table below. A measured figure names the
 run record that measured it. The partition's figures come from its whole
-sign-off run, which gave SIGNOFF PASS on commit 4c5b58f (run record R09). The
-top's outline and cell counts come from the flow on the same commit (run
-record R10), and its slack, power and IR drop from its whole sign-off run of
-that layout (run record R11). That run did not pass, because its DRC check
-found 52 markers of rule M4.W.3, and every other check of that run passed.
+sign-off run on commit 4c5b58f (run record R09). The top's outline and cell
+counts come from the flow on the same commit (run record R10), and its
+slack, power and IR drop from its whole sign-off run of that layout (run
+record R11), which failed only its DRC check. Once the partition grid's M4
+via pads were trimmed (commit 0934154), both levels gave SIGNOFF PASS with
+the same figures (run record R12).
 A figure marked *est.* rests on an estimate of cell counts or power, or on a
 macro that has only a typical timing view. It will be replaced by the figure
 of the first run that measures it.
@@ -65,11 +66,13 @@ Slack                    setup +37.1 ps at SS and hold +5.2 ps at FF in the
                          partition's sign-off (run record R09). Setup
                          +16.4 ps at SS and hold +4.6 ps at FF in the top's
                          sign-off (run record R11), +18.0 ps and +6.2 ps in
-                         its flow (run record R10). +1.3 ps and +7.5 ps in
-                         flat timing of the whole block (run record R03).
-``ctl_clk`` skew         75.7 ps at SS across the hierarchy, limit 120 ps
-                         (run record R03). 11.1 ps at SS at the partition's
-                         port registers (run record R09).
+                         its flow (run record R10). +13.8 ps at SS and
+                         +6.2 ps at FF in flat timing of the whole block
+                         (run record R12).
+``ctl_clk`` skew         52.5 ps at SS and 33.5 ps at FF across the
+                         hierarchy, limit 120 ps (run record R12). 11.1 ps
+                         at SS at the partition's port registers (run record
+                         R09).
 Power, workload          23.48 mW a partition, 15.56 mW of it in the macros
                          (run record R09, est.). 205.4 mW for the whole
                          block, 187.9 mW of it in the eight partitions (run
@@ -610,9 +613,12 @@ and taps, about 5,800 um2, filled about 36% of the band along its central
 
 In the 22.4 um band the most crowded vertical cut carries 956 nets at global
 placement, against 1,119 in the 36 um band of run record R08. Global routing
-keeps back 10% of M2 to M5 and ends with 19 gcell edges over by one track
-each (4 on M2, 15 on M4), all with free tracks beside them, and detailed
-routing ends with no violation (run record R10). The top's flow gives setup
+keeps back 10% of M2 to M5 and ends with 18 gcells over by one track
+each (19 tracks: 4 on M2, 15 on M4), all with free tracks beside them, and
+detailed routing ends with no violation (run records R10 and R12). The
+overflow follows the columns of the top's M5 straps, whose via stacks put
+an M4 pad on every rail; twelve trials moved it between 1 and 20 tracks
+without removing it (run records R10 and R12). The top's flow gives setup
 +18.0 ps and hold +6.2 ps with 42,321 placed cells, taps and fill aside
 (run record R10).
 

@@ -11,11 +11,13 @@ table, on ASAP7 at 1.15 GHz under a yield-approved cell list.
 
 ![Routed top level](runs/img/adu_top_routed.png)
 
-The block is **not signed off**. The partition `adu_chan` gives SIGNOFF PASS
-(run R09). The top `adu_top` passes 28 checks of its whole sign-off run,
-the static IR drop and the die-area goal among them, and fails only the DRC
-check on 52 markers of one M4 width rule (run R11), which stands in
-`signoff/pending` with its figure.
+Both levels give **SIGNOFF PASS** in their whole sign-off runs (run R12):
+the partition `adu_chan` with 28 checks passed and the top `adu_top` with 29.
+The 52 DRC markers of the top's earlier run R11 came from M4 via pads of
+the partition's power grid, which the grid script now trims (run record
+R12). One target of the flow itself stays open: global routing of the top
+ends with 18 gcells one track over (below), listed in `signoff/pending`
+under the project's own key, which the sign-off command does not judge.
 
 The RTL is frozen at commit `6c59440`. Every later change to `rtl/` names its
 reason in its commit message and in the run record that follows it. The one
@@ -26,23 +28,23 @@ change so far gates each macro clock in the memory wrappers (commit
 ## Targets and measured figures
 
 The figures below come from the runs recorded in [runs/](runs/README.rst):
-the whole sign-off runs R09 (partition) and R11 (top), both on the layouts
-built from commit `4c5b58f` (the top's run on `30cd32e`, which differs only
-in the pending list), the flow's own figures (R10) and the project's own
-scripts on the same build. Slack is at the slow corner with 5% OCV and
+the whole sign-off runs R12 of the partition (commit `0934154`) and of the
+top (commit `b6d0dd5`), both on the layouts built from commit `0934154`,
+the flow's own figures (R10, R12) and the project's own scripts on the same
+build (`make own-checks`, commit `b6d0dd5`). Slack is at the slow corner with 5% OCV and
 uncertainty, hold at the fast corner, both from extracted parasitics.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| ctl_clk setup at SS, partition / top | 869.5 ps, slack >= 0 | +37.1 ps / +16.4 ps | R09, R11 |
-| Hold, partition / top | slack >= 0 | +5.2 ps / +4.6 ps | R09, R11 |
-| Flat timing across the hierarchy | slack >= 0 | +13.8 ps setup at SS, +6.2 ps hold at FF | `make flat-timing`, commit `4c5b58f` |
-| ctl_clk skew across the hierarchy | at most 120 ps | 52.5 ps slow, 33.5 ps fast | `make flat-timing`, commit `4c5b58f` |
-| Clock-pin slew at TT, partition / top | at most 60 ps | 33.6 ps / 30.3 ps | R09, R11 |
-| Power on the workload, partition / whole block | estimate | 23.48 mW / 205.4 mW | R09, R11 |
-| Static IR drop, partition | 0.5% | 0.249% (VSS), 0.196% (VDD) | R09 |
-| Static IR drop, top | 2.0% | 1.02% VDD, 1.08% VSS (7.17 / 7.54 mV at u_chan3) | R11 |
-| Die area, partition / top | at most 11,000 / 120,000 um2 | 10,947 / 119,922 um2 | R09, R11 |
+| ctl_clk setup at SS, partition / top | 869.5 ps, slack >= 0 | +37.1 ps / +16.4 ps | R12 |
+| Hold, partition / top | slack >= 0 | +5.2 ps / +4.6 ps | R12 |
+| Flat timing across the hierarchy | slack >= 0 | +13.8 ps setup at SS, +6.2 ps hold at FF | `make flat-timing`, commit `b6d0dd5` |
+| ctl_clk skew across the hierarchy | at most 120 ps | 52.5 ps slow, 33.5 ps fast | `make flat-timing`, commit `b6d0dd5` |
+| Clock-pin slew at TT, partition / top | at most 60 ps | 33.6 ps / 30.3 ps | R12 |
+| Power on the workload, partition / whole block | estimate | 23.48 mW / 205.4 mW | R12 |
+| Static IR drop, partition | 0.5% | 0.249% (VSS), 0.196% (VDD) | R09, R12 |
+| Static IR drop, top | 2.0% | 1.02% VDD, 1.08% VSS (7.17 / 7.54 mV at u_chan3) | R12 |
+| Die area, partition / top | at most 11,000 / 120,000 um2 | 10,947 / 119,922 um2 | R12 |
 | Throughput, workload run with a macro backlog | >= 990 commands per 1,000 cycles | 1000 | bench `+test=workload` |
 | Latency, normal / compute / all-channel | at most 14 edges | 10 / 12 / 14 | bench `+test=latency` |
 | Cells outside the approved list | 0 in every netlist and database | 0 (synthesized, placed, routed) | `make cell-report-routed` |
@@ -50,9 +52,10 @@ uncertainty, hold at the fast corner, both from extracted parasitics.
 | Partition utilization | 63% | 62.8% routed | R09 |
 | Channels between partitions | at most 12 um | 10 um | `make check-floorplan-routed` |
 | Scan chains | at most 400 flops | 176 a partition chain, 362 at the top; all 405 shift | `make scan-shift` |
-| Router violations, DRC, LVS | none | 0 at both levels; DRC 0 partition, **52 M4.W.3 markers top (open)**; LVS pass at both | R09, R11 |
-| Coverage, lines / branches | 90% | 99.5% / 99.4% partition, 98.6% / 98.5% top | R09, R11 |
-| Mutants caught, all / control | 85% / 70% | 86.7% / 85% partition, 100% / 75% top | R09, R11 |
+| Router violations, DRC, LVS | none | 0 router violations, DRC and LVS pass at both levels | R12 |
+| Global-route overflow | none | 0 partition, **18 gcells one track over at the top (open)** | R12 |
+| Coverage, lines / branches | 90% | 99.5% / 99.4% partition, 98.6% / 98.5% top | R12 |
+| Mutants caught, all / control | 85% / 70% | 96.7% / 90% partition, 100% / 75% top | R12 |
 | Placed cells, whole block | about 294,000 | 8 x 29,310 + 42,321 = 276,801 | R09, R10 |
 | Placed cells, partition / top | about 33,000 / 30,000 | 29,310 / 42,321 | R09, R10 |
 
@@ -71,18 +74,21 @@ and the macro watch, the top testbench on the RTL built at W = 2
 by mode, synthesis, scan, the floorplan, clock tree, routing and GDS of both
 levels, the hand-off views of both levels (`make views`), equivalence of the
 routed netlists, flat timing, the scan shift simulation, the four-state reset
-check, the partition's sign-off, and every check of the top's sign-off but DRC. A clean-clone run of `.ci/run` on commit `4c5b58f` ended `ci: 29 passed, 0 failed`.
+check, and the whole sign-off of both levels (SIGNOFF PASS, run R12). The
+sign-off's DRC check reads a sample of each die's 10 um windows (36 of the
+partition's 120, 252 of the top's 1,260); two other draws of the
+partition's windows passed too, and no other draw of the top's was run.
+A clean-clone run of `.ci/run` with an empty HOME on commit `5f48d4c`
+ended `ci: 31 passed, 0 failed` in about 20 minutes.
 
 Open:
 
-* The top's DRC: 52 markers of rule M4.W.3 (an M4 vertical wire whose
-  width is an even multiple of the minimum) at about x = 616.6 um over
-  `u_chan6`, found by the whole run R11 on 252 of 1,260 windows. The cause
-  was not yet traced, and `signoff/pending` lists it.
-* Global routing of the top still ends with 19 gcell edges one track over
-  (M2 and M4, under the top's M5 strap columns), where zero is asked for
-  before detailed routing; detailed routing ends with no violation (run
-  record R10).
+* Global routing of the top ends with 18 gcells one track over (19 tracks:
+  4 on M2, 15 on M4, in the columns of the top's M5 straps), where zero is
+  asked for before detailed routing; detailed routing ends with no
+  violation. Twelve trials moved it between 1 and 20 tracks without a fix
+  (run records R10 and R12); `signoff/pending` lists it under the project's
+  own key `flow_adu_top_gr_overflow`, which `make check-flow` reads.
 * The band is not built along the data flow. Register groups for the
   ports' and channels' registers raised the most crowded cut from 956 to
   between 1,236 and 2,535 nets, so the top places its band logic by its
@@ -112,7 +118,7 @@ and routed databases; equivalence of the routed netlists with the RTL; the
 scan shift through every chain; flat timing across the hierarchy; each of
 the project's own checks against its bad input; and the sign-off command's
 early check on both placed databases. It ends with a line
-`ci: N passed, N failed`, in about 30 minutes.
+`ci: N passed, N failed`, in about 20 to 35 minutes.
 
 Other targets: `make cells`, `make synth`, `make place`, `make route`,
 `make abstracts`, `make views`, `make sim-w2`, `make power-sources`,
