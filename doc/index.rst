@@ -24,4 +24,6 @@ File                    Title                           Contents
 ``integration.rst``     Selayar-ADU integration notes   views, clocks and resets, controller
                                                         links, scan, power and port budgets for
                                                         chip integration
+``release.rst``         Selayar-ADU release 1.0         the release's commit, content, sign-off
+                                                        verdicts, figures and open items
 ======================  ==============================  ========================================

@@ -20,7 +20,9 @@ uses only the approved cell list (section 10).
 
 Both levels are signed off: the partition, with its macro clocks gated
 (section 4.3), and the top each give SIGNOFF PASS in their whole sign-off
-runs (run R12). The worst sign-off slacks are +37.1 ps setup at SS and
+runs (run R12), and again in the release 1.0 sign-off from a clean
+checkout of commit cede27e, with ``--release`` (run R13). The delivered
+views are those of run R13. The worst sign-off slacks are +37.1 ps setup at SS and
 +5.2 ps hold at FF in the partition, and +16.4 ps and +4.6 ps in the top
 (run R12). The top's clock tree and parasitics figures below are still
 those of run R07, made on the earlier, taller layout with ungated

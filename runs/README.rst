@@ -32,6 +32,8 @@ R10    adu_top   4c5b58f     routed        +18.0     0         +6.2        19 tr
 R11    adu_top   30cd32e     sign-off      +16.4     0         +4.6        19 tracks  52     --           42,321
 R12    adu_chan  0934154     signed off    +37.1     0         +5.2        0          0      4,865        29,310
 R12    adu_top   b6d0dd5     signed off    +16.4     0         +4.6        19 tracks  0      --           42,321
+R13    adu_chan  cede27e     release       +37.1     0         +5.2        0          0      4,865        29,310
+R13    adu_top   cede27e     release       +16.4     0         +4.6        19 tracks  0      --           42,321
 =====  ========  ==========  ============  ========  ========  ==========  =========  =====  ===========  ========
 
 The records are:
@@ -50,7 +52,9 @@ The records are:
   (``r10_top_band.rst``);
 * R11, third whole sign-off run of the top (``r11_top_signoff.rst``);
 * R12, the partition grid's M4 via pads, SIGNOFF PASS at both levels, and
-  further global-route trials (``r12_m4_via_pads.rst``).
+  further global-route trials (``r12_m4_via_pads.rst``);
+* R13, release 1.0: ``make signoff`` and ``--release`` at both levels from
+  a clean checkout (``r13_release.rst``).
 
 The layout pictures in ``img/`` are drawn from each run's DEF by
 ``scripts/layout_image.tcl`` and reduced to 32 colours.

@@ -11,8 +11,10 @@ table, on ASAP7 at 1.15 GHz under a yield-approved cell list.
 
 ![Routed top level](runs/img/adu_top_routed.png)
 
-Both levels give **SIGNOFF PASS** in their whole sign-off runs (run R12):
-the partition `adu_chan` with 28 checks passed and the top `adu_top` with 29.
+Both levels give **SIGNOFF PASS**. Release 1.0 is commit `cede27e`: from a
+clean checkout of it, `make signoff` and `signoff run --release` gave
+SIGNOFF PASS at both levels, the partition `adu_chan` with 28 checks passed
+and the top `adu_top` with 29 (run R13, [doc/release.rst](doc/release.rst)).
 The 52 DRC markers of the top's earlier run R11 came from M4 via pads of
 the partition's power grid, which the grid script now trims (run record
 R12). One target of the flow itself stays open: global routing of the top
@@ -31,8 +33,9 @@ The figures below come from the runs recorded in [runs/](runs/README.rst):
 the whole sign-off runs R12 of the partition (commit `0934154`) and of the
 top (commit `b6d0dd5`), both on the layouts built from commit `0934154`,
 the flow's own figures (R10, R12) and the project's own scripts on the same
-build (`make own-checks`, commit `b6d0dd5`). Slack is at the slow corner with 5% OCV and
-uncertainty, hold at the fast corner, both from extracted parasitics.
+build (`make own-checks`, commit `b6d0dd5`). The release run R13 (commit
+`cede27e`, clean checkout) gave every sign-off and own-check figure of this
+table again, apart from the partition's control mutants noted below. Slack is at the slow corner with 5% OCV and uncertainty, hold at the fast corner, both from extracted parasitics.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -52,10 +55,10 @@ uncertainty, hold at the fast corner, both from extracted parasitics.
 | Partition utilization | 63% | 62.8% routed | R09 |
 | Channels between partitions | at most 12 um | 10 um | `make check-floorplan-routed` |
 | Scan chains | at most 400 flops | 176 a partition chain, 362 at the top; all 405 shift | `make scan-shift` |
-| Router violations, DRC, LVS | none | 0 router violations, DRC and LVS pass at both levels | R12 |
+| Router violations, DRC, LVS | none | 0 router violations, DRC and LVS pass at both levels | R12, R13 |
 | Global-route overflow | none | 0 partition, **18 gcells one track over at the top (open)** | R12 |
 | Coverage, lines / branches | 90% | 99.5% / 99.4% partition, 98.6% / 98.5% top | R12 |
-| Mutants caught, all / control | 85% / 70% | 96.7% / 90% partition, 100% / 75% top | R12 |
+| Mutants caught, all / control | 85% / 70% | 96.7% / 90% partition, 100% / 75% top | R12, R13 (the partition's release run drew other control mutants and caught 95%) |
 | Placed cells, whole block | about 294,000 | 8 x 29,310 + 42,321 = 276,801 | R09, R10 |
 | Placed cells, partition / top | about 33,000 / 30,000 | 29,310 / 42,321 | R09, R10 |
 
@@ -103,7 +106,6 @@ Open:
   partitions' func-mode models.
 * The pass counter of the bank queue is 3 bits wide, so a pass limit of 8
   or more would be cut short; the specified limit is 4.
-* Release 1.0 has not been made.
 
 ## Building and testing
 
@@ -113,7 +115,7 @@ the sign-off command's lock, design, bench, coverage and mutant checks at
 both levels; the bench in four states and the reset check; synthesis,
 placement, clock trees, routing and GDS of both levels at full size; the
 hand-off views; the cell reports on every netlist and database; the flow's
-slack, hold and router results; the floorplan and scan check on the placed
+slack, hold, router and global-route overflow results; the floorplan and scan check on the placed
 and routed databases; equivalence of the routed netlists with the RTL; the
 scan shift through every chain; flat timing across the hierarchy; each of
 the project's own checks against its bad input; and the sign-off command's
