@@ -617,8 +617,9 @@ keeps back 10% of M2 to M5 and ends with 18 gcells over by one track
 each (19 tracks: 4 on M2, 15 on M4), all with free tracks beside them, and
 detailed routing ends with no violation (run records R10 and R12). The
 overflow follows the columns of the top's M5 straps, whose via stacks put
-an M4 pad on every rail; twelve trials moved it between 1 and 20 tracks
-without removing it (run records R10 and R12). The top's flow gives setup
+an M4 pad on every rail; twelve trials moved it between 0 and 20 tracks,
+and the one that reached 0 left detailed routing with 121,401 violations
+(run records R10 and R12). The top's flow gives setup
 +18.0 ps and hold +6.2 ps with 42,321 placed cells, taps and fill aside
 (run record R10).
 

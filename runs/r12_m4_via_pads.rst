@@ -90,8 +90,8 @@ DRC                      52 markers       pass
 
 The partition's DRC check was also run alone with two other draws of its
 windows (``--seed 2`` and ``--seed 3``, 36 of 120 windows each), and passed
-both. A third draw was stopped unfinished. The top's DRC was not run with
-another draw.
+both. A third draw was stopped unfinished. The top's DRC check alone with
+``--seed 2`` (another draw of 252 of the 1,260 windows) passed as well.
 
 The project's own checks on the same build (``make own-checks``) passed:
 flat timing +13.8 ps setup at SS and +6.2 ps hold at FF, ``ctl_clk`` skew

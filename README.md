@@ -80,7 +80,7 @@ routed netlists, flat timing, the scan shift simulation, the four-state reset
 check, and the whole sign-off of both levels (SIGNOFF PASS, run R12). The
 sign-off's DRC check reads a sample of each die's 10 um windows (36 of the
 partition's 120, 252 of the top's 1,260); two other draws of the
-partition's windows passed too, and no other draw of the top's was run.
+partition's windows and one other draw of the top's passed too.
 A clean-clone run of `.ci/run` with an empty HOME on commit `5f48d4c`
 ended `ci: 31 passed, 0 failed` in about 20 minutes.
 
@@ -89,7 +89,8 @@ Open:
 * Global routing of the top ends with 18 gcells one track over (19 tracks:
   4 on M2, 15 on M4, in the columns of the top's M5 straps), where zero is
   asked for before detailed routing; detailed routing ends with no
-  violation. Twelve trials moved it between 1 and 20 tracks without a fix
+  violation. Twelve trials moved it between 0 and 20 tracks without a fix;
+  the one that reached 0 left detailed routing with 121,401 violations
   (run records R10 and R12); `signoff/pending` lists it under the project's
   own key `flow_adu_top_gr_overflow`, which `make check-flow` reads.
 * The band is not built along the data flow. Register groups for the
