@@ -139,6 +139,20 @@ own-checks: cell-report-synth cell-report-routed check-flow check-floorplan-rout
 	  SCAN_NETLIST_adu_top=$(BUILD)/layout/adu_top/final.v
 
 # ----------------------------------------------------------------------
+# Pictures for the run records
+# ----------------------------------------------------------------------
+
+# The layout pictures in runs/img are the build's pictures, reduced in
+# size and to 32 colours so that they can be committed.
+.PHONY: run-images
+run-images: layout-images
+	set -e; for level in adu_chan adu_top; do \
+	  case $$level in adu_chan) size=x840 ;; *) size=1408x ;; esac; \
+	  convert $(BUILD)/layout/$$level/placed.png -resize $$size -colors 32 runs/img/$${level}_placed.png; \
+	  convert $(BUILD)/layout/$$level/final.png -resize $$size -colors 32 runs/img/$${level}_routed.png; \
+	done
+
+# ----------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------
 
