@@ -148,8 +148,8 @@ own-checks: cell-report-synth cell-report-routed check-flow check-floorplan-rout
 run-images: layout-images
 	set -e; for level in adu_chan adu_top; do \
 	  case $$level in adu_chan) size=x840 ;; *) size=1408x ;; esac; \
-	  convert $(BUILD)/layout/$$level/placed.png -resize $$size -colors 32 runs/img/$${level}_placed.png; \
-	  convert $(BUILD)/layout/$$level/final.png -resize $$size -colors 32 runs/img/$${level}_routed.png; \
+	  convert $(BUILD)/layout/$$level/placed.png -resize $$size -colors 32 -strip runs/img/$${level}_placed.png; \
+	  convert $(BUILD)/layout/$$level/final.png -resize $$size -colors 32 -strip runs/img/$${level}_routed.png; \
 	done
 
 # ----------------------------------------------------------------------
