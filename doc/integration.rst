@@ -24,9 +24,9 @@ runs (run R12), and again in the release 1.0 sign-off from a clean
 checkout of commit cede27e, with ``--release`` (run R13). The delivered
 views are those of run R13. The worst sign-off slacks are +37.1 ps setup at SS and
 +5.2 ps hold at FF in the partition, and +16.4 ps and +4.6 ps in the top
-(run R12). The top's clock tree and parasitics figures below are still
-those of run R07, made on the earlier, taller layout with ungated
-partitions.
+(run R12). The top's clock tree and parasitics figures below are of the
+same layout, from a sign-off run of its ``clocks`` and ``parasitics``
+checks (run R14).
 
 The block holds 276,801 placed cells without taps and fill, against an
 estimate of about 294,000. Each partition has 29,310 against its estimate of
@@ -194,9 +194,9 @@ Insertion delay and skew
 
 The insertion delay of each tree, the mean arrival at its registers from the
 level's clock pin, is given in the table below at each corner, from the
-sign-off runs R09 (partition) and R07 (top). The top's figures count its own
-registers only, and are of the R07 layout, before the band was cut. The skew
-is the spread of the registers' arrivals at SS. The partition's
+sign-off runs R09 (partition) and R14 (top, on the layout of R12 and R13).
+The top's figures count its own registers only. The skew is the spread of
+the registers' arrivals at SS. The partition's
 tree starts at its own clock pin, so a partition register sees the top's
 delay to that pin plus the partition's own.
 
@@ -204,19 +204,22 @@ delay to that pin plus the partition's own.
 Tree                            SS        TT        FF        Skew, SS    Run
 ==============================  ========  ========  ========  ==========  =====
 ``adu_chan``, ``ctl_clk``       204.9 ps  152.7 ps  122.9 ps  23.2 ps     R09
-``adu_top``, ``ctl_clk``        457.4 ps  341.4 ps  275.4 ps  17.4 ps     R07
-``adu_top``, ``fab_clk``        139.2 ps  105.2 ps  85.6 ps   --          R07
+``adu_top``, ``ctl_clk``        465.8 ps  345.9 ps  277.7 ps  17.7 ps     R14
+``adu_top``, ``fab_clk``        104.4 ps  78.1 ps   63.5 ps   --          R14
 ==============================  ========  ========  ========  ==========  =====
 
 The top's tree balances the partitions' registers against its own. Flat
-timing of both routed levels (commit ``c9ce4f8``, the layouts of runs R06
-and R07) gives a ``ctl_clk`` skew across the whole block of 50.0 ps at SS and
-40.1 ps at FF, against the limit of 120 ps. Flat timing was not run at TT,
-nor on the layouts of runs R09 and R10. Inside the partition the skew at its
-port registers is 11.1 ps at SS (run R09).
+timing of both routed levels (``make flat-timing`` on commit ``b6d0dd5``,
+the layouts of runs R12 and R13) gives a ``ctl_clk`` skew across the whole
+block of 52.5 ps at SS and 33.5 ps at FF, against the limit of 120 ps.
+Flat timing was not run at TT. Inside the partition the skew at its port
+registers is 11.1 ps at SS (run R09).
 
-The port budgets of section 5 count from the mean arrival at the block's
-port registers, not from the clock pin. A chip register that talks to the
+The port budgets of section 5 count from the mean arrival at the top's own
+registers (sign-off's timing sees the partitions through their models),
+not from the clock pin. Flat timing of the whole block counts them from the
+mean over all its registers, the partitions' included, which lay 40 ps
+earlier at FF in trial e17 of run R14. A chip register that talks to the
 block sees the whole budget when it is clocked in phase with those
 registers, which is about the insertion delay of the table after the edge at
 the block's clock pin. The Liberty views carry the insertion delay as their
@@ -504,9 +507,11 @@ Parasitics and constraints
 The kit has one set of extraction rules, so one extraction serves every
 corner. Each level's SPEF files of the three corners are the same file under
 three names, as in sign-off, which extracts again from the DEF with the same
-rules. On the top of run R07 the delivered extraction holds 116.0 pF of
-total net capacitance, and sign-off's 107.9 pF, so the delivered file is the
-more pessimistic by 7.5%.
+rules. On the top of runs R12 and R13 the delivered extraction holds
+148.7 pF of total net capacitance (the sum of its nets' totals), and
+sign-off's extraction 138.5 pF of wire capacitance (run R14), so the
+delivered file is the more pessimistic by 7.3%. The two totals were not
+compared net by net.
 
 The SDC files are the mode files that the block was closed with. Each reads
 its level's flow constraints beside it, and those read ``adu_common.sdc``,
@@ -611,7 +616,8 @@ The following limits hold for the delivered block.
   the top pass in run R12.
 * Global routing of the top ends with 18 gcells one track over (4 on M2, 15
   on M4), each with free tracks beside it. Detailed routing ends with no
-  violations (runs R10 and R12).
+  violations (runs R10 and R12). A grid with fewer rail via stacks left 6
+  gcells and was not kept (run R14).
 * The sign-off DRC check reads a sample of each die's 10 um windows (36 of
   the partition's 120 and 252 of the top's 1,260 in run R12).
 * The queue and table macros have no layout and only a typical timing view.

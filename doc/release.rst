@@ -13,7 +13,11 @@ Release 1.0 is the design at commit cede27e. Its sign-off was run once from
 a clean checkout of that commit, with an empty ``build/``: ``make signoff``
 (every layout step, the whole sign-off of both levels and the project's own
 checks), then ``signoff run --release`` at each level (run record R13).
-The commits after cede27e change only ``doc/``, ``runs/`` and ``README.md``.
+The commits after cede27e change ``doc/``, ``runs/`` and ``README.md``,
+and add the Makefile target ``run-images`` for the run records' pictures;
+a grid change in between (commit bc0f6ae) was reverted (commit 39b1ac6),
+so ``rtl/``, ``constraints/``, ``flow/``, ``scripts/``, ``tools/`` and
+``signoff/`` are as at cede27e.
 
 Verdicts
 ========
@@ -88,9 +92,14 @@ Open items
   cause is the M4 pads of the via stacks under the top's M5 straps, which
   take tracks in every strap column; twelve trials moved the figure
   between 0 and 20 tracks, and the one that reached 0 left detailed
-  routing with 121,401 violations (run records R10 and R12). Detailed
-  routing ends with no violation, and DRC passes. ``signoff/pending`` lists
-  it under the project's own key ``flow_adu_top_gr_overflow``.
+  routing with 121,401 violations (run records R10 and R12). Two later
+  trials kept a rail's via stack at one strap column in two or three and
+  left 3 and 6 gcells; the second passed the top's whole sign-off but for
+  its recorded figures, and missed the project's flat hold check at FF by
+  2.5 ps on three ``req_data`` inputs, so it is not in this release (run
+  record R14). Detailed routing ends with no violation, and DRC passes.
+  ``signoff/pending`` lists it under the project's own key
+  ``flow_adu_top_gr_overflow``.
 * The band is placed by connection, not along the data flow as the plan
   asks: register groups raised the most crowded cut from 956 nets to
   between 1,236 and 2,535 (run record R10).
@@ -109,5 +118,6 @@ Open items
 * The plan's workload shape (four links backlogged at once) is out of
   reach, since a port holds at most 16 outstanding requests; the workload
   fills one link from all four ports (run record R09).
-* The clock-tree and parasitics tables of the integration notes are those
-  of run R07, on the earlier layout.
+* The top's clock-tree and parasitics figures in the integration notes come
+  from a run of sign-off's ``clocks`` and ``parasitics`` checks alone on
+  this release's layout (run record R14), not from the release run.

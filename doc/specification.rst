@@ -619,7 +619,10 @@ detailed routing ends with no violation (run records R10 and R12). The
 overflow follows the columns of the top's M5 straps, whose via stacks put
 an M4 pad on every rail; twelve trials moved it between 0 and 20 tracks,
 and the one that reached 0 left detailed routing with 121,401 violations
-(run records R10 and R12). The top's flow gives setup
+(run records R10 and R12). Keeping a rail's stack at one strap column in
+three left 6 gcells over and passed the top's sign-off, but missed the
+flat hold check at FF by 2.5 ps, and was not kept (run record R14). The
+top's flow gives setup
 +18.0 ps and hold +6.2 ps with 42,321 placed cells, taps and fill aside
 (run record R10).
 

@@ -34,6 +34,7 @@ R12    adu_chan  0934154     signed off    +37.1     0         +5.2        0    
 R12    adu_top   b6d0dd5     signed off    +16.4     0         +4.6        19 tracks  0      --           42,321
 R13    adu_chan  cede27e     release       +37.1     0         +5.2        0          0      4,865        29,310
 R13    adu_top   cede27e     release       +16.4     0         +4.6        19 tracks  0      --           42,321
+R14    adu_top   bc0f6ae     trial e17     +44.5     0         +4.6        6 tracks   0      --           42,611
 =====  ========  ==========  ============  ========  ========  ==========  =========  =====  ===========  ========
 
 The records are:
@@ -55,6 +56,9 @@ The records are:
   further global-route trials (``r12_m4_via_pads.rst``);
 * R13, release 1.0: ``make signoff`` and ``--release`` at both levels from
   a clean checkout (``r13_release.rst``).
+* R14, fewer rail via stacks in the top's grid against its global-route
+  overflow, signed off from a clean checkout and not kept, because flat
+  timing missed hold at FF (``r14_rail_stacks.rst``).
 
 The layout pictures in ``img/`` are drawn from each run's DEF by
 ``scripts/layout_image.tcl`` and reduced to 32 colours.

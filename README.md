@@ -91,8 +91,13 @@ Open:
   asked for before detailed routing; detailed routing ends with no
   violation. Twelve trials moved it between 0 and 20 tracks without a fix;
   the one that reached 0 left detailed routing with 121,401 violations
-  (run records R10 and R12); `signoff/pending` lists it under the project's
-  own key `flow_adu_top_gr_overflow`, which `make check-flow` reads.
+  (run records R10 and R12). Two more trials kept the rail via stacks at
+  one strap column in two or three and left 3 and 6 gcells; the second
+  passed the top's whole sign-off but for its recorded figures, and missed
+  the project's flat hold check at FF by 2.5 ps on three `req_data`
+  inputs, so it was reverted (run record R14). `signoff/pending` lists
+  the target under the project's own key `flow_adu_top_gr_overflow`, which
+  `make check-flow` reads.
 * The band is not built along the data flow. Register groups for the
   ports' and channels' registers raised the most crowded cut from 956 to
   between 1,236 and 2,535 nets, so the top places its band logic by its
@@ -125,15 +130,17 @@ early check on both placed databases. It ends with a line
 
 Other targets: `make cells`, `make synth`, `make place`, `make route`,
 `make abstracts`, `make views`, `make sim-w2`, `make power-sources`,
-`make check-floorplan`, `make model` (protocol models, outside CI), and
+`make check-floorplan`, `make model` (protocol models, outside CI),
+`make run-images` (the run records' pictures, from the build), and
 `make signoff`.
 
 The project needs these installed tools: the `signoff` command, which is
 the project's sign-off, and only its SIGNOFF PASS counts; the synthesis,
 layout, simulation and equivalence tools named in [tools/](tools/README.rst),
 which holds everything that is specific to them; OpenROAD and KLayout for
-pictures and the GDS merge; Verilator; and rumur for `make model`. The ASAP7
-kit is used as installed under `$FLOW_HOME/platforms/asap7`, and no kit file
+pictures and the GDS merge; ImageMagick's `convert` for
+`make run-images`; Verilator; and rumur for `make model`. The ASAP7 kit is
+used as installed under `$FLOW_HOME/platforms/asap7`, and no kit file
 is copied into the repository. `build/` holds every result and is never
 committed.
 
