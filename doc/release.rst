@@ -104,8 +104,8 @@ Open items
   asks: register groups raised the most crowded cut from 956 nets to
   between 1,236 and 2,535 (run record R10).
 * The sign-off DRC check reads a sample of windows: 36 of the partition's
-  120 and 252 of the top's 1,260. Two other draws at the partition and one
-  at the top passed as well (run record R12).
+  120 and 252 of the top's 1,260. Two other draws at the partition and two
+  at the top passed as well (run records R12 and R14).
 * Power and IR drop are estimates: they rest on the macros' own Liberty and
   the specification's macro power, on one extraction rule set for every
   corner, and on the typical-only macro views. The top's shift mode times

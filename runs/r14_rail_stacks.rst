@@ -157,6 +157,12 @@ The clock-pin slew at TT is 30.3 ps, and sign-off's wire capacitance
 138.5 pF at every corner, against 148.7 pF summed over the nets of the
 delivered ``final.spef``.
 
+On the same layout, the top's DRC check alone with a third draw of its
+windows (``--only drc --seed 3``, 252 of 1,260 windows) passed, after the
+draws of the whole runs and of ``--seed 2`` (run record R12). A clean-clone
+run of ``.ci/run`` with an empty HOME on commit ee49abc, which holds this
+record, ended ``ci: 31 passed, 0 failed`` in 21 minutes.
+
 Not run
 =======
 

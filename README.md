@@ -80,9 +80,10 @@ routed netlists, flat timing, the scan shift simulation, the four-state reset
 check, and the whole sign-off of both levels (SIGNOFF PASS, run R12). The
 sign-off's DRC check reads a sample of each die's 10 um windows (36 of the
 partition's 120, 252 of the top's 1,260); two other draws of the
-partition's windows and one other draw of the top's passed too.
-A clean-clone run of `.ci/run` with an empty HOME on commit `5f48d4c`
-ended `ci: 31 passed, 0 failed` in about 20 minutes.
+partition's windows and two other draws of the top's passed too (run
+records R12 and R14).
+A clean-clone run of `.ci/run` with an empty HOME on commit `ee49abc`
+ended `ci: 31 passed, 0 failed` in 21 minutes.
 
 Open:
 
