@@ -20,6 +20,9 @@ SDC_SHARED       ?= constraints/adu_common.sdc
 # A Tcl file of setting changes for trial runs, sourced after setup.tcl
 LAYOUT_SETTINGS_adu_chan ?=
 LAYOUT_SETTINGS_adu_top  ?=
+# A Tcl file of ECO target changes for trial runs, sourced after eco.tcl
+ECO_SETTINGS_adu_chan    ?=
+ECO_SETTINGS_adu_top     ?=
 
 FLOW_LIB := flow/lib/design.tcl flow/lib/macros.tcl flow/lib/pins.tcl \
             flow/lib/grid.tcl flow/lib/scan.tcl flow/lib/clock.tcl
@@ -55,7 +58,7 @@ endef
 
 define stage_run
 $(LAYOUT_DIR)/$(1)/$(2).odb: $(LAYOUT_DIR)/$(1)/$(2).inputs
-	$$(call layout_session,$(1),$(2),$(3))
+	$$(call layout_session,$(1),$(2),$(3),$(4))
 endef
 
 # ----------------------------------------------------------------------
@@ -97,7 +100,12 @@ $(call stage_inputs,$(1),routed,$(LAYOUT_DIR)/$(1)/global_route.odb $(SDC_$(1)) 
   flow/$(1)/clock.tcl flow/$(1)/route.tcl)
 $(call stage_run,$(1),routed,detailed_route)
 
-$(call stage_inputs,$(1),final,$(LAYOUT_DIR)/$(1)/routed.odb $(SDC_$(1)) $(SDC_SHARED) $(APPROVED_CELLS) \
+$(call stage_inputs,$(1),eco,$(LAYOUT_DIR)/$(1)/routed.odb $(SDC_$(1)) $(SDC_SHARED) $(APPROVED_CELLS) \
+  $(FLOW_LIB) $(LAYOUT_HOOKS) flow/stages/eco.tcl flow/$(1)/setup.tcl $(LAYOUT_SETTINGS_$(1)) \
+  flow/$(1)/clock.tcl flow/$(1)/route.tcl flow/$(1)/eco.tcl $(ECO_SETTINGS_$(1)))
+$(call stage_run,$(1),eco,eco,ECO_SETTINGS=$(ECO_SETTINGS_$(1)))
+
+$(call stage_inputs,$(1),final,$(LAYOUT_DIR)/$(1)/eco.odb $(SDC_$(1)) $(SDC_SHARED) $(APPROVED_CELLS) \
   $(FLOW_LIB) $(LAYOUT_HOOKS) flow/stages/final.tcl flow/$(1)/setup.tcl $(LAYOUT_SETTINGS_$(1)) \
   flow/$(1)/clock.tcl flow/$(1)/route.tcl)
 $(call stage_run,$(1),final,final)
