@@ -2,9 +2,10 @@
 # ----------------------------------------------------------------------
 # check_flow_results.py   Flow slack and router result gate
 # ----------------------------------------------------------------------
-"""Fails on negative setup or hold slack, router violations or global
-route overflow (gcells over capacity after the last global route) in
-a level's flow reports, unless signoff/pending lists the miss under the
+"""Fails on negative setup or hold slack, router violations (those left
+by the ECO stage, the last to route) or global route overflow (gcells
+over capacity after the last global route) in a level's flow reports,
+unless signoff/pending lists the miss under the
 project's own key (one without a colon)."""
 
 import argparse
@@ -47,7 +48,7 @@ def main():
     pending = read_pending(Path(args.pending))
     try:
         timing = read_figures(folder / "final.timing")
-        route = read_figures(folder / "routed.route")
+        route = read_figures(folder / "eco.route")
         global_route = read_figures(folder / "global_route.route")
     except (OSError, ValueError) as error:
         print(f"cannot read the flow's results: {error}")

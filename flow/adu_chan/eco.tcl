@@ -1,5 +1,15 @@
 # ----------------------------------------------------------------------
-# eco.tcl   Channel partition ECO changes on the routed database
+# eco.tcl   Channel partition timing ECO settings
 # ----------------------------------------------------------------------
 
-# No ECO is open for this level.
+# Slack that the ECO stage holds every endpoint to, in ps, setup at the
+# slow corner and hold at the fast one, on the extracted wires
+set eco_setup_target     0.0
+set eco_hold_target      0.0
+
+# Hold is mended with delay cells in front of the endpoint. One such cell
+# adds about this much delay at the slow corner, which the endpoint's setup
+# slack must leave room for.
+set eco_hold_cell        HB1xp67_ASAP7_75t_R
+set eco_hold_cell_delay  30.0
+set eco_hold_cells_max   4

@@ -8,7 +8,7 @@ source $flow_dir/$level/setup.tcl
 source $flow_dir/$level/clock.tcl
 source $flow_dir/$level/route.tcl
 
-open_stage routed
+open_stage eco
 set ::clock_tree_built 1
 read_constraints $sdc_file
 run_tool_settings final
