@@ -96,7 +96,11 @@ proc build_top_grid {partition_master partition_m6_offset} {
   add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54  -offset 0 -followpins
   add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54  -offset 0 -followpins
   add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4  -offset 0.3
-  add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4  -offset 0.513
+  # Outside the partitions the M6 straps feed only the top's own cells,
+  # about 17.5 mW, so they stand at the M7 pitch. In the band the last
+  # gcells over capacity had M2, M4 and M6 all full, and straps at 5.4 um
+  # took an eighth of its M6 tracks (run record R15).
+  add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 0.513
   add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.256 -pitch 10.8 -offset 1.0
   # M8 and M9 carry all eight partitions' current from the bumps, so their
   # straps take the layers' 2.0 um maximum width at the 1.0 um spacing of
@@ -124,4 +128,88 @@ proc build_top_grid {partition_master partition_m6_offset} {
   add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch {0.078 0.078}
 
   pdngen
+  # One rail stack in three strap columns (run records R14 and R15)
+  thin_rail_stacks 5.4 0.3 3
+}
+
+# Each via stack from a rail to an M5 strap of the top puts an M4 pad on
+# the rail, and a strap column crossed every rail with one, which took the
+# M4 tracks that the band's horizontal wires need there (global-route
+# overflow on single gcells of those columns, run records R10 and R12).
+# Each rail keeps its stack at every $every-th strap column, shifted by
+# one column from rail to rail of the same net, so that each column keeps
+# one stack in $every and each rail is fed every $every strap pitches. A
+# rail segment that crosses too few columns to keep one keeps all its
+# stacks. The M3 and M4 patches of a removed stack go with it.
+proc thin_rail_stacks {strap_pitch strap_offset every} {
+  set block [ord::get_db_block]
+  set dbu [$block getDefUnits]
+  set x0 [[$block getCoreArea] xMin]
+  set pitch [expr {round($strap_pitch * $dbu)}]
+  set offset [expr {round($strap_offset * $dbu)}]
+  set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+  set removed 0
+  set kept 0
+  foreach name {VDD VSS} {
+    set net [$block findNet $name]
+    # Rail segments on M2, and the stacks that stand on each
+    set rails {}
+    set stacks {}
+    set pads {}
+    foreach swire [$net getSWires] {
+      foreach sbox [$swire getWires] {
+        if {[$sbox isVia]} {
+          set via [$sbox getBlockVia]
+          if {$via eq "NULL" || ![regexp {^VIA(23|34|45)_} [$via getName]]} { continue }
+          lassign [$sbox getViaXY] x y
+          dict lappend stacks "$x $y" $sbox
+        } elseif {[[$sbox getTechLayer] getName] eq "M2"} {
+          lappend rails [list [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]]
+        } elseif {[[$sbox getTechLayer] getName] in {M3 M4}} {
+          lappend pads $sbox
+        }
+      }
+    }
+    set on_rail {}
+    dict for {xy sboxes} $stacks {
+      lassign $xy x y
+      set found ""
+      foreach r $rails {
+        lassign $r rx0 ry0 rx1 ry1
+        if {$x >= $rx0 && $x <= $rx1 && $y >= $ry0 && $y <= $ry1} { set found $r; break }
+      }
+      if {$found eq ""} { error "thin_rail_stacks: stack at $x $y on no M2 rail of $name" }
+      dict lappend on_rail $found $xy
+    }
+    # The M3 and M4 patches that pdngen adds to a stack for minimum area
+    foreach sbox $pads {
+      set xc [expr {([$sbox xMin] + [$sbox xMax]) / 2}]
+      set yc [expr {([$sbox yMin] + [$sbox yMax]) / 2}]
+      if {[dict exists $stacks "$xc $yc"]} {
+        dict lappend stacks "$xc $yc" $sbox
+      } else {
+        error "thin_rail_stacks: [[$sbox getTechLayer] getName] shape of $name at $xc $yc belongs to no stack"
+      }
+    }
+    dict for {rail points} $on_rail {
+      set drop {}
+      foreach xy $points {
+        lassign $xy x y
+        set column [expr {($x - $x0 - $offset + $pitch / 4) / $pitch}]
+        set row [expr {$y / (2 * $row_height)}]
+        if {($column + $row) % $every} { lappend drop $xy }
+      }
+      # A rail segment that would lose every stack keeps them all
+      if {[llength $drop] == [llength $points]} { set drop {} }
+      foreach xy $drop {
+        foreach sbox [dict get $stacks $xy] { odb::dbSBox_destroy $sbox }
+      }
+      incr removed [llength $drop]
+      incr kept [expr {[llength $points] - [llength $drop]}]
+    }
+  }
+  puts "grid: $kept rail via stacks kept, $removed removed"
+  if {$kept == 0 || $removed == 0} {
+    error "thin_rail_stacks found no stacks to thin"
+  }
 }
