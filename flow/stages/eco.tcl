@@ -117,8 +117,12 @@ set open 0
 dict for {kind pins} $targets { incr open [dict size $pins] }
 if {$open == 0} {
   puts "eco: nothing to mend, the routed database is passed on unchanged"
-  file copy -force $results_dir/routed.odb $results_dir/eco.odb
-  file copy -force $results_dir/routed.def $results_dir/eco.def
+  # A copy keeps the routed database's time, which make would take as
+  # older than this stage's inputs.
+  foreach kind {odb def} {
+    file copy -force $results_dir/routed.$kind $results_dir/eco.$kind
+    file mtime $results_dir/eco.$kind [clock seconds]
+  }
   set stream [open $results_dir/eco.changes w]
   puts $stream [format "%-20s %d" eco_cells_added 0]
   puts $stream [format "%-20s %d" eco_cells_resized 0]
