@@ -134,7 +134,8 @@ signoff: route gds abstracts
 	test ! -e $(BUILD)/signoff.failed
 
 .PHONY: own-checks
-own-checks: cell-report-synth cell-report-routed check-flow check-floorplan-routed flat-timing sim-xcheck
+own-checks: cell-report-synth cell-report-routed check-flow check-floorplan-routed flat-timing \
+    flat-timing-shift sim-xcheck
 	$(MAKE) scan-shift SCAN_NETLIST_adu_chan=$(BUILD)/layout/adu_chan/final.v \
 	  SCAN_NETLIST_adu_top=$(BUILD)/layout/adu_top/final.v
 

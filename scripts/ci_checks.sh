@@ -68,7 +68,9 @@ step scan-shift make scan-shift SCAN_NETLIST_adu_chan=build/layout/adu_chan/fina
   SCAN_NETLIST_adu_top=build/layout/adu_top/final.v
 step scan-selftest make scan-selftest
 step flat-timing make flat-timing
+step flat-timing-shift make flat-timing-shift
 step flat-selftest make flat-selftest
+step flat-shift-selftest make flat-shift-selftest
 
 # Constraints and taps on the placed databases
 for level in adu_chan adu_top; do

@@ -4,7 +4,8 @@
 
 FLAT_DIR        := $(BUILD)/flat
 FLAT_CORNERS    := slow fast
-FLAT_SDC        ?= constraints/adu_top_func.sdc
+FLAT_SDC_func   ?= constraints/adu_top_func.sdc
+FLAT_SDC_shift  ?= constraints/adu_top_shift.sdc
 FLAT_CLOCKS     ?= propagated
 FLAT_SKEW_LIMIT ?= 120
 FLAT_THREADS    ?= 4
@@ -21,7 +22,7 @@ endef
 $(eval $(call flat_level,adu_chan))
 $(eval $(call flat_level,adu_top))
 
-.PHONY: flat-timing flat-selftest
+.PHONY: flat-timing flat-timing-shift flat-selftest flat-shift-selftest
 
 # ----------------------------------------------------------------------
 # Parasitics from placement
@@ -41,33 +42,43 @@ $(FLAT_DIR)/adu_top/estimated.spef: $(BUILD)/layout/adu_top/placed.def constrain
 	  $(FLAT_RUN) -threads $(FLAT_THREADS) scripts/flat_parasitics.tcl > $(@D)/estimate.log 2>&1
 
 # ----------------------------------------------------------------------
-# Both corners
+# Both corners of each mode
 # ----------------------------------------------------------------------
 
-# $(1) corner, $(2) SDC, $(3) top SPEF, $(4) report folder
+# $(1) mode, $(2) corner, $(3) SDC, $(4) top SPEF, $(5) report folder
 define flat_session
-env FLAT_CORNER=$(1) FLAT_SDC=$(2) FLAT_CLOCKS=$(FLAT_CLOCKS) FLAT_SKEW_LIMIT=$(FLAT_SKEW_LIMIT) \
+env FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_SDC=$(3) FLAT_CLOCKS=$(FLAT_CLOCKS) FLAT_SKEW_LIMIT=$(FLAT_SKEW_LIMIT) \
   FLAT_CHAN_NETLIST=$(FLAT_NETLIST_adu_chan) FLAT_TOP_NETLIST=$(FLAT_NETLIST_adu_top) \
-  FLAT_CHAN_SPEF=$(FLAT_SPEF_adu_chan) FLAT_TOP_SPEF=$(3) FLAT_REPORT_DIR=$(4) \
-  $(FLAT_RUN) -threads $(FLAT_THREADS) scripts/flat_timing.tcl > $(4)/$(1).log 2>&1
+  FLAT_CHAN_SPEF=$(FLAT_SPEF_adu_chan) FLAT_TOP_SPEF=$(4) FLAT_REPORT_DIR=$(5) \
+  $(FLAT_RUN) -threads $(FLAT_THREADS) scripts/flat_timing.tcl > $(5)/$(1)_$(2).log 2>&1
 endef
 
 FLAT_INPUTS := $(FLAT_NETLIST_adu_chan) $(FLAT_NETLIST_adu_top) $(FLAT_SPEF_adu_chan) $(FLAT_SPEF_adu_top)
 
 # Each corner runs in a session of its own, and both run even when the
 # first fails, so that the summary shows both.
+define flat_corners
+@mkdir -p $(FLAT_DIR)
+@status=0 ; \
+for corner in $(FLAT_CORNERS); do \
+  start=$$(date +%s) ; \
+  code=0 ; \
+  rm -f $(FLAT_DIR)/$(1)_$${corner}_summary.txt ; \
+  $(call flat_session,$(1),$$corner,$(FLAT_SDC_$(1)),$(FLAT_SPEF_adu_top),$(FLAT_DIR)) || code=$$? ; \
+  cat $(FLAT_DIR)/$(1)_$${corner}_summary.txt 2>/dev/null || tail -n 5 $(FLAT_DIR)/$(1)_$$corner.log ; \
+  echo "flat timing $(1) $$corner: exit $$code after $$(( $$(date +%s) - start )) s" ; \
+  [ $$code -eq 0 ] || status=1 ; \
+done ; \
+exit $$status
+endef
+
 flat-timing: $(FLAT_INPUTS)
-	@mkdir -p $(FLAT_DIR)
-	@status=0 ; \
-	for corner in $(FLAT_CORNERS); do \
-	  start=$$(date +%s) ; \
-	  code=0 ; \
-	  $(call flat_session,$$corner,$(FLAT_SDC),$(FLAT_SPEF_adu_top),$(FLAT_DIR)) || code=$$? ; \
-	  cat $(FLAT_DIR)/$${corner}_summary.txt 2>/dev/null || tail -n 5 $(FLAT_DIR)/$$corner.log ; \
-	  echo "flat timing $$corner: exit $$code after $$(( $$(date +%s) - start )) s" ; \
-	  [ $$code -eq 0 ] || status=1 ; \
-	done ; \
-	exit $$status
+	$(call flat_corners,func)
+
+# The top's sign-off times the partitions by their func models in shift
+# mode too, so setup from scan_in into them is timed only here.
+flat-timing-shift: $(FLAT_INPUTS)
+	$(call flat_corners,shift)
 
 # ----------------------------------------------------------------------
 # Bad inputs
@@ -77,8 +88,15 @@ flat-timing: $(FLAT_INPUTS)
 flat-selftest: $(FLAT_INPUTS)
 	@mkdir -p $(FLAT_DIR)/selftest
 	bash scripts/expect_fail.sh 1 \
-	  $(call flat_session,slow,tests/cases/flat/tight_clock.sdc,$(FLAT_SPEF_adu_top),$(FLAT_DIR)/selftest)
-	grep 'setup slack.*FAIL' $(FLAT_DIR)/selftest/slow.log
+	  $(call flat_session,func,slow,tests/cases/flat/tight_clock.sdc,$(FLAT_SPEF_adu_top),$(FLAT_DIR)/selftest)
+	grep 'setup slack.*FAIL' $(FLAT_DIR)/selftest/func_slow.log
 	bash scripts/expect_fail.sh 2 \
-	  $(call flat_session,slow,$(FLAT_SDC),tests/cases/flat/other_design.spef,$(FLAT_DIR)/selftest)
-	grep 'ERROR' $(FLAT_DIR)/selftest/slow.log
+	  $(call flat_session,func,slow,$(FLAT_SDC_func),tests/cases/flat/other_design.spef,$(FLAT_DIR)/selftest)
+	grep 'ERROR' $(FLAT_DIR)/selftest/func_slow.log
+
+# Scan data that arrives late must fail setup into a partition's scan flop
+flat-shift-selftest: $(FLAT_INPUTS)
+	@mkdir -p $(FLAT_DIR)/selftest
+	bash scripts/expect_fail.sh 1 \
+	  $(call flat_session,shift,slow,tests/cases/flat/late_scan_in.sdc,$(FLAT_SPEF_adu_top),$(FLAT_DIR)/selftest)
+	grep -A 1 'port setup slack, top mean.*FAIL' $(FLAT_DIR)/selftest/shift_slow.log | grep 'scan_in.* -> u_chan'
