@@ -35,6 +35,7 @@ R12    adu_top   b6d0dd5     signed off    +16.4     0         +4.6        19 tr
 R13    adu_chan  cede27e     release       +37.1     0         +5.2        0          0      4,865        29,310
 R13    adu_top   cede27e     release       +16.4     0         +4.6        19 tracks  0      --           42,321
 R14    adu_top   bc0f6ae     trial e17     +44.5     0         +4.6        6 tracks   0      --           42,611
+R15    adu_top   2c92076     routed        +33.1     0         +8.3        0          0      --           41,422
 =====  ========  ==========  ============  ========  ========  ==========  =========  =====  ===========  ========
 
 The records are:
@@ -59,6 +60,9 @@ The records are:
 * R14, fewer rail via stacks in the top's grid against its global-route
   overflow, signed off from a clean checkout and not kept, because flat
   timing missed hold at FF (``r14_rail_stacks.rst``).
+* R15, the top's global route without overflow (band M6 straps at the M7
+  pitch with the rail stacks of R14) and the ECO stage
+  (``r15_overflow_eco.rst``).
 
 The layout pictures in ``img/`` are drawn from each run's DEF by
 ``scripts/layout_image.tcl`` and reduced to 32 colours.
