@@ -400,15 +400,16 @@ adu_chan   M1 to M5           none                M1 and M2 rails, M5 straps
                                                   0.312 um wide
 adu_top    M1 to M7           M6 and M7 only,     M1 and M2 rails and M5
                               over partitions     straps in its own rows, M6
-                                                  and M7 straps, M6 straps
-                                                  2.7 um apart over the
+                                                  and M7 straps 10.8 um
+                                                  apart, M6 straps 2.7 um
+                                                  apart over the
                                                   partitions, M8 and M9
                                                   straps
 =========  =================  ==================  ==========================
 
 The top joins each partition's M5 straps from M8 and M9 through its M7 and M6
-straps. Over the partitions its M6 straps are 2.7 um apart, twice as dense as
-elsewhere, and each crossing with a partition's M5 strap has a V5 array, so a
+straps. Over the partitions its M6 straps are 2.7 um apart, four times as
+dense as elsewhere, and each crossing with a partition's M5 strap has a V5 array, so a
 partition's supply pins are never far from a feed (run record R10). These
 straps take about a quarter of the 1,827 M6 tracks over a partition and leave
 the rest to the top's long horizontal buses. The partition's M5 straps are
@@ -613,18 +614,18 @@ and taps, about 5,800 um2, filled about 36% of the band along its central
 
 In the 22.4 um band the most crowded vertical cut carries 956 nets at global
 placement, against 1,119 in the 36 um band of run record R08. Global routing
-keeps back 10% of M2 to M5 and ends with 18 gcells over by one track
-each (19 tracks: 4 on M2, 15 on M4), all with free tracks beside them, and
-detailed routing ends with no violation (run records R10 and R12). The
-overflow follows the columns of the top's M5 straps, whose via stacks put
-an M4 pad on every rail; twelve trials moved it between 0 and 20 tracks,
-and the one that reached 0 left detailed routing with 121,401 violations
-(run records R10 and R12). Keeping a rail's stack at one strap column in
-three left 6 gcells over and passed the top's sign-off, but missed the
-flat hold check at FF by 2.5 ps, and was not kept (run record R14). The
-top's flow gives setup
-+18.0 ps and hold +6.2 ps with 42,321 placed cells, taps and fill aside
-(run record R10).
+keeps back 10% of M2 to M5. With a rail via stack under every M5 strap and
+M6 straps every 5.4 um it ended with 18 gcells over by one track each (4 on
+M2, 15 on M4), in the columns of the top's M5 straps, whose via stacks put
+an M4 pad on every rail (run records R10 and R12). Keeping a rail's stack
+at one strap column in three left 6 gcells over, in the band's south third
+(run record R14). There M2, M4 and M6 were all full, and the core grid's M6
+straps took an eighth of the band's M6 tracks. Outside the partitions those
+straps feed only the top's own cells, about 17.5 mW, so they stand at the
+10.8 um pitch of the M7 straps. Global routing then ends with no overflow
+and detailed routing with no violation, and the top's flow gives setup
++33.1 ps and hold +8.3 ps with 41,422 placed cells, taps and fill aside
+(run record R15).
 
 Latency
 -------
