@@ -41,6 +41,7 @@ SIM_W2_RUNS   := +test=ordering +test=passlimit +test=credits +test=allchannel \
 sim_w2_window := s/(localparam int WINDOW_DEPTH +=) *[0-9]+;/\1 2;/
 
 .PHONY: sim sim-w2 sim-bench-faults sim-bench-faults-fail-case sim-xcheck sim-xcheck-fail-case sim-workload-fail-case sim-w2-fail-case sim-collision-fail-case \
+        sim-refill-fail-case sim-w2-open-row-fail-case \
         $(addprefix sim-,$(SIM_NAMES)) FORCE
 
 # ----------------------------------------------------------------------
@@ -76,8 +77,9 @@ $(SIM_W2_DIR)/bench.f: $(SIM_W2_DIR)/adu_pkg.sv $(SIM_DESIGN) $(SIM_CONFIG) tool
 # ----------------------------------------------------------------------
 
 # A run passes on exit 0 when its last BENCH line is BENCH PASS and no
-# BENCH FAIL was printed. Its result file is written either way, and
-# sim fails afterwards, so that one call reports every run.
+# BENCH FAIL was printed. A failing run prints BENCH FAIL and exits 1.
+# Its result file is written either way, and sim fails afterwards, so
+# that one call reports every run.
 # $(1) is the run, $(2) its folder, $(3) its file list and $(4) a label.
 define sim_bench_run
 $(2)/runs/$(call sim_name,$(1)).result: $(3) $(SIM_SOURCES)
@@ -116,14 +118,24 @@ sim-w2: $(foreach run,$(SIM_W2_RUNS),$(SIM_W2_DIR)/runs/$(call sim_name,$(run)).
 # Bench assertions on inputs that they must reject
 # ----------------------------------------------------------------------
 
+# A case passes when the bench rejects its run: exit 1, from the bench's
+# final fatal check or an assertion, BENCH FAIL and no BENCH PASS, and an
+# error that matches $$pattern. Any other exit code (a crash, a missing
+# simulator) fails the case.
+sim_expect_rejected = \
+  grep -m 1 -E "$$pattern" $$log || true ; \
+  if [ $$status -eq 1 ] && grep -q '^BENCH FAIL' $$log && ! grep -q '^BENCH PASS' $$log && \
+     grep -qE -- "$$pattern" $$log ; then \
+    echo "$@: rejected as expected (exit 1, BENCH FAIL)" ; \
+  else echo "$@: not rejected as expected (exit $$status), see $$log" ; exit 1 ; fi
+
 # Credits held only briefly leave the queue macros unread, so the refill
 # assertion of the workload must fail.
 sim-workload-fail-case: $(SIM_DIR)/bench.f $(SIM_SOURCES)
-	@log=$(SIM_DIR)/workload_fail.log ; status=0 ; \
-	  bash scripts/expect_fail.sh 1 $(SIM_RUN) -f $< $(SIM_BENCH_TOP) --seed 1 +test=workload \
+	@log=$(SIM_DIR)/workload_fail.log ; status=0 ; pattern='no read of the queue_pc0_normal macro' ; \
+	  $(SIM_RUN) -f $< $(SIM_BENCH_TOP) --seed 1 +test=workload \
 	    +backlog=off +period_ns=$(SIM_PERIOD_NS) > $$log 2>&1 || status=$$? ; \
-	  grep -m 1 -E '^ERROR edge' $$log || true ; tail -n 1 $$log ; \
-	  [ $$status -eq 0 ] && grep -q 'no read of the queue_pc0_normal macro' $$log
+	  $(sim_expect_rejected)
 
 # A design whose pass limit is raised above the specified 4 must fail the
 # passlimit run at depth 2.
@@ -133,18 +145,42 @@ sim-w2-fail-case: $(SIM_W2_DIR)/adu_pkg.sv tests/cases/bench/pass_limit_raised.s
 	@! cmp -s $< $(SIM_DIR)/w2_fail/adu_pkg.sv
 	@$(sim_list_command) --bench --extra $(SIM_WATCH) \
 	  --replace rtl/adu_pkg.sv=$(SIM_DIR)/w2_fail/adu_pkg.sv --out $(SIM_DIR)/w2_fail/bench.f
-	@log=$(SIM_DIR)/w2_fail/passlimit.log ; status=0 ; \
-	  bash scripts/expect_fail.sh 1 $(SIM_RUN) -f $(SIM_DIR)/w2_fail/bench.f $(SIM_BENCH_TOP) --seed 1 \
+	@log=$(SIM_DIR)/w2_fail/passlimit.log ; status=0 ; pattern='oldest entry passed [0-9]+ times, limit 4' ; \
+	  $(SIM_RUN) -f $(SIM_DIR)/w2_fail/bench.f $(SIM_BENCH_TOP) --seed 1 \
 	    +test=passlimit +period_ns=$(SIM_PERIOD_NS) > $$log 2>&1 || status=$$? ; \
-	  grep -m 1 -E '^ERROR edge' $$log || true ; tail -n 1 $$log ; \
-	  [ $$status -eq 0 ] && grep -q 'oldest entry passed [0-9]* times, limit 4' $$log
+	  $(sim_expect_rejected)
+
+# A refill pick that always takes the lowest bank starves the last bank
+# of a link, so the refill wait of the ordering run must fail.
+sim-refill-fail-case: $(SIM_DIR)/bench.f tests/cases/bench/refill_lowest_bank.sed $(SIM_SOURCES)
+	@mkdir -p $(SIM_DIR)/refill_fail
+	@sed -f tests/cases/bench/refill_lowest_bank.sed rtl/chan/chan_bankq.sv > $(SIM_DIR)/refill_fail/chan_bankq.sv
+	@! cmp -s rtl/chan/chan_bankq.sv $(SIM_DIR)/refill_fail/chan_bankq.sv
+	@$(sim_list_command) --bench --extra $(SIM_WATCH) \
+	  --replace rtl/chan/chan_bankq.sv=$(SIM_DIR)/refill_fail/chan_bankq.sv --out $(SIM_DIR)/refill_fail/bench.f
+	@log=$(SIM_DIR)/refill_fail/ordering.log ; status=0 ; pattern='oldest element .* not issued in [0-9]+ cycles' ; \
+	  $(SIM_RUN) -f $(SIM_DIR)/refill_fail/bench.f $(SIM_BENCH_TOP) --seed 1 \
+	    +test=ordering +period_ns=$(SIM_PERIOD_NS) > $$log 2>&1 || status=$$? ; \
+	  $(sim_expect_rejected)
+
+# A bank that starts from reset with row 0 open lets a row-0 entry pass
+# an older one at depth 2, so the ordering run must fail there.
+sim-w2-open-row-fail-case: $(SIM_W2_DIR)/adu_pkg.sv tests/cases/bench/open_row_after_reset.sed $(SIM_SOURCES)
+	@mkdir -p $(SIM_DIR)/open_row_fail
+	@sed -f tests/cases/bench/open_row_after_reset.sed rtl/chan/chan_queue.sv > $(SIM_DIR)/open_row_fail/chan_queue.sv
+	@! cmp -s rtl/chan/chan_queue.sv $(SIM_DIR)/open_row_fail/chan_queue.sv
+	@$(sim_list_command) --bench --extra $(SIM_WATCH) --replace rtl/adu_pkg.sv=$< \
+	  --replace rtl/chan/chan_queue.sv=$(SIM_DIR)/open_row_fail/chan_queue.sv --out $(SIM_DIR)/open_row_fail/bench.f
+	@log=$(SIM_DIR)/open_row_fail/ordering.log ; status=0 ; pattern='no open row after reset: command 0' ; \
+	  $(SIM_RUN) -f $(SIM_DIR)/open_row_fail/bench.f $(SIM_BENCH_TOP) --seed 1 \
+	    +test=ordering +period_ns=$(SIM_PERIOD_NS) > $$log 2>&1 || status=$$? ; \
+	  $(sim_expect_rejected)
 
 # Each line of tests/cases/bench_faults.txt gives a run with a fault put
 # into the bench's own models (+fault=...) and the text that one of its
-# errors must hold. The run must end in the bench's own report, BENCH FAIL
-# with no BENCH PASS, and hold that text. Its exit code is 1 when an
-# assertion of the reference model fired and 0 when only the bench's
-# checks did; any other code (a crash, a missing simulator) fails.
+# errors must hold. The run must print BENCH FAIL and no BENCH PASS, hold
+# that text and exit 1. Any other exit code (0 from a bench that only
+# printed its failure, a crash, a missing simulator) is not a rejection.
 BENCH_FAULTS ?= tests/cases/bench_faults.txt
 
 sim-bench-faults: $(SIM_DIR)/bench.f $(BENCH_FAULTS) $(SIM_SOURCES)
@@ -158,22 +194,31 @@ sim-bench-faults: $(SIM_DIR)/bench.f $(BENCH_FAULTS) $(SIM_SOURCES)
 	    n=$$((n + 1)) ; log=$(SIM_DIR)/bench_faults/fault$$n.log ; status=0 ; \
 	    $(SIM_RUN) -f $< $(SIM_BENCH_TOP) --seed 1 $$args \
 	      +period_ns=$(SIM_PERIOD_NS) > $$log 2>&1 || status=$$? ; \
-	    if [ $$status -le 1 ] && grep -qF -- "$$text" $$log && grep -q '^BENCH FAIL' $$log && \
-	       ! grep -q '^BENCH PASS' $$log ; then \
-	      echo "failed as expected (exit $$status): $$args ($$text)" ; \
-	    else echo "not rejected as expected: $$args (see $$log)" ; bad=$$((bad + 1)) ; fi ; \
+	    missing= ; \
+	    [ $$status -eq 1 ] || missing="$$missing, exit $$status" ; \
+	    grep -q '^BENCH FAIL' $$log && ! grep -q '^BENCH PASS' $$log || missing="$$missing, no BENCH FAIL" ; \
+	    grep -qF -- "$$text" $$log || missing="$$missing, no error with the text" ; \
+	    if [ -z "$$missing" ] ; then \
+	      echo "failed as expected (exit 1, BENCH FAIL): $$args ($$text)" ; \
+	    else echo "not rejected as expected$$missing: $$args (see $$log)" ; bad=$$((bad + 1)) ; fi ; \
 	  done < $(BENCH_FAULTS) ; \
 	  [ $$n -gt 0 ] || { echo "no fault runs in $(BENCH_FAULTS)" ; exit 1 ; } ; \
 	  echo "bench faults: $$n runs, $$bad not rejected" ; [ $$bad -eq 0 ]
 
-# The runner itself must fail on a fault that the bench does not have.
-sim-bench-faults-fail-case: tests/cases/bench_faults_none.txt
-	@status=0 ; $(MAKE) --no-print-directory sim-bench-faults BENCH_FAULTS=$< \
-	  > $(SIM_DIR)/bench_faults_none.log 2>&1 || status=$$? ; \
-	  grep -E 'not rejected|bench faults:' $(SIM_DIR)/bench_faults_none.log || true ; \
-	  if [ $$status -ne 0 ] && grep -q '1 runs, 1 not rejected' $(SIM_DIR)/bench_faults_none.log ; then \
-	    echo "bench-fault runner failed on a missing fault, as expected" ; \
-	  else echo "bench-fault runner did not fail on a missing fault (exit $$status)" ; exit 1 ; fi
+# The runner itself must fail on a fault that the bench does not have, and
+# on a run that prints BENCH FAIL but exits 0. $(1) is the bad input and
+# $(2) the reason that the runner must give.
+sim_bench_faults_bad = \
+  log=$(SIM_DIR)/$(basename $(notdir $(1))).log ; status=0 ; \
+  $(MAKE) --no-print-directory sim-bench-faults BENCH_FAULTS=$(1) > $$log 2>&1 || status=$$? ; \
+  grep -E 'not rejected|bench faults:' $$log || true ; \
+  if [ $$status -ne 0 ] && grep -q '1 runs, 1 not rejected' $$log && grep -qF -- '$(2)' $$log ; then \
+    echo "bench-fault runner failed on $(1), as expected" ; \
+  else echo "bench-fault runner did not fail on $(1) as expected (exit $$status)" ; exit 1 ; fi
+
+sim-bench-faults-fail-case: tests/cases/bench_faults_none.txt tests/cases/bench_faults_exit_zero.txt
+	@$(call sim_bench_faults_bad,tests/cases/bench_faults_none.txt,no BENCH FAIL)
+	@$(call sim_bench_faults_bad,tests/cases/bench_faults_exit_zero.txt,exit 0:)
 
 # ----------------------------------------------------------------------
 # X check after reset
@@ -182,15 +227,13 @@ sim-bench-faults-fail-case: tests/cases/bench_faults_none.txt
 sim-xcheck: $(SIM_DIR)/xcheck.f tests/xcheck_tb.sv
 	@status=0 ; $(SIM_RUN) -f $< --top xcheck_tb --seed 1 > $(SIM_DIR)/xcheck.log 2>&1 || status=$$? ; \
 	  grep -m 12 -E 'xcheck: |BENCH' $(SIM_DIR)/xcheck.log || true ; \
-	  [ $$status -eq 0 ] && grep -q '^BENCH PASS' $(SIM_DIR)/xcheck.log
+	  [ $$status -eq 0 ] && grep -q '^BENCH PASS' $(SIM_DIR)/xcheck.log && ! grep -q '^BENCH FAIL' $(SIM_DIR)/xcheck.log
 
 # Without reset the outputs stay unknown, so this run must fail.
 sim-xcheck-fail-case: $(SIM_DIR)/xcheck.f tests/xcheck_tb.sv
-	@status=0 ; $(SIM_RUN) -f $< --top xcheck_tb --seed 1 +skip_reset > $(SIM_DIR)/xcheck_fail.log 2>&1 || status=$$? ; \
-	  grep -m 3 -E 'xcheck: |BENCH' $(SIM_DIR)/xcheck_fail.log || true ; \
-	  if [ $$status -ne 0 ] && grep -q 'xcheck: unknown' $(SIM_DIR)/xcheck_fail.log ; then \
-	    echo "X check failed without reset, as expected" ; \
-	  else echo "X check did not fail without reset (exit $$status)" ; exit 1 ; fi
+	@log=$(SIM_DIR)/xcheck_fail.log ; status=0 ; pattern='xcheck: unknown' ; \
+	  $(SIM_RUN) -f $< --top xcheck_tb --seed 1 +skip_reset > $$log 2>&1 || status=$$? ; \
+	  $(sim_expect_rejected)
 
 # A queue macro whose refill reads the slot being written must fail the
 # collision assertion of the macro watch in the workload run.
@@ -200,8 +243,7 @@ sim-collision-fail-case: $(SIM_DIR)/bench.f tests/cases/bench/refill_reads_tail.
 	@! cmp -s rtl/chan/chan_bankq.sv $(SIM_DIR)/collision_fail/chan_bankq.sv
 	@$(sim_list_command) --bench --extra $(SIM_WATCH) \
 	  --replace rtl/chan/chan_bankq.sv=$(SIM_DIR)/collision_fail/chan_bankq.sv --out $(SIM_DIR)/collision_fail/bench.f
-	@log=$(SIM_DIR)/collision_fail/workload.log ; status=0 ; \
-	  bash scripts/expect_fail.sh 1 $(SIM_RUN) -f $(SIM_DIR)/collision_fail/bench.f $(SIM_BENCH_TOP) --seed 1 \
+	@log=$(SIM_DIR)/collision_fail/workload.log ; status=0 ; pattern='queue macro collision' ; \
+	  $(SIM_RUN) -f $(SIM_DIR)/collision_fail/bench.f $(SIM_BENCH_TOP) --seed 1 \
 	    +test=workload +period_ns=$(SIM_PERIOD_NS) > $$log 2>&1 || status=$$? ; \
-	  grep -m 1 'queue macro collision' $$log || true ; tail -n 1 $$log ; \
-	  [ $$status -eq 0 ] && grep -q 'queue macro collision' $$log
+	  $(sim_expect_rejected)
