@@ -24,6 +24,11 @@ File                    Title                           Contents
 ``integration.rst``     Selayar-ADU integration notes   views, clocks and resets, controller
                                                         links, scan, power and port budgets for
                                                         chip integration
-``release.rst``         Selayar-ADU release 1.0         the release's commit, content, sign-off
+``verification.rst``    Selayar-ADU testbench           the testbench, its runs, how a run ends,
+                                                        the runs that must fail, and the record
+                                                        of surviving mutants
+``models.rst``          Selayar-ADU protocol models     the Murphi models of the message protocol
+                                                        and the issue pipeline
+``release.rst``         Selayar-ADU releases            each release's commit, content, sign-off
                                                         verdicts, figures and open items
 ======================  ==============================  ========================================

@@ -42,6 +42,8 @@ step sim-w2 make sim-w2
 step sim-workload-fail-case make sim-workload-fail-case
 step sim-w2-fail-case make sim-w2-fail-case
 step sim-collision-fail-case make sim-collision-fail-case
+step sim-refill-fail-case make sim-refill-fail-case
+step sim-w2-open-row-fail-case make sim-w2-open-row-fail-case
 step sim-bench-faults make sim-bench-faults
 step sim-bench-faults-fail-case make sim-bench-faults-fail-case
 

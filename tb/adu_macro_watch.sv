@@ -39,8 +39,9 @@ module adu_macro_watch;
           adu_tb.dut.u_chan``c``.g_pc[p].u_bankq.g_class[k].u_macro.wen === 1'b1 && \
           adu_tb.dut.u_chan``c``.g_pc[p].u_bankq.g_class[k].u_macro.raddr === \
           adu_tb.dut.u_chan``c``.g_pc[p].u_bankq.g_class[k].u_macro.waddr) \
-        $error("queue macro collision: u_chan%0d pseudo-channel %0d class %0d read and written at address %0d in one cycle", \
-               c, p, k, adu_tb.dut.u_chan``c``.g_pc[p].u_bankq.g_class[k].u_macro.raddr); \
+        assert_fail(adu_tb.edge_count, \
+                    $sformatf("queue macro collision: u_chan%0d pseudo-channel %0d class %0d read and written at address %0d in one cycle", \
+                              c, p, k, adu_tb.dut.u_chan``c``.g_pc[p].u_bankq.g_class[k].u_macro.raddr)); \
     end
 
   `define ADU_WATCH_COLLISIONS(c) \

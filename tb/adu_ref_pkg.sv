@@ -33,8 +33,9 @@ package adu_ref_pkg;
     end
   endfunction
 
-  // A repeated or missing lockstep command ends the run at once, because
-  // later checks would only repeat the same fault.
+  // A fault of the reference model also raises $error. A simulator that
+  // stops at its first error ends the run there, because later checks
+  // would only repeat the same fault.
   function automatic void assert_fail(longint at_edge, string text);
     fail(at_edge, text);
     $error("edge %0d: %s", at_edge, text);

@@ -130,12 +130,19 @@ module adu_tb;
   string           test_name;
   int              seed;
   bit              trace;
-  string           fault;
   bit              fault_done = 0;
   adu_random       rng;
   adu_scoreboard   sb;
   adu_link_model   links [LINKS];
   adu_port_driver  ports [PORTS];
+
+  // Faults put into the bench's own models by +fault=NAME[,NAME], for runs
+  // that must fail. fault_exit_zero ends a failing run with exit 0, as a
+  // bench without its final fatal check would.
+  bit              fault_duplicate = 0;
+  bit              fault_lockstep  = 0;
+  bit              fault_credit    = 0;
+  bit              fault_exit_zero = 0;
 
   // ctl reset state: 0 running, 1 entering reset, 2 in reset
   int      ctl_phase = 0;
@@ -211,11 +218,11 @@ module adu_tb;
           if (cmd_valid[l] === 1'b1)
             $display("edge %0d link %2d: %s bank %2d mode %0d entry %h", e, l,
                      kind_name(words[l][1:0]), words[l][5:2], words[l][7:6], words[l][71:8]);
-      if (fault == "lockstep" && cmd_valid[15] === 1'b1 && cmd_data[15 * CMD_W +: 2] == KIND_ALLCH)
+      if (fault_lockstep && cmd_valid[15] === 1'b1 && cmd_data[15 * CMD_W +: 2] == KIND_ALLCH)
         sb.observe(e, cmd_valid & 16'h7FFF, cmd_data);
       else
         sb.observe(e, cmd_valid, cmd_data);
-      if (fault == "duplicate" && !fault_done && cmd_valid[14] === 1'b1 &&
+      if (fault_duplicate && !fault_done && cmd_valid[14] === 1'b1 &&
           cmd_data[14 * CMD_W +: 2] == KIND_SINGLE) begin
         fault_done = 1;
         sb.observe(e, cmd_valid, cmd_data);
@@ -1214,12 +1221,86 @@ module adu_tb;
     tracking = 1;
   endtask
 
+  // Four banks of a link drain a backlog from their macro while single
+  // entries, one of them to bank 15, stream into its other banks. Each
+  // arrival meets a refill on the window write bus and waits for a refill
+  // of its own, so several queues wait for the refill read at once. With a
+  // credit in every cycle, no element may stay the oldest of its link for
+  // 16 cycles of refills, the 3 of its own refill and 16 of round robin.
+  localparam int REFILL_BACKLOG_BANKS = 4;
+  localparam int REFILL_BACKLOG_DEPTH = 5;
+  localparam int REFILL_STREAM        = 90;
+  localparam int OLDEST_WAIT_LIMIT    = 2 * BANKS + 3;
+
+  task automatic refill_wait(int link, int tag);
+    int         channel;
+    int         pc;
+    adu_record  oldest;
+    int         held;
+    int         longest;
+
+    channel = link / 2;
+    pc      = link % 2;
+    starve(link, link % PORTS);
+    for (int i = 0; i < REFILL_BACKLOG_DEPTH; i++)
+      for (int b = 0; b < REFILL_BACKLOG_BANKS; b++)
+        ports[(REFILL_BACKLOG_BANKS * i + b) % PORTS].push(
+          normal_req(channel, burst_at(b, 2, i), pc, tag + REFILL_BACKLOG_BANKS * i + b));
+    cycles(60);
+
+    links[link].set_delay(0, 0);
+    links[link].automatic_return(16);
+    for (int i = 0; i < REFILL_STREAM; i++) begin
+      int bank;
+      bank = REFILL_BACKLOG_BANKS + i % (BANKS - 1 - REFILL_BACKLOG_BANKS);
+      if (i == 2)
+        bank = BANKS - 1;
+      ports[i % PORTS].push(normal_req(channel, burst_at(bank, 3, i), pc, tag + 32 + i));
+    end
+
+    oldest  = null;
+    held    = 0;
+    longest = 0;
+    for (int waited = 0; waited < 2000 && (sb.link_outstanding(link) != 0 || ports_busy()); waited++) begin
+      if (sb.link_q[link].size() != 0 && sb.link_q[link][0] == oldest)
+        held++;
+      else begin
+        oldest = sb.link_q[link].size() != 0 ? sb.link_q[link][0] : null;
+        held   = 0;
+      end
+      if (held > longest)
+        longest = held;
+      if (held == OLDEST_WAIT_LIMIT)
+        fail(edge_count, $sformatf("link %0d: oldest element (bank %0d, accepted at edge %0d) not issued in %0d cycles with a credit in each",
+                                   link, oldest.bank, oldest.accept_edge, OLDEST_WAIT_LIMIT));
+      cycles(1);
+    end
+    $display("refill wait, link %0d: oldest element held for at most %0d cycles", link, longest);
+    wait_until_idle(1000);
+    links[link].automatic_return(8);
+  endtask
+
   task automatic test_ordering();
     longint     drain_edge;
 
     start();
     default_tables(8'hFF);
     starve(6, 3);
+
+    // A bank has no open row after reset, so an entry to row 0 must not
+    // pass an older one. Channel 0's table maps burst row r to row r.
+    starve(0, 0);
+    model_rows    = '{1, 0, 0};
+    model_columns = '{2, 3, 4};
+    foreach (model_rows[i])
+      ports[0].push(normal_req(0, burst_at(7, model_rows[i], model_columns[i]), 0, 16'h8600 + i));
+    cycles(30);
+    begin_track(0);
+    grant(0, 3, 1);
+    cycles(40);
+    tracking = 0;
+    expect_bank("no open row after reset", -1);
+    links[0].automatic_return(8);
 
     // same-address entries in one bank: row 1 is open, row 2 is not
     ports[0].push(normal_req(3, burst_at(2, 1, 0), 0, 16'h8000));
@@ -1311,6 +1392,10 @@ module adu_tb;
                                          16'hF800 + 16'h20 * i + l, i % 3 == 0));
       end
     wait_until_idle(3000);
+
+    // refills among the banks of every link
+    for (int l = 0; l < LINKS; l++)
+      refill_wait(l, 16'h3000 + 16'h100 * l);
   endtask
 
   // ----------------------------------------------------------------------
@@ -1693,13 +1778,38 @@ module adu_tb;
     for (int p = 0; p < PORTS; p++)
       $display("port %0d: %0d requests accepted, %0d completed", p, sb.accepted[p], sb.completed[p]);
     $display("acceptance to completion credit: %0d to %0d edges", sb.round_trip_min, sb.round_trip_max);
-    if (errors == 0)
+    // Most checks only count their errors, so the exit status is set
+    // here. $finish returns in some simulators, so nothing may follow it.
+    if (errors == 0) begin
       $display("BENCH PASS");
-    else begin
+      $finish;
+    end else begin
       $display("%0d errors", errors);
       $display("BENCH FAIL");
+      if (fault_exit_zero)
+        $finish;
+      else
+        $fatal(1, "%0d errors", errors);
     end
-    $finish;
+  endfunction
+
+  function automatic void take_faults(string list);
+    string names [$];
+    int    start;
+    start = 0;
+    for (int i = 0; i <= list.len(); i++)
+      if (i == list.len() || list[i] == ",") begin
+        names.push_back(list.substr(start, i - 1));
+        start = i + 1;
+      end
+    foreach (names[i])
+      case (names[i])
+        "duplicate": fault_duplicate = 1;
+        "lockstep":  fault_lockstep  = 1;
+        "credit":    fault_credit    = 1;
+        "exit_zero": fault_exit_zero = 1;
+        default:     $display("bench: no fault named %s", names[i]);
+      endcase
   endfunction
 
   task automatic finish_run();
@@ -1719,13 +1829,14 @@ module adu_tb;
   // ----------------------------------------------------------------------
 
   initial begin
+    string fault_list;
     if (!$value$plusargs("test=%s", test_name))
       test_name = "random";
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
     trace = $test$plusargs("trace");
-    if (!$value$plusargs("fault=%s", fault))
-      fault = "";
+    if ($value$plusargs("fault=%s", fault_list))
+      take_faults(fault_list);
     // Each model draws from its own generator, so the requests of a seed do
     // not depend on how the two clocks interleave in a given simulator.
     rng = new(seed);
@@ -1748,7 +1859,7 @@ module adu_tb;
     sb = new();
     last_progress = 0;
     // a model that takes credits one edge late must see the block fail
-    if (fault == "credit")
+    if (fault_credit)
       foreach (links[l])
         links[l].credit_delay = 3;
 

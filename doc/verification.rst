@@ -1,0 +1,240 @@
+.. ----------------------------------------------------------------------
+.. verification.rst   Testbench, its runs and its mutant record
+.. ----------------------------------------------------------------------
+
+=========================
+Selayar-ADU testbench
+=========================
+
+.. sectnum::
+
+The testbench drives ``adu_top`` at its ports only and checks it against a
+reference model written from the Selayar-ADU interface specification. It
+models the four fabric ports, the sixteen controller links with their
+credits and memory modes, and an AHB-Lite master. Sign-off runs it in
+Verilator on the RTL and on both netlists, and the four-state simulator runs
+it in CI.
+
+Structure
+=========
+
+The bench is made of the files in the table below.
+
+========================  ======================================================
+File                      Contents
+========================  ======================================================
+``adu_tb.sv``             clocks, resets, the design, the tests and the end of
+                          a run
+``adu_ref_pkg.sv``        error count, random numbers, request and element
+                          records, and the scoreboard with its table image,
+                          mapping, order and completion checks
+``adu_link_pkg.sv``       controller of one link: credit return, memory mode
+                          and the checks on each command
+``adu_port_pkg.sv``       fabric port driver
+``adu_ahb_master.sv``     AHB-Lite master with its protocol checks
+``adu_macro_watch.sv``    second top of the four-state runs only: macro access
+                          counts, the refill check of the workload and the
+                          queue macro collision check
+========================  ======================================================
+
+Runs
+====
+
+The design description lists twelve runs, the most that sign-off takes.
+They are given in the table below.
+
+=========================  ===================================================
+Run                        Covers
+=========================  ===================================================
+``+test=workload``         throughput of four streamed links and of one link
+                           with a macro backlog, and the access rates for power
+``+test=latency``          latency of normal, compute and all-channel requests
+                           on every link
+``+test=registers``        registers, table halves, channel selection and a
+                           table write with its region in flight
+``+test=credits``          full bank queues, credits at zero, the use of a
+                           credit two edges after its pulse, backlog drain
+                           rates and crossbar credits
+``+test=ordering``         no open row after reset, same-address entries, the
+                           pass limit, compute order and batches, refill
+                           collisions, batch close, and the refill wait of
+                           every link
+``+test=passlimit``        the row-hit lookahead and its limit of 4 passes
+``+test=allchannel``       all-channel operations from several ports, with a
+                           link short of credits and behind a long batch
+``+test=reset_ctl``        ``ctl_rst_n`` alone in mid-traffic
+``+test=reset_fab``        ``fab_rst_n`` alone, with abandoned AHB transfers
+``+test=reset_both``       both resets together
+``+test=random +seed=1``   mixed random traffic on random tables
+``+test=random +seed=2``   the same with another seed
+=========================  ===================================================
+
+``make sim-w2`` repeats the ordering, pass-limit, credit, all-channel and
+random runs on a copy of the RTL built at *W* = 2, where the row-hit
+lookahead acts.
+
+End of a run
+============
+
+Every check counts its errors and prints the first 40. A fault of the
+reference model itself, such as a command that matches no element, a
+lockstep fault, a pass beyond the limit, a missing refill in the workload
+or a queue macro collision, also raises ``$error``. The outcomes of a run
+are given in the table below.
+
+=======================================  ================  ===========
+Outcome                                  Last BENCH line   Exit status
+=======================================  ================  ===========
+no error                                 ``BENCH PASS``    0
+errors of the checks                     ``BENCH FAIL``    1
+an ``$error`` of the reference model     ``BENCH FAIL``    1
+the watchdog at 20 us                    ``BENCH FAIL``    1
+=======================================  ================  ===========
+
+A failing run ends with ``$fatal``, so its exit status is 1 even where only
+the bench's own checks fired. A simulator that stops at its first
+``$error``, as sign-off's does, ends such a run before any BENCH line, with
+a non-zero status. Release 1.0 ended a failing run with ``$finish`` and
+exit 0 unless ``$error`` had fired.
+
+Runs that must fail
+===================
+
+A run is rejected when it exits with 1, prints ``BENCH FAIL`` and no
+``BENCH PASS``, and holds the expected error. Exit 0 after ``BENCH FAIL``,
+a crash or a missing simulator is not a rejection. The cases of CI are
+given in the table below.
+
+==================================  =============================================  ==========================================
+Target                              Bad input                                      Expected error
+==================================  =============================================  ==========================================
+``sim-bench-faults``                ``+fault=duplicate``, ``lockstep`` and         one each, from
+                                    ``credit`` in the bench's own models           ``tests/cases/bench_faults.txt``
+``sim-bench-faults-fail-case``      a fault that the bench lacks, and the credit   the runner itself fails, on no BENCH FAIL
+                                    fault with ``exit_zero``                       and on exit 0
+``sim-workload-fail-case``          credits held too briefly for a backlog         no read of a queue macro
+``sim-w2-fail-case``                pass limit raised to 7, at *W* = 2             oldest entry passed 5 times
+``sim-collision-fail-case``         refill read address taken from the write side  queue macro collision
+``sim-refill-fail-case``            refill pick fixed to the lowest bank           oldest element not issued in 35 cycles
+``sim-w2-open-row-fail-case``       row 0 open after reset, at *W* = 2             no open row after reset
+==================================  =============================================  ==========================================
+
+With ``+fault=credit,exit_zero`` the credits run prints ``BENCH FAIL`` and
+exits 0. The fault runner of release 1.0 took that run as rejected, and the
+present one reports it as not rejected and fails.
+
+Mutants
+=======
+
+Sign-off's mutants check draws 30 mutants over all modules and 20 in control
+logic at each level. The release 1.0 runs left the survivors given in the
+table below.
+
+=========  ======  ============================================================  ============================
+Level      Number  Change                                                        Answer
+=========  ======  ============================================================  ============================
+adu_chan   5       ``chan_rrpick.sv:42``, ``|request`` stuck at 0 in the refill  killed by the refill wait
+                   pick of pseudo-channel 1                                      (section 5.1)
+adu_chan   94      ``chan_cfg.sv:95``, ``table_access`` inverted as the enable   no effect at any port of
+                   of ``read_half``                                              ``adu_top`` (section 5.3)
+adu_chan   100     ``chan_queue.sv:92``, ``~valid[s]`` stuck at 1 in the slot    no effect at *W* = 1
+                   write select                                                  (section 5.2)
+adu_top    90      ``chan_queue.sv:248``, ``write`` stuck at 0 in ``hit_hold``   no effect at *W* = 1
+adu_top    95      ``chan_queue.sv:248``, ``hit`` inverted in ``hit_hold``       no effect at *W* = 1
+adu_top    103     ``chan_rrpick.sv:42``, as number 5, in ``u_chan1``            killed by the refill wait
+adu_top    108     ``chan_queue.sv:291``, ``open_valid`` stuck at 1              no effect at *W* = 1
+adu_top    111     ``chan_cfg.sv:95``, ``table_access`` stuck at 1 as the        no effect at any port of
+                   enable of ``read_half``                                       ``adu_top``
+=========  ======  ============================================================  ============================
+
+Refill wait
+-----------
+
+A queue with a free window slot and an entry in its macro is refilled, one
+refill a class a cycle (interface specification, section 6.1), but the order
+among waiting queues is not given. The stuck pointer makes the refill pick
+take the lowest waiting bank every time, so a high bank can wait as long as
+lower banks keep asking. No run of release 1.0 had several queues waiting at
+once for long.
+
+The refill wait case at the end of ``+test=ordering`` runs on each of the 16
+links in turn. Four banks hold five entries each, four of them in the
+macro, while 90 single entries stream into banks 4 to 14 and one into bank
+15. Each arrival meets a refill on the window write bus, so it waits in the
+macro for a refill of its own. The link gets a credit in every cycle. The
+oldest element of the link must then issue within 35 cycles. That is 16
+cycles for its refill behind the other queues of the class, 3 for the refill
+itself and 16 for the round robin over the banks (interface specification,
+section 6.3). A refill pick that takes queues in turn, or the oldest waiting
+entry first as the protocol models do (Selayar-ADU protocol models, section
+4), meets the bound, and a fixed order does not. In the design the oldest element stays
+oldest for at most 7 to 11 cycles. With the refill pick held at the lowest
+bank, the element to bank 15 stays oldest for 75 to 78 cycles on every
+link (``make sim-refill-fail-case``).
+
+Mutants with no effect at W = 1
+-------------------------------
+
+The design is built at *W* = 1, where each queue's window holds one entry.
+Four survivors change only what a deeper window would use, as given in the
+table below. The same change, made in every queue of a copy of the RTL
+built at *W* = 2, fails ``+test=ordering``, the last one only since the case
+"no open row after reset" was added.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 46 32
+
+   * - Change
+     - Why it has no effect at *W* = 1
+     - First error at *W* = 2, ``+test=ordering``
+   * - ``~valid[s]`` stuck at 1 (chan 100)
+     - The window write bus writes a queue only when its slot is free, since
+       a refill read holds the slot and an arrival needs a free one.
+     - a valid slot is written over, so a row-0 entry passes an older one
+       (case "no open row after reset")
+   * - ``write`` stuck at 0, ``hit`` inverted (top 90, 95)
+     - The row-hit flag only chooses among the window entries, and a window
+       of one entry leaves no choice. The partition's own run proved that
+       the second change alters no output.
+     - the order breaks the pick rule (cases "same address" and "no open
+       row after reset")
+   * - ``open_valid`` stuck at 1 (top 108)
+     - The open-row flag only feeds the row-hit flags of window entries, as
+       above. The partition's own run proved the same of a flag never set.
+     - row 0 counts as open after reset and an entry to it passes an older
+       one (case "no open row after reset")
+
+Configuration read half
+-----------------------
+
+``read_half`` keeps the half bit of a table read until the read data leave
+with ``cfg_ack``. Both mutants also load it from the registered ``cfg_addr``
+in other cycles. The top's configuration bus loads a new ``cfg_addr`` only
+while no partition access is outstanding, or after a ``fab_clk`` reset has
+abandoned one, whose read data the top then drops (interface specification,
+section 10). So ``read_half`` holds the half of the access whenever its
+data are used, and no port of ``adu_top`` shows the change. At the
+partition's own ports it would show if ``cfg_addr`` changed while a read
+waits for the table, which the top never does. Sign-off runs the partition
+through the top's bench, which may not reach inside the design, so these two
+stay listed as survivors. A copy of the RTL with each change passes all
+twelve runs in four states.
+
+Results
+-------
+
+The mutants check was run again with the present bench, on the draw of
+release 1.0, at both levels. Its figures are given in the table below.
+
+=========  ===========================  ===========================  =====================
+Level      All, caught of 30            Control, caught of 20        Survivors now
+=========  ===========================  ===========================  =====================
+adu_chan   29 (96.7%), now 30 (100%)    18 (90%), now 18 (90%)       94, 100
+adu_top    30 (100%), now 30 (100%)     15 (75%), now 16 (80%)       90, 95, 108, 111
+=========  ===========================  ===========================  =====================
+
+Mutants 5 and 103 are caught by ``+test=ordering``, each on the links of
+its pseudo-channel. Other draws (``--seed``) were not run. The coverage
+check, run again at both levels, gave the figures of release 1.0: 99.5% of
+lines and 99.4% of branches at the partition, 98.6% and 98.5% at the top.
