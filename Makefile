@@ -135,7 +135,7 @@ signoff: route gds abstracts
 
 .PHONY: own-checks
 own-checks: cell-report-synth cell-report-routed check-flow check-floorplan-routed flat-timing \
-    flat-timing-shift sim-xcheck
+    flat-timing-shift sim-xcheck sdc-check
 	$(MAKE) scan-shift SCAN_NETLIST_adu_chan=$(BUILD)/layout/adu_chan/final.v \
 	  SCAN_NETLIST_adu_top=$(BUILD)/layout/adu_top/final.v
 

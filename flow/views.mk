@@ -80,25 +80,113 @@ printf '%-10s %s\n' level $(1) run '$(VIEWS_RUN)' \
 git --no-optional-locks status --porcelain 2>/dev/null | sed 's/^.. /changed    /' ; \
 printf '%-10s %s\n' layout "$(LAYOUT_DIR)/$(1)/final.odb, written $$(date -u -r $(LAYOUT_DIR)/$(1)/final.odb '+%F %T') UTC" \
   models "$(1)_CORNER.lib func mode, $(1)_shift_CORNER.lib shift mode" \
-  spef "the final stage's one extraction (kit rules rcx_patterns.rules) under each corner's name" ; \
+  spef "the final stage's one extraction (kit rules rcx_patterns.rules) under each corner's name" \
+  sdc "$(1)_func.sdc and $(1)_shift.sdc, standalone, written from the mode files on this layout" ; \
 echo
 endef
 
+# ----------------------------------------------------------------------
+# Standalone SDC
+# ----------------------------------------------------------------------
+
+# The mode files count their port delays from the mean clock arrival,
+# which the sign-off command's procedures measure on the layout. The
+# hand-off SDC of each mode is written from its mode file on the routed
+# layout with every value resolved, then read back in a fresh session
+# with the delivered netlist and parasitics, where every endpoint's slack
+# must equal that of the mode file at both corners.
+SDC_DIR     := $(BUILD)/sdc
+SDC_MODES   := func shift
+SDC_THREADS ?= 2
+SDC_RUN     ?= $(or $(LAYOUT_RUN),sta -exit -no_splash)
+MACRO_LIBS  := $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
+
+# Liberty of the blocks inside each level at the corner $(2), from the
+# folder $(3): the macros in the partition and, at the top, the
+# partition's func model, which sign-off reads in both modes
+sdc_blocks = $(if $(filter adu_chan,$(1)),$(MACRO_LIBS),$(3)/adu_chan_$(2).lib)
+
+# $(1) level, $(2) netlist, $(3) SPEF of the slow corner, $(4) of the fast
+# corner, $(5) folder of the partition's models
+sdc_env = SDC_DESIGN=$(1) SDC_NETLIST=$(2) SDC_SPEF_SLOW=$(3) SDC_SPEF_FAST=$(4) \
+  SDC_BLOCKS_SLOW="$(call sdc_blocks,$(1),slow,$(5))" SDC_BLOCKS_FAST="$(call sdc_blocks,$(1),fast,$(5))"
+
+# The delivered files of level $(1), as the round trip reads them
+sdc_delivered = $(call sdc_env,$(1),$(VIEWS_DIR)/$(1)/final.v,$(VIEWS_DIR)/$(1)/$(1)_slow.spef,$(VIEWS_DIR)/$(1)/$(1)_fast.spef,$(VIEWS_DIR)/adu_chan)
+
+# Slacks of level $(1) under the SDC file $(2), into $(3).slacks and $(3).log
+define sdc_slacks
+	@echo "sdc slacks $(1) $(2)"
+	@$(call sdc_delivered,$(1)) SDC_FILE=$(2) SDC_SLACKS=$(3).slacks \
+	  $(SDC_RUN) -threads $(SDC_THREADS) scripts/sdc_slacks.tcl > $(3).log 2>&1 || { tail -n 20 $(3).log; exit 1; }
+endef
+
+SDC_LOAD := scripts/sdc_load.tcl
+
+define level_sdc
+$(SDC_DIR)/$(1)/$(1)_$(2).sdc: $(LAYOUT_DIR)/$(1)/final.v $(LAYOUT_DIR)/$(1)/final.spef \
+    $(call sdc_blocks,$(1),slow,$(CHAN_DIR)) $(call sdc_blocks,$(1),fast,$(CHAN_DIR)) \
+    constraints/$(1)_$(2).sdc $(SDC_$(1)) $(SDC_SHARED) $(SDC_LOAD) scripts/write_sdc.tcl
+	@mkdir -p $$(@D)
+	@echo "sdc write $(1) $(2)"
+	@$(call sdc_env,$(1),$(LAYOUT_DIR)/$(1)/final.v,$(LAYOUT_DIR)/$(1)/final.spef,$(LAYOUT_DIR)/$(1)/final.spef,$(CHAN_DIR)) \
+	  SDC_FILE=constraints/$(1)_$(2).sdc SDC_MODE=$(2) SDC_OUT=$$@ \
+	  $(SDC_RUN) -threads $(SDC_THREADS) scripts/write_sdc.tcl > $$(@:.sdc=.log) 2>&1 || \
+	  { tail -n 20 $$(@:.sdc=.log); exit 1; }
+
+$(SDC_DIR)/$(1)/$(1)_$(2).compare: $(VIEWS_DIR)/$(1)/$(1)_$(2).sdc $(VIEWS_DIR)/$(1)/final.v \
+    $(VIEWS_DIR)/$(1)/$(1)_slow.spef $(VIEWS_DIR)/$(1)/$(1)_fast.spef \
+    $(call sdc_blocks,$(1),slow,$(VIEWS_DIR)/adu_chan) $(call sdc_blocks,$(1),fast,$(VIEWS_DIR)/adu_chan) \
+    constraints/$(1)_$(2).sdc $(SDC_$(1)) $(SDC_SHARED) $(SDC_LOAD) scripts/sdc_slacks.tcl scripts/compare_sdc.tcl
+	$(call sdc_slacks,$(1),constraints/$(1)_$(2).sdc,$(SDC_DIR)/$(1)/$(2)_mode)
+	$(call sdc_slacks,$(1),$(VIEWS_DIR)/$(1)/$(1)_$(2).sdc,$(SDC_DIR)/$(1)/$(2)_delivered)
+	@tclsh scripts/compare_sdc.tcl "$(1) $(2)" $(SDC_DIR)/$(1)/$(2)_mode.log $(SDC_DIR)/$(1)/$(2)_mode.slacks \
+	  $(SDC_DIR)/$(1)/$(2)_delivered.log $(SDC_DIR)/$(1)/$(2)_delivered.slacks $$@.part
+	@mv $$@.part $$@
+endef
+
+$(foreach level,$(LAYOUT_LEVELS),$(foreach mode,$(SDC_MODES),$(eval $(call level_sdc,$(level),$(mode)))))
+
+SDC_CHECKS := $(foreach level,$(LAYOUT_LEVELS),$(foreach mode,$(SDC_MODES),$(SDC_DIR)/$(level)/$(level)_$(mode).compare))
+
+.PHONY: sdc-check sdc-selftest
+sdc-check: $(SDC_CHECKS)
+
+# A bad copy of the partition's func file, $(1) its sed script, must give
+# 1 with the line $(2) in its report
+define sdc_bad_case
+	sed -f tests/cases/sdc/$(1).sed $(SDC_DIR)/adu_chan/adu_chan_func.sdc > $(SDC_DIR)/selftest/$(1).sdc
+	! cmp -s $(SDC_DIR)/adu_chan/adu_chan_func.sdc $(SDC_DIR)/selftest/$(1).sdc
+	$(call sdc_slacks,adu_chan,$(SDC_DIR)/selftest/$(1).sdc,$(SDC_DIR)/selftest/$(1))
+	bash scripts/expect_fail.sh 1 tclsh scripts/compare_sdc.tcl "adu_chan func, $(1)" \
+	  $(SDC_DIR)/adu_chan/func_mode.log $(SDC_DIR)/adu_chan/func_mode.slacks \
+	  $(SDC_DIR)/selftest/$(1).log $(SDC_DIR)/selftest/$(1).slacks $(SDC_DIR)/selftest/$(1).report
+	grep -m 1 '^$(2)' $(SDC_DIR)/selftest/$(1).report
+endef
+
+sdc-selftest: $(SDC_DIR)/adu_chan/adu_chan_func.compare
+	@mkdir -p $(SDC_DIR)/selftest
+	$(call sdc_bad_case,value_changed,differs: )
+	$(call sdc_bad_case,port_delay_missing,differs: )
+	$(call sdc_bad_case,unknown_port,warning after the constraints)
+
 # The kit has one set of extraction rules, so the final stage's one
-# extraction is delivered under each corner's name. The mode files read
-# the level's flow constraints and the shared file, so all four go
-# together.
+# extraction is delivered under each corner's name. The SDC files are the
+# standalone ones. The flow's own constraint files need the sign-off
+# command's procedures and are not delivered.
 define level_views
 VIEWS_$(1) := $(LAYOUT_DIR)/$(1)/final.gds:final.gds $(LAYOUT_DIR)/$(1)/$(1).lef:$(1).lef \
   $(foreach mode,$(MODEL_MODES),$(foreach corner,$(VIEW_CORNERS),\
     $(LAYOUT_DIR)/$(1)/$(call model_name,$(1),$(mode),$(corner)).lib:$(call model_name,$(1),$(mode),$(corner)).lib)) \
   $(LAYOUT_DIR)/$(1)/final.v:final.v \
   $(foreach corner,$(VIEW_CORNERS),$(LAYOUT_DIR)/$(1)/final.spef:$(1)_$(corner).spef) \
-  $(foreach sdc,constraints/$(1)_func.sdc constraints/$(1)_shift.sdc constraints/$(1).sdc $(SDC_SHARED),$(sdc):$(notdir $(sdc)))
+  $(foreach mode,$(SDC_MODES),$(SDC_DIR)/$(1)/$(1)_$(mode).sdc:$(1)_$(mode).sdc)
 
 $$(foreach view,$$(VIEWS_$(1)),$$(eval $$(call view_copy,$(1),$$(view))))
 
-$(VIEWS_DIR)/$(1)/manifest.txt: $$(foreach view,$$(VIEWS_$(1)),$(VIEWS_DIR)/$(1)/$$(call view_name,$$(view))) FORCE
+# The manifest is written only once the SDC round trips of the level pass
+$(VIEWS_DIR)/$(1)/manifest.txt: $$(foreach view,$$(VIEWS_$(1)),$(VIEWS_DIR)/$(1)/$$(call view_name,$$(view))) \
+    $(foreach mode,$(SDC_MODES),$(SDC_DIR)/$(1)/$(1)_$(mode).compare) FORCE
 	@for file in $(VIEWS_DIR)/$(1)/*; do \
 	  case " $$(foreach view,$$(VIEWS_$(1)),$$(call view_name,$$(view))) manifest.txt " in \
 	    *" $$$${file##*/} "*) ;; \

@@ -56,6 +56,7 @@ step place make place THREADS="$threads"
 step cell-report-placed make cell-report-placed
 step route make route gds THREADS="$threads"
 step views make views THREADS="$threads"
+step sdc-selftest make sdc-selftest
 step check-flow make check-flow
 step cell-report-routed make cell-report-routed
 step floorplan-check make check-floorplan
