@@ -138,8 +138,10 @@ if {$open == 0} {
 # Changes
 # ----------------------------------------------------------------------
 
-# Every placed cell is locked, so that legalization moves only the cells
-# that this stage adds or resizes.
+# A database that an earlier ECO has filled gives up its fill, which the
+# end of this stage puts back. Every placed cell is locked, so that
+# legalization moves only the cells that this stage adds or resizes.
+remove_fillers
 set locked {}
 set places {}
 foreach inst [$block getInsts] {
@@ -221,7 +223,7 @@ proc upsize {inst} {
 }
 
 dict for {pin slack} [dict get $targets setup] {
-  set path [find_timing_paths -to [pin_object $pin] -path_delay max -corner slow]
+  set path [lindex [find_timing_paths -to [pin_object $pin] -path_delay max -corner slow] 0]
   foreach point [get_property $path points] {
     set point_pin [get_property $point pin]
     if {[get_property $point_pin direction] ne "output" || [get_property $point_pin is_port]} { continue }
