@@ -216,14 +216,30 @@ Flat timing was not run at TT. Inside the partition the skew at its port
 registers is 11.1 ps at SS (run R09).
 
 The port budgets of section 5 count from the mean arrival at the top's own
-registers (sign-off's timing sees the partitions through their models),
-not from the clock pin. Flat timing of the whole block counts them from the
-mean over all its registers, the partitions' included, which lay 40 ps
-earlier at FF in trial e17 of run R14. A chip register that talks to the
-block sees the whole budget when it is clocked in phase with those
-registers, which is about the insertion delay of the table after the edge at
-the block's clock pin. The Liberty views carry the insertion delay as their
-clock tree path.
+registers, not from the clock pin. Sign-off's timing of the top sees the
+partitions through their models, so its mean holds the top's registers
+alone. A chip register that talks to the block sees the whole budget when it
+is clocked in phase with those registers, which is about the insertion delay
+of the table after the edge at the block's clock pin. The Liberty views carry
+the insertion delay as their clock tree path.
+
+Flat timing of the whole block counts the budgets from the same reference,
+the top register nearest the mean of the top's own registers at each corner.
+A mean over every register of the block would move the outside clock
+towards the partitions' registers, which the block does not state to the
+chip. Against that mean, run R14 records a flat hold miss of 2.5 ps at FF on
+three ``req_data`` inputs of trial e17. Flat timing still reports the port
+slack against the mean over every register, which is shown and not judged.
+Both are given in the table below for the layout of run R15
+(``make flat-timing``). Port slack counts the paths from and to every port
+that has a budget.
+
+======  ==========  ============  =====================  =====================
+Corner  Mean, top   Mean, block   Port setup, top/block  Port hold, top/block
+======  ==========  ============  =====================  =====================
+SS      443.7 ps    423.5 ps      +21.4 / +39.5 ps       +45.7 / +23.4 ps
+FF      261.6 ps    256.5 ps      +200.7 / +202.8 ps     +14.8 / +9.7 ps
+======  ==========  ============  =====================  =====================
 
 Macro clocks
 ------------
@@ -254,11 +270,11 @@ Port budgets
 
 The time that the chip may use outside the block, in each direction, is given
 in the table below for the functional mode. Each budget counts from the mean
-clock arrival at the block's port registers, and covers the chip's register,
-its wire to the block's pin and the clock skew between them. The block was
-timed with the driver and load of the table on every port of the group. The
-share left inside the block is derived in the Selayar-ADU specification,
-section 8.4.
+clock arrival at the top's own registers (section 4.2), and covers the chip's
+register, its wire to the block's pin and the clock skew between them. The
+block was timed with the driver and load of the table on every port of the
+group. The share left inside the block is derived in the Selayar-ADU
+specification, section 8.4.
 
 =========================  =========  ===============  ===================  =======
 Ports                      Clock      Outside, in/out  Driver               Load
@@ -461,11 +477,9 @@ File                                Contents
 ``<level>_<corner>.spef``           the final stage's extraction of the routed
                                     layout, one file copied under each corner's
                                     name (section 9.3)
-``<level>_func.sdc``                constraints of func mode
-``<level>_shift.sdc``               constraints of shift mode
-``<level>.sdc``                     the flow constraints, which both mode files read
-``adu_common.sdc``                  derates and outside drivers, read by the flow
-                                    constraints
+``<level>_func.sdc``                constraints of func mode, standalone, with every
+                                    value resolved (section 9.3)
+``<level>_shift.sdc``               constraints of shift mode, likewise
 ``manifest.txt``                    the run, the commit and every file with its sum
 ==================================  =====================================================
 
@@ -494,6 +508,24 @@ same mode and corner. The top's sign-off takes one partition view a corner
 for both of its modes, so it reads the func model in shift mode as well. The
 partition's own run signs off its shift mode.
 
+Because the func model has no setup arc into ``scan_in``, the top's sign-off
+does not time setup from the top's ``scan_in`` pins to the partitions' first
+scan flops. Flat timing of the whole block in shift mode stands in for it
+(``make flat-timing-shift``), with the shift constraints at 100 MHz, at SS
+and FF, for setup and hold. The sign-off pending list names this check. Its
+results on the layout of run R15 are given in the table below.
+
+======  ============  ========  ==================================================
+Corner  Setup         Hold      Worst setup path
+======  ============  ========  ==================================================
+SS      +6,320.6 ps   +24.7 ps  ``scan_in[39]`` to a bank queue flop of ``u_chan7``
+FF      +6,955.0 ps   +7.4 ps   ``scan_in[25]`` to a bank queue flop of ``u_chan7``
+======  ============  ========  ==================================================
+
+The worst setup path of both corners is a port path, counted from the top's
+own registers as in section 4.2. Against the mean over every register of the
+block, its slack is +6,338.8 ps at SS and +6,960.0 ps at FF.
+
 Every partition port is registered at the partition's edge, so no arc of
 either model passes through a queue or table macro. The top's ``cmd_*`` and
 ``scan_*`` arcs pass through the partition's model, and rest on that
@@ -513,12 +545,58 @@ sign-off's extraction 138.5 pF of wire capacitance (run R14), so the
 delivered file is the more pessimistic by 7.3%. The two totals were not
 compared net by net.
 
-The SDC files are the mode files that the block was closed with. Each reads
-its level's flow constraints beside it, and those read ``adu_common.sdc``,
-which reads the sign-off command's SDC procedures (``/opt/signoff/sdc.tcl``)
-to count the port budgets from the mean clock arrival. The four files of a
-level must be kept in one folder, and they can be read only where that
-command is installed.
+The SDC file of each mode stands alone and reads no other file. It holds
+the clocks with their uncertainty, the derates, the driving cell and loads,
+the case analysis of the test inputs and the exceptions, each exception with
+its reason. Times are in ps and capacitances in fF, as its ``set_units``
+line states. The top's files time each partition as a block of its func
+model, as the top's sign-off does.
+
+The block was closed with mode files that count the port budgets of
+section 5 from the mean clock arrival at the level's registers, which the
+sign-off command's procedures measure on the routed layout. The delivered
+files give every port delay against the clock pin of one register instead
+(``-reference_pin``), so that the budget follows that register's arrival at
+every corner. It is the register that the procedure picks with the slow and
+fast corners loaded together, the one nearest the mean at both. The
+registers and their distance from the mean, as the procedure measures it,
+are given in the table below for the partition of run R13 and the top of
+run R15.
+
+========  =========  =====================================================  ==================
+Level     Clock      Register                                               From the mean,
+                                                                            SS / FF
+========  =========  =====================================================  ==================
+adu_chan  ctl_clk    ``g_pc[1].u_bankq.g_class[0].g_bank[4].u_queue.``      -0.03 / +0.03 ps
+                     ``g_slot[0].data[36]$_DFF_P_``
+adu_top   ctl_clk    ``u_cpl.lane_id[188]$_DFF_P_``                         -0.30 / +0.21 ps
+adu_top   fab_clk    ``u_ahb.ahb_hrdata[5]$_DFFE_PP_``                      +0.03 / -0.03 ps
+========  =========  =====================================================  ==================
+
+Sign-off times each corner in a session of its own, in which the procedure
+picks the register nearest that corner's mean, so its port slacks can differ
+from those of the delivered files by the distances of the table. The
+register names change with each layout, so the SDC files must be read with
+the netlist of the same folder. The typical corner takes no part in the
+choice of the register or in the check below.
+
+``make views`` writes the files from the mode files on the routed netlist
+and its extraction. It then reads each back in a fresh timing session with
+the delivered netlist and SPEF files (and, at the top, the partition's func
+models), and compares it with its mode file read in the same way at the
+slow and fast corners. The two sessions must give no warning or error once
+the constraints are read, and the same slack to within 1 fs for the worst
+setup and hold path to every endpoint, the worst from the inputs to every
+endpoint and the worst from each input, each by its launch and capture
+clocks. Otherwise no manifest is written. All four files agree exactly on
+the layouts of the table. Writing the four files takes about 15 s and
+their four checks about 35 s (``make sdc-check``). ``make sdc-selftest``
+shows the check failing on a copy of the partition's func file with one
+link output delay changed by 1 ps, on one without the setup delay of the
+link inputs, and on one with a port name that matches nothing.
+
+The flow's own constraint files are not delivered, because they need the
+sign-off command's procedures.
 
 Manifest
 --------
@@ -624,5 +702,5 @@ The following limits hold for the delivered block.
   They are empty cells in the GDS, which the chip's merge must fill or treat
   as black boxes, and sign-off derates them by 10% at every corner.
 * The top's sign-off times the partitions by their func models in shift mode
-  too (section 9.2).
-* The SDC files need the sign-off command's SDC procedures (section 9.3).
+  too, so setup from ``scan_in`` into the partitions is checked by flat
+  timing alone (section 9.2).

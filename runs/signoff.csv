@@ -13,16 +13,16 @@ adu_chan,synth_cells,25282
 adu_chan,timed_endpoints,34990
 adu_chan,wire_length_um,159435
 adu_top,bench_cmd_per_kcycle,1000
-adu_top,cell_area_um2,5688.01
+adu_top,cell_area_um2,5547.43
 adu_top,core_area_um2,118870
 adu_top,die_area_um2,119922
 adu_top,excepted_endpoints,1258
 adu_top,exceptions,12
-adu_top,hold_slack_ns,0.004576
+adu_top,hold_slack_ns,0.008225
 adu_top,max_delays_ns,10.8695
 adu_top,period_ns,0.8695
-adu_top,power_mw,205.439
-adu_top,setup_slack_ns,0.016438
+adu_top,power_mw,205.265
+adu_top,setup_slack_ns,0.022116
 adu_top,synth_cells,27850
 adu_top,timed_endpoints,33900
-adu_top,wire_length_um,697909
+adu_top,wire_length_um,678949
