@@ -290,9 +290,10 @@ pass "$checked ports checked against their sides"
 # ----------------------------------------------------------------------
 
 # Follows a net through buffers and inverters, which repair may have put
-# on a chain, to the scan input or the port that it reaches.
+# on a chain, to the scan input or the port that it reaches. Repair also
+# takes the clock inverters (CKINVDC) as data inverters.
 proc repeater {inst} {
-  regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]
+  regexp {^(BUF|INV|HB|CKINVDC)} [[$inst getMaster] getName]
 }
 
 proc next_on_chain {net} {
