@@ -9,6 +9,20 @@ import sys
 import tomllib
 
 
+# A sign-off configuration with the files it includes, whose lists add up
+def load_config(path):
+    with open(path, "rb") as stream:
+        config = tomllib.load(stream)
+    included = config.pop("include", [])
+    for name in [included] if isinstance(included, str) else included:
+        for key, value in load_config(name).items():
+            if isinstance(value, list):
+                config[key] = value + config.get(key, [])
+            else:
+                config.setdefault(key, value)
+    return config
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("design")
@@ -17,19 +31,27 @@ def main():
     parser.add_argument("--bench", action="store_true")
     parser.add_argument("--extra", action="append", default=[])
     parser.add_argument("--replace", action="append", default=[], metavar="FILE=COPY")
+    parser.add_argument("--replace-folder", action="append", default=[], metavar="FOLDER=COPY")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
     with open(args.design) as stream:
         design = json.load(stream)
-    with open(args.config, "rb") as stream:
-        config = tomllib.load(stream)
+    config = load_config(args.config)
+
+    # A patched copy of a top folder, such as rtl or tb, takes the place
+    # of that folder for every file below it.
+    folders = dict(pair.split("=", 1) for pair in args.replace_folder)
+
+    def in_copy(name):
+        top, slash, rest = name.partition("/")
+        return folders[top] + slash + rest if top in folders else name
 
     lines = []
 
     # Design
     for folder in design.get("inc") or []:
-        lines.append(f"+incdir+{folder}")
+        lines.append(f"+incdir+{in_copy(folder)}")
     for define in design.get("defines") or []:
         lines.append(f"+define+{define}")
 
@@ -39,13 +61,13 @@ def main():
     unknown = sorted(set(replace) - set(design["files"]))
     if unknown:
         sys.exit(f"{args.design}: no design file {' '.join(unknown)} to replace")
-    lines += [replace.get(name, name) for name in design["files"]]
+    lines += [in_copy(replace.get(name, name)) for name in design["files"]]
 
     # Macro models
     # A macro that is hardened from the design's own RTL (the partition)
     # has no model and is simulated from its sources above.
     for macro in config.get("macro", []):
-        lines += macro.get("model", [])
+        lines += [in_copy(name) for name in macro.get("model", [])]
 
     # Kit cells instantiated in the RTL
     for model in args.cell_model:
@@ -55,11 +77,11 @@ def main():
     if args.bench:
         bench = design["bench"]
         for folder in bench.get("inc") or []:
-            lines.append(f"+incdir+{folder}")
+            lines.append(f"+incdir+{in_copy(folder)}")
         for define in bench.get("defines") or []:
             lines.append(f"+define+{define}")
-        lines += bench["files"]
-    lines += args.extra
+        lines += [in_copy(name) for name in bench["files"]]
+    lines += [in_copy(name) for name in args.extra]
 
     missing = [line for line in lines if not line.startswith("+") and not os.path.exists(line.split()[-1])]
     if missing:
