@@ -1,0 +1,132 @@
+# ----------------------------------------------------------------------
+# eco.mk   gatesyn, laypnr and eqcheck rules of the top's functional ECO
+# ----------------------------------------------------------------------
+
+# The patched copy of the sources comes from eco/eco.mk. The ECO starts
+# from the routed top of the release build in $(LAYOUT_DIR) and reads the
+# partition's views from there, since the partition is not changed.
+ECO_BUILD     := $(BUILD)/eco
+ECO_SYNTH     := $(ECO_BUILD)/synth/adu_top
+ECO_LAYOUT    := $(ECO_BUILD)/layout
+ECO_TOP       := $(ECO_LAYOUT)/adu_top
+ECO_START_DB  := $(LAYOUT_DIR)/adu_top/final.odb
+ECO_START_DEF := $(LAYOUT_DIR)/adu_top/final.def
+ECO_TOP_RTL    = $(patsubst rtl/%,$(ECO_BUILD)/src/rtl/%,$(TOP_RTL))
+
+.PHONY: eco-synth eco-layout eco-gds eco-models eco-equiv
+
+eco-synth: $(ECO_SYNTH)/synth.v
+eco-layout: $(ECO_TOP)/final.odb
+eco-gds: $(ECO_TOP)/final.gds
+
+# ----------------------------------------------------------------------
+# Synthesis of the patched top
+# ----------------------------------------------------------------------
+
+# The same script and settings as the release's synthesis, on the patched
+# copy of the RTL
+$(ECO_SYNTH)/files.f: $(ECO_BUILD)/src/patches.txt
+	@mkdir -p $(@D)
+	@printf '%s\n' $(ECO_TOP_RTL) 'blackbox adu_chan' > $@
+
+$(ECO_SYNTH)/synth.v: $(ECO_SYNTH)/files.f tools/synth.tcl $(CELLS_DIR)/dont_use.txt $(TOP_SDC)
+	SYNTH_THREADS=$(SYNTH_THREADS) $(GATESYN) tools/synth.tcl adu_top $(@D) $(@D)/files.f \
+	  $(CELLS_DIR)/dont_use.txt constraints/adu_top.sdc $(TOP_PARAMS) 2>&1 | tee $(@D)/synth.log \
+	  || { rm -f $@; exit 1; }
+	$(PYTHON) scripts/cell_report.py $@ --top adu_top --approved $(CELLS_DIR)/approved.txt \
+	  --block adu_chan --report $(@D)/cell_report.txt || { rm -f $@; exit 1; }
+
+# ----------------------------------------------------------------------
+# Layout
+# ----------------------------------------------------------------------
+
+# One laypnr session on the ECO's folder: $(1) session name, $(2) script,
+# $(3) extra environment. The flow's setup finds the partition's views
+# beside the level's folder, so the folder links to the release's.
+define eco_session
+	@mkdir -p $(ECO_TOP)
+	@ln -sfn $(abspath $(CHAN_DIR)) $(ECO_LAYOUT)/adu_chan
+	@echo "eco layout $(1)"
+	@start=$$(date +%s) && \
+	  LEVEL=adu_top RESULTS_DIR=$(abspath $(ECO_TOP)) THREADS=$(THREADS) LAYOUT_HOOKS=$(LAYOUT_HOOKS) \
+	  NETLIST=$(abspath $(ECO_SYNTH)/synth.v) SDC_FILE=$(abspath $(SDC_adu_top)) \
+	  APPROVED_CELLS=$(abspath $(APPROVED_CELLS)) $(3) \
+	  $(LAYOUT_RUN) -log $(ECO_TOP)/$(1).log $(2) > /dev/null || \
+	  { tail -n 20 $(ECO_TOP)/$(1).log; exit 1; } ; \
+	  echo "runtime_s $$(( $$(date +%s) - start ))" > $(ECO_TOP)/$(1).runtime
+endef
+
+$(ECO_TOP)/routed.odb: $(ECO_START_DB) $(ECO_CONES_DIR)/cones.tcl eco/adu_top_eco.tcl $(FLOW_LIB) \
+    $(LAYOUT_HOOKS) $(SDC_adu_top) $(SDC_SHARED) flow/adu_top/setup.tcl flow/adu_top/clock.tcl \
+    flow/adu_top/route.tcl $(BLOCK_VIEWS_adu_top)
+	$(call eco_session,routed,eco/adu_top_eco.tcl,ECO_START_DB=$(abspath $(ECO_START_DB)) \
+	  ECO_CHANGES=$(abspath $(ECO_CONES_DIR)/cones.tcl) ECO_PARTITION_DIR=$(abspath $(CHAN_DIR)))
+
+# The flow's own timing ECO and final stages follow, as in the release
+$(ECO_TOP)/eco.odb: $(ECO_TOP)/routed.odb flow/stages/eco.tcl flow/adu_top/eco.tcl
+	$(call eco_session,eco,flow/stages/eco.tcl)
+
+$(ECO_TOP)/final.odb: $(ECO_TOP)/eco.odb flow/stages/final.tcl
+	$(call eco_session,final,flow/stages/final.tcl)
+
+$(ECO_TOP)/final.def $(ECO_TOP)/final.v $(ECO_TOP)/final.spef: $(ECO_TOP)/final.odb ;
+
+$(ECO_TOP)/final.gds: $(ECO_TOP)/final.def $(GDS_LEFS_adu_top) $(GDS_CELLS_adu_top) scripts/merge_gds.py
+	$(PYTHON) scripts/merge_gds.py --def $< --tech $(KIT_LAYOUT_TECH) --out $@ \
+	  $(foreach lef,$(KIT_TECH_LEF) $(KIT_CELL_LEFS) $(GDS_LEFS_adu_top),--lef $(abspath $(lef))) \
+	  $(foreach gds,$(GDS_CELLS_adu_top) $(KIT_CELL_GDS),--gds $(abspath $(gds))) \
+	  --allow-empty '$(GDS_EMPTY_CELLS)'
+
+# ----------------------------------------------------------------------
+# Views of the ECO'd top
+# ----------------------------------------------------------------------
+
+$(ECO_TOP)/adu_top.lef: $(ECO_TOP)/final.odb flow/stages/abstract.tcl
+	$(call eco_session,abstract,flow/stages/abstract.tcl)
+
+define eco_model
+$(ECO_TOP)/$(call model_name,adu_top,$(1),$(2)).lib: $(ECO_TOP)/final.odb $(ECO_TOP)/final.spef \
+    $(CHAN_DIR)/$(call model_name,adu_chan,$(1),$(2)).lib constraints/adu_top_$(1).sdc flow/stages/timing_model.tcl
+	$$(call eco_session,model_$(1)_$(2),flow/stages/timing_model.tcl,$(call top_model_env,$(1),$(2)))
+endef
+
+$(foreach mode,$(MODEL_MODES),$(foreach corner,$(MODEL_CORNERS),$(eval $(call eco_model,$(mode),$(corner)))))
+
+ECO_MODELS := $(ECO_TOP)/adu_top.lef \
+  $(foreach mode,$(MODEL_MODES),$(foreach corner,$(MODEL_CORNERS),$(ECO_TOP)/$(call model_name,adu_top,$(mode),$(corner)).lib))
+
+eco-models: $(ECO_MODELS)
+
+# ----------------------------------------------------------------------
+# Equivalence of the ECO'd netlist with the patched RTL
+# ----------------------------------------------------------------------
+
+ECO_EQUIV := $(ECO_BUILD)/equiv/adu_top
+
+$(ECO_EQUIV)/inputs/reference.v: $(ECO_BUILD)/src/patches.txt
+	@mkdir -p $(@D)
+	@gatesyn ref --top adu_top $(addprefix --lib ,$(EQUIV_LIBERTY)) --blackbox adu_chan \
+	  $(addprefix --remove-port ,$(EQUIV_REMOVED_PORTS)) \
+	  --findings $(@D)/reference.findings -o $@.new $(ECO_TOP_RTL) > $(@D)/reference.log 2>&1 \
+	  || { tail -n 20 $(@D)/reference.log; exit 1; }
+	@mv -f $@.new.boxes $@.boxes
+	@mv -f $@.new $@
+
+$(ECO_EQUIV)/inputs/netlist.v: $(ECO_TOP)/final.v tools/equiv_netlist.py
+	@mkdir -p $(@D)
+	@$(PYTHON) tools/equiv_netlist.py $< --top adu_top --out $@ \
+	  $(addprefix --remove-port ,$(EQUIV_REMOVED_PORTS)) $(foreach cell,$(EQUIV_PHYSICAL),--drop-cell '$(cell)')
+
+$(ECO_EQUIV)/job.yaml: tools/equiv_adu_top.yaml $(ECO_SYNTH)/synth.v
+	@mkdir -p $(@D)
+	@sed -e "s|@LIBERTY@|$(call equiv_yaml_list,$(EQUIV_LIBERTY))|" \
+	     -e "s|@HINTS@|$(call equiv_yaml_list,$(realpath $(ECO_SYNTH)/stages))|" \
+	     -e "s|@THREADS@|$(EQUIV_THREADS)|" -e "s|@BUDGET_S@|$(EQUIV_BUDGET_S)|" $< > $@
+
+$(ECO_EQUIV)/equivalent: $(ECO_EQUIV)/job.yaml $(ECO_EQUIV)/inputs/reference.v $(ECO_EQUIV)/inputs/netlist.v
+	@rm -f $@
+	@echo "equivalence of the ECO'd top: $(ECO_TOP)/final.v"
+	$(call equiv_run,$(ECO_EQUIV))
+	@touch $@
+
+eco-equiv: $(ECO_EQUIV)/equivalent
