@@ -18,8 +18,10 @@ export BUILD THREADS
 # Tool-specific rules
 # ----------------------------------------------------------------------
 
-include $(wildcard tools/*.mk)
+include $(filter-out tools/eco.mk,$(wildcard tools/*.mk))
 include scripts/flat_timing.mk
+include eco/eco.mk
+include tools/eco.mk
 
 # ----------------------------------------------------------------------
 # Approved cells and Vt on placed databases
