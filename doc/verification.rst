@@ -238,3 +238,120 @@ Mutants 5 and 103 are caught by ``+test=ordering``, each on the links of
 its pseudo-channel. Other draws (``--seed``) were not run. The coverage
 check, run again at both levels, gave the figures of release 1.0: 99.5% of
 lines and 99.4% of branches at the partition, 98.6% and 98.5% at the top.
+
+Release 1.2 tests
+=================
+
+Release 1.2 answers a transfer to an unmapped address with one wait state
+and the two-cycle ERROR response, and reads ADU_ID as 0x4144_5502
+(interface specification, sections 9.1 and 9.2). Its tests are applied to
+the bench by ``eco/tb.patch``, and ``make eco-sim`` runs all twelve runs on
+the patched copy of the RTL and bench. The tests extend four existing runs,
+so the run list is unchanged.
+
+AHB-Lite master
+---------------
+
+The master records ``ahb_hreadyout``, ``ahb_hresp`` and ``ahb_hrdata`` in
+every data-phase cycle. Its protocol check takes an ERROR as legal when
+wait states with ``ahb_hresp`` low are followed by exactly two cycles with
+``ahb_hresp`` high, the first of them with ``ahb_hreadyout`` low. It
+reports an ERROR without its first cycle, a first ERROR cycle that is not
+followed by the second, and ``ahb_hrdata`` other than 0 in any cycle but
+the last one of a read with OKAY. The master can also start a transfer in
+the last cycle of the one before, so that it is taken at the edge that
+completes it, and can drive IDLE or BUSY with ``ahb_hsel`` high, alone or
+in the last cycle of a transfer.
+
+ADU_ID is compared with the value of the register table, which the bench
+keeps apart from the design's own constant.
+
+Checks
+------
+
+An unmapped transfer must show exactly the cycles of the interface
+specification's table, with ``ahb_hrdata`` 0 in all three. One taken at
+edge *F* after ``fab_rst_n`` rises waits one cycle more, so that its ERROR
+falls in cycles *F* + 2 and *F* + 3. Every unmapped write is followed by a
+read-back of ADU_CTRL and of table entry 0/64, whose addresses an unmapped
+write would reach if the decode dropped address bit 14 or 15. A half-1
+write to that entry then shows what the holding register held. The checks
+of each run are given in the table below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Run
+     - Checks
+   * - ``+test=registers``
+     - ADU_ID is read with and without upper address bits. Two writes to
+       it must get OKAY and leave ADU_ID and ADU_CTRL as they were. A
+       half-1 write as the first table access after reset must give its
+       entry 0 as the low half. Unmapped reads are taken at both ends of
+       both ranges, and ten unmapped writes between the halves of a table
+       write. IDLE and BUSY with ``ahb_hsel`` high, to unmapped addresses
+       and as writes to ADU_CTRL, alone and in the second ERROR cycle of
+       an unmapped transfer, must get a zero-wait OKAY and write nothing.
+       Transfers are taken back to back as mapped then unmapped, unmapped
+       then mapped, and unmapped then unmapped. A read and a write in each
+       unmapped range are taken in mid-traffic.
+   * - ``+test=reset_ctl``
+     - During the reset, reads of ADU_ID and writes of ADU_CTRL must get an
+       ERROR of legal form, and unmapped transfers an ERROR at once or
+       after one wait state, each with ``ahb_hrdata`` 0. After each of four
+       resets in mid-traffic, ADU_ID is read until it completes with OKAY
+       and 0x4144_5502, and one unmapped transfer is taken at the edge that
+       completes that read, a read and a write in each range over the four
+       resets. After the first reset the holding register must be 0.
+   * - ``+test=reset_fab``
+     - Sixteen ``fab_rst_n`` pulses in mid-traffic are each followed by one
+       unmapped transfer, a read and a write in each range taken at each of
+       *F*, *F* + 1, *F* + 2 and *F* + 3. The holding register must keep
+       the half 0 written before the first pulse.
+   * - ``+test=reset_both``
+     - With ``ctl_rst_n`` still low, ``fab_rst_n`` is released three times.
+       A table half-1 write taken at *F* and an ADU_CTRL write taken at
+       *F* + 1 must each get an ERROR of legal form no earlier than cycle
+       *F* + 2, and the table entry must be unchanged after the reset. An
+       unmapped write taken at *F* must get its ERROR in cycles *F* + 2
+       and *F* + 3. Four resets of both follow, with
+       ``ctl_rst_n`` released three ``fab_clk`` cycles ahead of
+       ``fab_rst_n``, each with one unmapped transfer taken at *F*. The
+       holding register must be 0 afterwards.
+
+During a ``ctl_clk`` reset the specification gives an unmapped transfer
+both the ERROR at once and its wait state, so the bench accepts either. It
+gives no bound on the wait states of a held mapped transfer with the
+``ctl_clk`` side in reset, so the bench accepts any up to its limit of 400
+cycles. The ``ctl_clk`` resets after the first one in ``+test=reset_ctl``
+and ``+test=reset_both`` run with traffic that holds no all-channel
+operation, because the scoreboard expects the closing switches of such an
+operation even while the reset reaches the partitions.
+
+Runs that must fail
+-------------------
+
+The make targets in the table below must fail in the way given. Each run
+must exit with 1, print ``BENCH FAIL`` and no ``BENCH PASS``, and hold the
+expected error.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 34 38
+
+   * - Target
+     - Bad input
+     - Expected error
+   * - ``eco-sim-fail-case``
+     - the patched bench on the RTL without its patch, whose unmapped
+       transfers cross and complete with OKAY, in the four runs above
+     - the unmapped response of each run, such as ``unmapped read
+       00000008: cycles``
+   * - ``eco-sim-protocol-fail-case``
+     - ``+fault=error_short`` and ``+fault=error_long`` in
+       ``+test=registers`` on the patched copy, which make the master see
+       the first ERROR cycle as a wait state, or the first wait state as an
+       ERROR cycle
+     - ``ERROR to ... without its first cycle`` and ``first ERROR cycle
+       to ... followed by hreadyout 0 hresp 0``

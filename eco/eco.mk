@@ -32,3 +32,83 @@ $(ECO_SRC)/patches.txt: $(ECO_DIR)/inputs.sha
 	rm -rf $(ECO_SRC)
 	mv $(ECO_SRC).new $(ECO_SRC)
 	printf '%s\n' $(ECO_PATCHES) > $@
+
+# ----------------------------------------------------------------------
+# Testbench runs on the patched copy
+# ----------------------------------------------------------------------
+
+# Every run of make sim, with the simulation rules of make sim, on the
+# patched RTL and testbench
+ECO_SIM_DIR     := $(ECO_DIR)/sim
+ECO_SIM_RESULTS := $(foreach name,$(SIM_NAMES),$(ECO_SIM_DIR)/runs/$(name).result)
+
+.PHONY: eco-sim eco-sim-fail-case eco-sim-protocol-fail-case
+
+$(ECO_SIM_DIR)/bench.f: $(ECO_SRC)/patches.txt $(SIM_DESIGN) $(SIM_CONFIG) tools/sim_files.py FORCE
+	@mkdir -p $(@D)
+	@$(sim_list_command) --bench --extra $(SIM_WATCH) \
+	  --replace-folder rtl=$(ECO_SRC)/rtl --replace-folder tb=$(ECO_SRC)/tb --out $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(foreach run,$(SIM_PLUSARGS),$(eval $(call sim_bench_run,$(run),$(ECO_SIM_DIR),$(ECO_SIM_DIR)/bench.f,eco )))
+
+# The copy's file names stay the same when a patch changes, so each
+# result also depends on the copy itself.
+$(ECO_SIM_RESULTS): $(ECO_SRC)/patches.txt
+
+eco-sim: $(ECO_SIM_RESULTS)
+	@cat $^ | column -t | tee $(ECO_SIM_DIR)/summary.txt
+	@failed=$$(grep -L ' PASS ' $^ || true) ; rm -f $$failed ; [ -z "$$failed" ]
+
+# ----------------------------------------------------------------------
+# Runs that must fail
+# ----------------------------------------------------------------------
+
+# A run is rejected when its result shows exit 1 and its log holds
+# BENCH FAIL, no BENCH PASS and the expected error. $(1) is the folder,
+# $(2) the run and $(3) the error. Each target removes its results
+# afterwards, so that the next call runs them again.
+eco_expect_failed = \
+  log=$(1)/runs/$(2).log ; \
+  grep -m 1 -E '$(3)' $$log || true ; \
+  if grep -q ' FAIL exit 1 ' $(1)/runs/$(2).result && grep -q '^BENCH FAIL' $$log && \
+     ! grep -q '^BENCH PASS' $$log && grep -qE '$(3)' $$log ; then \
+    echo "$(2): failed as expected (exit 1, BENCH FAIL)" ; \
+  else echo "$(2): not failed as expected, see $$log" ; bad=1 ; fi
+
+# The patched testbench on the RTL without its patch: each run with new
+# tests must fail on the unmapped response.
+ECO_OLD_DIR     := $(ECO_DIR)/sim_unpatched_rtl
+ECO_OLD_RUNS    := +test=registers +test=reset_ctl +test=reset_fab +test=reset_both
+ECO_OLD_RESULTS := $(foreach run,$(ECO_OLD_RUNS),$(ECO_OLD_DIR)/runs/$(call sim_name,$(run)).result)
+
+$(ECO_OLD_DIR)/bench.f: $(ECO_SRC)/patches.txt $(SIM_DESIGN) $(SIM_CONFIG) tools/sim_files.py FORCE
+	@mkdir -p $(@D)
+	@$(sim_list_command) --bench --extra $(SIM_WATCH) --replace-folder tb=$(ECO_SRC)/tb --out $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(foreach run,$(ECO_OLD_RUNS),$(eval $(call sim_bench_run,$(run),$(ECO_OLD_DIR),$(ECO_OLD_DIR)/bench.f,unpatched RTL )))
+$(ECO_OLD_RESULTS): $(ECO_SRC)/patches.txt
+
+eco-sim-fail-case: $(ECO_OLD_RESULTS)
+	@bad=0 ; \
+	  $(call eco_expect_failed,$(ECO_OLD_DIR),registers,unmapped read 00000008: cycles) ; \
+	  $(call eco_expect_failed,$(ECO_OLD_DIR),reset_ctl,unmapped read 00007ffc taken as ADU_ID completes after ctl_rst_n: cycles) ; \
+	  $(call eco_expect_failed,$(ECO_OLD_DIR),reset_fab,unmapped read 00007ffc taken at F \+ 0 after fab_rst_n: cycles) ; \
+	  $(call eco_expect_failed,$(ECO_OLD_DIR),reset_both,unmapped read 00007ffc taken at F \+ 0 after both resets: cycles) ; \
+	  rm -f $(ECO_OLD_RESULTS) ; [ $$bad -eq 0 ]
+
+# The master's ERROR checks on the patched copy: the first ERROR cycle
+# seen as a wait state, and a wait state seen as an ERROR cycle
+ECO_FAULT_DIR     := $(ECO_DIR)/sim_faults
+ECO_FAULT_RUNS    := +test=registers@+fault=error_short +test=registers@+fault=error_long
+ECO_FAULT_RESULTS := $(foreach run,$(ECO_FAULT_RUNS),$(ECO_FAULT_DIR)/runs/$(call sim_name,$(run)).result)
+
+$(foreach run,$(ECO_FAULT_RUNS),$(eval $(call sim_bench_run,$(run),$(ECO_FAULT_DIR),$(ECO_SIM_DIR)/bench.f,eco )))
+$(ECO_FAULT_RESULTS): $(ECO_SRC)/patches.txt
+
+eco-sim-protocol-fail-case: $(ECO_FAULT_RESULTS)
+	@bad=0 ; \
+	  $(call eco_expect_failed,$(ECO_FAULT_DIR),registers_faulterror_short,AHB: ERROR to [0-9a-f]+ without its first cycle) ; \
+	  $(call eco_expect_failed,$(ECO_FAULT_DIR),registers_faulterror_long,AHB: first ERROR cycle to [0-9a-f]+ followed by hreadyout 0 hresp 0) ; \
+	  rm -f $(ECO_FAULT_RESULTS) ; [ $$bad -eq 0 ]
