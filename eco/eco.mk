@@ -112,3 +112,74 @@ eco-sim-protocol-fail-case: $(ECO_FAULT_RESULTS)
 	  $(call eco_expect_failed,$(ECO_FAULT_DIR),registers_faulterror_short,AHB: ERROR to [0-9a-f]+ without its first cycle) ; \
 	  $(call eco_expect_failed,$(ECO_FAULT_DIR),registers_faulterror_long,AHB: first ERROR cycle to [0-9a-f]+ followed by hreadyout 0 hresp 0) ; \
 	  rm -f $(ECO_FAULT_RESULTS) ; [ $$bad -eq 0 ]
+
+# ----------------------------------------------------------------------
+# Changed cones of the patched top
+# ----------------------------------------------------------------------
+
+# Every register, output and partition input of the patched top's netlist
+# is proved against the release's netlist, and the fan-in cones of those
+# that differ are listed for the layout. The partition is a black box
+# whose pin directions come from its own synthesized netlist. Each copied
+# cone stops at nets of the release's routed netlist proved equal to it,
+# so that the routed logic behind them stays in use.
+ECO_CONES_DIR   := $(ECO_DIR)/cones
+ECO_CONES_TEST  := $(ECO_CONES_DIR)/selftest
+ECO_CONES_CASES := tests/cases/eco
+ECO_CONES_LIB   := $(KIT)/lib/NLDM
+
+.PHONY: eco-cones eco-cones-selftest
+
+$(ECO_CONES_DIR)/cones.tcl: $(BUILD)/synth/adu_top/synth.v $(ECO_DIR)/synth/adu_top/synth.v \
+    $(BUILD)/synth/adu_chan/synth.v $(BUILD)/layout/adu_top/final.v scripts/eco_cones.py
+	@mkdir -p $(@D)
+	$(PYTHON) scripts/eco_cones.py --old $(BUILD)/synth/adu_top/synth.v \
+	  --new $(ECO_DIR)/synth/adu_top/synth.v --top adu_top --liberty-dir $(ECO_CONES_LIB) \
+	  --block adu_chan --block-pins $(BUILD)/synth/adu_chan/synth.v \
+	  --cut-netlist $(BUILD)/layout/adu_top/final.v \
+	  --out-tcl $@ --report $(ECO_CONES_DIR)/report.txt
+
+eco-cones: $(ECO_CONES_DIR)/cones.tcl
+
+# The small pair with one changed register must give the expected file,
+# also when its copy stops at a net of the routed netlist (cut.v), and
+# each bad input must end with exit 2, its own error and no Tcl file.
+eco_cones_case = $(PYTHON) scripts/eco_cones.py --old $(ECO_CONES_CASES)/old.v --top eco_tiny \
+  --liberty-dir $(ECO_CONES_LIB) --block eco_box --block-pins $(ECO_CONES_CASES)/box.v \
+  --out-tcl $(ECO_CONES_TEST)/$(1).tcl --report $(ECO_CONES_TEST)/$(1).txt
+
+eco-cones-selftest:
+	rm -rf $(ECO_CONES_TEST)
+	mkdir -p $(ECO_CONES_TEST)
+	for case in unknown_cell bad_function assign_expression renamed_register; do \
+	  sed -f $(ECO_CONES_CASES)/$$case.sed $(ECO_CONES_CASES)/new.v > $(ECO_CONES_TEST)/$$case.v || exit 1; \
+	done
+	$(call eco_cones_case,pass) --new $(ECO_CONES_CASES)/new.v
+	diff $(ECO_CONES_CASES)/expected.tcl $(ECO_CONES_TEST)/pass.tcl
+	grep -x 'RESULT: 1 changed endpoints, 2 cells to add' $(ECO_CONES_TEST)/pass.txt
+	echo 'source $(ECO_CONES_TEST)/pass.tcl; puts "eco_cells [llength $$eco_cells]"' | tclsh
+	$(call eco_cones_case,renamed_allowed) --new $(ECO_CONES_TEST)/renamed_register.v \
+	  --allow-removed u_ctl.hold --allow-new u_ctl.keep
+	diff $(ECO_CONES_CASES)/expected_renamed.tcl $(ECO_CONES_TEST)/renamed_allowed.tcl
+	$(call eco_cones_case,cut) --new $(ECO_CONES_CASES)/new.v --cut-netlist $(ECO_CONES_CASES)/cut.v
+	diff $(ECO_CONES_CASES)/expected_cut.tcl $(ECO_CONES_TEST)/cut.tcl
+	grep -x 'RESULT: 1 changed endpoints, 1 cells to add, 1 cut points' $(ECO_CONES_TEST)/cut.txt
+	sed -f $(ECO_CONES_CASES)/cut_missing_register.sed $(ECO_CONES_CASES)/cut.v > $(ECO_CONES_TEST)/cut_missing_register.v
+	bash scripts/expect_fail.sh 2 $(call eco_cones_case,cut_missing_register) --new $(ECO_CONES_CASES)/new.v \
+	  --cut-netlist $(ECO_CONES_TEST)/cut_missing_register.v
+	grep 'register u_ctl.flag is not in the cut netlist' $(ECO_CONES_TEST)/cut_missing_register.txt
+	bash scripts/expect_fail.sh 2 $(call eco_cones_case,unknown_cell) --new $(ECO_CONES_TEST)/unknown_cell.v
+	grep 'unknown cell NOR2xp33_ASAP7_75t_X' $(ECO_CONES_TEST)/unknown_cell.txt
+	bash scripts/expect_fail.sh 2 $(call eco_cones_case,bad_function) --new $(ECO_CONES_TEST)/bad_function.v \
+	  --liberty $(ECO_CONES_CASES)/bad_function.lib
+	grep 'cannot parse function' $(ECO_CONES_TEST)/bad_function.txt
+	bash scripts/expect_fail.sh 2 $(call eco_cones_case,assign_expression) \
+	  --new $(ECO_CONES_TEST)/assign_expression.v
+	grep 'assign with an operator' $(ECO_CONES_TEST)/assign_expression.txt
+	bash scripts/expect_fail.sh 2 $(call eco_cones_case,renamed_register) --new $(ECO_CONES_TEST)/renamed_register.v
+	grep 'only in the old netlist: register u_ctl.hold' $(ECO_CONES_TEST)/renamed_register.txt
+	bash scripts/expect_fail.sh 2 $(call eco_cones_case,undecided) --new $(ECO_CONES_CASES)/new.v --solver-rlimit 1
+	grep 'register u_ctl.flag: undecided' $(ECO_CONES_TEST)/undecided.txt
+	for case in unknown_cell bad_function assign_expression renamed_register undecided cut_missing_register; do \
+	  [ ! -e $(ECO_CONES_TEST)/$$case.tcl ] || { echo "$$case left a Tcl file"; exit 1; }; \
+	done
