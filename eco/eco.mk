@@ -183,3 +183,24 @@ eco-cones-selftest:
 	for case in unknown_cell bad_function assign_expression renamed_register undecided cut_missing_register; do \
 	  [ ! -e $(ECO_CONES_TEST)/$$case.tcl ] || { echo "$$case left a Tcl file"; exit 1; }; \
 	done
+
+# ----------------------------------------------------------------------
+# The project's own checks on the ECO'd top
+# ----------------------------------------------------------------------
+
+# The same checks as own-checks, on the ECO'd top and the release's
+# partition. Flat timing writes into a folder of its own, and the scan
+# shift runs the top's chains through the ECO'd netlist.
+ECO_ROUTED := $(ECO_DIR)/layout/adu_top
+
+.PHONY: eco-own-checks
+eco-own-checks: eco-layout eco-equiv cells
+	$(PYTHON) scripts/check_flow_results.py adu_top --dir $(ECO_ROUTED)
+	$(PYTHON) scripts/cell_report.py $(ECO_ROUTED)/final.def --approved $(BUILD)/cells/approved.txt \
+	  --block adu_chan --report $(ECO_ROUTED)/final_cell_report.txt
+	CHECK_LEVEL=adu_top CHECK_DEF=$(ECO_ROUTED)/final.def CHECK_LEFS=$(BUILD)/layout/adu_chan/adu_chan.lef \
+	  $(OPENROAD_RUN) scripts/check_floorplan.tcl
+	$(MAKE) flat-timing flat-timing-shift FLAT_DIR=$(ECO_DIR)/flat \
+	  FLAT_NETLIST_adu_top=$(ECO_ROUTED)/final.v FLAT_SPEF_adu_top=$(ECO_ROUTED)/final.spef
+	$(MAKE) scan-shift-top SCAN_NETLIST_adu_chan=$(BUILD)/layout/adu_chan/final.v \
+	  SCAN_NETLIST_adu_top=$(ECO_ROUTED)/final.v

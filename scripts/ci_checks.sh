@@ -75,6 +75,18 @@ step flat-timing-shift make flat-timing-shift
 step flat-selftest make flat-selftest
 step flat-shift-selftest make flat-shift-selftest
 
+# The release 1.2 ECO of the top: its bench on the patched copy and on the
+# unpatched RTL, the derivation of its cells, the layout script through
+# routing on the routed top above, equivalence with the patched RTL, and
+# the project's own checks on the ECO'd top
+step eco-sim make eco-sim
+step eco-sim-fail-case make eco-sim-fail-case
+step eco-sim-protocol-fail-case make eco-sim-protocol-fail-case
+step eco-cones-selftest make eco-cones-selftest
+step eco-layout make eco-layout eco-gds THREADS="$threads"
+step eco-equiv make eco-equiv THREADS="$threads"
+step eco-own-checks make eco-own-checks
+
 # Constraints and taps on the placed databases
 for level in adu_chan adu_top; do
   step "early-$level" signoff run "signoff/$level.toml" -j "$threads" \
