@@ -415,3 +415,127 @@ pending (C-12).
        gate's setup at the gate's clock pin, earlier than the macro pin.
      - Kept as combinational enables, judged by the partition's setup slack.
      - The partition's sign-off slack (run record R09).
+
+Unmapped addresses in release 1.2
+=================================
+
+Release 1.2 gives an AHB-Lite transfer to an unmapped address the ERROR
+response and sets ADU_ID to 0x4144_5502. Before the patch was written, the
+changed interface section was reviewed from the requirements and that
+section alone, with cases worked through it: an unmapped transfer held over
+a ``fab_rst_n`` release, back-to-back mapped and unmapped transfers, an
+unmapped transfer while a table write is in flight, and one during and just
+after a ``ctl_clk`` reset. The findings, their resolution in the interface
+specification (section on the AHB-Lite slave) and their covers are given in
+the table below. The covering tests are those of the release 1.2 testbench
+patch (``eco/tb.patch``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 34 30 22
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - U-1
+     - major
+     - An unmapped transfer held over the ``fab_rst_n`` release cannot
+       start its ERROR in its first data-phase cycle, and its hold cycles
+       had no stated response.
+     - The hold cycles are wait states with ``ahb_hresp`` low, and a held
+       unmapped transfer gets its two ERROR cycles as the slave starts to
+       run, at edges *F* + 2 and *F* + 3.
+     - ``+test=reset_fab``: unmapped reads and writes taken at *F* to
+       *F* + 3 in every range, cycle by cycle, with read-back.
+   * - U-2
+     - major
+     - The hold window had no edges, so a transfer taken just after the
+       release could complete with OKAY and be lost.
+     - The window is stated: transfers taken at *F* and *F* + 1 are held,
+       and the master must not start a transfer before *F*.
+     - ``+test=reset_fab`` and ``+test=reset_both``: held transfers at
+       *F* and *F* + 1. A transfer before *F* is not driven.
+   * - U-3
+     - major
+     - A transfer taken while ``fab_rst_n`` is low completed with a silent
+       OKAY.
+     - Stated as a use the master must not make. Such a transfer
+       completes with OKAY, takes no effect and reads 0.
+     - None: the bench's master refuses to start a transfer while
+       ``fab_rst_n`` is low.
+   * - U-4
+     - major
+     - A held mapped transfer was both "performed" and subject to the
+       ERROR while the ``ctl_clk`` side is in reset.
+     - A held transfer is decoded at *F* + 2 like any other, so a mapped
+       one gets ERROR if the ``ctl_clk`` side is then seen in reset.
+     - ``+test=reset_both``: held table and ADU_CTRL writes with
+       ``ctl_rst_n`` low get ERROR and leave the entry unchanged.
+   * - U-5
+     - major
+     - A ``fab_rst_n`` during an ERROR response cuts it to one cycle.
+     - Stated as a use the master must not make: ``fab_rst_n`` is asserted
+       only while no transfer to the slave is in progress.
+     - None: a rule for the system.
+   * - U-6
+     - major
+     - A mapped write that gets ERROR because ``ctl_rst_n`` fell during its
+       transfer may have been performed.
+     - Stated: only a half-1 table write can stay performed, since the
+       same reset restores ADU_CTRL and the holding register, and a master
+       repeats a mapped write that got ERROR.
+     - None: the outcome is left open by the specification.
+   * - U-7
+     - major
+     - The holding register's value after a ``ctl_clk`` reset and before
+       the first half-0 write was not stated.
+     - Stated: 0 after power-up and after each ``ctl_clk`` reset, kept
+       through ``fab_rst_n``.
+     - ``+test=registers`` (unmapped writes between the halves, 0 after
+       power-up), ``+test=reset_ctl`` and ``+test=reset_both`` (0 after a
+       reset), ``+test=reset_fab`` (kept).
+   * - U-8
+     - minor
+     - The reset ERROR and the unmapped ERROR were not tied to one form.
+     - Every ERROR has ``ahb_hrdata`` 0, and a master tells the two apart
+       by the address.
+     - ``+test=reset_ctl``: mapped and unmapped transfers during the
+       reset, and ADU_ID and an unmapped transfer after it.
+   * - U-9
+     - minor
+     - The window after ``ctl_rst_n`` changes was loosely defined.
+     - Stated: the outcome is decided at the edge at which a transfer is
+       taken, and a transfer taken from the eighth edge on sees the new
+       state.
+     - None: no exact window is stated to test against.
+   * - U-10
+     - minor
+     - The ERROR sentence, read alone, covered IDLE and BUSY transfers.
+     - The rule is stated for transfers that are taken, and IDLE and
+       BUSY get the zero-wait OKAY.
+     - ``+test=registers``: IDLE and BUSY with ``ahb_hsel`` high to
+       unmapped addresses, alone and in the second ERROR cycle.
+   * - U-11
+     - minor
+     - A write to ADU_ID was undecided.
+     - Ignored with OKAY.
+     - ``+test=registers``: writes to ADU_ID.
+   * - U-12
+     - minor
+     - Narrow writes take all 32 bits.
+     - Stated: ``ahb_hsize`` is ignored and software uses word transfers.
+     - None: the bench's master issues word transfers only.
+   * - U-13
+     - minor
+     - Drivers written for the OKAY response will take bus faults.
+     - The integration notes tell drivers to check ADU_ID and to access
+       the mapped ranges only.
+     - None: a document item.
+   * - U-14
+     - minor
+     - The resets section and the integration notes kept the old
+       behaviour.
+     - Brought to release 1.2 with the AHB-Lite section.
+     - None: a document item.

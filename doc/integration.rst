@@ -328,13 +328,23 @@ Reset                  At the ports
                        ``ahb_hresp`` low by the sixth ``fab_clk`` edge after
                        ``fab_rst_n`` falls. A transfer in progress is abandoned, and a
                        write that had already been performed stays performed. A transfer
-                       that starts after ``fab_rst_n`` rises but before the slave leaves
-                       reset is held with ``ahb_hreadyout`` low and then performed.
-                       Request and link traffic continue.
+                       taken in the two ``fab_clk`` cycles before the slave leaves reset
+                       is held with ``ahb_hreadyout`` low and then decoded like any
+                       other. The master must not start a transfer to the slave while
+                       ``fab_rst_n`` is low, nor assert ``fab_rst_n`` while a transfer to
+                       the slave is in progress. Request and link traffic continue.
 both                   Both of the above.
 =====================  =================================================================
 
 No port accepts a transfer while the logic behind it is in reset.
+
+From release 1.2 a transfer to an unmapped address gets the AHB-Lite ERROR
+response, where earlier releases answered OKAY (interface specification,
+section on the AHB-Lite slave). A driver written for release 1.1 or earlier
+that touches an unmapped address, to clear a range or to probe for a larger
+table, will now take a bus fault. Drivers should check that ADU_ID reads
+0x4144_5502 and access the mapped ranges only (0x0000 to 0x0007 and 0x8000
+to 0xBFFF).
 
 Power
 =====

@@ -458,17 +458,62 @@ AHB-Lite slave
 --------------
 
 The slave decodes ``ahb_haddr[15:0]`` and treats every access as a 32-bit
-word access. A transfer is taken when ``ahb_hsel``, ``ahb_htrans[1]`` and
-``ahb_hready`` are high. Each transfer crosses to ``ctl_clk`` by a four-phase
-request and acknowledge handshake, and ``ahb_hreadyout`` is low until the
-``ctl_clk`` side has performed the access. A write has taken effect when its
-transfer completes. A new request is started only after the acknowledge of
-the previous one has been seen low.
+word access: ``ahb_hsize``, ``ahb_hburst`` and ``ahb_hprot`` are ignored,
+and a write takes all 32 bits of ``ahb_hwdata``, so software uses word
+transfers only. A transfer is taken when ``ahb_hsel``, ``ahb_htrans[1]`` and
+``ahb_hready`` are high, so IDLE and BUSY transfers get the zero-wait OKAY
+response. The mapped addresses are 0x0000 to 0x0007 and 0x8000 to 0xBFFF.
+Each transfer taken at a mapped address crosses to ``ctl_clk`` by a
+four-phase request and acknowledge handshake, and ``ahb_hreadyout`` is low
+until the ``ctl_clk`` side has performed the access. A write has taken
+effect when its transfer completes. A new request is started only after the
+acknowledge of the previous one has been seen low. ``ahb_hrdata`` carries
+read data only in the cycle that completes a transfer with OKAY and is 0 in
+every other cycle.
+
+A transfer taken at any other address (0x0008 to 0x7FFF and 0xC000 to
+0xFFFF) does not cross to ``ctl_clk``: a write takes no effect and a read
+returns 0. It gets one wait state and then the two-cycle ERROR response, as
+given in the table below for a transfer taken at edge *t*. The next
+transfer can be taken at edge *t* + 3. Release 1.2 introduced this response;
+in earlier releases such a transfer crossed, a read returned 0 and a write
+was ignored, with an OKAY response.
+
+==========  ==================  ==============  ==============
+Cycle       ``ahb_hreadyout``   ``ahb_hresp``   ``ahb_hrdata``
+==========  ==================  ==============  ==============
+*t*         0                   0               0
+*t* + 1     0                   1               0
+*t* + 2     1                   1               0
+==========  ==================  ==============  ==============
 
 While the ``ctl_clk`` side is in reset, every transfer gets a two-cycle ERROR
-response. The slave learns of the reset through a synchronizer, so a
-transfer that starts up to 8 ``fab_clk`` cycles after ``ctl_rst_n`` is
-released can still get ERROR. Unmapped addresses read 0 and ignore writes, with an OKAY response.
+response with ``ahb_hrdata`` 0, at once if the reset is seen at the edge
+at which the transfer is taken and after one or more wait states if it is
+first seen later. An unmapped transfer taken while the reset is seen gets
+this response, without the wait state of the table above. The slave learns of the reset through a synchronizer, so
+a transfer that is taken up to 8 ``fab_clk`` cycles after ``ctl_rst_n`` is
+released can still get ERROR, and whether it does is decided at the edge at
+which it is taken. A mapped write that ends in ERROR because ``ctl_rst_n``
+fell during its transfer may have been performed: the same reset restores
+ADU_CTRL and the partitions' holding registers, so only a half-1 table
+write can stay performed. A master therefore tells the two ERRORs apart by
+the address, and repeats a mapped write that got ERROR once the reset is
+over.
+
+``fab_rst_n`` is synchronized to ``fab_clk`` and releases the slave at the
+second ``fab_clk`` edge after the synchronizer first samples it high (edge
+*F*). A transfer taken at edge *F* or *F* + 1 is held with
+``ahb_hreadyout`` low and ``ahb_hresp`` low until the slave runs at edge
+*F* + 2, and is then decoded like any other: a mapped one is performed, or
+gets ERROR if the ``ctl_clk`` side is seen in reset, and an unmapped one
+gets the ERROR response at once, in cycles *F* + 2 and *F* + 3. The master
+must not start a transfer to the slave while ``fab_rst_n`` is low or
+before edge *F*. One that does completes with OKAY, takes no effect and
+reads 0. Nor must ``fab_rst_n`` be asserted while a transfer to the slave
+is in progress, because the slave then goes idle with ``ahb_hreadyout``
+high and ``ahb_hresp`` low at its third ``fab_clk`` edge and may cut the
+transfer or its ERROR response short.
 
 Registers
 ---------
@@ -478,18 +523,21 @@ The register map is given below.
 =================  ======  ==============  =======================================
 Address            Access  Reset           Contents
 =================  ======  ==============  =======================================
-0x0000 ADU_ID      RO      0x4144_5501     block identifier
+0x0000 ADU_ID      RO      0x4144_5502     block identifier; a write is ignored
+                                           with OKAY
 0x0004 ADU_CTRL    RW      0x0000_0008     4:0 CHAN_SHIFT; other bits read 0
 0x8000 to 0xBFFF   RW      undefined       layout table window
 =================  ======  ==============  =======================================
 
-A table address is 0x8000 + *c* x 0x800 + *r* x 8 + *h* x 4, for channel *c*,
-region *r* and half *h*. A write of half 0 goes to a holding register of the
-partition. A write of half 1 writes the entry, with the holding register as
-its low half, in one table write, so an entry never holds a mix of old and new
-halves. A read of either half reads the table. Addresses 0xC000 to 0xFFFF
-are unmapped. The table contents are
-undefined after power-up and are kept through a reset.
+ADU_ID reads 0x4144_5501 in releases before 1.2. A table address is 0x8000 +
+*c* x 0x800 + *r* x 8 + *h* x 4, for channel *c*, region *r* and half *h*. A
+write of half 0 goes to a holding register of the partition. A write of
+half 1 writes the entry, with the holding register as its low half, in one
+table write, so an entry never holds a mix of old and new halves. The
+holding register is 0 after power-up and after each ``ctl_clk`` reset, and
+keeps its value through a ``fab_rst_n`` reset. A read of either half reads
+the table. The table contents are undefined after power-up and are kept
+through a reset.
 
 Table and control changes in flight
 -----------------------------------
@@ -519,9 +567,9 @@ Reset                  Outcome
                        ``fab_rst_n`` falls at the latest. The ``ctl_clk`` half of the handshake is reset
                        too. A transfer in progress is abandoned, and a write that the
                        ``ctl_clk`` side had already performed stays performed. A
-                       transfer that starts while the slave's synchronized reset is
-                       still held, after ``fab_rst_n`` has risen, is held with
-                       ``ahb_hreadyout`` low and performed once the slave leaves reset.
+                       transfer taken at edge *F* or *F* + 1 after ``fab_rst_n`` has
+                       risen is held with ``ahb_hreadyout`` low and decoded once the
+                       slave leaves reset (section on the AHB-Lite slave).
                        Request and link traffic continue.
 both                   Both of the above.
 =====================  ==================================================================
