@@ -19,18 +19,17 @@ block runs ``ctl_clk`` at 1.15 GHz and ``fab_clk`` at 800 MHz on ASAP7, and
 uses only the approved cell list (section 10).
 
 Both levels are signed off: the partition, with its macro clocks gated
-(section 4.3), and the top each give SIGNOFF PASS in their whole sign-off
-runs (run R12), and again in the release 1.0 sign-off from a clean
-checkout of commit cede27e, with ``--release`` (run R13). The delivered
-views are those of run R13. The worst sign-off slacks are +37.1 ps setup at SS and
-+5.2 ps hold at FF in the partition, and +16.4 ps and +4.6 ps in the top
-(run R12). The top's clock tree and parasitics figures below are of the
-same layout, from a sign-off run of its ``clocks`` and ``parasitics``
-checks (run R14).
+(section 4.3), and the top each give SIGNOFF PASS in the release 1.1
+sign-off from a clean checkout of commit 09f2d4d, in their whole runs and
+with ``--release`` (run R16). The delivered views of release 1.1 are those
+of run R16. The worst sign-off slacks are +37.1 ps setup at SS and +5.2 ps
+hold at FF in the partition, and +22.1 ps and +8.2 ps in the top (run R16).
+The top of release 1.2 is release 1.1's with a functional ECO of its
+AHB-Lite slave (section on resets and run record R17).
 
 The block holds 276,801 placed cells without taps and fill, against an
 estimate of about 294,000. Each partition has 29,310 against its estimate of
-33,000 (run R09), and the top's own logic 42,321 against 30,000 (run R10).
+33,000 (run R09), and the top's own logic 41,422 against 30,000 (run R16).
 
 Each figure below names the run record or report that gave it. Figures that
 rest on the macros' typical-only views or stated power, or on the partition's
@@ -194,7 +193,7 @@ Insertion delay and skew
 
 The insertion delay of each tree, the mean arrival at its registers from the
 level's clock pin, is given in the table below at each corner, from the
-sign-off runs R09 (partition) and R14 (top, on the layout of R12 and R13).
+sign-off runs R09 (partition) and R16 (top).
 The top's figures count its own registers only. The skew is the spread of
 the registers' arrivals at SS. The partition's
 tree starts at its own clock pin, so a partition register sees the top's
@@ -204,14 +203,15 @@ delay to that pin plus the partition's own.
 Tree                            SS        TT        FF        Skew, SS    Run
 ==============================  ========  ========  ========  ==========  =====
 ``adu_chan``, ``ctl_clk``       204.9 ps  152.7 ps  122.9 ps  23.2 ps     R09
-``adu_top``, ``ctl_clk``        465.8 ps  345.9 ps  277.7 ps  17.7 ps     R14
-``adu_top``, ``fab_clk``        104.4 ps  78.1 ps   63.5 ps   --          R14
+``adu_top``, ``ctl_clk``        452.4 ps  336.1 ps  270.0 ps  15.6 ps     R16
+``adu_top``, ``fab_clk``        106.4 ps  80.8 ps   66.5 ps   --          R16
 ==============================  ========  ========  ========  ==========  =====
 
 The top's tree balances the partitions' registers against its own. Flat
-timing of both routed levels (``make flat-timing`` on commit ``b6d0dd5``,
-the layouts of runs R12 and R13) gives a ``ctl_clk`` skew across the whole
-block of 52.5 ps at SS and 33.5 ps at FF, against the limit of 120 ps.
+timing of both routed levels (``make flat-timing`` on the layout of run
+R15, which release 1.1 rebuilds byte for byte) gives a ``ctl_clk`` skew
+across the whole block of 55.3 ps at SS and 38.0 ps at FF, against the
+limit of 120 ps.
 Flat timing was not run at TT. Inside the partition the skew at its port
 registers is 11.1 ps at SS (run R09).
 
@@ -549,11 +549,10 @@ Parasitics and constraints
 The kit has one set of extraction rules, so one extraction serves every
 corner. Each level's SPEF files of the three corners are the same file under
 three names, as in sign-off, which extracts again from the DEF with the same
-rules. On the top of runs R12 and R13 the delivered extraction holds
-148.7 pF of total net capacitance (the sum of its nets' totals), and
-sign-off's extraction 138.5 pF of wire capacitance (run R14), so the
-delivered file is the more pessimistic by 7.3%. The two totals were not
-compared net by net.
+rules. On the top of run R16 the delivered extraction holds 144.2 pF of
+total net capacitance (the sum of its nets' totals), and sign-off's
+extraction 134.5 pF of wire capacitance, so the delivered file is the more
+pessimistic by 7.2%. The two totals were not compared net by net.
 
 The SDC file of each mode stands alone and reads no other file. It holds
 the clocks with their uncertainty, the derates, the driving cell and loads,
@@ -700,14 +699,10 @@ The following limits hold for the delivered block.
   cycles through the banks still issues one command a cycle on each link
   (1,000 commands per 1,000 cycles on every measured link in the workload
   run, runs R09 and R11).
-* The static IR drop (1.02% and 1.08%) and the die area (119,922 um2) of
-  the top pass in run R12.
-* Global routing of the top ends with 18 gcells one track over (4 on M2, 15
-  on M4), each with free tracks beside it. Detailed routing ends with no
-  violations (runs R10 and R12). A grid with fewer rail via stacks left 6
-  gcells and was not kept (run R14).
+* The static IR drop (1.08% on VDD and VSS) and the die area (119,922 um2)
+  of the top pass in run R16.
 * The sign-off DRC check reads a sample of each die's 10 um windows (36 of
-  the partition's 120 and 252 of the top's 1,260 in run R12).
+  the partition's 120 and 252 of the top's 1,260).
 * The queue and table macros have no layout and only a typical timing view.
   They are empty cells in the GDS, which the chip's merge must fill or treat
   as black boxes, and sign-off derates them by 10% at every corner.

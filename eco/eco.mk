@@ -204,3 +204,64 @@ eco-own-checks: eco-layout eco-equiv cells
 	  FLAT_NETLIST_adu_top=$(ECO_ROUTED)/final.v FLAT_SPEF_adu_top=$(ECO_ROUTED)/final.spef
 	$(MAKE) scan-shift-top SCAN_NETLIST_adu_chan=$(BUILD)/layout/adu_chan/final.v \
 	  SCAN_NETLIST_adu_top=$(ECO_ROUTED)/final.v
+
+# ----------------------------------------------------------------------
+# Views of the ECO'd top
+# ----------------------------------------------------------------------
+
+# The hand-off set of the ECO'd top, as make views gives it for the
+# release levels, in a folder of its own: GDS, LEF, timing models, routed
+# netlist, SPEF under each corner's name and the standalone SDC of each
+# mode, read back against its mode file before the manifest is written.
+ECO_VIEWS := $(ECO_DIR)/views/adu_top
+ECO_SDC   := $(ECO_DIR)/sdc/adu_top
+
+ECO_VIEW_LIST = $(ECO_ROUTED)/final.gds:final.gds $(ECO_ROUTED)/adu_top.lef:adu_top.lef \
+  $(foreach mode,$(MODEL_MODES),$(foreach corner,$(VIEW_CORNERS),\
+    $(ECO_ROUTED)/$(call model_name,adu_top,$(mode),$(corner)).lib:$(call model_name,adu_top,$(mode),$(corner)).lib)) \
+  $(ECO_ROUTED)/final.v:final.v \
+  $(foreach corner,$(VIEW_CORNERS),$(ECO_ROUTED)/final.spef:adu_top_$(corner).spef) \
+  $(foreach mode,$(SDC_MODES),$(ECO_SDC)/adu_top_$(mode).sdc:adu_top_$(mode).sdc)
+
+$(ECO_SDC)/adu_top_%.sdc: $(ECO_ROUTED)/final.v constraints/adu_top_%.sdc scripts/write_sdc.tcl $(SDC_LOAD)
+	@mkdir -p $(@D)
+	@echo "sdc write ECO'd adu_top $*"
+	@$(call sdc_env,adu_top,$(ECO_ROUTED)/final.v,$(ECO_ROUTED)/final.spef,$(ECO_ROUTED)/final.spef,$(CHAN_DIR)) \
+	  SDC_FILE=constraints/adu_top_$*.sdc SDC_MODE=$* SDC_OUT=$@ \
+	  $(SDC_RUN) -threads $(SDC_THREADS) scripts/write_sdc.tcl > $(@:.sdc=.log) 2>&1 || \
+	  { tail -n 20 $(@:.sdc=.log); exit 1; }
+
+eco_delivered = $(call sdc_env,adu_top,$(ECO_VIEWS)/final.v,$(ECO_VIEWS)/adu_top_slow.spef,$(ECO_VIEWS)/adu_top_fast.spef,$(VIEWS_DIR)/adu_chan)
+
+$(ECO_SDC)/adu_top_%.compare: $(VIEWS_DIR)/adu_chan/manifest.txt eco-view-files scripts/sdc_slacks.tcl scripts/compare_sdc.tcl
+	@$(eco_delivered) SDC_FILE=constraints/adu_top_$*.sdc SDC_SLACKS=$(ECO_SDC)/$*_mode.slacks \
+	  $(SDC_RUN) -threads $(SDC_THREADS) scripts/sdc_slacks.tcl > $(ECO_SDC)/$*_mode.log 2>&1 || \
+	  { tail -n 20 $(ECO_SDC)/$*_mode.log; exit 1; }
+	@$(eco_delivered) SDC_FILE=$(ECO_VIEWS)/adu_top_$*.sdc SDC_SLACKS=$(ECO_SDC)/$*_delivered.slacks \
+	  $(SDC_RUN) -threads $(SDC_THREADS) scripts/sdc_slacks.tcl > $(ECO_SDC)/$*_delivered.log 2>&1 || \
+	  { tail -n 20 $(ECO_SDC)/$*_delivered.log; exit 1; }
+	@tclsh scripts/compare_sdc.tcl "ECO'd adu_top $*" $(ECO_SDC)/$*_mode.log $(ECO_SDC)/$*_mode.slacks \
+	  $(ECO_SDC)/$*_delivered.log $(ECO_SDC)/$*_delivered.slacks $@.part
+	@mv $@.part $@
+
+.PHONY: eco-views eco-view-files
+eco-view-files: eco-layout eco-gds eco-models $(foreach mode,$(SDC_MODES),$(ECO_SDC)/adu_top_$(mode).sdc)
+	@mkdir -p $(ECO_VIEWS)
+	@for view in $(ECO_VIEW_LIST); do \
+	  source=$${view%%:*}; file=$(ECO_VIEWS)/$${view##*:}; \
+	  cmp -s $$source $$file || { cp $$source $$file.part && mv $$file.part $$file && echo "view eco/adu_top/$${file##*/} updated"; }; \
+	done
+
+eco-views: eco-view-files $(foreach mode,$(SDC_MODES),$(ECO_SDC)/adu_top_$(mode).compare)
+	@{ printf '%-10s %s\n' level "adu_top after the release 1.2 ECO" run '$(VIEWS_RUN)' \
+	    commit "$$(git rev-parse HEAD 2>/dev/null || echo unknown)" \
+	    start "$(BUILD)/layout/adu_top/final.odb, the routed top of release 1.1" ; echo ; \
+	  printf '%-26s %-32s %12s  %s\n' view md5 bytes source; \
+	  for view in $(ECO_VIEW_LIST); do \
+	    source=$${view%%:*}; name=$${view##*:}; \
+	    printf '%-26s %-32s %12s  %s\n' $$name $$(md5sum < $(ECO_VIEWS)/$$name | cut -c1-32) \
+	      $$(stat -c %s $(ECO_VIEWS)/$$name) $$source; \
+	  done; } > $(ECO_VIEWS)/manifest.txt
+	@echo "views of the ECO'd top in $(ECO_VIEWS)"
+
+views: eco-views
