@@ -1,13 +1,178 @@
 .. ----------------------------------------------------------------------
-.. release.rst   Release 1.0 of Selayar-ADU
+.. release.rst   Releases of Selayar-ADU
 .. ----------------------------------------------------------------------
 
 =========================
-Selayar-ADU release 1.0
+Selayar-ADU releases
 =========================
 
+Each release is one commit of the project, signed off from a clean
+checkout of it. Release 1.1 is the current layout of both levels, and
+release 1.2, still a candidate, is its top with a functional ECO of the
+AHB-Lite slave.
+
+Release 1.2 (candidate)
+=======================
+
+Release 1.2 gives an AHB-Lite transfer to an unmapped address the ERROR
+response and sets ADU_ID to 0x4144_5502 (interface specification, section
+on the AHB-Lite slave). It is made as a functional ECO of release 1.1's
+routed top; the partition is not touched. The RTL and testbench changes are
+the patches ``eco/rtl.patch`` and ``eco/tb.patch``, which make applies to a
+copy, so ``rtl/`` and ``tb/`` stay release 1.1's and ``make`` still
+rebuilds release 1.1's databases.
+
+The candidate is commit 2fb72a4, whose ``runs/signoff.csv`` holds the
+figures of the ECO'd top's whole run in the project's checkout (run record
+R17): SIGNOFF PASS under its own configuration (``signoff/adu_top_eco.toml``,
+30 checks passed), with its frozen check on release 1.1's routed top and
+its goals passing. The ECO added 114 cells and removed 106, resized and
+moved no start cell, and rerouted 468 nets by sign-off's count; setup is
++21.5 ps and hold +8.2 ps. Release 1.1's up-to-date record of the
+unchanged partition and top stands (run R16).
+
+Open items of release 1.2:
+
+* The release run from a clean checkout of the candidate (``make
+  signoff``, which builds release 1.1's databases, applies the ECO and signs
+  off the partition, the top and the ECO'd top; ``signoff run --release``
+  on the partition and the ECO'd top; and the ECO'd top's views) has not
+  been made, so release 1.2 is not yet released.
+* The review findings U-3, U-5, U-6, U-9, U-12, U-13 and U-14 have no
+  covering test; each is a rule for the system or a document item (design
+  review).
+* The open items of release 1.1 below stand for release 1.2.
+
+Release 1.1
+===========
+
 Commit
-======
+------
+
+Release 1.1 is the design at commit 09f2d4d. Its sign-off was run from a
+clean checkout of that commit, with an empty ``build/``: ``make signoff``
+(every layout step, the whole sign-off of both levels and the project's own
+checks), ``signoff run --release`` at each level, and ``make views`` (run
+record R16). The top's whole run of that ``make signoff`` was killed when
+the machine ran out of memory, and was run again by hand in the same build,
+with the own checks, which rebuilt nothing. The whole runs of both levels in the project's checkout, with
+``--record``, gave the figures of ``runs/signoff.csv`` (commit ea783f1).
+Commit 09f2d4d adds only a fix of the project's floorplan check, which
+release 1.1's layout showed (below). The RTL is that of release 1.0.
+
+Changes since release 1.0
+-------------------------
+
+* Global routing of the top ends with no overflow (release 1.0: 18 gcells
+  one track over, 4 on M2 and 15 on M4). The top's rails keep their via
+  stack to the M5 straps at one strap column in three, and the core grid's
+  M6 straps, which outside the partitions feed only the top's own cells,
+  stand 10.8 um apart instead of 5.4 um. At the last gcells over capacity
+  M2, M4 and M6 had all been full, and the straps took an eighth of the
+  band's M6 tracks (run record R15). The pending row of the overflow is
+  removed.
+* The flow has an ECO stage after detailed routing at both levels, which
+  the final stage, the views and sign-off read. It finds its targets by
+  query (setup and hold ends, slew, capacitance and fanout misses, and
+  flat hold misses listed for the top), mends them with delay cells and
+  sizing with every other cell locked, and routes the changed nets again.
+  On the release layouts it has nothing to mend and passes the routed
+  database on (run record R15).
+* Flat timing counts the top's port budgets from the mean clock arrival at
+  the top's own registers, as the integration notes state and the top's
+  sign-off does, and also reports them against the mean over every
+  register, not judged. It runs in shift mode as well, standing in for the
+  top's sign-off, which times the partitions by their func models in
+  shift mode; ``signoff/pending`` lists that under the project's key
+  ``flat_adu_top_shift_partition_models``.
+* The hand-off SDC of each mode stands alone, with every value resolved
+  and the port delays against the chosen register's clock pin, and is read
+  back to equal slack against its mode file before the views' manifest is
+  written.
+* A failing testbench run ends with exit status 1. The refill pick's
+  surviving mutant is killed by a new case of ``+test=ordering``; the other
+  six survivors of release 1.0's draws cannot change a port of ``adu_top``
+  at window depth 1, and the bench document gives the reason for each.
+* The floorplan check follows scan chains through clock inverters, which
+  repair had put on the top's chain 0 in this layout.
+
+Verdicts
+--------
+
+=========  =========================================  ============================
+Level      ``make signoff`` (whole run)               ``--release``
+=========  =========================================  ============================
+adu_chan   SIGNOFF PASS, 28 passed                    SIGNOFF PASS, 28 passed
+adu_top    SIGNOFF PASS, 29 passed                    SIGNOFF PASS, 29 passed
+=========  =========================================  ============================
+
+In the clean checkout the lock check is N/A, since no locked copy lies
+beside it; ``signoff lock`` in the project's checkout passed. The project's
+own checks in the same ``make signoff`` passed.
+
+Figures
+-------
+
+The figures of run R16, with those of release 1.0 (run R13) beside them, are
+given in the table below.
+
+==============================  ===============  ===============  ===========
+Figure                          adu_top, 1.0     adu_top, 1.1     Limit
+==============================  ===============  ===============  ===========
+setup WNS at SS                 +16.4 ps         +22.1 ps         >= 0
+hold WNS at FF                  +4.6 ps          +8.2 ps          >= 0
+global-route overflow           18 gcells        0                none
+wire length                     697,909 um       678,949 um       --
+power on the workload (TT)      205.44 mW        205.27 mW        estimate
+static IR drop, worst rail      1.077%           1.078%           2.0%
+placed cells                    42,321           41,422           --
+flat setup / hold, SS / FF      +13.8 / +6.2 ps  +13.8 / +7.4 ps  >= 0
+ctl_clk skew, flat, SS          52.5 ps          55.3 ps          120 ps
+==============================  ===============  ===============  ===========
+
+Flat timing of release 1.0 counted the port budgets from the mean over
+every register of the block, that of release 1.1 from the top's own
+registers; on release 1.1's layout the ports have +14.8 ps hold at FF
+against the top's mean and +9.7 ps against the block's. The partition is
+unchanged: its routed DEF is byte for byte that of release 1.0, with +37.1 ps setup, +5.2 ps hold, 23.48 mW and 0.249% IR
+drop. The whole block holds 8 x 29,310 + 41,422 = 275,902 placed cells,
+taps and fill aside.
+
+Open items
+----------
+
+* The band is placed by connection, not along the data flow as the plan
+  asks (run record R10).
+* The sign-off DRC check reads a sample of windows: 36 of the partition's
+  120 and 252 of the top's 1,260.
+* Power and IR drop are estimates that rest on the macros' own Liberty and
+  the specification's macro power, on one extraction rule set for every
+  corner, and on the typical-only macro views.
+* The top's sign-off times the partitions by their func models in shift
+  mode; flat timing in shift mode stands in (pending row
+  ``flat_adu_top_shift_partition_models``, reason starting 'tool:').
+* The window depth is 1, so row-grouping lookahead and the pass limit act
+  only at depth 2 (``make sim-w2``). The pass counter is 3 bits wide.
+* The plan's workload shape is out of reach (run record R09).
+* Six mutants of release 1.0's draws survive, as equivalent at the ports
+  of ``adu_top``; the testbench document gives the reasons.
+* The top's RTL equivalence check rests 111 of its 24,656 compare points
+  (107 in release 1.0's run),
+  bits 1 to 3 of the completion counter's element sums (``u_cpl.delta``),
+  on its random runs. Synthesis builds each sixteen-input sum as one
+  carry-save tree of full adders in place of the RTL's tree of two-input
+  adders, and the check's fixed proof effort per point is too small for
+  that rewrite, although every such point is proved with ten times the
+  effort outside the check. The random runs found no difference, and the
+  flow's equivalence run proves the routed netlist equal to the RTL at
+  every output and partition pin. The register names are kept, so the
+  flow is not the cause.
+
+Release 1.0
+===========
+
+Commit
+------
 
 Release 1.0 is the design at commit cede27e. Its sign-off was run once from
 a clean checkout of that commit, with an empty ``build/``: ``make signoff``
@@ -20,7 +185,7 @@ so ``rtl/``, ``constraints/``, ``flow/``, ``scripts/``, ``tools/`` and
 ``signoff/`` are as at cede27e.
 
 Verdicts
-========
+--------
 
 =========  =========================================  ============================
 Level      ``make signoff`` (whole run)               ``--release``
@@ -35,7 +200,7 @@ checkout passed. The project's own checks in the same ``make signoff``
 passed, with one flow target listed as open (below).
 
 Content
-=======
+-------
 
 The release holds, at commit cede27e:
 
@@ -60,7 +225,7 @@ SPEF under each corner's name and the SDC of each mode, with a manifest
 that names the run and the commit. The integration notes describe them.
 
 Figures
-=======
+-------
 
 From run record R13:
 
@@ -85,7 +250,7 @@ at FF, and the ``ctl_clk`` skew across the hierarchy is 52.5 ps at SS and
 fill aside, and 40 macros.
 
 Open items
-==========
+----------
 
 * Global routing of the top ends with 18 gcells one track over (19 tracks:
   4 on M2, 15 on M4), where none is asked for before detailed routing. The

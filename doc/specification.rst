@@ -27,7 +27,8 @@ counts come from the flow on the same commit (run record R10), and its
 slack, power and IR drop from its whole sign-off run of that layout (run
 record R11), which failed only its DRC check. Once the partition grid's M4
 via pads were trimmed (commit 0934154), both levels gave SIGNOFF PASS with
-the same figures (run record R12).
+the same figures (run record R12). The top of release 1.1 has the grid of
+run record R15, and its figures come from the release run R16.
 A figure marked *est.* rests on an estimate of cell counts or power, or on a
 macro that has only a typical timing view. It will be replaced by the figure
 of the first run that measures it.
@@ -56,31 +57,31 @@ Partition                Four queue macros and one table macro. 25,282
                          about 33,000, in 93.636 x 116.91 um (10,947 um2,
                          goal at most 11,000 um2) at 62.8% utilization (run
                          record R09).
-Top own logic            No macros. 42,321 placed cells, against the estimate
-                         of about 30,000 (run record R10).
-Whole block              8 x 29,310 + 42,321 = 276,801 placed cells, against
+Top own logic            No macros. 41,422 placed cells, against the estimate
+                         of about 30,000 (run record R16).
+Whole block              8 x 29,310 + 41,422 = 275,902 placed cells, against
                          the estimate of about 294,000, and 40 macros in
                          830.196 x 144.45 um (119,922 um2, goal at most
                          120,000 um2, run record R10)
 Slack                    setup +37.1 ps at SS and hold +5.2 ps at FF in the
                          partition's sign-off (run record R09). Setup
-                         +16.4 ps at SS and hold +4.6 ps at FF in the top's
-                         sign-off (run record R11), +18.0 ps and +6.2 ps in
-                         its flow (run record R10). +13.8 ps at SS and
-                         +6.2 ps at FF in flat timing of the whole block
-                         (run record R12).
-``ctl_clk`` skew         52.5 ps at SS and 33.5 ps at FF across the
-                         hierarchy, limit 120 ps (run record R12). 11.1 ps
+                         +22.1 ps at SS and hold +8.2 ps at FF in the top's
+                         sign-off (run record R16), +33.1 ps and +8.3 ps in
+                         its flow (run record R15). +13.8 ps at SS and
+                         +7.4 ps at FF in flat timing of the whole block
+                         (run record R15).
+``ctl_clk`` skew         55.3 ps at SS and 38.0 ps at FF across the
+                         hierarchy, limit 120 ps (run record R15). 11.1 ps
                          at SS at the partition's port registers (run record
                          R09).
 Power, workload          23.48 mW a partition, 15.56 mW of it in the macros
-                         (run record R09, est.). 205.4 mW for the whole
+                         (run record R09, est.). 205.3 mW for the whole
                          block, 187.9 mW of it in the eight partitions (run
-                         record R11, est.).
+                         record R16, est.).
 Static IR drop           2.5% a rail, of which 0.5% inside a partition and
                          2.0% on the top. The partition reads 0.249% (run
-                         record R09, est.) and the top 1.077% (run record
-                         R11, est.).
+                         record R09, est.) and the top 1.078% (run record
+                         R16, est.).
 Scan                     48 chains a partition with broadcast inputs, 21 at
                          the top, at most 400 flops a chain
 =======================  =====================================================

@@ -36,6 +36,9 @@ R13    adu_chan  cede27e     release       +37.1     0         +5.2        0    
 R13    adu_top   cede27e     release       +16.4     0         +4.6        19 tracks  0      --           42,321
 R14    adu_top   bc0f6ae     trial e17     +44.5     0         +4.6        6 tracks   0      --           42,611
 R15    adu_top   2c92076     routed        +33.1     0         +8.3        0          0      --           41,422
+R16    adu_chan  09f2d4d     release       +37.1     0         +5.2        0          0      4,865        29,310
+R16    adu_top   09f2d4d     release       +22.1     0         +8.2        0          0      --           41,422
+R17    adu_top   765570a     ECO sign-off  +21.5     0         +8.2        0          0      --           41,430
 =====  ========  ==========  ============  ========  ========  ==========  =========  =====  ===========  ========
 
 The records are:
@@ -63,6 +66,12 @@ The records are:
 * R15, the top's global route without overflow (band M6 straps at the M7
   pitch with the rail stacks of R14) and the ECO stage
   (``r15_overflow_eco.rst``).
+* R16, release 1.1: ``make signoff`` and ``--release`` at both levels from
+  a clean checkout (``r16_release_1_1.rst``).
+* R17, the release 1.2 functional ECO of the top, its derivation and its
+  sign-off under its own configuration (``r17_eco_1_2.rst``).
 
 The layout pictures in ``img/`` are drawn from each run's DEF by
-``scripts/layout_image.tcl`` and reduced to 32 colours.
+``scripts/layout_image.tcl`` and reduced to 32 colours (``make
+run-images``): both levels of release 1.1 (R15, R16) and the ECO'd top of
+release 1.2 (``adu_top_eco_routed.png``, R17).

@@ -11,94 +11,103 @@ table, on ASAP7 at 1.15 GHz under a yield-approved cell list.
 
 ![Routed top level](runs/img/adu_top_routed.png)
 
-Both levels give **SIGNOFF PASS**. Release 1.0 is commit `cede27e`: from a
-clean checkout of it, `make signoff` and `signoff run --release` gave
-SIGNOFF PASS at both levels, the partition `adu_chan` with 28 checks passed
-and the top `adu_top` with 29 (run R13, [doc/release.rst](doc/release.rst)).
-The 52 DRC markers of the top's earlier run R11 came from M4 via pads of
-the partition's power grid, which the grid script now trims (run record
-R12). One target of the flow itself stays open: global routing of the top
-ends with 18 gcells one track over (below), listed in `signoff/pending`
-under the project's own key, which the sign-off command does not judge.
+Both levels give **SIGNOFF PASS**. Release 1.1 is commit `09f2d4d`: from a
+clean checkout of it, the whole sign-off (`make signoff`, whose top run was
+repeated by hand in the same build after the machine ran out of memory) and
+`signoff run --release` gave SIGNOFF PASS at both levels, the partition
+`adu_chan` with 28 checks passed and the top `adu_top` with 29 (run R16,
+[doc/release.rst](doc/release.rst)).
+Global routing of the top now ends with no overflow, and the flow has an
+ECO stage after detailed routing (run record R15). Release 1.0 (commit
+`cede27e`, run R13) stays buildable from its commit.
+
+Release 1.2 is in progress: a functional ECO of the top that gives unmapped
+AHB-Lite addresses the ERROR response and sets ADU_ID to 0x4144_5502. The
+RTL and testbench changes stand as patches in `eco/`, which make applies to
+a copy; the ECO script works on release 1.1's routed top, and the ECO'd top
+has a sign-off configuration of its own (`signoff/adu_top_eco.toml`), under
+which its whole run in the project's checkout gives SIGNOFF PASS with 30
+checks passed, its frozen check and goals included (run record R17,
+candidate commit `2fb72a4`). Its release run from a clean checkout has not
+been made yet.
 
 The RTL is frozen at commit `6c59440`. Every later change to `rtl/` names its
 reason in its commit message and in the run record that follows it. The one
 change so far gates each macro clock in the memory wrappers (commit
 `7800260`), for the IR reports of runs R07 and R08 and review finding F-3
-(run record R09).
+(run record R09). The release 1.2 change is a patch (`eco/rtl.patch`) and
+leaves `rtl/` as it is.
 
 ## Targets and measured figures
 
 The figures below come from the runs recorded in [runs/](runs/README.rst):
-the whole sign-off runs R12 of the partition (commit `0934154`) and of the
-top (commit `b6d0dd5`), both on the layouts built from commit `0934154`,
-the flow's own figures (R10, R12) and the project's own scripts on the same
-build (`make own-checks`, commit `b6d0dd5`). The release run R13 (commit
-`cede27e`, clean checkout) gave every sign-off and own-check figure of this
-table again, apart from the partition's control mutants noted below. Slack is at the slow corner with 5% OCV and uncertainty, hold at the fast corner, both from extracted parasitics.
+the whole sign-off runs of release 1.1 in the project's checkout (commit
+`ea783f1`, recorded in `runs/signoff.csv`) and again from a clean checkout
+of the release commit `09f2d4d` (run R16), the flow's own figures (R15) and
+the project's own scripts on the same build (`make own-checks`). Slack is at
+the slow corner with 5% OCV and uncertainty, hold at the fast corner, both
+from extracted parasitics.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| ctl_clk setup at SS, partition / top | 869.5 ps, slack >= 0 | +37.1 ps / +16.4 ps | R12 |
-| Hold, partition / top | slack >= 0 | +5.2 ps / +4.6 ps | R12 |
-| Flat timing across the hierarchy | slack >= 0 | +13.8 ps setup at SS, +6.2 ps hold at FF | `make flat-timing`, commit `b6d0dd5` |
-| ctl_clk skew across the hierarchy | at most 120 ps | 52.5 ps slow, 33.5 ps fast | `make flat-timing`, commit `b6d0dd5` |
-| Clock-pin slew at TT, partition / top | at most 60 ps | 33.6 ps / 30.3 ps | R12 |
-| Power on the workload, partition / whole block | estimate | 23.48 mW / 205.4 mW | R12 |
-| Static IR drop, partition | 0.5% | 0.249% (VSS), 0.196% (VDD) | R09, R12 |
-| Static IR drop, top | 2.0% | 1.02% VDD, 1.08% VSS (7.17 / 7.54 mV at u_chan3) | R12 |
-| Die area, partition / top | at most 11,000 / 120,000 um2 | 10,947 / 119,922 um2 | R12 |
+| ctl_clk setup at SS, partition / top | 869.5 ps, slack >= 0 | +37.1 ps / +22.1 ps | R16 |
+| Hold, partition / top | slack >= 0 | +5.2 ps / +8.2 ps | R16 |
+| Flat timing across the hierarchy, func | slack >= 0 | +13.8 ps setup at SS, +7.4 ps hold at FF | `make flat-timing`, R15 |
+| Flat timing across the hierarchy, shift | slack >= 0 | +6,320.6 ps setup at SS, +7.4 ps hold at FF | `make flat-timing-shift`, R15 |
+| ctl_clk skew across the hierarchy | at most 120 ps | 55.3 ps slow, 38.0 ps fast | `make flat-timing`, R15 |
+| Clock-pin slew at TT, partition / top | at most 60 ps | 33.6 ps / 27.7 ps | R16 |
+| Power on the workload, partition / whole block | estimate | 23.48 mW / 205.3 mW | R16 |
+| Static IR drop, partition | 0.5% | 0.249% (VSS), 0.196% (VDD) | R16 |
+| Static IR drop, top | 2.0% | 1.078% VDD, 1.077% VSS | R16 |
+| Die area, partition / top | at most 11,000 / 120,000 um2 | 10,947 / 119,922 um2 | R16 |
 | Throughput, workload run with a macro backlog | >= 990 commands per 1,000 cycles | 1000 | bench `+test=workload` |
 | Latency, normal / compute / all-channel | at most 14 edges | 10 / 12 / 14 | bench `+test=latency` |
 | Cells outside the approved list | 0 in every netlist and database | 0 (synthesized, placed, routed) | `make cell-report-routed` |
-| SLVT share, partition / top | at most 28% | 0.24% / 0.04% (routed) | `make cell-report-routed` |
-| Partition utilization | 63% | 62.8% routed | R09 |
+| SLVT share, partition / top | at most 28% | 0.24% / 0.05% (routed) | `make cell-report-routed` |
+| Partition utilization | 63% | 62.8% routed | R16 |
 | Channels between partitions | at most 12 um | 10 um | `make check-floorplan-routed` |
 | Scan chains | at most 400 flops | 176 a partition chain, 362 at the top; all 405 shift | `make scan-shift` |
-| Router violations, DRC, LVS | none | 0 router violations, DRC and LVS pass at both levels | R12, R13 |
-| Global-route overflow | none | 0 partition, **18 gcells one track over at the top (open)** | R12 |
-| Coverage, lines / branches | 90% | 99.5% / 99.4% partition, 98.6% / 98.5% top | R12 |
-| Mutants caught, all / control | 85% / 70% | 96.7% / 90% partition, 100% / 75% top | R12, R13 (the partition's release run drew other control mutants and caught 95%) |
-| Placed cells, whole block | about 294,000 | 8 x 29,310 + 42,321 = 276,801 | R09, R10 |
-| Placed cells, partition / top | about 33,000 / 30,000 | 29,310 / 42,321 | R09, R10 |
+| Router violations, DRC, LVS | none | 0 router violations, DRC and LVS pass at both levels | R16 |
+| Global-route overflow | none | 0 partition, 0 top | R15 |
+| Coverage, lines / branches | 90% | 99.5% / 99.4% partition, 98.6% / 98.5% top | R16 |
+| Mutants caught, all / control | 85% / 70% | 100% / 90% partition, 100% / 80% top | R16 |
+| Placed cells, whole block | about 294,000 | 8 x 29,310 + 41,422 = 275,902 | R16 |
+| Placed cells, partition / top | about 33,000 / 30,000 | 29,310 / 41,422 | R16 |
 
 Placed cells leave out taps and fill. The top's own count is over its
 estimate because it holds the port buffers, the long-wire repeaters and the
 hold buffers of the band.
 
+For release 1.2 the ECO'd top, built from release 1.1's routed top, has
++32.8 ps setup and +8.3 ps hold from the flow's timer, 114 cells added, 106
+removed, no start cell moved or resized, and no router violation; its
+routed netlist is equivalent to the patched RTL (run record R17).
+
 ## What is closed and what is open
 
 Closed: the specification with its interface, floorplan and clocking, the
-review table (with the changes at RTL freeze, F-1 to F-5, and the review
-of their implementation, C-1 to C-13), the protocol models, the RTL of both
-levels at full size, the self-checking testbench with its reference model
-and the macro watch, the top testbench on the RTL built at W = 2
-(`make sim-w2`, review S-2), the approved-cell list and reports, constraints
-by mode, synthesis, scan, the floorplan, clock tree, routing and GDS of both
-levels, the hand-off views of both levels (`make views`), equivalence of the
-routed netlists, flat timing, the scan shift simulation, the four-state reset
-check, and the whole sign-off of both levels (SIGNOFF PASS, run R12). The
-sign-off's DRC check reads a sample of each die's 10 um windows (36 of the
-partition's 120, 252 of the top's 1,260); two other draws of the
-partition's windows and two other draws of the top's passed too (run
-records R12 and R14).
-A clean-clone run of `.ci/run` with an empty HOME on commit `ee49abc`
-ended `ci: 31 passed, 0 failed` in 21 minutes.
+review table (with the changes at RTL freeze, F-1 to F-5, the review of
+their implementation, C-1 to C-13, and the review of the release 1.2
+change, U-1 to U-14), the protocol models, the RTL of both levels at full
+size, the self-checking testbench with its reference model and the macro
+watch, whose failing runs end with exit 1, the top testbench on the RTL
+built at W = 2 (`make sim-w2`, review S-2), the approved-cell list and
+reports, constraints by mode, synthesis, scan, the floorplan, clock tree,
+routing with no global-route overflow, the ECO stage, GDS of both levels,
+the hand-off views of both levels with standalone SDC files (`make views`),
+equivalence of the routed netlists, flat timing in both modes with the
+port budgets counted from the top's own registers, the scan shift
+simulation, the four-state reset check, and the whole sign-off of both
+levels (SIGNOFF PASS, release 1.1, run R16). A clean-clone run of
+`.ci/run` with an empty HOME on commit `09f2d4d` ended
+`ci: 36 passed, 0 failed` in about 27 minutes of steps, on a machine shared
+with two sign-off runs.
 
 Open:
 
-* Global routing of the top ends with 18 gcells one track over (19 tracks:
-  4 on M2, 15 on M4, in the columns of the top's M5 straps), where zero is
-  asked for before detailed routing; detailed routing ends with no
-  violation. Twelve trials moved it between 0 and 20 tracks without a fix;
-  the one that reached 0 left detailed routing with 121,401 violations
-  (run records R10 and R12). Two more trials kept the rail via stacks at
-  one strap column in two or three and left 3 and 6 gcells; the second
-  passed the top's whole sign-off but for its recorded figures, and missed
-  the project's flat hold check at FF by 2.5 ps on three `req_data`
-  inputs, so it was reverted (run record R14). `signoff/pending` lists
-  the target under the project's own key `flow_adu_top_gr_overflow`, which
-  `make check-flow` reads.
+* Release 1.2: the ECO'd top's release run from a clean checkout
+  (`make signoff`, `--release` on the partition and the ECO'd top, and the
+  ECO'd top's views) has not been made (run record R17).
 * The band is not built along the data flow. Register groups for the
   ports' and channels' registers raised the most crowded cut from 956 to
   between 1,236 and 2,535 nets, so the top places its band logic by its
@@ -109,8 +118,20 @@ Open:
   F-4).
 * Power and IR figures rest on the macros' own Liberty and the
   specification's macro power, and are estimates. Parasitics use the kit's
-  one RC rule set at every corner. The top's shift-mode timing uses the
-  partitions' func-mode models.
+  one RC rule set at every corner.
+* The top's sign-off times the partitions by their func models in shift
+  mode, so no sign-off check times setup from `scan_in` into the
+  partitions; flat timing in shift mode (`make flat-timing-shift`) stands
+  in, and `signoff/pending` lists it under the project's key
+  `flat_adu_top_shift_partition_models` with a reason starting 'tool:'.
+* Six mutants of release 1.0's draws survive as equivalent at the ports of
+  `adu_top` (four act only at window depth 2, two change a partition read
+  that the top never makes during an access); the testbench document
+  (doc/verification.rst) gives the reasons.
+* The top's RTL equivalence check rests 111 of its 24,656 compare points
+  (`u_cpl.delta`) on random runs, because synthesis rebuilds each
+  sixteen-input sum as a carry-save tree that the check's fixed proof
+  effort does not reach (doc/release.rst).
 * The pass counter of the bank queue is 3 bits wide, so a pass limit of 8
   or more would be cut short; the specified limit is 4.
 
@@ -124,16 +145,22 @@ placement, clock trees, routing and GDS of both levels at full size; the
 hand-off views; the cell reports on every netlist and database; the flow's
 slack, hold, router and global-route overflow results; the floorplan and scan check on the placed
 and routed databases; equivalence of the routed netlists with the RTL; the
-scan shift through every chain; flat timing across the hierarchy; each of
-the project's own checks against its bad input; and the sign-off command's
-early check on both placed databases. It ends with a line
-`ci: N passed, N failed`, in about 20 to 35 minutes.
+scan shift through every chain; flat timing across the hierarchy in both
+modes; each of the project's own checks against its bad input; the sign-off
+command's early check on both placed databases; and the release 1.2 ECO:
+its testbench on the patched copy and its failing cases, the derivation of
+its cells, the ECO script through routing, equivalence with the patched
+RTL and the own checks on the ECO'd top. It ends with a line
+`ci: N passed, N failed`, in about 25 to 35 minutes.
 
 Other targets: `make cells`, `make synth`, `make place`, `make route`,
 `make abstracts`, `make views`, `make sim-w2`, `make power-sources`,
 `make check-floorplan`, `make model` (protocol models, outside CI),
-`make run-images` (the run records' pictures, from the build), and
-`make signoff`.
+`make run-images` (the run records' pictures, from the build),
+`make flat-timing-shift`, `make sdc-check`, `make eco-sources`,
+`make eco-layout`, `make eco-views`, `make eco-own-checks`, and
+`make signoff`, which builds release 1.1's databases and the ECO'd top and
+signs off the partition, the top and the ECO'd top.
 
 The project needs these installed tools: the `signoff` command, which is
 the project's sign-off, and only its SIGNOFF PASS counts; the synthesis,
@@ -158,5 +185,6 @@ committed.
 | `scripts/` | approved cells, cell reports, checks, pictures, CI steps |
 | `tools/` | everything that names the synthesis, layout, simulation or equivalence tool |
 | `signoff/`, `designs/` | sign-off configurations, locked limits and pending list |
+| `eco/` | release 1.2 patches of the RTL and testbench, the ECO's layout script and rules |
 | `runs/` | run table, run records and layout pictures |
 | `tests/cases/` | bad inputs that the project's own checks must reject |
