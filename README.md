@@ -100,8 +100,11 @@ port budgets counted from the top's own registers, the scan shift
 simulation, the four-state reset check, and the whole sign-off of both
 levels (SIGNOFF PASS, release 1.1, run R16). A clean-clone run of
 `.ci/run` with an empty HOME on commit `09f2d4d` ended
-`ci: 36 passed, 0 failed` in about 27 minutes of steps, on a machine shared
-with two sign-off runs.
+`ci: 36 passed, 0 failed` in about 27 minutes of steps, and one on commit
+`b8186f5`, with the release 1.2 ECO's steps, ended `ci: 43 passed,
+0 failed` in about 26 minutes of steps, each on a machine shared with a
+sign-off run; the later commits change documents and `tools/README.rst`
+only.
 
 Open:
 
