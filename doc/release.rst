@@ -63,6 +63,12 @@ release 1.1's layout showed (below). The RTL is that of release 1.0.
 Changes since release 1.0
 -------------------------
 
+The behaviour at the ports is that of release 1.0. In particular, a
+transfer to an unmapped AHB-Lite address (0x0008 to 0x7FFF and 0xC000 to
+0xFFFF) crosses to ``ctl_clk`` and completes with OKAY: a read returns 0
+and a write is ignored. ADU_ID reads 0x4144_5501. Release 1.2 changes both.
+The changes of release 1.1 lie in the layout, the flow and the checks:
+
 * Global routing of the top ends with no overflow (release 1.0: 18 gcells
   one track over, 4 on M2 and 15 on M4). The top's rails keep their via
   stack to the M5 straps at one strap column in three, and the core grid's
