@@ -133,11 +133,29 @@ runs, all of them bits of the completion counter's element sums
 7,330 register next states against the patched top's synthesized netlist,
 and ``make eco-equiv`` proves the ECO'd netlist equal to the patched RTL.
 
+Clean checkout
+==============
+
+A clean clone of commit aa28959 (the candidate's code, with later commits
+of documents and the pictures' rule), with an empty ``build/``, started
+``make signoff THREADS=8``, which builds release 1.1's databases, applies
+the ECO and signs off the three levels. Its routed DEFs are byte for byte
+those of the project's checkout (partition ``b1fabe93``, top ``b13c5a3b``,
+ECO'd top ``957ef35d``, with 114 cells added and 106 removed), and it gave::
+
+  SIGNOFF PASS adu_chan: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+  SIGNOFF PASS adu_top: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+
+The ECO'd top's whole run in it had passed 22 checks, frozen, slack, rtl,
+equiv, ir and routing among them, when the session ended; its mutants, DRC,
+levels, goals and record checks and the own checks had not yet run.
+
 Not run
 =======
 
-* The release run of release 1.2 from a clean checkout (``make signoff``,
-  ``--release`` on the partition and the ECO'd top, and the ECO'd top's
-  views) was not made.
+* The release run of release 1.2 from a clean checkout is not complete:
+  the ECO'd top's whole run above did not finish, and ``--release`` on the
+  partition and the ECO'd top and the ECO'd top's views from that checkout
+  were not run.
 * The testbench runs of sign-off (Verilator) on the patched copy ran only
   inside the ECO'd top's whole sign-off.
