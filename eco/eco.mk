@@ -274,5 +274,8 @@ $(ECO_ROUTED)/final.png: $(ECO_ROUTED)/final.def scripts/layout_image.tcl
 	IMAGE_DEF=$< IMAGE_PNG=$@ IMAGE_LEFS="$(BUILD)/layout/adu_chan/adu_chan.lef" IMAGE_SUPPLY=0 \
 	  $(OPENROAD_RUN) -log $(@:.png=.image.log) scripts/layout_image.tcl > /dev/null
 
-run-images: $(ECO_ROUTED)/final.png
+.PHONY: eco-run-images
+eco-run-images: $(ECO_ROUTED)/final.png
 	convert $< -resize 1408x -colors 32 -strip runs/img/adu_top_eco_routed.png
+
+run-images: eco-run-images
