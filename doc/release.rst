@@ -36,9 +36,10 @@ Open items of release 1.2:
 * The release run from a clean checkout of the candidate is not complete,
   so release 1.2 is not yet released. ``make signoff`` in a clean clone
   rebuilt all three layouts byte for byte and gave SIGNOFF PASS for the
-  partition and the top, but the ECO'd top's whole run had not finished;
-  ``signoff run --release`` on the partition and the ECO'd top, and the
-  ECO'd top's views, were not run there (run record R17).
+  partition (28 passed), the top (29) and the ECO'd top (30), but its own
+  checks had not finished; ``signoff run --release`` on the partition and
+  the ECO'd top, and the ECO'd top's views, were not run there (run record
+  R17).
 * The review findings U-3, U-5, U-6, U-9, U-12, U-13 and U-14 have no
   covering test; each is a rule for the system or a document item (design
   review).

@@ -146,16 +146,19 @@ ECO'd top ``957ef35d``, with 114 cells added and 106 removed), and it gave::
   SIGNOFF PASS adu_chan: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
   SIGNOFF PASS adu_top: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
 
-The ECO'd top's whole run in it had passed 22 checks, frozen, slack, rtl,
-equiv, ir and routing among them, when the session ended; its mutants, DRC,
-levels, goals and record checks and the own checks had not yet run.
+  SIGNOFF PASS adu_top_eco: 30 passed; not applicable: lock, antenna, rebuilt, faults
+
+(``signoff/make_signoff_r17.txt``). The ECO'd top's record check passed
+against the figures recorded in commit 2fb72a4. The project's own checks of
+that ``make signoff`` (``own-checks`` and ``eco-own-checks``) were still
+running when the session ended, so their result is not recorded here.
 
 Not run
 =======
 
 * The release run of release 1.2 from a clean checkout is not complete:
-  the ECO'd top's whole run above did not finish, and ``--release`` on the
-  partition and the ECO'd top and the ECO'd top's views from that checkout
-  were not run.
+  the own checks of its ``make signoff`` did not finish before the session
+  ended, and ``--release`` on the partition and the ECO'd top and the ECO'd
+  top's views from that checkout were not run.
 * The testbench runs of sign-off (Verilator) on the patched copy ran only
   inside the ECO'd top's whole sign-off.

@@ -30,9 +30,9 @@ which its whole run in the project's checkout gives SIGNOFF PASS with 30
 checks passed, its frozen check and goals included (run record R17,
 candidate commit `2fb72a4`). Its release run from a clean checkout is not
 complete: `make signoff` there rebuilt all three layouts byte for byte and
-gave SIGNOFF PASS for the partition and the top, and the ECO'd top's whole
-run had not finished; `--release` and the ECO'd top's views were not run
-there.
+gave SIGNOFF PASS for the partition, the top and the ECO'd top (30 checks
+passed), but its own checks had not finished; `--release` and the ECO'd
+top's views were not run there.
 
 The RTL is frozen at commit `6c59440`. Every later change to `rtl/` names its
 reason in its commit message and in the run record that follows it. The one
@@ -112,8 +112,8 @@ only.
 Open:
 
 * Release 1.2: the release run from a clean checkout is not complete (the
-  ECO'd top's whole run there, `--release` on the partition and the ECO'd
-  top, and the ECO'd top's views; run record R17).
+  own checks of its `make signoff`, `--release` on the partition and the
+  ECO'd top, and the ECO'd top's views; run record R17).
 * The band is not built along the data flow. Register groups for the
   ports' and channels' registers raised the most crowded cut from 956 to
   between 1,236 and 2,535 nets, so the top places its band logic by its
