@@ -514,16 +514,21 @@ own drivers, those of ``ctl_clk`` and ``fab_clk`` included, must be timed at
 the chip level.
 
 The top's models time each partition by the partition's own model of the
-same mode and corner. The top's sign-off takes one partition view a corner
-for both of its modes, so it reads the func model in shift mode as well. The
-partition's own run signs off its shift mode.
+same mode and corner. The top's sign-off chooses a partition view by corner
+name, so from release 1.2 its shift mode runs at two corners of its own,
+SS_rcmax and FF_rcmin, which are the SS and FF libraries with max and min RC
+as at SS and FF, and reads the partitions' shift models there; its func
+mode runs at SS, TT and FF with the func models. It thus times setup and
+hold from the top's ``scan_in`` pins into the partitions (run record R18).
+Up to release 1.1 it read the func model in shift mode as well, so that
+setup was timed only by flat timing. The partition's own run signs off its
+shift mode.
 
-Because the func model has no setup arc into ``scan_in``, the top's sign-off
-does not time setup from the top's ``scan_in`` pins to the partitions' first
-scan flops. Flat timing of the whole block in shift mode stands in for it
-(``make flat-timing-shift``), with the shift constraints at 100 MHz, at SS
-and FF, for setup and hold. The sign-off pending list names this check. Its
-results on the layout of run R15 are given in the table below.
+Flat timing of the whole block in shift mode (``make flat-timing-shift``),
+with the shift constraints at 100 MHz, at SS and FF, for setup and hold,
+also times the paths inside the partitions together with those across
+their edges, which sign-off does not. Its results on the layout of run R15
+are given in the table below.
 
 ======  ============  ========  ==================================================
 Corner  Setup         Hold      Worst setup path
@@ -706,6 +711,9 @@ The following limits hold for the delivered block.
 * The queue and table macros have no layout and only a typical timing view.
   They are empty cells in the GDS, which the chip's merge must fill or treat
   as black boxes, and sign-off derates them by 10% at every corner.
-* The top's sign-off times the partitions by their func models in shift mode
-  too, so setup from ``scan_in`` into the partitions is checked by flat
-  timing alone (section 9.2).
+* Until release 1.2 the top's sign-off timed the partitions by their func
+  views in shift mode too, so setup from ``scan_in`` into the partitions was
+  checked by flat timing alone (section 9.2). From release 1.2 its shift
+  mode reads the partitions' shift views (two corners of its own, SS_rcmax
+  and FF_rcmin, the SS and FF libraries and RC under names by which the
+  views are chosen); flat timing in shift mode still runs beside it.

@@ -75,8 +75,9 @@ endef
 flat-timing: $(FLAT_INPUTS)
 	$(call flat_corners,func)
 
-# The top's sign-off times the partitions by their func models in shift
-# mode too, so setup from scan_in into them is timed only here.
+# Shift mode flat: the paths inside the partitions and across their edges
+# at once. The top's sign-off times the partitions by their shift views in
+# this mode; flat timing is not judged by sign-off, so it stays an own check.
 flat-timing-shift: $(FLAT_INPUTS)
 	$(call flat_corners,shift)
 

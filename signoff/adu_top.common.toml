@@ -7,12 +7,42 @@
 # ----------------------------------------------------------------------
 
 [[mode]]
-name = "func"
-sdc  = ["constraints/adu_top_func.sdc"]
+name    = "func"
+sdc     = ["constraints/adu_top_func.sdc"]
+corners = ["SS", "TT", "FF"]
 
 [[mode]]
-name = "shift"
-sdc  = ["constraints/adu_top_shift.sdc"]
+name    = "shift"
+sdc     = ["constraints/adu_top_shift.sdc"]
+corners = ["SS_rcmax", "FF_rcmin"]
+
+# ----------------------------------------------------------------------
+# Corners
+# ----------------------------------------------------------------------
+# The kit's SS, TT and FF, and for the shift mode two more: SS_rcmax is
+# the SS library with max RC and FF_rcmin the FF library with min RC, the
+# same libraries and RC as SS and FF. They exist so that the partition's
+# [[macro]] lib below, which is chosen by corner name, can give the shift
+# mode the partition's shift timing views (setup and hold arcs from its
+# scan_in, written with scan_enable held at 1) and the func mode its func
+# views, in one run.
+
+[[corner]]
+name = "SS"
+
+[[corner]]
+name = "TT"
+
+[[corner]]
+name = "FF"
+
+[[corner]]
+name = "SS_rcmax"
+role = "slow"
+
+[[corner]]
+name = "FF_rcmin"
+role = "fast"
 
 # ----------------------------------------------------------------------
 # Clock and reset drivers, scan, and shift-mode copies of the budgets
@@ -84,7 +114,14 @@ load_ff   = 4.0
 name  = "adu_chan"
 lef   = "build/layout/adu_chan/adu_chan.lef"
 gds   = "build/layout/adu_chan/final.gds"
-lib   = { slow = "build/layout/adu_chan/adu_chan_slow.lib", fast = "build/layout/adu_chan/adu_chan_fast.lib", typical = "build/layout/adu_chan/adu_chan_typical.lib" }
+# Timing views by corner name: func views at SS, TT and FF, shift views
+# at the shift mode's corners (see Corners above).
+[macro.lib]
+SS       = "build/layout/adu_chan/adu_chan_slow.lib"
+TT       = "build/layout/adu_chan/adu_chan_typical.lib"
+FF       = "build/layout/adu_chan/adu_chan_fast.lib"
+SS_rcmax = "build/layout/adu_chan/adu_chan_shift_slow.lib"
+FF_rcmin = "build/layout/adu_chan/adu_chan_shift_fast.lib"
 
 [[macro]]
 name  = "fakeregfile_128x64"

@@ -99,7 +99,10 @@ reports, constraints by mode, synthesis, scan, the floorplan, clock tree,
 routing with no global-route overflow, the ECO stage, GDS of both levels,
 the hand-off views of both levels with standalone SDC files (`make views`),
 equivalence of the routed netlists, flat timing in both modes with the
-port budgets counted from the top's own registers, the scan shift
+port budgets counted from the top's own registers, the top's sign-off
+in shift mode with the partitions' shift views (two shift-mode corners
+under which the views are chosen; the pending row
+`flat_adu_top_shift_partition_models` is removed), the scan shift
 simulation, the four-state reset check, and the whole sign-off of both
 levels (SIGNOFF PASS, release 1.1, run R16). A clean-clone run of
 `.ci/run` with an empty HOME on commit `09f2d4d` ended
@@ -125,11 +128,6 @@ Open:
 * Power and IR figures rest on the macros' own Liberty and the
   specification's macro power, and are estimates. Parasitics use the kit's
   one RC rule set at every corner.
-* The top's sign-off times the partitions by their func models in shift
-  mode, so no sign-off check times setup from `scan_in` into the
-  partitions; flat timing in shift mode (`make flat-timing-shift`) stands
-  in, and `signoff/pending` lists it under the project's key
-  `flat_adu_top_shift_partition_models` with a reason starting 'tool:'.
 * Six mutants of release 1.0's draws survive as equivalent at the ports of
   `adu_top` (four act only at window depth 2, two change a partition read
   that the top never makes during an access); the testbench document
