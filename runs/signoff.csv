@@ -24,7 +24,7 @@ adu_top,period_ns,0.8695
 adu_top,power_mw,205.265
 adu_top,setup_slack_ns,0.022116
 adu_top,synth_cells,27850
-adu_top,timed_endpoints,33900
+adu_top,timed_endpoints,34284
 adu_top,wire_length_um,678949
 adu_top_eco,bench_cmd_per_kcycle,1000
 adu_top_eco,cell_area_um2,5548.93
@@ -38,5 +38,5 @@ adu_top_eco,period_ns,0.8695
 adu_top_eco,power_mw,205.268
 adu_top_eco,setup_slack_ns,0.021502
 adu_top_eco,synth_cells,27889
-adu_top_eco,timed_endpoints,33900
+adu_top_eco,timed_endpoints,34284
 adu_top_eco,wire_length_um,680729
