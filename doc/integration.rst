@@ -18,18 +18,24 @@ row to the south, and its sixteen command links abut the controller row. The
 block runs ``ctl_clk`` at 1.15 GHz and ``fab_clk`` at 800 MHz on ASAP7, and
 uses only the approved cell list (section 10).
 
-Both levels are signed off: the partition, with its macro clocks gated
-(section 4.3), and the top each give SIGNOFF PASS in the release 1.1
-sign-off from a clean checkout of commit 09f2d4d, in their whole runs and
-with ``--release`` (run R16). The delivered views of release 1.1 are those
-of run R16. The worst sign-off slacks are +37.1 ps setup at SS and +5.2 ps
-hold at FF in the partition, and +22.1 ps and +8.2 ps in the top (run R16).
-The top of release 1.2 is release 1.1's with a functional ECO of its
-AHB-Lite slave (section on resets and run record R17).
+Both levels are signed off. Release 1.2 (commit 4c002f5, run R18) is
+release 1.1's partition, with its macro clocks gated (section 4.3), and
+release 1.1's top with a functional ECO of its AHB-Lite slave (section on
+resets, run records R17 and R18); the partition, the top and the ECO'd top
+each give SIGNOFF PASS in their whole runs, and the partition and the ECO'd
+top with ``--release``, from a clean checkout of that commit. The worst
+sign-off slacks are +37.1 ps setup at SS and +5.2 ps hold at FF in the
+partition (run R16), +22.1 ps and +8.2 ps in release 1.1's top (run R16)
+and +21.5 ps and +8.2 ps in the ECO'd top (run R18). The delivered views of
+the partition and of release 1.1's top are those of run R16, rebuilt byte
+for byte in run R18; those of the ECO'd top are written by ``make views``
+into ``build/eco/views/adu_top`` (run R18). Unless a figure names the ECO'd
+top, the figures below are those of release 1.1's layouts.
 
-The block holds 276,801 placed cells without taps and fill, against an
-estimate of about 294,000. Each partition has 29,310 against its estimate of
-33,000 (run R09), and the top's own logic 41,422 against 30,000 (run R16).
+The block holds 275,910 placed cells without taps and fill (release 1.2;
+275,902 in release 1.1), against an estimate of about 294,000. Each
+partition has 29,310 against its estimate of 33,000 (run R09), and the
+top's own logic 41,430 (41,422 in release 1.1, run R16) against 30,000.
 
 Each figure below names the run record or report that gave it. Figures that
 rest on the macros' typical-only views or stated power, or on the partition's

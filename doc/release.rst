@@ -7,43 +7,136 @@ Selayar-ADU releases
 =========================
 
 Each release is one commit of the project, signed off from a clean
-checkout of it. Release 1.1 is the current layout of both levels, and
-release 1.2, still a candidate, is its top with a functional ECO of the
-AHB-Lite slave.
+checkout of it. Release 1.2 is release 1.1's partition and release 1.1's
+top with a functional ECO of the AHB-Lite slave; release 1.1's databases
+stay buildable from the same commit, since ``make`` builds them first and
+applies the ECO to them.
 
-Release 1.2 (candidate)
-=======================
+Release 1.2
+===========
 
-Release 1.2 gives an AHB-Lite transfer to an unmapped address the ERROR
-response and sets ADU_ID to 0x4144_5502 (interface specification, section
-on the AHB-Lite slave). It is made as a functional ECO of release 1.1's
-routed top; the partition is not touched. The RTL and testbench changes are
-the patches ``eco/rtl.patch`` and ``eco/tb.patch``, which make applies to a
-copy, so ``rtl/`` and ``tb/`` stay release 1.1's and ``make`` still
-rebuilds release 1.1's databases.
+Commit
+------
 
-The candidate is commit 2fb72a4, whose ``runs/signoff.csv`` holds the
-figures of the ECO'd top's whole run in the project's checkout (run record
-R17): SIGNOFF PASS under its own configuration (``signoff/adu_top_eco.toml``,
-30 checks passed), with its frozen check on release 1.1's routed top and
-its goals passing. The ECO added 114 cells and removed 106, resized and
-moved no start cell, and rerouted 468 nets by sign-off's count; setup is
-+21.5 ps and hold +8.2 ps. Release 1.1's up-to-date record of the
-unchanged partition and top stands (run R16).
+Release 1.2 is the design at commit 4c002f5. Its ``runs/signoff.csv``
+holds the figures of the whole runs of the top and the ECO'd top in the
+project's checkout, with ``--record``, on the configuration of commit
+dc424ab; the partition's figures are those of release 1.1. Its sign-off was
+run from a clean checkout of 4c002f5 with an empty ``build/``:
+``make signoff`` (release 1.1's databases, the ECO, the whole sign-off of
+the partition, the top and the ECO'd top, and the project's own checks on
+both tops), ``signoff run --release`` on the partition and the ECO'd top,
+and ``make views`` (run record R18).
+``make signoff`` rebuilt every layout byte for byte (routed DEFs of the
+partition, the top and the ECO'd top as in runs R16 and R17), gave SIGNOFF
+PASS for all three with the record check passing, and passed every own
+check; both ``--release`` runs gave SIGNOFF PASS, and ``make views`` wrote
+the views of all three with manifests naming R18 and 4c002f5.
 
-Open items of release 1.2:
+Changes since release 1.1
+-------------------------
 
-* The release run from a clean checkout of the candidate is not complete,
-  so release 1.2 is not yet released. ``make signoff`` in a clean clone
-  rebuilt all three layouts byte for byte and gave SIGNOFF PASS for the
-  partition (28 passed), the top (29) and the ECO'd top (30), but its own
-  checks had not finished; ``signoff run --release`` on the partition and
-  the ECO'd top, and the ECO'd top's views, were not run there (run record
-  R17).
+* An AHB-Lite transfer to an unmapped address (0x0008 to 0x7FFF and 0xC000
+  to 0xFFFF of ``ahb_haddr[15:0]``) gets the two-cycle ERROR response after
+  one wait state: a write takes no effect and a read returns 0. A transfer
+  taken while ``fab_rst_n`` is low and held until the slave runs is decoded
+  like any other. ADU_ID reads 0x4144_5502. Mapped addresses, the reset
+  behaviour and the ERROR while the ``ctl_clk`` side is in reset are those
+  of release 1.1 (interface specification, section on the AHB-Lite slave;
+  design review, findings U-1 to U-14).
+* The change is a functional ECO of release 1.1's routed top
+  (``eco/adu_top_eco.tcl``, run record R17). The RTL and testbench changes
+  are the patches ``eco/rtl.patch`` and ``eco/tb.patch``; ``rtl/`` and
+  ``tb/`` stay release 1.1's. The cell changes were derived by proving
+  every endpoint of the patched synthesized netlist against release 1.1's
+  (37 registers changed) and copying their cones back to the first nets of
+  the routed top proved to carry the same function: 64 cells copied and 50
+  repair buffers added, 106 cells removed, no other cell moved or resized.
+  The ECO'd routed netlist is proved equivalent to the patched RTL.
+* The partition is not touched; the ECO'd top reads release 1.1's
+  partition LEF, GDS and timing views.
+* The ECO'd top has its own sign-off configuration
+  (``signoff/adu_top_eco.toml``): the top's settings and locked limits, a
+  frozen check on release 1.1's routed top (ports, pins, pin order,
+  outline, clock tree and placement, the 106 removed cells excepted), and
+  goals on the cells added, removed, resized and moved and the nets
+  rerouted.
+* The top's sign-off times the partitions by their shift views in shift
+  mode, at two shift-mode corners under which the views are chosen (SS and
+  FF libraries and RC). Setup and hold from the top's ``scan_in`` into the
+  partitions are thus signed off, and the pending row with a reason
+  starting 'tool:' (``flat_adu_top_shift_partition_models``) is removed.
+  This applies to the top's and the ECO'd top's configurations; the top's
+  layout is unchanged.
+
+Verdicts
+--------
+
+===========  =========================================  ============================
+Level        ``make signoff`` (whole run)               ``--release``
+===========  =========================================  ============================
+adu_chan     SIGNOFF PASS, 28 passed                    SIGNOFF PASS, 28 passed
+adu_top      SIGNOFF PASS, 29 passed                    not run (release 1.1: PASS, R16)
+adu_top_eco  SIGNOFF PASS, 30 passed                    SIGNOFF PASS, 30 passed
+===========  =========================================  ============================
+
+The verdicts are those of the clean checkout of 4c002f5 (run R18). In it
+the lock check is N/A, since no locked copy lies beside it; ``signoff
+lock`` in the project's checkout passed. The project's own checks in the
+same ``make signoff`` passed on release 1.1's layouts and on the ECO'd top.
+
+Figures
+-------
+
+The ECO's own figures, from the frozen check of the ECO'd top's whole run
+(run R18; the same as in R17) and the layout script's log (R17):
+
+=====================================  ==========  ===========
+Figure                                 Value       Goal
+=====================================  ==========  ===========
+cells added                            114         at most 130
+cells removed                          106         at most 106
+cells resized                          0           at most 0
+cells moved                            0           at most 0
+nets rerouted (sign-off's count)       468         at most 600
+nets rerouted (layout script's count)  289         --
+global-route overflow                  0           none
+router violations                      0           none
+=====================================  ==========  ===========
+
+The figures of the ECO'd top's whole run (R18), with those of release
+1.1's top (R16 and R18) beside them, are given in the table below.
+
+==============================  ===============  ===============  ===========
+Figure                          adu_top, 1.1     adu_top, 1.2     Limit
+==============================  ===============  ===============  ===========
+setup WNS at SS                 +22.1 ps         +21.5 ps         >= 0
+hold WNS at FF                  +8.2 ps          +8.2 ps          >= 0
+shift setup, SS_rcmax (R18)     +6,367.7 ps      +6,367.3 ps      >= 0
+timed endpoints (R18)           34,284           34,284           --
+wire length                     678,949 um       680,729 um       --
+power on the workload (TT)      205.27 mW        205.27 mW        estimate
+static IR drop, worst rail      1.078%           1.078%           2.0%
+placed cells                    41,422           41,430           --
+coverage, lines / branches      98.6 / 98.5%     98.9 / 98.8%     90%
+==============================  ===============  ===============  ===========
+
+The worst setup path of the ECO'd top is release 1.1's (``req_data[362]``
+into port 2's capture registers), not a path of the ECO. The whole block of
+release 1.2 holds 8 x 29,310 + 41,430 = 275,910 placed cells, taps and fill
+aside.
+
+Open items
+----------
+
 * The review findings U-3, U-5, U-6, U-9, U-12, U-13 and U-14 have no
   covering test; each is a rule for the system or a document item (design
   review).
-* The open items of release 1.1 below stand for release 1.2.
+* The ECO's make rules (``eco/eco.mk`` and the ECO's layout rules) rebuild
+  by file dates, not by content as the layout stages do, so a touched input
+  rebuilds the ECO even where its content did not change.
+* The open items of release 1.1 below stand for release 1.2, except the
+  top's shift-mode timing of the partitions, which is closed above.
 
 Release 1.1
 ===========

@@ -39,6 +39,9 @@ R15    adu_top   2c92076     routed        +33.1     0         +8.3        0    
 R16    adu_chan  09f2d4d     release       +37.1     0         +5.2        0          0      4,865        29,310
 R16    adu_top   09f2d4d     release       +22.1     0         +8.2        0          0      --           41,422
 R17    adu_top   765570a     ECO sign-off  +21.5     0         +8.2        0          0      --           41,430
+R18    adu_chan  4c002f5     release       +37.1     0         +5.2        0          0      4,865        29,310
+R18    adu_top   4c002f5     sign-off      +22.1     0         +8.2        0          0      --           41,422
+R18    adu_top   4c002f5     ECO release   +21.5     0         +8.2        0          0      --           41,430
 =====  ========  ==========  ============  ========  ========  ==========  =========  =====  ===========  ========
 
 The records are:
@@ -70,6 +73,10 @@ The records are:
   a clean checkout (``r16_release_1_1.rst``).
 * R17, the release 1.2 functional ECO of the top, its derivation and its
   sign-off under its own configuration (``r17_eco_1_2.rst``).
+* R18, release 1.2: the top's sign-off with the partitions' shift views in
+  shift mode, the whole runs of the top and the ECO'd top with
+  ``--record``, and ``make signoff``, ``--release`` and ``make views`` from
+  a clean checkout (``r18_release_1_2.rst``).
 
 The layout pictures in ``img/`` are drawn from each run's DEF by
 ``scripts/layout_image.tcl`` and reduced to 32 colours (``make

@@ -11,28 +11,24 @@ table, on ASAP7 at 1.15 GHz under a yield-approved cell list.
 
 ![Routed top level](runs/img/adu_top_routed.png)
 
-Both levels give **SIGNOFF PASS**. Release 1.1 is commit `09f2d4d`: from a
-clean checkout of it, the whole sign-off (`make signoff`, whose top run was
-repeated by hand in the same build after the machine ran out of memory) and
-`signoff run --release` gave SIGNOFF PASS at both levels, the partition
-`adu_chan` with 28 checks passed and the top `adu_top` with 29 (run R16,
-[doc/release.rst](doc/release.rst)).
-Global routing of the top now ends with no overflow, and the flow has an
-ECO stage after detailed routing (run record R15). Release 1.0 (commit
-`cede27e`, run R13) stays buildable from its commit.
+Release 1.2 is commit `4c002f5`: release 1.1's partition and top, and
+the top with a functional ECO that gives unmapped AHB-Lite addresses the
+ERROR response and sets ADU_ID to 0x4144_5502. From a clean checkout of it, `make signoff`
+gave **SIGNOFF PASS** for the partition `adu_chan` (28 checks passed), the
+top `adu_top` (29) and the ECO'd top `adu_top_eco` (30), with every own
+check passing, and `signoff run --release` gave SIGNOFF PASS for the
+partition and the ECO'd top (run R18). The RTL and
+testbench changes stand as patches in `eco/`, which make applies to a copy;
+the ECO script works on release 1.1's routed top, and the ECO'd top has a
+sign-off configuration of its own (`signoff/adu_top_eco.toml`) with a
+frozen check on release 1.1's routed top and goals on the cells and nets
+that the ECO changes (run records R17 and R18,
+[doc/release.rst](doc/release.rst)). From release 1.2 the top's sign-off
+times the partitions by their shift views in shift mode.
 
-Release 1.2 is in progress: a functional ECO of the top that gives unmapped
-AHB-Lite addresses the ERROR response and sets ADU_ID to 0x4144_5502. The
-RTL and testbench changes stand as patches in `eco/`, which make applies to
-a copy; the ECO script works on release 1.1's routed top, and the ECO'd top
-has a sign-off configuration of its own (`signoff/adu_top_eco.toml`), under
-which its whole run in the project's checkout gives SIGNOFF PASS with 30
-checks passed, its frozen check and goals included (run record R17,
-candidate commit `2fb72a4`). Its release run from a clean checkout is not
-complete: `make signoff` there rebuilt all three layouts byte for byte and
-gave SIGNOFF PASS for the partition, the top and the ECO'd top (30 checks
-passed), but its own checks had not finished; `--release` and the ECO'd
-top's views were not run there.
+Release 1.1 (commit `09f2d4d`, run R16) and release 1.0 (commit `cede27e`,
+run R13) stay buildable from their commits; `make` on release 1.2 still
+builds release 1.1's databases first.
 
 The RTL is frozen at commit `6c59440`. Every later change to `rtl/` names its
 reason in its commit message and in the run record that follows it. The one
@@ -44,24 +40,27 @@ leaves `rtl/` as it is.
 ## Targets and measured figures
 
 The figures below come from the runs recorded in [runs/](runs/README.rst):
-the whole sign-off runs of release 1.1 in the project's checkout (commit
-`ea783f1`, recorded in `runs/signoff.csv`) and again from a clean checkout
-of the release commit `09f2d4d` (run R16), the flow's own figures (R15) and
-the project's own scripts on the same build (`make own-checks`). Slack is at
-the slow corner with 5% OCV and uncertainty, hold at the fast corner, both
-from extracted parasitics.
+the whole sign-off runs in the project's checkout (partition: release 1.1,
+run R16; top and ECO'd top: commit `dc424ab`, run R18, recorded in
+`runs/signoff.csv` of the release commit `4c002f5`), the release run from a
+clean checkout of `4c002f5` (R18), the flow's own figures (R15, R17) and the
+project's own scripts on the same build (`make own-checks`). Where the top
+and the ECO'd top differ, the ECO'd top's figure is given second. Slack is
+at the slow corner with 5% OCV and uncertainty, hold at the fast corner,
+both from extracted parasitics.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| ctl_clk setup at SS, partition / top | 869.5 ps, slack >= 0 | +37.1 ps / +22.1 ps | R16 |
-| Hold, partition / top | slack >= 0 | +5.2 ps / +8.2 ps | R16 |
-| Flat timing across the hierarchy, func | slack >= 0 | +13.8 ps setup at SS, +7.4 ps hold at FF | `make flat-timing`, R15 |
-| Flat timing across the hierarchy, shift | slack >= 0 | +6,320.6 ps setup at SS, +7.4 ps hold at FF | `make flat-timing-shift`, R15 |
+| ctl_clk setup at SS, partition / top / ECO'd top | 869.5 ps, slack >= 0 | +37.1 ps / +22.1 ps / +21.5 ps | R16, R18 |
+| Hold, partition / top / ECO'd top | slack >= 0 | +5.2 ps / +8.2 ps / +8.2 ps | R16, R18 |
+| Shift mode at the top, partitions by their shift views | slack >= 0 | +6,367.3 ps setup at SS, +8.2 ps hold at FF (ECO'd top) | R18 |
+| Flat timing across the hierarchy, func | slack >= 0 | +13.8 ps setup at SS, +7.4 ps hold at FF (both tops) | `make flat-timing`, R15, R18 |
+| Flat timing across the hierarchy, shift | slack >= 0 | +6,320.6 / +6,320.3 ps setup at SS, +7.4 ps hold at FF | `make flat-timing-shift`, R15, R18 |
 | ctl_clk skew across the hierarchy | at most 120 ps | 55.3 ps slow, 38.0 ps fast | `make flat-timing`, R15 |
 | Clock-pin slew at TT, partition / top | at most 60 ps | 33.6 ps / 27.7 ps | R16 |
-| Power on the workload, partition / whole block | estimate | 23.48 mW / 205.3 mW | R16 |
+| Power on the workload, partition / whole block | estimate | 23.48 mW / 205.3 mW (both tops) | R16, R18 |
 | Static IR drop, partition | 0.5% | 0.249% (VSS), 0.196% (VDD) | R16 |
-| Static IR drop, top | 2.0% | 1.078% VDD, 1.077% VSS | R16 |
+| Static IR drop, top | 2.0% | 1.078% worst rail (both tops) | R16, R18 |
 | Die area, partition / top | at most 11,000 / 120,000 um2 | 10,947 / 119,922 um2 | R16 |
 | Throughput, workload run with a macro backlog | >= 990 commands per 1,000 cycles | 1000 | bench `+test=workload` |
 | Latency, normal / compute / all-channel | at most 14 edges | 10 / 12 / 14 | bench `+test=latency` |
@@ -70,21 +69,22 @@ from extracted parasitics.
 | Partition utilization | 63% | 62.8% routed | R16 |
 | Channels between partitions | at most 12 um | 10 um | `make check-floorplan-routed` |
 | Scan chains | at most 400 flops | 176 a partition chain, 362 at the top; all 405 shift | `make scan-shift` |
-| Router violations, DRC, LVS | none | 0 router violations, DRC and LVS pass at both levels | R16 |
+| Router violations, DRC, LVS | none | 0 router violations, DRC and LVS pass at every level | R16, R17, R18 |
 | Global-route overflow | none | 0 partition, 0 top | R15 |
-| Coverage, lines / branches | 90% | 99.5% / 99.4% partition, 98.6% / 98.5% top | R16 |
+| Coverage, lines / branches | 90% | 99.5% / 99.4% partition, 98.6% / 98.5% top, 98.9% / 98.8% ECO'd top | R16, R18 |
 | Mutants caught, all / control | 85% / 70% | 100% / 90% partition, 100% / 80% top | R16 |
-| Placed cells, whole block | about 294,000 | 8 x 29,310 + 41,422 = 275,902 | R16 |
-| Placed cells, partition / top | about 33,000 / 30,000 | 29,310 / 41,422 | R16 |
+| Placed cells, whole block | about 294,000 | 8 x 29,310 + 41,430 = 275,910 (ECO'd top) | R16, R18 |
+| Placed cells, partition / top / ECO'd top | about 33,000 / 30,000 | 29,310 / 41,422 / 41,430 | R16, R18 |
 
 Placed cells leave out taps and fill. The top's own count is over its
 estimate because it holds the port buffers, the long-wire repeaters and the
 hold buffers of the band.
 
-For release 1.2 the ECO'd top, built from release 1.1's routed top, has
-+32.8 ps setup and +8.3 ps hold from the flow's timer, 114 cells added, 106
-removed, no start cell moved or resized, and no router violation; its
-routed netlist is equivalent to the patched RTL (run record R17).
+For release 1.2 the ECO added 114 cells (64 copied from the patched cones,
+50 repair buffers) and removed 106, moved and resized no other cell, and
+rerouted 468 nets by sign-off's count, with no global-route overflow and no
+router violation; the ECO'd routed netlist is equivalent to the patched RTL
+(run records R17, R18).
 
 ## What is closed and what is open
 
@@ -104,19 +104,22 @@ in shift mode with the partitions' shift views (two shift-mode corners
 under which the views are chosen; the pending row
 `flat_adu_top_shift_partition_models` is removed), the scan shift
 simulation, the four-state reset check, and the whole sign-off of both
-levels (SIGNOFF PASS, release 1.1, run R16). A clean-clone run of
-`.ci/run` with an empty HOME on commit `09f2d4d` ended
-`ci: 36 passed, 0 failed` in about 27 minutes of steps, and one on commit
-`b8186f5`, with the release 1.2 ECO's steps, ended `ci: 43 passed,
-0 failed` in about 26 minutes of steps, each on a machine shared with a
-sign-off run; the later commits change documents and `tools/README.rst`
-only.
+levels (SIGNOFF PASS, release 1.1, run R16), and release 1.2: the
+functional ECO of the top with its proofs, its own sign-off configuration,
+frozen check and goals, and the whole sign-off of the partition, the top
+and the ECO'd top from a clean checkout (run R18). A clean-clone run of
+`.ci/run` with an empty HOME on commit `dc424ab` (release 1.2's
+configuration; the later commits add run records and documents) ended
+`ci: 43 passed, 0 failed` in about 24 minutes of steps, on a machine
+shared with a whole sign-off run.
 
 Open:
 
-* Release 1.2: the release run from a clean checkout is not complete (the
-  own checks of its `make signoff`, `--release` on the partition and the
-  ECO'd top, and the ECO'd top's views; run record R17).
+* The review findings U-3, U-5, U-6, U-9, U-12, U-13 and U-14 of the
+  release 1.2 change have no covering test; each is a rule for the system
+  or a document item (doc/design_review.rst).
+* The ECO's make rules rebuild by file dates, not by content as the layout
+  stages do.
 * The band is not built along the data flow. Register groups for the
   ports' and channels' registers raised the most crowded cut from 956 to
   between 1,236 and 2,535 nets, so the top places its band logic by its
@@ -136,8 +139,12 @@ Open:
   (`u_cpl.delta`) on random runs, because synthesis rebuilds each
   sixteen-input sum as a carry-save tree that the check's fixed proof
   effort does not reach (doc/release.rst).
-* The pass counter of the bank queue is 3 bits wide, so a pass limit of 8
-  or more would be cut short; the specified limit is 4.
+* The window depth is 1, so row-grouping lookahead and the pass limit act
+  only in the bench at depth 2 (`make sim-w2`). The pass counter of the
+  bank queue is 3 bits wide, so a pass limit of 8 or more would be cut
+  short; the specified limit is 4.
+* The sign-off DRC check reads a sample of windows (36 of the partition's
+  120, 252 of the top's 1,260); other seeds were drawn on earlier layouts in runs R12 and R14, and on the ECO'd top in R18.
 
 ## Building and testing
 
