@@ -131,9 +131,10 @@ R16 except the GDS files, whose records differ only in the date records of
 the library and its structures (compared record by record with those
 records left out).
 
-One more DRC draw of the ECO'd top in the project's checkout
-(``signoff run signoff/adu_top_eco.toml --only drc --seed 2``, another 252
-of the 1,260 windows) passed (``signoff/adu_top_eco_r18_drc_seed2.txt``).
+Two more DRC draws of the ECO'd top in the project's checkout
+(``signoff run signoff/adu_top_eco.toml --only drc --seed 2`` and
+``--seed 3``, each another 252 of the 1,260 windows) passed
+(``signoff/adu_top_eco_r18_drc_seed2.txt``, ``..._seed3.txt``).
 
 Not run
 =======

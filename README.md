@@ -109,9 +109,10 @@ functional ECO of the top with its proofs, its own sign-off configuration,
 frozen check and goals, and the whole sign-off of the partition, the top
 and the ECO'd top from a clean checkout (run R18). A clean-clone run of
 `.ci/run` with an empty HOME on commit `dc424ab` (release 1.2's
-configuration; the later commits add run records and documents) ended
-`ci: 43 passed, 0 failed` in about 24 minutes of steps, on a machine
-shared with a whole sign-off run.
+configuration) ended `ci: 43 passed, 0 failed` in about 24 minutes of
+steps, on a machine shared with a whole sign-off run, and one on commit
+`47474b7` (release 1.2 with its run record) ended the same in about
+22 minutes of steps; the later commits change documents and run excerpts.
 
 Open:
 
@@ -144,7 +145,8 @@ Open:
   bank queue is 3 bits wide, so a pass limit of 8 or more would be cut
   short; the specified limit is 4.
 * The sign-off DRC check reads a sample of windows (36 of the partition's
-  120, 252 of the top's 1,260); other seeds were drawn on earlier layouts in runs R12 and R14, and on the ECO'd top in R18.
+  120, 252 of the top's 1,260); other seeds were drawn on earlier layouts
+  in runs R12 and R14, and on the ECO'd top (seeds 2 and 3) in R18.
 
 ## Building and testing
 
