@@ -10,6 +10,23 @@ package adu_ref_pkg;
   // own constant so that a design built with another limit fails.
   localparam int SPECIFIED_PASS_LIMIT = 4;
 
+  // ADU_ID as the register table gives it, for the same reason
+  localparam logic [31:0] SPECIFIED_ADU_ID = 32'h4144_5502;
+
+  // ----------------------------------------------------------------------
+  // AHB-Lite
+  // ----------------------------------------------------------------------
+
+  localparam int         AHB_OKAY       = 0;
+  localparam int         AHB_ERROR      = 1;
+  localparam int         AHB_ABANDONED  = 2;
+  localparam int         AHB_TIMEOUT    = 3;
+  localparam int         AHB_WAIT_LIMIT = 400;
+
+  localparam logic [1:0] HTRANS_IDLE    = 2'b00;
+  localparam logic [1:0] HTRANS_BUSY    = 2'b01;
+  localparam logic [1:0] HTRANS_NONSEQ  = 2'b10;
+
   // ----------------------------------------------------------------------
   // Error count
   // ----------------------------------------------------------------------
@@ -311,7 +328,8 @@ package adu_ref_pkg;
       reset_ctl();
     endfunction
 
-    // ctl_clk reset loses requests, IDs, open rows and ADU_CTRL
+    // ctl_clk reset loses requests, IDs, open rows, ADU_CTRL and the
+    // holding registers
     function void reset_ctl();
       foreach (link_q[l]) begin
         link_q[l].delete();
@@ -331,6 +349,8 @@ package adu_ref_pkg;
         head_edge[p]  = 0;
         next_reqid[p] = 0;
       end
+      foreach (holding[c])
+        holding[c] = '0;
       chan_shift = int'(CHAN_SHIFT_RESET);
     endfunction
 

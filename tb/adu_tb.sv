@@ -474,6 +474,151 @@ module adu_tb;
   endtask
 
   // ----------------------------------------------------------------------
+  // Unmapped transfers
+  // ----------------------------------------------------------------------
+
+  // Entry 0/64 (0x8200 and 0x8204) and ADU_CTRL are what an unmapped
+  // write reaches if the decode drops address bit 14 or 15.
+  localparam int          ALIAS_CHANNEL = 0;
+  localparam int          ALIAS_REGION  = 64;
+  localparam logic [63:0] ALIAS_ENTRY   = 64'h0A5A_0055_0000_0F00;
+
+  // a read and a write in each unmapped range
+  function automatic bit unmapped_write(int index);
+    return index % 2 == 1;
+  endfunction
+
+  function automatic logic [31:0] unmapped_addr(int index);
+    case (index % 4)
+      0:       return 32'h0000_7FFC;
+      1:       return 32'h0000_4204;
+      2:       return 32'h0000_C000;
+      default: return 32'h0000_C200;
+    endcase
+  endfunction
+
+  function automatic string cycles_text(logic [33:0] seen [$]);
+    string text;
+    text = "";
+    foreach (seen[i])
+      text = {text, $sformatf(" %b%b/%h", seen[i][33], seen[i][32], seen[i][31:0])};
+    return seen.size() == 0 ? " none" : text;
+  endfunction
+
+  // hreadyout, hresp and hrdata of an ERROR after the given wait states
+  function automatic bit error_after(logic [33:0] seen [$], int waits);
+    if (seen.size() != waits + 2)
+      return 0;
+    for (int i = 0; i < waits; i++)
+      if (seen[i] !== {2'b00, 32'h0})
+        return 0;
+    return seen[waits] === {2'b01, 32'h0} && seen[waits + 1] === {2'b11, 32'h0};
+  endfunction
+
+  function automatic void expect_error(string what, logic [33:0] seen [$], int waits_min, int waits_max);
+    logic [33:0] specified [$];
+    if (trace)
+      $display("fab_clk edge %0d: %s: cycles%s", ahb.fab_edge, what, cycles_text(seen));
+    for (int waits = waits_min; waits <= waits_max; waits++)
+      if (error_after(seen, waits))
+        return;
+    if (waits_min == waits_max) begin
+      for (int i = 0; i < waits_min; i++)
+        specified.push_back({2'b00, 32'h0});
+      specified.push_back({2'b01, 32'h0});
+      specified.push_back({2'b11, 32'h0});
+      fail_fab(ahb.fab_edge, $sformatf("%s: cycles%s, specified%s", what, cycles_text(seen),
+                                       cycles_text(specified)));
+    end else
+      fail_fab(ahb.fab_edge, $sformatf("%s: cycles%s, specified ERROR after %0d to %0d wait states, hrdata 0",
+                                       what, cycles_text(seen), waits_min, waits_max));
+  endfunction
+
+  // One wait state, then the two ERROR cycles, hrdata 0 in all three. A
+  // transfer taken at edge F after fab_rst_n rises waits one cycle more.
+  task automatic unmapped(bit write, logic [31:0] addr, string when, int waits = 1);
+    logic [31:0] data;
+    int          resp;
+    ahb.transfer(write, addr, 32'hFFFF_FFFF, data, resp);
+    expect_error($sformatf("unmapped %s %h%s", write ? "write" : "read", addr, when == "" ? "" : {" ", when}),
+                 ahb.cycles_seen, waits, waits);
+  endtask
+
+  // F is the first edge that samples fab_rst_n high, and the slave runs
+  // from F + 2
+  function automatic void expect_taken(longint first_edge, int offset);
+    if (ahb.taken_edge != first_edge + offset)
+      fail_fab(ahb.fab_edge, $sformatf("bench: transfer taken at F + %0d, meant F + %0d",
+                                       ahb.taken_edge - first_edge, offset));
+  endfunction
+
+  // called as fab_rst_n rises
+  task automatic unmapped_from(int index, longint first_edge, int offset, string when);
+    repeat (offset) @(posedge fab_clk);
+    unmapped(unmapped_write(index), unmapped_addr(index), $sformatf("taken at F + %0d %s", offset, when),
+             offset == 0 ? 2 : 1);
+    expect_taken(first_edge, offset);
+  endtask
+
+  task automatic fab_reset_pulse(output longint first_edge);
+    fab_reset_assert();
+    repeat (RESET_CYCLES) @(posedge fab_clk);
+    fab_reset_release();
+    first_edge = ahb.fab_edge + 1;
+  endtask
+
+  // After a ctl_clk reset the slave answers ERROR until it has seen the
+  // release, so ADU_ID is read until it completes with OKAY, and the
+  // unmapped transfer is taken at the edge that completes that read.
+  task automatic unmapped_after_id(int index, string when);
+    logic [31:0] id;
+    logic [31:0] data;
+    int          id_resp;
+    int          resp;
+    int          tries;
+    tries = 0;
+    do begin
+      ahb.pair(1'b0, 32'h0000_0000, '0, unmapped_write(index), unmapped_addr(index), 32'hFFFF_FFFF,
+               id, id_resp, data, resp);
+      tries++;
+    end while (id_resp == AHB_ERROR && tries < 40);
+    if (id_resp != AHB_OKAY) begin
+      fail_fab(ahb.fab_edge, $sformatf("ADU_ID %s: response %0d after %0d tries", when, id_resp, tries));
+      return;
+    end
+    if (id !== SPECIFIED_ADU_ID)
+      fail_fab(ahb.fab_edge, $sformatf("ADU_ID %s: %h, expected %h", when, id, SPECIFIED_ADU_ID));
+    $display("ADU_ID %s read with OKAY at try %0d", when, tries);
+    expect_error($sformatf("unmapped %s %h taken as ADU_ID completes %s", unmapped_write(index) ? "write" : "read",
+                           unmapped_addr(index), when), ahb.cycles_seen, 1, 1);
+  endtask
+
+  // Entry 0/64 holds a known value and the holding register of its
+  // partition a new half 0 ahead of unmapped writes.
+  task automatic alias_prepare(logic [31:0] low_half);
+    table_write(ALIAS_CHANNEL, ALIAS_REGION, ALIAS_ENTRY);
+    ahb_write(table_addr(ALIAS_CHANNEL, ALIAS_REGION, 0), low_half);
+    sb.holding[ALIAS_CHANNEL] = low_half;
+  endtask
+
+  // Neither the entry, nor ADU_CTRL, nor the holding register took an
+  // unmapped write. The holding register is 0 after a ctl_clk reset.
+  task automatic alias_expect(logic [31:0] high_half, string when);
+    string entry;
+    entry = $sformatf("table %0d/%0d", ALIAS_CHANNEL, ALIAS_REGION);
+    ahb_expect(table_addr(ALIAS_CHANNEL, ALIAS_REGION, 0), sb.table_value[ALIAS_CHANNEL][ALIAS_REGION][31:0],
+               $sformatf("%s half 0 %s", entry, when));
+    ahb_expect(table_addr(ALIAS_CHANNEL, ALIAS_REGION, 1), sb.table_value[ALIAS_CHANNEL][ALIAS_REGION][63:32],
+               $sformatf("%s half 1 %s", entry, when));
+    ahb_expect(32'h0000_0004, 32'(sb.chan_shift), $sformatf("ADU_CTRL %s", when));
+    ahb_write(table_addr(ALIAS_CHANNEL, ALIAS_REGION, 1), high_half);
+    sb.table_set(ALIAS_CHANNEL, ALIAS_REGION, {high_half, sb.holding[ALIAS_CHANNEL]});
+    ahb_expect(table_addr(ALIAS_CHANNEL, ALIAS_REGION, 0), sb.holding[ALIAS_CHANNEL],
+               $sformatf("%s half 0 from the holding register %s", entry, when));
+    ahb_expect(table_addr(ALIAS_CHANNEL, ALIAS_REGION, 1), high_half, $sformatf("%s half 1 %s", entry, when));
+  endtask
+
+  // ----------------------------------------------------------------------
   // Request builders
   // ----------------------------------------------------------------------
 
@@ -848,23 +993,86 @@ module adu_tb;
     logic [63:0] second;
     logic [63:0] old_entry;
     logic [63:0] new_entry;
+    logic [31:0] data;
+    logic [31:0] second_data;
+    int          resp;
+    int          second_resp;
+    logic [31:0] aliases [10] = '{32'h0000_0008, 32'h0000_000C, 32'h0000_0200, 32'h0000_0204,
+                                  32'h0000_4004, 32'h0000_4200, 32'h0000_4204, 32'h0000_C004,
+                                  32'h0000_C200, 32'h5A5A_C204};
 
     start();
 
     // identifier and control
-    ahb_expect(32'h0000_0000, ADU_ID_VALUE, "ADU_ID");
-    ahb_expect(32'h5A5A_0000, ADU_ID_VALUE, "ADU_ID with upper address bits");
+    ahb_expect(32'h0000_0000, SPECIFIED_ADU_ID, "ADU_ID");
+    ahb_expect(32'h5A5A_0000, SPECIFIED_ADU_ID, "ADU_ID with upper address bits");
     ahb_expect(32'h0000_0004, 32'(CHAN_SHIFT_RESET), "ADU_CTRL after reset");
+
+    // holding register 0 after reset
+    ahb_write(table_addr(5, 150, 1), 32'h0BAD_F00D);
+    sb.table_set(5, 150, {32'h0BAD_F00D, 32'h0});
+    table_expect(5, 150);
+
+    // ADU_ID ignores writes with OKAY
+    ahb_write(32'h0000_0000, 32'h0);
+    ahb_write(32'hFFFF_0000, 32'hFFFF_FFFF);
+    ahb_expect(32'h0000_0000, SPECIFIED_ADU_ID, "ADU_ID after writes to it");
+    ahb_expect(32'h0000_0004, 32'(CHAN_SHIFT_RESET), "ADU_CTRL after writes to ADU_ID");
+
     ahb_write(32'h0000_0004, 32'hFFFF_FFEC);
     ahb_expect(32'h0000_0004, 32'h0000_000C, "ADU_CTRL");
     ahb_write(32'h0000_0004, 32'(CHAN_SHIFT_RESET));
     ahb_expect(32'h0000_0004, 32'(CHAN_SHIFT_RESET), "ADU_CTRL restored");
 
-    // unmapped addresses
-    ahb_write(32'h0000_0100, 32'hFFFF_FFFF);
-    ahb_expect(32'h0000_0100, 32'h0, "unmapped 0x0100");
-    ahb_expect(32'h0000_0008, 32'h0, "unmapped 0x0008");
-    ahb_expect(32'h0000_7FFC, 32'h0, "unmapped 0x7FFC");
+    // unmapped reads at the ends of both ranges
+    unmapped(0, 32'h0000_0008, "");
+    unmapped(0, 32'h0000_0100, "");
+    unmapped(0, 32'h0000_7FFC, "");
+    unmapped(0, 32'h0000_C000, "");
+    unmapped(0, 32'h0000_FFFC, "");
+    unmapped(0, 32'h5A5A_C000, "");
+
+    // unmapped writes between the halves of a table write
+    alias_prepare(32'h1111_1111);
+    foreach (aliases[i])
+      unmapped(1, aliases[i], "between table halves");
+    alias_expect(32'h3333_3333, "after unmapped writes");
+
+    // IDLE and BUSY with hsel high are not taken, also in the second
+    // ERROR cycle of an unmapped transfer
+    ahb.beat(HTRANS_IDLE, 32'h0000_0008, 1'b0, '0);
+    ahb.beat(HTRANS_BUSY, 32'h0000_C000, 1'b0, '0);
+    ahb.beat(HTRANS_IDLE, 32'h0000_0004, 1'b1, 32'hFFFF_FFFF);
+    ahb.beat(HTRANS_BUSY, 32'h0000_0004, 1'b1, 32'hFFFF_FFFF);
+    ahb.transfer_then_beat(1'b0, 32'h0000_C000, '0, HTRANS_IDLE, 32'h0000_0008, data, resp);
+    expect_error("unmapped read 0000c000 with IDLE in its second ERROR cycle", ahb.cycles_seen, 1, 1);
+    ahb.transfer_then_beat(1'b1, 32'h0000_0008, 32'hFFFF_FFFF, HTRANS_BUSY, 32'h0000_C000, data, resp);
+    expect_error("unmapped write 00000008 with BUSY in its second ERROR cycle", ahb.cycles_seen, 1, 1);
+    ahb.transfer_then_beat(1'b1, 32'h0000_C004, 32'hFFFF_FFFF, HTRANS_IDLE, 32'h0000_0004, data, resp);
+    expect_error("unmapped write 0000c004 with IDLE in its second ERROR cycle", ahb.cycles_seen, 1, 1);
+    ahb_expect(32'h0000_0004, 32'(CHAN_SHIFT_RESET), "ADU_CTRL after IDLE and BUSY writes");
+
+    // back to back: mapped then unmapped, unmapped then mapped, and two
+    // unmapped, each second transfer taken as the first completes
+    ahb.pair(1'b1, 32'h0000_0004, 32'h0000_000B, 1'b1, 32'h0000_C004, 32'hFFFF_FFFF,
+             data, resp, second_data, second_resp);
+    if (resp != AHB_OKAY)
+      fail_fab(ahb.fab_edge, $sformatf("ADU_CTRL write ahead of an unmapped write: response %0d", resp));
+    expect_error("unmapped write 0000c004 taken as an ADU_CTRL write completes", ahb.cycles_seen, 1, 1);
+    ahb.pair(1'b0, 32'h0000_0004, '0, 1'b0, 32'h0000_0010, '0, data, resp, second_data, second_resp);
+    if (resp != AHB_OKAY || data !== 32'h0000_000B)
+      fail_fab(ahb.fab_edge, $sformatf("ADU_CTRL read ahead of an unmapped read: response %0d, %h", resp, data));
+    expect_error("unmapped read 00000010 taken as an ADU_CTRL read completes", ahb.cycles_seen, 1, 1);
+    ahb.pair(1'b1, 32'h0000_000C, 32'hFFFF_FFFF, 1'b0, 32'h0000_0004, '0, data, resp, second_data, second_resp);
+    expect_error("unmapped write 0000000c ahead of an ADU_CTRL read", ahb.first_cycles_seen, 1, 1);
+    if (second_resp != AHB_OKAY || second_data !== 32'h0000_000B)
+      fail_fab(ahb.fab_edge, $sformatf("ADU_CTRL read taken in the second ERROR cycle: response %0d, %h",
+                                       second_resp, second_data));
+    ahb.pair(1'b0, 32'h0000_FFFC, '0, 1'b1, 32'h0000_4004, 32'hFFFF_FFFF, data, resp, second_data, second_resp);
+    expect_error("unmapped read 0000fffc ahead of an unmapped write", ahb.first_cycles_seen, 1, 1);
+    expect_error("unmapped write 00004004 taken in the second ERROR cycle", ahb.cycles_seen, 1, 1);
+    ahb_expect(32'h0000_0004, 32'h0000_000B, "ADU_CTRL after unmapped writes");
+    ahb_write(32'h0000_0004, 32'(CHAN_SHIFT_RESET));
 
     // halves: a half-0 write stays in the holding register
     first  = make_table(16'hBEEF, 4'h3, 4'hC, 2, 1, 0, 8'hA5, 28'hA_5A5A5A);
@@ -907,6 +1115,15 @@ module adu_tb;
     for (int i = 0; i < 120; i++)
       ports[i % 2].push(normal_req(1, burst_at(i % 4, i / 16, i % 16), 5, 16'h5000 + i, i % 3 == 0));
     cycles(30);
+
+    // unmapped transfers in mid-traffic
+    for (int i = 0; i < 4; i++)
+      unmapped(unmapped_write(i), unmapped_addr(i), "in mid-traffic");
+    if (sb.outstanding() == 0)
+      fail(edge_count, "bench: traffic over before the unmapped transfers");
+    table_expect(ALIAS_CHANNEL, ALIAS_REGION);
+    ahb_expect(32'h0000_0004, 32'(CHAN_SHIFT_RESET), "ADU_CTRL after unmapped writes in mid-traffic");
+
     table_write(1, 5, new_entry);
     table_expect(1, 5);
     cycles(10);
@@ -1564,15 +1781,23 @@ module adu_tb;
     table_expect(channel, region);
   endtask
 
+  // Mapped and unmapped transfers get the same two-cycle ERROR with hrdata
+  // 0. An unmapped one may come at once or after its wait state.
   task automatic expect_error_in_reset();
     logic [31:0] data;
     int          resp;
     ahb.transfer(1'b0, 32'h0000_0000, '0, data, resp);
     if (resp != 1)
       fail_fab(ahb.fab_edge, $sformatf("AHB read during ctl_clk reset: response %0d, expected ERROR", resp));
+    expect_error("ADU_ID read during ctl_clk reset", ahb.cycles_seen, 0, AHB_WAIT_LIMIT);
     ahb.transfer(1'b1, 32'h0000_0004, 32'h11, data, resp);
     if (resp != 1)
       fail_fab(ahb.fab_edge, $sformatf("AHB write during ctl_clk reset: response %0d, expected ERROR", resp));
+    expect_error("ADU_CTRL write during ctl_clk reset", ahb.cycles_seen, 0, AHB_WAIT_LIMIT);
+    ahb.transfer(1'b0, 32'h0000_0010, '0, data, resp);
+    expect_error("unmapped read 00000010 during ctl_clk reset", ahb.cycles_seen, 0, 1);
+    ahb.transfer(1'b1, 32'h0000_C000, 32'hFFFF_FFFF, data, resp);
+    expect_error("unmapped write 0000c000 during ctl_clk reset", ahb.cycles_seen, 0, 1);
   endtask
 
   task automatic reset_traffic_setup();
@@ -1596,6 +1821,7 @@ module adu_tb;
     int          resp;
 
     reset_traffic_setup();
+    alias_prepare(32'h2222_2222);
     ports[2].push(compute_req(3, burst_at(0, 2, 0), 0, 30, bank_stride(), 4, 16'hA000));
     random_traffic(120, 16'hA100, 3);
     wait_batch_open(6);
@@ -1619,11 +1845,27 @@ module adu_tb;
       ports[p].push(normal_req(2 * p, burst_at(p, 1, p), p % 2, 16'hA800 + p));
     cycles(4);
     ctl_reset_release();
+    unmapped_after_id(0, "after ctl_rst_n");
+    alias_expect(32'h4444_4444, "after ctl_rst_n");
     first_access(0, 100, make_table(16'h4321, 2, 4'h3, 1, 1, 0, 8'h77, 28'h0_00F00F));
     ahb_expect(32'h0000_0004, 32'(CHAN_SHIFT_RESET), "ADU_CTRL after ctl_clk reset");
     wait_reset_sequence();
     random_traffic(120, 16'hA200, 3);
     wait_until_idle(2500);
+
+    // The other unmapped transfers, each after a reset of its own. The
+    // traffic holds no all-channel operation, whose closing switches the
+    // scoreboard expects even while the reset reaches the partitions.
+    for (int i = 1; i < 4; i++) begin
+      random_traffic(60, 16'hA400 + 16'h40 * i, 0);
+      cycles(30);
+      ctl_reset_assert();
+      cycles(RESET_CYCLES);
+      ctl_reset_release();
+      unmapped_after_id(i, "after ctl_rst_n");
+      wait_reset_sequence();
+      wait_until_idle(2500);
+    end
   endtask
 
   task automatic test_reset_fab();
@@ -1679,10 +1921,46 @@ module adu_tb;
       end
     join
     wait_until_idle(1500);
+
+    // Unmapped transfers taken from F to F + 3 in mid-traffic. The holding
+    // register keeps its half 0 through every reset.
+    alias_prepare(32'h5555_5555);
+    for (int offset = 0; offset < 4; offset++)
+      for (int i = 0; i < 4; i++) begin
+        longint first_edge;
+        random_traffic(40, 16'h6000 + 16'h40 * (4 * offset + i), 3);
+        cycles(10);
+        fab_reset_pulse(first_edge);
+        unmapped_from(i, first_edge, offset, "after fab_rst_n");
+        if (sb.outstanding() == 0)
+          fail(edge_count, "bench: traffic over before the unmapped transfer after fab_rst_n");
+      end
+    alias_expect(32'h6666_6666, "after fab_rst_n");
+    wait_until_idle(1500);
+  endtask
+
+  // Both resets, ctl_rst_n released three fab_clk cycles ahead of
+  // fab_rst_n
+  task automatic both_resets(output longint first_edge);
+    fork
+      ctl_reset_assert();
+      fab_reset_assert();
+    join
+    cycles(24);
+    ctl_reset_release();
+    repeat (3) @(posedge fab_clk);
+    fab_reset_release();
+    first_edge = ahb.fab_edge + 1;
   endtask
 
   task automatic test_reset_both();
+    logic [31:0] data;
+    int          resp;
+    longint      first_edge;
+
     reset_traffic_setup();
+    table_write(7, 64, make_table(16'h0D0D, 2, 4'h5, 1, 0, 0, 8'h3E, 28'h0_0C0C0C));
+    alias_prepare(32'h7777_7777);
     ports[2].push(compute_req(3, burst_at(0, 2, 0), 0, 30, bank_stride(), 4, 16'hC000));
     random_traffic(120, 16'hC100, 3);
     wait_batch_open(6);
@@ -1692,16 +1970,49 @@ module adu_tb;
       fab_reset_assert();
     join
     cycles(24);
+
+    // fab_rst_n released alone: held transfers get ERROR while the
+    // ctl_clk side is in reset, and take no effect
+    fab_reset_release();
+    first_edge = ahb.fab_edge + 1;
+    ahb.transfer(1'b1, table_addr(7, 64, 1), 32'hFFFF_FFFF, data, resp);
+    expect_error("table 7/64 half-1 write taken at F with ctl_rst_n low", ahb.cycles_seen, 2, AHB_WAIT_LIMIT);
+    expect_taken(first_edge, 0);
+    fab_reset_pulse(first_edge);
+    @(posedge fab_clk);
+    ahb.transfer(1'b1, 32'h0000_0004, 32'h0000_0013, data, resp);
+    expect_error("ADU_CTRL write taken at F + 1 with ctl_rst_n low", ahb.cycles_seen, 1, AHB_WAIT_LIMIT);
+    expect_taken(first_edge, 1);
+    fab_reset_pulse(first_edge);
+    unmapped_from(3, first_edge, 0, "with ctl_rst_n low");
+    fab_reset_assert();
+    repeat (RESET_CYCLES) @(posedge fab_clk);
+
     for (int p = 0; p < PORTS; p++)
       ports[p].push(normal_req(2 * p + 1, burst_at(p, 2, p), p % 2, 16'hC800 + p));
     ctl_reset_release();
     repeat (3) @(posedge fab_clk);
     fab_reset_release();
+    first_edge = ahb.fab_edge + 1;
+    unmapped_from(0, first_edge, 0, "after both resets");
     first_access(2, 100, make_table(16'h7531, 1, 4'h8, 3, 0, 1, 8'h12, 28'h0_0000A1));
     ahb_expect(32'h0000_0004, 32'(CHAN_SHIFT_RESET), "ADU_CTRL after both resets");
+    table_expect(7, 64);
     wait_reset_sequence();
     random_traffic(120, 16'hC200, 3);
     wait_until_idle(2500);
+
+    // the other unmapped transfers, each after both resets, with traffic
+    // but no all-channel operation
+    for (int i = 1; i < 4; i++) begin
+      random_traffic(60, 16'hC400 + 16'h40 * i, 0);
+      cycles(30);
+      both_resets(first_edge);
+      unmapped_from(i, first_edge, 0, "after both resets");
+      wait_reset_sequence();
+      wait_until_idle(2500);
+    end
+    alias_expect(32'h8888_8888, "after both resets");
   endtask
 
   // ----------------------------------------------------------------------
@@ -1804,11 +2115,13 @@ module adu_tb;
       end
     foreach (names[i])
       case (names[i])
-        "duplicate": fault_duplicate = 1;
-        "lockstep":  fault_lockstep  = 1;
-        "credit":    fault_credit    = 1;
-        "exit_zero": fault_exit_zero = 1;
-        default:     $display("bench: no fault named %s", names[i]);
+        "duplicate":   fault_duplicate       = 1;
+        "lockstep":    fault_lockstep        = 1;
+        "credit":      fault_credit          = 1;
+        "exit_zero":   fault_exit_zero       = 1;
+        "error_short": ahb.fault_error_short = 1;
+        "error_long":  ahb.fault_error_long  = 1;
+        default:       $display("bench: no fault named %s", names[i]);
       endcase
   endfunction
 
