@@ -37,6 +37,35 @@ $(ECO_SYNTH)/synth.v: $(ECO_SYNTH)/files.f tools/synth.tcl $(CELLS_DIR)/dont_use
 	  --block adu_chan --report $(@D)/cell_report.txt || { rm -f $@; exit 1; }
 
 # ----------------------------------------------------------------------
+# Synthesis of the patched top onto the spare mix
+# ----------------------------------------------------------------------
+
+# Every cell outside the spare groups' mix is dont_use, so that the copied
+# cones hold only kinds that a spare can serve. The script refuses scan
+# flops, so DFFHQNx1 stands for the spare SDFHx1, which the layout's scan
+# swap makes of it with the same QN. The cell report then fails on any
+# cell outside the mix.
+ECO_SPARE_SYNTH := $(ECO_BUILD)/synth_spares/adu_top
+ECO_SPARE_CELLS  = $(sort $(subst SDFHx1_,DFFHQNx1_,$(shell grep -o '[A-Za-z0-9]*_ASAP7_75t_R' flow/lib/spares.tcl)))
+
+.PHONY: eco-synth-spares
+eco-synth-spares: $(ECO_SPARE_SYNTH)/synth.v
+
+$(ECO_SPARE_SYNTH)/dont_use.txt: $(CELLS_DIR)/approved.txt $(CELLS_DIR)/dont_use.txt flow/lib/spares.tcl
+	@mkdir -p $(@D)
+	@printf '%s\n' $(ECO_SPARE_CELLS) > $(@D)/spare_cells.txt
+	@missing=$$(grep -v -x -F -f $(CELLS_DIR)/approved.txt $(@D)/spare_cells.txt || true) ; \
+	  [ -z "$$missing" ] || { echo "spare mix outside the approved list: $$missing"; exit 1; }
+	@{ cat $(CELLS_DIR)/dont_use.txt; grep -v -x -F -f $(@D)/spare_cells.txt $(CELLS_DIR)/approved.txt; } > $@
+
+$(ECO_SPARE_SYNTH)/synth.v: $(ECO_SYNTH)/files.f $(ECO_SPARE_SYNTH)/dont_use.txt tools/synth.tcl $(TOP_SDC)
+	SYNTH_THREADS=$(SYNTH_THREADS) SYNTH_REFERENCE=0 $(GATESYN) tools/synth.tcl adu_top $(@D) \
+	  $(ECO_SYNTH)/files.f $(@D)/dont_use.txt constraints/adu_top.sdc $(TOP_PARAMS) 2>&1 | tee $(@D)/synth.log \
+	  || { rm -f $@; exit 1; }
+	$(PYTHON) scripts/cell_report.py $@ --top adu_top --approved $(@D)/spare_cells.txt \
+	  --block adu_chan --report $(@D)/cell_report.txt || { rm -f $@; exit 1; }
+
+# ----------------------------------------------------------------------
 # Layout
 # ----------------------------------------------------------------------
 
@@ -56,11 +85,8 @@ define eco_session
 	  echo "runtime_s $$(( $$(date +%s) - start ))" > $(ECO_TOP)/$(1).runtime
 endef
 
-$(ECO_TOP)/routed.odb: $(ECO_START_DB) $(ECO_CONES_DIR)/cones.tcl eco/adu_top_eco.tcl $(FLOW_LIB) \
-    $(LAYOUT_HOOKS) $(SDC_adu_top) $(SDC_SHARED) flow/adu_top/setup.tcl flow/adu_top/clock.tcl \
-    flow/adu_top/route.tcl $(BLOCK_VIEWS_adu_top)
-	$(call eco_session,routed,eco/adu_top_eco.tcl,ECO_START_DB=$(abspath $(ECO_START_DB)) \
-	  ECO_CHANGES=$(abspath $(ECO_CONES_DIR)/cones.tcl) ECO_PARTITION_DIR=$(abspath $(CHAN_DIR)))
+# The layout script of the change writes $(ECO_TOP)/routed.odb from the
+# base's routed top.
 
 # The flow's own timing ECO and final stages follow, as in the release
 $(ECO_TOP)/eco.odb: $(ECO_TOP)/routed.odb flow/stages/eco.tcl flow/adu_top/eco.tcl

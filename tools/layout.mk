@@ -70,42 +70,47 @@ $(call stage_inputs,$(1),floorplan,$(NETLIST_$(1)) $(SDC_$(1)) $(SDC_SHARED) $(A
   $(LAYOUT_HOOKS) flow/stages/floorplan.tcl flow/$(1)/setup.tcl $(LAYOUT_SETTINGS_$(1)) flow/$(1)/floorplan.tcl $(BLOCK_VIEWS_$(1)))
 $(call stage_run,$(1),floorplan,floorplan)
 
-$(call stage_inputs,$(1),scan_swap,$(LAYOUT_DIR)/$(1)/floorplan.odb $(SDC_$(1)) $(SDC_SHARED) $(APPROVED_CELLS) \
+$(call stage_inputs,$(1),scan_swap,$(LAYOUT_DIR)/$(1)/floorplan.odb $(SDC_$(1)) $(SDC_SHARED) $(APPROVED_CELLS) $(BLOCK_VIEWS_$(1)) \
   $(FLOW_LIB) $(LAYOUT_HOOKS) flow/stages/scan_swap.tcl flow/$(1)/setup.tcl $(LAYOUT_SETTINGS_$(1)))
 $(call stage_run,$(1),scan_swap,scan_swap)
 
-$(call stage_inputs,$(1),global_place,$(LAYOUT_DIR)/$(1)/scan_swap.odb $(SDC_$(1)) $(SDC_SHARED) $(APPROVED_CELLS) \
+$(call stage_inputs,$(1),global_place,$(LAYOUT_DIR)/$(1)/scan_swap.odb $(SDC_$(1)) $(SDC_SHARED) $(APPROVED_CELLS) $(BLOCK_VIEWS_$(1)) \
   $(FLOW_LIB) $(LAYOUT_HOOKS) flow/stages/global_place.tcl flow/$(1)/setup.tcl $(LAYOUT_SETTINGS_$(1)) flow/$(1)/place.tcl)
 $(call stage_run,$(1),global_place,global_place)
 
-$(call stage_inputs,$(1),stitched,$(LAYOUT_DIR)/$(1)/global_place.odb $(SDC_$(1)) $(SDC_SHARED) $(APPROVED_CELLS) \
+$(call stage_inputs,$(1),spares,$(LAYOUT_DIR)/$(1)/global_place.odb $(SDC_$(1)) $(SDC_SHARED) $(APPROVED_CELLS) $(BLOCK_VIEWS_$(1)) \
+  $(FLOW_LIB) $(LAYOUT_HOOKS) flow/lib/spares.tcl flow/stages/spares.tcl flow/$(1)/setup.tcl $(LAYOUT_SETTINGS_$(1)) \
+  flow/$(1)/spares.tcl)
+$(call stage_run,$(1),spares,spares)
+
+$(call stage_inputs,$(1),stitched,$(LAYOUT_DIR)/$(1)/spares.odb $(SDC_$(1)) $(SDC_SHARED) $(APPROVED_CELLS) $(BLOCK_VIEWS_$(1)) \
   $(FLOW_LIB) $(LAYOUT_HOOKS) flow/stages/scan_stitch.tcl flow/$(1)/setup.tcl $(LAYOUT_SETTINGS_$(1)))
 $(call stage_run,$(1),stitched,scan_stitch)
 
-$(call stage_inputs,$(1),placed,$(LAYOUT_DIR)/$(1)/stitched.odb $(SDC_$(1)) $(SDC_SHARED) $(APPROVED_CELLS) \
+$(call stage_inputs,$(1),placed,$(LAYOUT_DIR)/$(1)/stitched.odb $(SDC_$(1)) $(SDC_SHARED) $(APPROVED_CELLS) $(BLOCK_VIEWS_$(1)) \
   $(FLOW_LIB) $(LAYOUT_HOOKS) flow/stages/place.tcl flow/$(1)/setup.tcl $(LAYOUT_SETTINGS_$(1)) flow/$(1)/place.tcl)
 $(call stage_run,$(1),placed,place)
 
-$(call stage_inputs,$(1),clock_tree,$(LAYOUT_DIR)/$(1)/placed.odb $(SDC_$(1)) $(SDC_SHARED) $(APPROVED_CELLS) \
+$(call stage_inputs,$(1),clock_tree,$(LAYOUT_DIR)/$(1)/placed.odb $(SDC_$(1)) $(SDC_SHARED) $(APPROVED_CELLS) $(BLOCK_VIEWS_$(1)) \
   $(FLOW_LIB) $(LAYOUT_HOOKS) flow/stages/clock_tree.tcl flow/$(1)/setup.tcl $(LAYOUT_SETTINGS_$(1)) flow/$(1)/clock.tcl)
 $(call stage_run,$(1),clock_tree,clock_tree)
 
-$(call stage_inputs,$(1),global_route,$(LAYOUT_DIR)/$(1)/clock_tree.odb $(SDC_$(1)) $(SDC_SHARED) $(APPROVED_CELLS) \
+$(call stage_inputs,$(1),global_route,$(LAYOUT_DIR)/$(1)/clock_tree.odb $(SDC_$(1)) $(SDC_SHARED) $(APPROVED_CELLS) $(BLOCK_VIEWS_$(1)) \
   $(FLOW_LIB) $(LAYOUT_HOOKS) flow/stages/global_route.tcl flow/$(1)/setup.tcl $(LAYOUT_SETTINGS_$(1)) \
   flow/$(1)/clock.tcl flow/$(1)/route.tcl)
 $(call stage_run,$(1),global_route,global_route)
 
-$(call stage_inputs,$(1),routed,$(LAYOUT_DIR)/$(1)/global_route.odb $(SDC_$(1)) $(SDC_SHARED) $(APPROVED_CELLS) \
+$(call stage_inputs,$(1),routed,$(LAYOUT_DIR)/$(1)/global_route.odb $(SDC_$(1)) $(SDC_SHARED) $(APPROVED_CELLS) $(BLOCK_VIEWS_$(1)) \
   $(FLOW_LIB) $(LAYOUT_HOOKS) flow/stages/detailed_route.tcl flow/$(1)/setup.tcl $(LAYOUT_SETTINGS_$(1)) \
   flow/$(1)/clock.tcl flow/$(1)/route.tcl)
 $(call stage_run,$(1),routed,detailed_route)
 
-$(call stage_inputs,$(1),eco,$(LAYOUT_DIR)/$(1)/routed.odb $(SDC_$(1)) $(SDC_SHARED) $(APPROVED_CELLS) \
+$(call stage_inputs,$(1),eco,$(LAYOUT_DIR)/$(1)/routed.odb $(SDC_$(1)) $(SDC_SHARED) $(APPROVED_CELLS) $(BLOCK_VIEWS_$(1)) \
   $(FLOW_LIB) $(LAYOUT_HOOKS) flow/stages/eco.tcl flow/$(1)/setup.tcl $(LAYOUT_SETTINGS_$(1)) \
   flow/$(1)/clock.tcl flow/$(1)/route.tcl flow/$(1)/eco.tcl $(ECO_SETTINGS_$(1)))
 $(call stage_run,$(1),eco,eco,ECO_SETTINGS=$(ECO_SETTINGS_$(1)))
 
-$(call stage_inputs,$(1),final,$(LAYOUT_DIR)/$(1)/eco.odb $(SDC_$(1)) $(SDC_SHARED) $(APPROVED_CELLS) \
+$(call stage_inputs,$(1),final,$(LAYOUT_DIR)/$(1)/eco.odb $(SDC_$(1)) $(SDC_SHARED) $(APPROVED_CELLS) $(BLOCK_VIEWS_$(1)) \
   $(FLOW_LIB) $(LAYOUT_HOOKS) flow/stages/final.tcl flow/$(1)/setup.tcl $(LAYOUT_SETTINGS_$(1)) \
   flow/$(1)/clock.tcl flow/$(1)/route.tcl)
 $(call stage_run,$(1),final,final)

@@ -20,3 +20,12 @@ if {$level eq "adu_top" && $stage in {global_place place}} {
 if {$stage ni {floorplan scan_swap global_place scan_stitch place timing_model}} {
   set_signoff_parts -noise_cures 0
 }
+
+# Estimates
+# With the kit's layer values alone, global-route estimates put 72.8 fF on
+# the top's clock root net against 41.5 fF extracted, and hold repair then
+# saw the top's registers clocked about 100 ps late at the fast corner and
+# padded its link outputs with delay cells that later missed setup. With
+# the extraction rules in force the estimate read 28.7 fF against 28.8 fF
+# extracted on the same layout.
+set_extraction_rules_file $platform_dir/rcx_patterns.rules
