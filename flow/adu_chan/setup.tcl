@@ -75,7 +75,12 @@ set scan_fanout        24
 set place_density      0.70
 set place_options      {}
 set hold_strip         4.0
-set setup_margin       0.0
+# With estimates that follow the extraction rules, repair aimed at the
+# clock itself left the routed partition 4.6 ps. Flat timing across the
+# hierarchy reads the partition's paths worse than its own sign-off does
+# (+29.5 ps alone and -2.9 ps flat with a margin of 10 ps; run record
+# R19), so placement and repair aim 20 ps past the clock.
+set setup_margin       20.0
 set port_buffer        BUFx2_ASAP7_75t_R
 
 if {[info exists ::env(LAYOUT_SETTINGS)] && $::env(LAYOUT_SETTINGS) ne ""} {

@@ -80,7 +80,13 @@ set scan_fanout        24
 # Placement
 # ----------------------------------------------------------------------
 
-set place_density      0.60
+# With the spare groups and their register-interface cluster in the band,
+# one M4 gcell edge at the band's south edge went a track over its share
+# at a target density of 0.60; at 0.56 and 0.58 global routing ended with
+# no overflow. At 0.56 the slave's registers moved after the spares were
+# placed so that two band spare flops on ctl_clk ended among fab_clk
+# registers, which the spare check fails; 0.58 passes it (run record R19).
+set place_density      0.58
 # Plain timing-driven placement left the busiest 5% of the band's
 # horizontal routing 10 to 24% over its target by its own estimate, and
 # global routing then overflowed single gcell edges of M4 there, so the

@@ -26,6 +26,7 @@ if {[llength $detached]} {
 # constraints are read again with the tree marked as built.
 set ::clock_tree_built 1
 read_constraints $sdc_file
+run_tool_settings clock_tree
 
 # Repair at both corners
 estimate_parasitics -placement

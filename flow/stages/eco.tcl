@@ -212,14 +212,47 @@ proc next_size {inst} {
 }
 
 proc upsize {inst} {
-  global resized
+  global resized eco_delay_cells
   if {[lsearch -exact $resized $inst] >= 0} { return 0 }
+  if {[string match $eco_delay_cells [[$inst getMaster] getName]]} { return [swap_delay_cell $inst] }
   set bigger [next_size $inst]
   if {$bigger eq ""} { return 0 }
   replace_cell [$inst getName] $bigger
   lappend resized $inst
   touch_instance $inst
   return 1
+}
+
+# Hold cells that repair put in on estimated wires can be more than the
+# extracted wires need: on the top's link outputs the estimate priced the
+# clock trunks at 1.7 times their extracted load, and a path kept 158 ps
+# of hold slack with a setup miss of 49 ps. A delay cell on a setup miss,
+# or driving a slew or load miss, is swapped for a plain buffer, and the
+# swap is taken back if the worst hold slack falls under the target. The
+# next size of a delay cell is a slower one, so they are never upsized.
+proc swap_delay_cell {inst} {
+  global resized eco_delay_cells eco_fast_buffer eco_hold_target
+  set old_master [[$inst getMaster] getName]
+  if {![string match $eco_delay_cells $old_master] || [lsearch -exact $resized $inst] >= 0} { return 0 }
+  replace_cell [$inst getName] $eco_fast_buffer
+  if {[worst_slack -min -corner fast] < $eco_hold_target} {
+    replace_cell [$inst getName] $old_master
+    return 0
+  }
+  lappend resized $inst
+  touch_instance $inst
+  return 1
+}
+
+# Swaps go on until the endpoint has the swap margin beyond the target.
+dict for {pin slack} [dict get $targets setup] {
+  set path [lindex [find_timing_paths -to [pin_object $pin] -path_delay max -corner slow] 0]
+  foreach point [get_property $path points] {
+    if {[get_property [pin_object $pin] slack_max] >= $eco_setup_target + $eco_swap_margin} { break }
+    set point_pin [get_property $point pin]
+    if {[get_property $point_pin direction] ne "output" || [get_property $point_pin is_port]} { continue }
+    swap_delay_cell [$block findInst [get_full_name [get_cells -of_objects $point_pin]]]
+  }
 }
 
 dict for {pin slack} [dict get $targets setup] {

@@ -41,6 +41,9 @@ repair_timing -hold -hold_margin $hold_margin
 global_route -start_incremental
 buffer_bare_inputs $port_buffer $clock_ports
 detailed_placement
+# The router leaves the file alone when it finds no overflow, which would
+# keep the first route's markers, so the old file goes first.
+file delete $results_dir/global_route.congestion
 global_route -end_incremental -verbose -congestion_report_file $results_dir/global_route.congestion
 
 # Gcells over capacity after the last route, for the flow-results check.

@@ -6,7 +6,7 @@ source [file join [file dirname [info script]] .. lib design.tcl]
 source $flow_dir/lib/scan.tcl
 source $flow_dir/$level/setup.tcl
 
-open_stage global_place
+open_stage spares
 read_constraints $sdc_file
 run_tool_settings scan_stitch
 
