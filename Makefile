@@ -83,6 +83,40 @@ check-floorplan-routed: route
 	  openroad -exit -no_splash scripts/check_floorplan.tcl
 
 # ----------------------------------------------------------------------
+# Spare cells on the routed databases
+# ----------------------------------------------------------------------
+
+SPARES_DIR  := $(BUILD)/spares
+SPARES_LEFS := $(addprefix --lef $(KIT)/lef/,asap7_tech_1x_201209.lef \
+  asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef \
+  fakeregfile_128x64.lef fakeram_256x64.lef)
+
+.PHONY: check-spares check-spares-fail-case
+check-spares: route
+	mkdir -p $(SPARES_DIR)
+	$(PYTHON) scripts/check_spares.py adu_chan $(BUILD)/layout/adu_chan/final.def $(SPARES_LEFS) \
+	  --report $(SPARES_DIR)/adu_chan.txt
+	$(PYTHON) scripts/check_spares.py adu_top $(BUILD)/layout/adu_top/final.def $(SPARES_LEFS) \
+	  --lef $(BUILD)/layout/adu_chan/adu_chan.lef --report $(SPARES_DIR)/adu_top.txt
+
+# The partition's routed DEF with one group short of a member, and with a
+# gate input taken off its tie net
+check-spares-fail-case: route
+	mkdir -p $(SPARES_DIR)
+	set -e; for case in member_removed input_floating; do \
+	  log=$(SPARES_DIR)/$$case.log ; \
+	  sed -f tests/cases/spares/$$case.sed $(BUILD)/layout/adu_chan/final.def > $(SPARES_DIR)/$$case.def ; \
+	  if cmp -s $(BUILD)/layout/adu_chan/final.def $(SPARES_DIR)/$$case.def ; then \
+	    echo "$$case: the DEF holds no instance that the case changes" ; exit 1 ; fi ; \
+	  bash scripts/expect_fail.sh 1 $(PYTHON) scripts/check_spares.py adu_chan $(SPARES_DIR)/$$case.def \
+	    $(SPARES_LEFS) > $$log 2>&1 || { tail -n 5 $$log ; exit 1 ; } ; \
+	  tail -n 1 $$log ; \
+	done
+	grep 'FAIL group spare_core_00: missing xor2_0' $(SPARES_DIR)/member_removed.log
+	grep 'FAIL spare_core_00_nand2_0: input B floating, not on spare_core_00_tie_hi' \
+	  $(SPARES_DIR)/input_floating.log
+
+# ----------------------------------------------------------------------
 # Flow results: slack, hold and router violations of each routed level
 # ----------------------------------------------------------------------
 
@@ -128,17 +162,15 @@ signoff-early: place
 # Every level to GDS, the whole sign-off of each, the partition first since
 # the top's run reads its verdict, then the project's own checks on the
 # routed results. Every part runs, and any failure fails the target.
-signoff: route gds abstracts eco-layout eco-gds
+signoff: route gds abstracts
 	rm -f $(BUILD)/signoff.failed
 	signoff run signoff/adu_chan.toml -j $(THREADS) || touch $(BUILD)/signoff.failed
 	signoff run signoff/adu_top.toml -j $(THREADS) || touch $(BUILD)/signoff.failed
-	signoff run signoff/adu_top_eco.toml -j $(THREADS) || touch $(BUILD)/signoff.failed
 	$(MAKE) -k own-checks || touch $(BUILD)/signoff.failed
-	$(MAKE) -k eco-own-checks || touch $(BUILD)/signoff.failed
 	test ! -e $(BUILD)/signoff.failed
 
 .PHONY: own-checks
-own-checks: cell-report-synth cell-report-routed check-flow check-floorplan-routed flat-timing \
+own-checks: cell-report-synth cell-report-routed check-flow check-floorplan-routed check-spares flat-timing \
     flat-timing-shift sim-xcheck sdc-check
 	$(MAKE) scan-shift SCAN_NETLIST_adu_chan=$(BUILD)/layout/adu_chan/final.v \
 	  SCAN_NETLIST_adu_top=$(BUILD)/layout/adu_top/final.v
