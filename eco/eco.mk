@@ -77,7 +77,7 @@ eco_expect_failed = \
   else echo "$(2): not failed as expected, see $$log" ; bad=1 ; fi
 
 # The patched testbench on the RTL without its patch: each run with new
-# tests must fail on the unmapped response.
+# cases must fail with each case's own message.
 ECO_OLD_DIR     := $(ECO_DIR)/sim_unpatched_rtl
 ECO_OLD_RUNS    := +test=registers +test=reset_ctl +test=reset_fab +test=reset_both
 ECO_OLD_RESULTS := $(foreach run,$(ECO_OLD_RUNS),$(ECO_OLD_DIR)/runs/$(call sim_name,$(run)).result)
@@ -92,10 +92,36 @@ $(ECO_OLD_RESULTS): $(ECO_SRC)/patches.txt
 
 eco-sim-fail-case: $(ECO_OLD_RESULTS)
 	@bad=0 ; \
-	  $(call eco_expect_failed,$(ECO_OLD_DIR),registers,unmapped read 00000008: cycles) ; \
-	  $(call eco_expect_failed,$(ECO_OLD_DIR),reset_ctl,unmapped read 00007ffc taken as ADU_ID completes after ctl_rst_n: cycles) ; \
-	  $(call eco_expect_failed,$(ECO_OLD_DIR),reset_fab,unmapped read 00007ffc taken at F \+ 0 after fab_rst_n: cycles) ; \
-	  $(call eco_expect_failed,$(ECO_OLD_DIR),reset_both,unmapped read 00007ffc taken at F \+ 0 after both resets: cycles) ; \
+	  $(call eco_expect_failed,$(ECO_OLD_DIR),registers,AHB read ADU_ID: 41445502. expected 41445503) ; \
+	  $(call eco_expect_failed,$(ECO_OLD_DIR),registers,ADU_STATUS read after reset: cycles) ; \
+	  $(call eco_expect_failed,$(ECO_OLD_DIR),registers,ADU_STATUS write 00000001 after the unmapped transfers above: cycles) ; \
+	  $(call eco_expect_failed,$(ECO_OLD_DIR),registers,ADU_STATUS read after unmapped read 0000000c: cycles) ; \
+	  $(call eco_expect_failed,$(ECO_OLD_DIR),registers,ADU_STATUS read after unmapped write 0000000c: cycles) ; \
+	  $(call eco_expect_failed,$(ECO_OLD_DIR),registers,ADU_STATUS read after unmapped read 00007fff: cycles) ; \
+	  $(call eco_expect_failed,$(ECO_OLD_DIR),registers,ADU_STATUS read after unmapped write 00007fff: cycles) ; \
+	  $(call eco_expect_failed,$(ECO_OLD_DIR),registers,ADU_STATUS read after unmapped read 0000c000: cycles) ; \
+	  $(call eco_expect_failed,$(ECO_OLD_DIR),registers,ADU_STATUS read after unmapped write 0000c000: cycles) ; \
+	  $(call eco_expect_failed,$(ECO_OLD_DIR),registers,ADU_STATUS read after unmapped read 0000ffff: cycles) ; \
+	  $(call eco_expect_failed,$(ECO_OLD_DIR),registers,ADU_STATUS read after unmapped write 0000ffff: cycles) ; \
+	  $(call eco_expect_failed,$(ECO_OLD_DIR),registers,ADU_STATUS write fffffffe of bits 31:1 while clear: cycles) ; \
+	  $(call eco_expect_failed,$(ECO_OLD_DIR),registers,ADU_STATUS write 00000001 ahead of unmapped read 0000000c taken as it completes a clearing write: cycles) ; \
+	  $(call eco_expect_failed,$(ECO_OLD_DIR),registers,ADU_STATUS write 00000001 ahead of unmapped write 0000c000 taken in the cycle after a clearing write: cycles) ; \
+	  $(call eco_expect_failed,$(ECO_OLD_DIR),registers,ADU_STATUS write 00000001 ahead of an unmapped read: cycles) ; \
+	  $(call eco_expect_failed,$(ECO_OLD_DIR),registers,ADU_STATUS read after unmapped read 0000000c in mid-traffic: cycles) ; \
+	  $(call eco_expect_failed,$(ECO_OLD_DIR),reset_ctl,ADU_STATUS read taken as ADU_ID completes after ctl_rst_n. refused clearing write: cycles) ; \
+	  $(call eco_expect_failed,$(ECO_OLD_DIR),reset_ctl,ADU_ID after ctl_rst_n: 41445502. expected 41445503) ; \
+	  $(call eco_expect_failed,$(ECO_OLD_DIR),reset_ctl,ADU_STATUS read after unmapped read 00007fff in mid-traffic: cycles) ; \
+	  $(call eco_expect_failed,$(ECO_OLD_DIR),reset_ctl,ADU_STATUS write fffffffe taken as ADU_ID completes after ctl_rst_n. set before it: cycles) ; \
+	  $(call eco_expect_failed,$(ECO_OLD_DIR),reset_ctl,ADU_STATUS read taken as ADU_ID completes after ctl_rst_n. unmapped write during it: cycles) ; \
+	  $(call eco_expect_failed,$(ECO_OLD_DIR),reset_ctl,ADU_STATUS read taken as ADU_ID completes after ctl_rst_n. refused transfers during it: cycles) ; \
+	  $(call eco_expect_failed,$(ECO_OLD_DIR),reset_fab,ADU_STATUS read ahead of fab_rst_n: cycles) ; \
+	  $(call eco_expect_failed,$(ECO_OLD_DIR),reset_fab,ADU_STATUS read taken at F \+ 0 after fab_rst_n. UNMAPPED set before it: cycles) ; \
+	  $(call eco_expect_failed,$(ECO_OLD_DIR),reset_fab,ADU_STATUS write ffffffff taken at F \+ 0 after fab_rst_n. UNMAPPED set before it: cycles) ; \
+	  $(call eco_expect_failed,$(ECO_OLD_DIR),reset_fab,ADU_STATUS read taken at F \+ 1 after fab_rst_n. UNMAPPED set before it: cycles) ; \
+	  $(call eco_expect_failed,$(ECO_OLD_DIR),reset_fab,ADU_STATUS write ffffffff taken at F \+ 1 after fab_rst_n. UNMAPPED set before it: cycles) ; \
+	  $(call eco_expect_failed,$(ECO_OLD_DIR),reset_both,ADU_STATUS read ahead of both resets: cycles) ; \
+	  $(call eco_expect_failed,$(ECO_OLD_DIR),reset_both,ADU_STATUS read taken as ADU_ID completes after ctl_rst_n. clearing write refused with fab_rst_n high: cycles) ; \
+	  $(call eco_expect_failed,$(ECO_OLD_DIR),reset_both,ADU_STATUS read taken as ADU_ID completes after both resets. UNMAPPED set before them: cycles) ; \
 	  rm -f $(ECO_OLD_RESULTS) ; [ $$bad -eq 0 ]
 
 # The master's ERROR checks on the patched copy: the first ERROR cycle
@@ -185,6 +211,67 @@ eco-cones-selftest:
 	done
 
 # ----------------------------------------------------------------------
+# Changed cones on the spare cells of the base
+# ----------------------------------------------------------------------
+
+# The cones come from the synthesis onto the spare mix, so every copied
+# cell is of a kind that a spare can serve. A cut net of the opposite
+# polarity takes an inverter of the mix. Each cell then goes to a free
+# spare near its connections in the routed base, within the reach below
+# (two pitches of the band's groups).
+ECO_SPARES_DIR    := $(ECO_DIR)/spares
+ECO_SPARES_TEST   := $(ECO_SPARES_DIR)/selftest
+ECO_SPARES_CASES  := tests/cases/eco_spares
+ECO_SPARES_REACH  := 56.0
+ECO_NEW_REGISTERS := u_ahb.unmapped
+
+.PHONY: eco-spares eco-spares-selftest
+
+$(ECO_SPARES_DIR)/cones.tcl: $(BUILD)/synth/adu_top/synth.v $(ECO_DIR)/synth_spares/adu_top/synth.v \
+    $(BUILD)/synth/adu_chan/synth.v $(BUILD)/layout/adu_top/final.v scripts/eco_cones.py
+	@mkdir -p $(@D)
+	$(PYTHON) scripts/eco_cones.py --old $(BUILD)/synth/adu_top/synth.v \
+	  --new $(ECO_DIR)/synth_spares/adu_top/synth.v --top adu_top --liberty-dir $(ECO_CONES_LIB) \
+	  --block adu_chan --block-pins $(BUILD)/synth/adu_chan/synth.v \
+	  --cut-netlist $(BUILD)/layout/adu_top/final.v --inverter INVx2_ASAP7_75t_R \
+	  $(addprefix --allow-new ,$(ECO_NEW_REGISTERS)) --out-tcl $@ --report $(@D)/cones_report.txt
+
+$(ECO_SPARES_DIR)/spares.tcl: $(ECO_SPARES_DIR)/cones.tcl $(BUILD)/layout/adu_top/final.def \
+    $(CHAN_DIR)/adu_chan.lef scripts/eco_spares.py scripts/eco_cones.py
+	$(PYTHON) scripts/eco_spares.py --cones $< --def $(BUILD)/layout/adu_top/final.def \
+	  $(foreach lef,$(KIT_CELL_LEFS) $(CHAN_DIR)/adu_chan.lef,--lef $(lef)) --liberty-dir $(ECO_CONES_LIB) \
+	  --reach $(ECO_SPARES_REACH) --out-tcl $@ --report $(@D)/report.txt
+
+eco-spares: $(ECO_SPARES_DIR)/spares.tcl
+
+# The tiny base has one register-interface group and one far band group.
+# Its cones must map onto the near group with a NOR3 and an OAI22 as
+# NOR2, one more NOR2 must give no fit, and a net missing from the DEF
+# is bad input. No failed case may leave a Tcl file.
+eco_spares_case = $(PYTHON) scripts/eco_spares.py --def $(ECO_SPARES_CASES)/tiny.def \
+  $(foreach lef,$(KIT_CELL_LEFS),--lef $(lef)) --liberty-dir $(ECO_CONES_LIB) \
+  --out-tcl $(ECO_SPARES_TEST)/$(1).tcl --report $(ECO_SPARES_TEST)/$(1).txt
+
+eco-spares-selftest:
+	rm -rf $(ECO_SPARES_TEST)
+	mkdir -p $(ECO_SPARES_TEST)
+	for case in no_fit unknown_net; do \
+	  sed -f $(ECO_SPARES_CASES)/$$case.sed $(ECO_SPARES_CASES)/cones.tcl > $(ECO_SPARES_TEST)/$$case.cones.tcl || exit 1; \
+	done
+	$(call eco_spares_case,pass) --cones $(ECO_SPARES_CASES)/cones.tcl
+	diff $(ECO_SPARES_CASES)/expected.tcl $(ECO_SPARES_TEST)/pass.tcl
+	grep -x 'RESULT: FIT, 6 cells on spares, longest connection 11.9 um' $(ECO_SPARES_TEST)/pass.txt
+	echo 'source $(ECO_SPARES_TEST)/pass.tcl; puts "cells [llength $$eco_spare_cells]"' | tclsh
+	bash scripts/expect_fail.sh 1 $(call eco_spares_case,no_fit) --cones $(ECO_SPARES_TEST)/no_fit.cones.tcl
+	grep 'NOR2: 4 cells and 3 free spares that can serve them, so _15_ has none' $(ECO_SPARES_TEST)/no_fit.txt
+	grep -x 'RESULT: NO FIT, 6 of 7 cells on spares within reach' $(ECO_SPARES_TEST)/no_fit.txt
+	bash scripts/expect_fail.sh 2 $(call eco_spares_case,unknown_net) --cones $(ECO_SPARES_TEST)/unknown_net.cones.tcl
+	grep 'net net9 is not in the DEF' $(ECO_SPARES_TEST)/unknown_net.txt
+	for case in no_fit unknown_net; do \
+	  [ ! -e $(ECO_SPARES_TEST)/$$case.tcl ] || { echo "$$case left a Tcl file"; exit 1; }; \
+	done
+
+# ----------------------------------------------------------------------
 # The project's own checks on the ECO'd top
 # ----------------------------------------------------------------------
 
@@ -264,7 +351,6 @@ eco-views: eco-view-files $(foreach mode,$(SDC_MODES),$(ECO_SDC)/adu_top_$(mode)
 	  done; } > $(ECO_VIEWS)/manifest.txt
 	@echo "views of the ECO'd top in $(ECO_VIEWS)"
 
-views: eco-views
 
 # ----------------------------------------------------------------------
 # Picture of the ECO'd top for its run record
@@ -278,4 +364,3 @@ $(ECO_ROUTED)/final.png: $(ECO_ROUTED)/final.def scripts/layout_image.tcl
 eco-run-images: $(ECO_ROUTED)/final.png
 	convert $< -resize 1408x -colors 32 -strip runs/img/adu_top_eco_routed.png
 
-run-images: eco-run-images

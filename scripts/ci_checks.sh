@@ -61,6 +61,8 @@ step check-flow make check-flow
 step cell-report-routed make cell-report-routed
 step floorplan-check make check-floorplan
 step floorplan-check-routed make check-floorplan-routed
+step check-spares make check-spares
+step check-spares-fail-case make check-spares-fail-case
 
 # Equivalence of the flow's last netlists
 step equiv make equiv THREADS="$threads"
@@ -75,17 +77,15 @@ step flat-timing-shift make flat-timing-shift
 step flat-selftest make flat-selftest
 step flat-shift-selftest make flat-shift-selftest
 
-# The release 1.2 ECO of the top: its bench on the patched copy and on the
-# unpatched RTL, the derivation of its cells, the layout script through
-# routing on the routed top above, equivalence with the patched RTL, and
-# the project's own checks on the ECO'd top
+# The metal-only change of the top: its bench on the patched copy and on
+# the unpatched RTL, the derivation of its cells and their mapping onto the
+# routed base's spares
 step eco-sim make eco-sim
 step eco-sim-fail-case make eco-sim-fail-case
 step eco-sim-protocol-fail-case make eco-sim-protocol-fail-case
 step eco-cones-selftest make eco-cones-selftest
-step eco-layout make eco-layout eco-gds THREADS="$threads"
-step eco-equiv make eco-equiv THREADS="$threads"
-step eco-own-checks make eco-own-checks
+step eco-spares-selftest make eco-spares-selftest
+step eco-spares make eco-spares THREADS="$threads"
 
 # Constraints and taps on the placed databases
 for level in adu_chan adu_top; do

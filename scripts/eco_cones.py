@@ -7,7 +7,10 @@ Every endpoint of the old and the new netlist (register data inputs, top
 output ports, partition input pins) is proved equal or different over the
 cone leaves (register outputs, top input ports, partition output pins,
 constants) with z3. Registers are matched by RTL name, which is the
-instance name without the `$_..._` suffix of synthesis. The exit status is
+instance name without the `$_..._` suffix of synthesis. A spare flop of
+the layout (an instance spare_*) whose data pin is still tied is no
+endpoint, so idle spares alone do not stop a run on a routed netlist; a
+spare in use is compared like any register. The exit status is
 0 when every endpoint was decided and 2 on any error: an unknown cell, a
 netlist or cell function that cannot be parsed, an endpoint or register on
 one side only (unless allowed), an undecided proof or a solver fault. The
@@ -873,8 +876,20 @@ class Terms:
 # Comparison
 # ----------------------------------------------------------------------
 
+SPARE_REGISTERS = "spare_*"
+
+
+def idle_spare(design, rtl):
+    """A spare flop of the layout whose data pin still sits on its tie"""
+    if not fnmatch.fnmatch(rtl, SPARE_REGISTERS):
+        return False
+    pins = design.cells[design.registers[rtl]][1]
+    nets = [pins.get(pin) for pin in functional_data_pins(design, design.registers[rtl])]
+    return all(net is not None and design.source(net)[0] == "const" for net in nets)
+
+
 def endpoint_keys(design):
-    keys = [("register", rtl) for rtl in design.registers]
+    keys = [("register", rtl) for rtl in design.registers if not idle_spare(design, rtl)]
     keys += [("port", bit) for bit in design.outputs]
     keys += [("block", name, pin) for name, (_, _, inputs) in design.partitions.items() for pin in inputs]
     return keys
@@ -1653,6 +1668,10 @@ def report_lines(args, digests, designs, result, cone_result, masters, errors, t
         if result["by_type"]:
             lines.append("    different by register type, without a proof: %s"
                          % " ".join(key[1] for key in result["by_type"]))
+        for label, design in (("old", old), ("new", new)):
+            spares = [rtl for rtl in design.registers if idle_spare(design, rtl)]
+            if spares:
+                lines.append("    idle spare flops of the %s netlist, not endpoints: %d" % (label, len(spares)))
         for label, names in (("registers only in the new netlist, allowed", result["added"]),
                              ("registers only in the old netlist, allowed", result["removed"])):
             if names:

@@ -1,0 +1,1 @@
+s/{net net2}/{net net9}/
