@@ -539,3 +539,122 @@ patch (``eco/tb.patch``).
        behaviour.
      - Brought to release 1.2 with the AHB-Lite section.
      - None: a document item.
+
+Spare cells and ADU_STATUS in release 1.3
+=========================================
+
+Release 1.3 places spare cells in the base layers of both levels and makes
+its first change in metal alone: ADU_STATUS at 0x0008 with its sticky
+UNMAPPED bit. The plan for it (specification, section on spare cells) was
+reviewed from the requirements, the plan and the released design, with
+cases worked through it. The findings are given in the table below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 34 30 22
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - H-1
+     - major
+     - Hold ``ctl_rst_n`` low and read 0x0008: the released slave sends
+       every transfer taken while the ``ctl_clk`` side is in reset to
+       ERROR at the edge at which it is taken, before the address is
+       registered, so an OKAY would need a decode of the bus address on
+       the 550 ps AHB-Lite input path.
+     - A transfer at ADU_STATUS gets the ERROR at once while the reset is
+       seen, like every other address, and ADU_STATUS is decoded from the
+       registered address only.
+     - ``+test=reset_ctl`` on the patched copy: ADU_STATUS read and
+       written during the reset, in the first cycle after it and in
+       mid-traffic.
+   * - H-2
+     - major
+     - The change needs about 30 gates and one ``fab_clk`` flop, while a
+       group offers two NAND2 and two NOR2, and the 91 ``fab_clk``
+       registers are fewer than one band grid cell holds, so the grid
+       gives the slave one ``fab_clk`` flop or none.
+     - Four full groups at the register interface, three with
+       ``fab_clk`` flops at the slave; NAND3 and NOR3 in the mix; the
+       change mapped onto the placed base's spares before the base is
+       frozen.
+     - ``make check-spares`` (counts, clocks and reach), and the trial
+       mapping of run record R19.
+   * - H-3
+     - major
+     - An ECO that destroys and reroutes whole nets moves unchanged
+       neighbours and clock trunks on M6 and M7 (release 1.2 touched 289
+       nets and sign-off counted 468 rerouted), and a partition trial that
+       froze only layers the partition never routes would pass whatever
+       the router did.
+     - The changed nets are routed in a scratch session with every other
+       net held as special wiring, on M2 to M5, and spliced into the
+       patched DEF; M6 to M9 stay frozen. The partition trial routes on M1
+       to M4 and freezes M5 and above.
+     - The ECO'd top's frozen check with its layer items, and the
+       partition trial's run record. Open until the ECO's layout is
+       built.
+   * - H-4
+     - minor
+     - Thirty groups cover only the band, while a strip buffer under
+       partition 3 at about (363, 2.5) um lies 119 um from any group.
+     - Buffer groups (two buffers, two inverters) at about 46 um along the
+       channels, end columns and strip.
+     - ``make check-spares``: buffer and inverter reach in the channels,
+       end columns and strip.
+
+Before the patch was written, the changed interface sections (AHB-Lite
+slave, registers and resets) were reviewed by working cases through them:
+each reset alone, idle and in mid-transfer, the first transfer after each
+reset, back-to-back and pipelined transfers, transfers held at edges *F*
+and *F* + 1, a write of 0, bits 31:1, and a clearing write meeting a
+setting transfer. The findings and their covers are given in the table
+below. The covering tests are those of the release 1.3 testbench patch
+(``eco/tb.patch``), run on the patched copy by ``make eco-sim`` and on the
+base RTL by ``make eco-sim-fail-case``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 34 30 22
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - S-1
+     - major
+     - With UNMAPPED set and ``ctl_rst_n`` falling between ``fab_clk``
+       edges 39 and 40, a clearing write taken at edge 40 completes with
+       OKAY and clears, because the slave sees the reset through a
+       synchronizer 4 to 5 edges late, while the text said that every
+       transfer gets ERROR during the reset.
+     - The rule is stated by the edges at which the slave sees the reset,
+       with the window of up to 8 ``fab_clk`` cycles after ``ctl_rst_n``
+       falls in which an ADU_STATUS transfer can still complete.
+     - ``+test=reset_ctl``: read and clearing write while the reset is
+       seen. The window before the reset is seen is not tested.
+   * - S-2
+     - minor
+     - Transfers at ADU_STATUS held at edges *F* and *F* + 1 after
+       ``fab_rst_n`` had no stated cycles, and "one wait state" was wrong
+       for a transfer taken at *F*.
+     - OKAY in cycle *F* + 2 reading 0, the clear at edge *F* + 2, and
+       "at least one wait state".
+     - ``+test=reset_fab``: read and clearing write taken at *F* and
+       *F* + 1 with UNMAPPED set before the reset.
+   * - S-3
+     - minor
+     - "ADU_STATUS keeps its value through a ``ctl_clk`` reset" failed
+       for an unmapped transfer during the reset, which sets UNMAPPED.
+     - "Is not reset by ``ctl_rst_n``".
+     - ``+test=reset_ctl``: UNMAPPED kept through the reset and set by an
+       unmapped write during it.
+
+The rule that a set wins over a clear on the same edge cannot be
+exercised, because the slave takes one transfer at a time and the two never
+fall on one edge. No test covers it, and a mutant that gave the clear
+priority would survive.

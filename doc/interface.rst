@@ -462,22 +462,42 @@ word access: ``ahb_hsize``, ``ahb_hburst`` and ``ahb_hprot`` are ignored,
 and a write takes all 32 bits of ``ahb_hwdata``, so software uses word
 transfers only. A transfer is taken when ``ahb_hsel``, ``ahb_htrans[1]`` and
 ``ahb_hready`` are high, so IDLE and BUSY transfers get the zero-wait OKAY
-response. The mapped addresses are 0x0000 to 0x0007 and 0x8000 to 0xBFFF.
-Each transfer taken at a mapped address crosses to ``ctl_clk`` by a
-four-phase request and acknowledge handshake, and ``ahb_hreadyout`` is low
-until the ``ctl_clk`` side has performed the access. A write has taken
-effect when its transfer completes. A new request is started only after the
-acknowledge of the previous one has been seen low. ``ahb_hrdata`` carries
-read data only in the cycle that completes a transfer with OKAY and is 0 in
-every other cycle.
+response. The mapped addresses are 0x0000 to 0x000B and 0x8000 to 0xBFFF.
+The address of a transfer is registered at the edge at which it is taken
+and decoded from that register, so every response below starts with at
+least one wait state, except the ERROR given at once while the ``ctl_clk``
+side is seen in reset.
 
-A transfer taken at any other address (0x0008 to 0x7FFF and 0xC000 to
-0xFFFF) does not cross to ``ctl_clk``: a write takes no effect and a read
-returns 0. It gets one wait state and then the two-cycle ERROR response, as
-given in the table below for a transfer taken at edge *t*. The next
-transfer can be taken at edge *t* + 3. Release 1.2 introduced this response;
-in earlier releases such a transfer crossed, a read returned 0 and a write
-was ignored, with an OKAY response.
+Each transfer taken at 0x0000 to 0x0007 or 0x8000 to 0xBFFF crosses to
+``ctl_clk`` by a four-phase request and acknowledge handshake, and
+``ahb_hreadyout`` is low until the ``ctl_clk`` side has performed the
+access. A write has taken effect when its transfer completes. A new request
+is started only after the acknowledge of the previous one has been seen
+low. ``ahb_hrdata`` carries read data only in the cycle that completes a
+transfer with OKAY and is 0 in every other cycle.
+
+ADU_STATUS (0x0008 to 0x000B) is a register of the ``fab_clk`` domain, and a
+transfer at it does not cross to ``ctl_clk``. A transfer at ADU_STATUS
+taken at edge *t*, with the ``ctl_clk`` side seen running at edges *t* and
+*t* + 1, gets one wait state and completes with OKAY in cycle *t* + 1, with
+the register's value in ``ahb_hrdata``, for a read and for a write alike.
+The value read is the one held before edge *t* + 1. A write samples
+``ahb_hwdata`` at edge *t* + 1 and, if bit 0 is 1, clears UNMAPPED at that
+edge. The next transfer can be taken at edge *t* + 2.
+
+==========  ==================  ==============  ==================
+Cycle       ``ahb_hreadyout``   ``ahb_hresp``   ``ahb_hrdata``
+==========  ==================  ==============  ==================
+*t*         0                   0               0
+*t* + 1     1                   0               ADU_STATUS
+==========  ==================  ==============  ==================
+
+A transfer taken at any other address (0x000C to 0x7FFF and 0xC000 to
+0xFFFF) is unmapped. It does not cross to ``ctl_clk``: a write takes no
+effect and a read returns 0. It gets one wait state and then the two-cycle
+ERROR response, as given in the table below for a transfer taken at edge
+*t*, and sets UNMAPPED in ADU_STATUS at edge *t* + 2. The next transfer can
+be taken at edge *t* + 3.
 
 ==========  ==================  ==============  ==============
 Cycle       ``ahb_hreadyout``   ``ahb_hresp``   ``ahb_hrdata``
@@ -487,33 +507,57 @@ Cycle       ``ahb_hreadyout``   ``ahb_hresp``   ``ahb_hrdata``
 *t* + 2     1                   1               0
 ==========  ==================  ==============  ==============
 
-While the ``ctl_clk`` side is in reset, every transfer gets a two-cycle ERROR
-response with ``ahb_hrdata`` 0, at once if the reset is seen at the edge
-at which the transfer is taken and after one or more wait states if it is
-first seen later. An unmapped transfer taken while the reset is seen gets
-this response, without the wait state of the table above. The slave learns of the reset through a synchronizer, so
-a transfer that is taken up to 8 ``fab_clk`` cycles after ``ctl_rst_n`` is
-released can still get ERROR, and whether it does is decided at the edge at
-which it is taken. A mapped write that ends in ERROR because ``ctl_rst_n``
-fell during its transfer may have been performed: the same reset restores
-ADU_CTRL and the partitions' holding registers, so only a half-1 table
-write can stay performed. A master therefore tells the two ERRORs apart by
-the address, and repeats a mapped write that got ERROR once the reset is
-over.
+UNMAPPED is set at the edge that ends the first cycle of an unmapped
+transfer's ERROR response, whatever the cause of that ERROR, so a transfer
+at an unmapped address that ends in ERROR always sets it. A transfer at a
+mapped address never sets it. The slave takes one transfer at a time, so a
+clearing write and a setting transfer do not fall on the same edge. Should
+they, the set wins, so that no refused access goes unseen.
+
+While the slave sees the ``ctl_clk`` side in reset, every transfer, at
+ADU_STATUS too, gets a two-cycle ERROR response with ``ahb_hrdata`` 0, at
+once if the reset is seen at the edge at which the transfer is taken and
+after one or more wait states if it is first seen later. A transfer at
+ADU_STATUS completes by edge *t* + 1, so it gets this ERROR only if the
+reset is seen at edge *t* or *t* + 1. A transfer that gets this ERROR
+takes no effect: a write to ADU_STATUS does not clear UNMAPPED. An unmapped
+transfer that gets this ERROR sets UNMAPPED, at the edge that ends its
+first ERROR cycle (edge *t* + 1 when the ERROR comes at once). The slave
+learns of the reset through a synchronizer and sees it from up to 8
+``fab_clk`` cycles after ``ctl_rst_n`` falls until up to 8 ``fab_clk``
+cycles after it rises. A transfer at ADU_STATUS taken in the first of
+these windows can still complete with OKAY and take effect, and a transfer
+taken in the second can still get ERROR; whether it does is decided at the
+edges given above. A mapped write that ends in ERROR because ``ctl_rst_n`` fell during its
+transfer may have been performed, if it crosses to ``ctl_clk``: the same
+reset restores ADU_CTRL and the partitions' holding registers, so only a
+half-1 table write can stay performed. A master therefore tells the ERRORs
+apart by the address, and repeats a mapped write that got ERROR once the
+reset is over.
 
 ``fab_rst_n`` is synchronized to ``fab_clk`` and releases the slave at the
 second ``fab_clk`` edge after the synchronizer first samples it high (edge
 *F*). A transfer taken at edge *F* or *F* + 1 is held with
 ``ahb_hreadyout`` low and ``ahb_hresp`` low until the slave runs at edge
-*F* + 2, and is then decoded like any other: a mapped one is performed, or
-gets ERROR if the ``ctl_clk`` side is seen in reset, and an unmapped one
-gets the ERROR response at once, in cycles *F* + 2 and *F* + 3. The master
-must not start a transfer to the slave while ``fab_rst_n`` is low or
-before edge *F*. One that does completes with OKAY, takes no effect and
-reads 0. Nor must ``fab_rst_n`` be asserted while a transfer to the slave
-is in progress, because the slave then goes idle with ``ahb_hreadyout``
-high and ``ahb_hresp`` low at its third ``fab_clk`` edge and may cut the
-transfer or its ERROR response short.
+*F* + 2, and is then decoded like any other, at edge *F* + 2. A transfer
+at ADU_STATUS completes with OKAY in cycle *F* + 2, reading 0, and a
+clearing write takes effect at edge *F* + 2. A crossing one is performed.
+Either gets the ERROR response in cycles *F* + 2 and *F* + 3 if the
+``ctl_clk`` side is seen in reset at edge *F* + 2. An unmapped one gets
+the ERROR response at once, in cycles *F* + 2 and *F* + 3, and sets
+UNMAPPED at edge *F* + 3. The master must not start a transfer to the slave
+while ``fab_rst_n`` is low or before edge *F*. One that does completes with
+OKAY, takes no effect and reads 0. Nor must ``fab_rst_n`` be asserted while
+a transfer to the slave is in progress, because the slave then goes idle
+with ``ahb_hreadyout`` high and ``ahb_hresp`` low at its third ``fab_clk``
+edge and may cut the transfer or its ERROR response short.
+
+The behaviour above is that of release 1.3, which is made by a metal-only
+change of its base layout. Release 1.2, and the base layout of release 1.3
+before that change, map only 0x0000 to 0x0007 and 0x8000 to 0xBFFF, have no
+ADU_STATUS, and give 0x0008 to 0x7FFF the unmapped response. Releases
+before 1.2 gave every address the crossing and the OKAY response, a read
+of an unmapped address returning 0.
 
 Registers
 ---------
@@ -523,13 +567,29 @@ The register map is given below.
 =================  ======  ==============  =======================================
 Address            Access  Reset           Contents
 =================  ======  ==============  =======================================
-0x0000 ADU_ID      RO      0x4144_5502     block identifier; a write is ignored
+0x0000 ADU_ID      RO      0x4144_5503     block identifier; a write is ignored
                                            with OKAY
 0x0004 ADU_CTRL    RW      0x0000_0008     4:0 CHAN_SHIFT; other bits read 0
+0x0008 ADU_STATUS  RW1C    0x0000_0000     0 UNMAPPED; other bits read 0 and
+                                           ignore writes
 0x8000 to 0xBFFF   RW      undefined       layout table window
 =================  ======  ==============  =======================================
 
-ADU_ID reads 0x4144_5501 in releases before 1.2. A table address is 0x8000 +
+ADU_ID reads 0x4144_5502 in release 1.2 and 0x4144_5501 in earlier releases.
+ADU_CTRL is reset by ``ctl_rst_n``. ADU_STATUS is reset by ``fab_rst_n``
+alone and is not reset by ``ctl_rst_n``. Its field is given
+in the table below.
+
+=====  ==========  ======  =====================================================
+Bit    Field       Access  Contents
+=====  ==========  ======  =====================================================
+0      UNMAPPED    RW1C    1 after a transfer at an unmapped address has ended
+                           in ERROR; a write of 1 clears it, a write of 0 leaves
+                           it
+31:1   --          RO      0
+=====  ==========  ======  =====================================================
+
+A table address is 0x8000 +
 *c* x 0x800 + *r* x 8 + *h* x 4, for channel *c*, region *r* and half *h*. A
 write of half 0 goes to a holding register of the partition. A write of
 half 1 writes the entry, with the holding register as its low half, in one
@@ -558,14 +618,17 @@ Reset                  Outcome
 =====================  ==================================================================
 ``ctl_rst_n`` alone    All ``ctl_clk`` logic returns to its reset state. Accepted requests
                        and their completion credits are lost. ``req_ready``,
-                       ``cpl_credit`` and ``cmd_valid`` are low. AHB transfers get ERROR.
+                       ``cpl_credit`` and ``cmd_valid`` are low. AHB transfers get ERROR
+                       once the slave sees the reset.
                        After the reset, each link's credits are re-established and the
                        link reset sequence runs before ``req_ready`` rises. ADU_CTRL
-                       returns to its reset value. The layout tables keep their contents.
+                       returns to its reset value. ADU_STATUS is not reset. The
+                       layout tables keep their contents.
 ``fab_rst_n`` alone    The AHB slave returns to idle with ``ahb_hreadyout`` high and
-                       ``ahb_hresp`` low, from the sixth ``fab_clk`` edge after
-                       ``fab_rst_n`` falls at the latest. The ``ctl_clk`` half of the handshake is reset
-                       too. A transfer in progress is abandoned, and a write that the
+                       ``ahb_hresp`` low, and ADU_STATUS to 0, from the sixth
+                       ``fab_clk`` edge after ``fab_rst_n`` falls at the latest.
+                       The ``ctl_clk`` half of the handshake is reset too. A
+                       transfer in progress is abandoned, and a write that the
                        ``ctl_clk`` side had already performed stays performed. A
                        transfer taken at edge *F* or *F* + 1 after ``fab_rst_n`` has
                        risen is held with ``ahb_hreadyout`` low and decoded once the
