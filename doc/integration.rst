@@ -32,6 +32,11 @@ for byte in run R18; those of the ECO'd top are written by ``make views``
 into ``build/eco/views/adu_top`` (run R18). Unless a figure names the ECO'd
 top, the figures below are those of release 1.1's layouts.
 
+Release 1.3, not yet released, rebuilds both levels as a base with spare
+cells (section on spare cells) and closes it to SIGNOFF PASS (run R19).
+Its figures are given in run record R19; the figures below stay those of
+releases 1.1 and 1.2 until release 1.3 is made.
+
 The block holds 275,910 placed cells without taps and fill (release 1.2;
 275,902 in release 1.1), against an estimate of about 294,000. Each
 partition has 29,310 against its estimate of 33,000 (run R09), and the
@@ -697,6 +702,47 @@ Input                      Fault                                       Result
 ``outside_list.v``         a netlist with a NAND4, an SLVT xp33        exit 1
                            inverter and an SLVT flop
 =========================  ==========================================  =========
+
+Spare cells
+===========
+
+From release 1.3 both levels carry spare cells in their base layers, for
+changes after tape-out that keep every base mask. Their mix, pitch and
+reach are given in the specification's section on spare cells. A chip
+team finds them by name: every spare instance is named
+``spare_<region>_<NN>_<kind>_<k>``, with its group's tie cells
+``spare_<region>_<NN>_tielo`` and ``_tiehi`` on the nets
+``spare_<region>_<NN>_tie`` and ``_tie_hi``. The regions are given in the
+table below, with the groups of the base of run record R19.
+
+=========  ========================================  ======  =========================
+Region     Place                                     Groups  Use
+=========  ========================================  ======  =========================
+core       each partition, 4 x 5 grid                20      logic and one ``ctl_clk``
+                                                             flop a group
+band       top band, one row along its middle        30      logic and one flop a group
+                                                             (5 on ``fab_clk`` over the
+                                                             AHB-Lite slave)
+regif      at the AHB-Lite slave and the             4       register changes, 3
+           configuration block                               ``fab_clk`` flops
+chan       top channels between partitions           21      buffers and inverters
+end        top end columns                           6       buffers and inverters
+strip      link strip south of the partitions        18      buffers and inverters
+=========  ========================================  ======  =========================
+
+A change is made by lifting spare inputs off their tie nets and joining
+them and the spare outputs to the changed nets, in metal alone. The gate
+inputs wait high on NAND2, NAND3 and OAI22 and low on every other kind, so
+a larger gate serves as a smaller one when only some of its inputs are
+lifted. A spare flop is already on its clock's tree and on a scan chain,
+so its use changes neither the tree nor the scan ports. The partition's
+spares are the same in all eight copies, so a change there changes every
+copy. Every spare must stay in place in any rebuild of the block's base
+layers, and a chip-level fill or ECO must not remove them: they have no
+load and no driver other than their ties, and a tool that removes unloaded
+cells would take them. The project's spare check (``make check-spares``)
+counts them by region and reports their reach and, on a changed layout,
+the spares used and left.
 
 Known limitations
 =================

@@ -526,9 +526,9 @@ table below.
 ===========  =======  ===========  ==============  =================  ============
 Level        Clock    Chains       Flops           Flops a chain      Scan inputs
 ===========  =======  ===========  ==============  =================  ============
-adu_chan     ctl_clk  48           8,411           175 or 176         broadcast
-adu_top      ctl_clk  20           7,238           361 or 362         own
-adu_top      fab_clk  1            91              91                 own
+adu_chan     ctl_clk  48           8,431           175 or 176         broadcast
+adu_top      ctl_clk  20           7,264           363 or 364         own
+adu_top      fab_clk  1            100             100                own
 ===========  =======  ===========  ==============  =================  ============
 
 The eight partitions are identical, so their 48 scan inputs are broadcast from
@@ -539,8 +539,116 @@ interface specification, section 13. In shift mode ``scan_en`` is high and
 drives the test enable of every clock gate, so every gated flop shifts.
 ``scan_en`` reaches about 74,600 flops and every clock gate, so it is
 buffered as a tree. The flop counts and chain lengths are those of the
-routed layouts of run record R03. The scan shift simulation shifts through all
-405 chains of the routed netlists of both levels and passes.
+routed layouts of run record R19, and include the spare flops (20 in the
+partition, 26 ``ctl_clk`` and 8 ``fab_clk`` at the top). The scan shift
+simulation shifts through all 405 chains of the routed netlists of both
+levels and passes.
+
+Spare cells
+===========
+
+From release 1.3 both levels hold spare cells in their base layers, so that
+a small logic change after tape-out can be made in metal alone. Spares
+stand in groups. A full group serves a register change of about a dozen
+gates and one flop, and a buffer group serves repeaters and hold delay
+where a region has no registers. The contents of each kind of group are
+given in the table below. Every cell is RVT and on the approved list.
+
+===========  =====================  ==========  ============
+Kind         Cell                   Full group  Buffer group
+===========  =====================  ==========  ============
+inv          INVx2_ASAP7_75t_R      2           2
+buf          BUFx2_ASAP7_75t_R      2           2
+nand2        NAND2x1_ASAP7_75t_R    2           --
+nor2         NOR2x1_ASAP7_75t_R     2           --
+nand3        NAND3x1_ASAP7_75t_R    1           --
+nor3         NOR3x1_ASAP7_75t_R     1           --
+aoi22        AOI22x1_ASAP7_75t_R    1           --
+oai22        OAI22x1_ASAP7_75t_R    1           --
+xor2         XOR2x1_ASAP7_75t_R     1           --
+flop         SDFHx1_ASAP7_75t_R     1           --
+tie low      TIELOx1_ASAP7_75t_R    1           1
+tie high     TIEHIx1_ASAP7_75t_R    1           --
+===========  =====================  ==========  ============
+
+NAND2 and NOR2 are the most common gates of a mapped change, and NAND3,
+NOR3, AOI22 and OAI22 take a decode or a multiplexer in fewer cells. Every
+gate input waits on a tie cell of its group at the value that lets the gate
+serve as a smaller one once some inputs are lifted: NAND2, NAND3 and OAI22
+inputs wait high, all other inputs low. A NAND3 then serves as a NAND2, an
+AOI22 as a NAND2 and an OAI22 as a NOR2. Gate outputs are left open. The
+spare flop's data input waits low, and its scan input and output are
+stitched into a scan chain of its clock, so a used spare flop stays on its
+chain and full scan is kept.
+
+The groups are placed by a flow stage after the first global placement,
+legalized and then fixed, and every spare gate and tie cell is
+dont_touch. Spare flops are fixed but not dont_touch, because the clock
+tree builder stops on a dont_touch sink. Each spare flop is clocked from
+the tree of the clock that drives most of its nine nearest registers, so a
+change that uses it needs no change of the tree. The groups by region are
+given in the table below.
+
+==========================  ======  ======  =========  =====================
+Region                      Kind    Groups  Pitch      Spare flops
+==========================  ======  ======  =========  =====================
+partition core, 92.6 x      full    20      23.1 x     20 ``ctl_clk``
+115.8 um                                    23.2 um
+top band, 829 x 22.4 um     full    30      27.6 um    25 ``ctl_clk``,
+                                                       5 ``fab_clk``
+top register interface      full    4       cluster    3 ``fab_clk``,
+                                                       1 ``ctl_clk``
+top channels                buffer  21      38.6 um    --
+top end columns             buffer  6       38.6 um    --
+top link strip              buffer  18      46.1 um    --
+==========================  ======  ======  =========  =====================
+
+The partition's groups stand on a 4 x 5 grid over its core, and a grid
+point that falls on a macro moves out past the macro's nearest edge. The
+partition holds 20 x 16 = 320 spare and tie cells (280 spares), 1.0% of
+its cells. The top's band holds one row of groups along its middle. The
+register interface gets a cluster of its own, because register logic is
+where late changes most often land and its 91 ``fab_clk`` registers spread
+over a few band pitches: three groups with ``fab_clk`` flops stand at the
+median of the AHB-Lite slave's registers and one with a ``ctl_clk`` flop
+at that of the configuration block. The channels, end columns and link
+strip hold buffer groups, three up each channel and end column and 18
+along the strip. The top holds 34 x 14 + 45 x 4 = 656 spare cells and 113
+tie cells.
+
+The reach of the spares, the largest distance from a standard-cell site to
+the nearest group or spare cell centre, is given in the table below for
+the base of run record R19, as the spare check (``make check-spares``)
+measures it. The limits are one grid pitch for full groups and one
+buffer-group pitch for buffers and inverters.
+
+=====================  ==========  ===========  ==========  =========
+Region                 Full group  NOR2         Buffer      Inverter
+=====================  ==========  ===========  ==========  =========
+partition core         18.5 um     18.9 um      18.3 um     17.9 um
+                       (<= 28)
+top band               17.9 um     18.0 um      18.1 um     18.5 um
+                       (<= 28)
+top channels           128.9 um    128.7 um     20.1 um     19.9 um
+                                                (<= 46)     (<= 46)
+top end columns        128.8 um    128.8 um     19.6 um     19.9 um
+                                                (<= 46)     (<= 46)
+top link strip         133.0 um    132.9 um     23.2 um     22.9 um
+                                                (<= 46)     (<= 46)
+=====================  ==========  ===========  ==========  =========
+
+A change is mapped onto the spares in four steps. The changed RTL is
+synthesized with the same settings as the base, onto the spare mix alone
+(``make eco-synth-spares``). The fan-in cones of every endpoint that
+differs from the base are copied, each copy stopping at a net of the
+routed base that is proved to carry the same function (``make
+eco-spares``, first part). Each copied cell is then given the free spare
+nearest to its connections of a kind that can serve it, and a new register
+a spare flop of its clock, within 56 um, two band pitches (second part).
+Finally the spare inputs that take a signal are lifted off their ties, and
+the changed nets are routed in metal alone. Release 1.3's ADU_STATUS maps
+onto 60 spare cells of the register-interface cluster and the band groups
+around the slave and the configuration block (run record R19).
 
 Sizes and margins
 =================
