@@ -7,10 +7,29 @@ Selayar-ADU releases
 =========================
 
 Each release is one commit of the project, signed off from a clean
-checkout of it. Release 1.2 is release 1.1's partition and release 1.1's
-top with a functional ECO of the AHB-Lite slave; release 1.1's databases
-stay buildable from the same commit, since ``make`` builds them first and
+checkout of it, and each stays buildable from its commit (a worktree of
+the release commit and ``make signoff``). Release 1.2 is release 1.1's
+partition and release 1.1's top with a functional ECO of the AHB-Lite
+slave; at its commit ``make`` builds release 1.1's databases first and
 applies the ECO to them.
+
+Release 1.3, not yet released
+=============================
+
+Release 1.3 is a new base of both levels with spare cells in its base
+layers, and a change of the top made in metal alone on that base:
+ADU_STATUS at 0x0008 with its sticky UNMAPPED bit, ADU_ID 0x4144_5503
+(interface specification, AHB-Lite slave and registers). Release 1.2's RTL
+and testbench patches are folded into ``rtl/`` and ``tb/`` (commit
+a015ffe), so the base gives release 1.2's function, and release 1.2's ECO
+recipe, which applies to release 1.1's RTL only, is not on the main
+branch; releases 1.0 to 1.2 are built from their own commits. The base is
+closed at both levels to SIGNOFF PASS (run record R19). The change is
+specified, reviewed (design review, S-1 to S-3), written as RTL and
+testbench patches in ``eco/`` and mapped onto the base's spares in a trial
+that fits (R19). Its layout, routing, equivalence and sign-off, the
+partition's spare trial and the release run from a clean checkout are
+open, so the release has no commit yet.
 
 Release 1.2
 ===========

@@ -42,6 +42,8 @@ R17    adu_top   765570a     ECO sign-off  +21.5     0         +8.2        0    
 R18    adu_chan  4c002f5     release       +37.1     0         +5.2        0          0      4,865        29,310
 R18    adu_top   4c002f5     sign-off      +22.1     0         +8.2        0          0      --           41,422
 R18    adu_top   4c002f5     ECO release   +21.5     0         +8.2        0          0      --           41,430
+R19    adu_chan  33db845     base 1.3      +45.6     0         +6.7        0          0      4,855        29,058
+R19    adu_top   33db845     base 1.3      +11.0     0         +7.4        0          0      --           40,568
 =====  ========  ==========  ============  ========  ========  ==========  =========  =====  ===========  ========
 
 The records are:
@@ -77,6 +79,9 @@ The records are:
   shift mode, the whole runs of the top and the ECO'd top with
   ``--record``, and ``make signoff``, ``--release`` and ``make views`` from
   a clean checkout (``r18_release_1_2.rst``).
+* R19, release 1.3's base with spare cells at both levels, its misses
+  and fixes, its whole sign-off with ``--record``, and the trial mapping
+  of the metal-only change onto the spares (``r19_spare_base.rst``).
 
 The layout pictures in ``img/`` are drawn from each run's DEF by
 ``scripts/layout_image.tcl`` and reduced to 32 colours (``make

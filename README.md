@@ -11,116 +11,118 @@ table, on ASAP7 at 1.15 GHz under a yield-approved cell list.
 
 ![Routed top level](runs/img/adu_top_routed.png)
 
-Release 1.2 is commit `4c002f5`: release 1.1's partition and top, and
-the top with a functional ECO that gives unmapped AHB-Lite addresses the
-ERROR response and sets ADU_ID to 0x4144_5502. From a clean checkout of it, `make signoff`
-gave **SIGNOFF PASS** for the partition `adu_chan` (28 checks passed), the
-top `adu_top` (29) and the ECO'd top `adu_top_eco` (30), with every own
-check passing, and `signoff run --release` gave SIGNOFF PASS for the
-partition and the ECO'd top (run R18). The RTL and
-testbench changes stand as patches in `eco/`, which make applies to a copy;
-the ECO script works on release 1.1's routed top, and the ECO'd top has a
-sign-off configuration of its own (`signoff/adu_top_eco.toml`) with a
-frozen check on release 1.1's routed top and goals on the cells and nets
-that the ECO changes (run records R17 and R18,
-[doc/release.rst](doc/release.rst)). From release 1.2 the top's sign-off
-times the partitions by their shift views in shift mode.
+The main branch holds the base of release 1.3: release 1.2's function
+(ERROR on unmapped AHB-Lite addresses, ADU_ID 0x4144_5502), with its RTL
+and testbench patches folded into `rtl/` and `tb/` (commit `a015ffe`), and
+spare cells in the base layers of both levels for changes in metal alone:
+20 full groups in each partition and 34 full and 45 buffer groups at the
+top (specification, section on spare cells). Both levels of the base give
+**SIGNOFF PASS** in whole runs in the project's checkout with `--record`
+(partition 28 checks passed, top 29; run R19), and every own check
+passes, the spare check (`make check-spares`) among them. Release 1.3's
+metal-only change, ADU_STATUS at 0x0008 with a sticky UNMAPPED bit and
+ADU_ID 0x4144_5503, is specified (interface specification, AHB-Lite slave
+and registers), reviewed (review rows S-1 to S-3 and H-1 to H-4), written
+as patches in `eco/` with its testbench, and mapped onto the base's spares
+in a trial that fits (60 cells, run R19). Its layout, equivalence and
+sign-off are not built yet, so release 1.3 is not released.
 
-Release 1.1 (commit `09f2d4d`, run R16) and release 1.0 (commit `cede27e`,
-run R13) stay buildable from their commits; `make` on release 1.2 still
-builds release 1.1's databases first.
+Release 1.2 is commit `4c002f5` (run R18), release 1.1 commit `09f2d4d`
+(run R16) and release 1.0 commit `cede27e` (run R13). Each stays buildable
+from its own commit: `git worktree add ../adu-1.2 4c002f5`, then in that
+folder `make signoff` (with its own empty `build/`). Release 1.2's ECO
+recipe (its patches, layout script and sign-off configuration) applies to
+release 1.1's RTL only and is not on the main branch.
 
 The RTL is frozen at commit `6c59440`. Every later change to `rtl/` names its
-reason in its commit message and in the run record that follows it. The one
-change so far gates each macro clock in the memory wrappers (commit
-`7800260`), for the IR reports of runs R07 and R08 and review finding F-3
-(run record R09). The release 1.2 change is a patch (`eco/rtl.patch`) and
-leaves `rtl/` as it is.
+reason in its commit message and in the run record that follows it: the
+macro clock gates (commit `7800260`, run record R09) and release 1.2's
+change folded in (commit `a015ffe`, run records R17 and R18). Release
+1.3's change is a patch (`eco/rtl.patch`) and leaves `rtl/` as it is.
 
 ## Targets and measured figures
 
 The figures below come from the runs recorded in [runs/](runs/README.rst):
-the whole sign-off runs in the project's checkout (partition: release 1.1,
-run R16; top and ECO'd top: commit `dc424ab`, run R18, recorded in
-`runs/signoff.csv` of the release commit `4c002f5`), the release run from a
-clean checkout of `4c002f5` (R18), the flow's own figures (R15, R17) and the
-project's own scripts on the same build (`make own-checks`). Where the top
-and the ECO'd top differ, the ECO'd top's figure is given second. Slack is
-at the slow corner with 5% OCV and uncertainty, hold at the fast corner,
-both from extracted parasitics.
+the whole sign-off runs of release 1.3's base in the project's checkout
+with `--record` (run R19, recorded in `runs/signoff.csv` of the commit that adds run record R19), the flow's own figures and the project's own scripts on the
+same build (`make own-checks`, R19). Slack is at the slow corner with 5%
+OCV and uncertainty, hold at the fast corner, both from extracted
+parasitics.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| ctl_clk setup at SS, partition / top / ECO'd top | 869.5 ps, slack >= 0 | +37.1 ps / +22.1 ps / +21.5 ps | R16, R18 |
-| Hold, partition / top / ECO'd top | slack >= 0 | +5.2 ps / +8.2 ps / +8.2 ps | R16, R18 |
-| Shift mode at the top, partitions by their shift views | slack >= 0 | +6,367.3 ps setup at SS, +8.2 ps hold at FF (ECO'd top) | R18 |
-| Flat timing across the hierarchy, func | slack >= 0 | +13.8 ps setup at SS, +7.4 ps hold at FF (both tops) | `make flat-timing`, R15, R18 |
-| Flat timing across the hierarchy, shift | slack >= 0 | +6,320.6 / +6,320.3 ps setup at SS, +7.4 ps hold at FF | `make flat-timing-shift`, R15, R18 |
-| ctl_clk skew across the hierarchy | at most 120 ps | 55.3 ps slow, 38.0 ps fast | `make flat-timing`, R15 |
-| Clock-pin slew at TT, partition / top | at most 60 ps | 33.6 ps / 27.7 ps | R16 |
-| Power on the workload, partition / whole block | estimate | 23.48 mW / 205.3 mW (both tops) | R16, R18 |
-| Static IR drop, partition | 0.5% | 0.249% (VSS), 0.196% (VDD) | R16 |
-| Static IR drop, top | 2.0% | 1.078% worst rail (both tops) | R16, R18 |
-| Die area, partition / top | at most 11,000 / 120,000 um2 | 10,947 / 119,922 um2 | R16 |
+| ctl_clk setup at SS, partition / top | 869.5 ps, slack >= 0 | +45.6 ps / +11.0 ps | R19 |
+| Hold at FF, partition / top | slack >= 0 | +6.7 ps / +7.4 ps | R19 |
+| Shift mode at the top, partitions by their shift views | slack >= 0 | +6,433.2 ps setup at SS_rcmax | R19 |
+| Flat timing across the hierarchy, func | slack >= 0 | +5.5 ps setup at SS, +9.2 ps hold at FF | `make flat-timing`, R19 |
+| Flat timing across the hierarchy, shift | slack >= 0 | +6,400.4 ps setup at SS, +9.2 ps hold at FF | `make flat-timing-shift`, R19 |
+| ctl_clk skew across the hierarchy | at most 120 ps | 54.7 ps slow, 45.1 ps fast | `make flat-timing`, R19 |
+| Power on the workload, partition / whole block | estimate | 23.56 mW / 205.7 mW | R19 |
+| Static IR drop, partition / top | 0.5% / 2.0% | 0.184% / 1.081% | R19 |
+| Die area, partition / top | at most 11,000 / 120,000 um2 | 10,947 / 119,922 um2 | R19 |
 | Throughput, workload run with a macro backlog | >= 990 commands per 1,000 cycles | 1000 | bench `+test=workload` |
 | Latency, normal / compute / all-channel | at most 14 edges | 10 / 12 / 14 | bench `+test=latency` |
 | Cells outside the approved list | 0 in every netlist and database | 0 (synthesized, placed, routed) | `make cell-report-routed` |
-| SLVT share, partition / top | at most 28% | 0.24% / 0.05% (routed) | `make cell-report-routed` |
-| Partition utilization | 63% | 62.8% routed | R16 |
+| SLVT share | at most 28% | under 7% at each level and stage | `make cell-report-routed`, R19 |
+| Partition utilization | 63% +- 3 | 62.7% routed | R19 |
 | Channels between partitions | at most 12 um | 10 um | `make check-floorplan-routed` |
-| Scan chains | at most 400 flops | 176 a partition chain, 362 at the top; all 405 shift | `make scan-shift` |
-| Router violations, DRC, LVS | none | 0 router violations, DRC and LVS pass at every level | R16, R17, R18 |
-| Global-route overflow | none | 0 partition, 0 top | R15 |
-| Coverage, lines / branches | 90% | 99.5% / 99.4% partition, 98.6% / 98.5% top, 98.9% / 98.8% ECO'd top | R16, R18 |
-| Mutants caught, all / control | 85% / 70% | 100% / 90% partition, 100% / 80% top | R16 |
-| Placed cells, whole block | about 294,000 | 8 x 29,310 + 41,430 = 275,910 (ECO'd top) | R16, R18 |
-| Placed cells, partition / top / ECO'd top | about 33,000 / 30,000 | 29,310 / 41,422 / 41,430 | R16, R18 |
+| Scan chains | at most 400 flops | 176 a partition chain, 364 at the top, spare flops included | `make check-spares`, R19 |
+| Spare groups, partition / top | specification, spare cells | 20 full / 34 full and 45 buffer; full-group reach 18.5 / 17.9 um (limit 28) | `make check-spares`, R19 |
+| Router violations, DRC, LVS | none | 0 router violations, DRC and LVS pass at both levels | R19 |
+| Global-route overflow | none | 0 partition, 0 top | R19 |
+| Coverage, lines / branches | 90% | 99.5% / 99.4% partition, 98.9% / 98.8% top | R19 |
+| Mutants caught, all / control | 85% / 70% | 100% / 90% partition, 100% / 80% top | R19 |
+| Placed cells, whole block | about 294,000 | 8 x 29,058 + 40,568 = 273,032 | R19 |
 
-Placed cells leave out taps and fill. The top's own count is over its
+Placed cells leave out taps and fill, and include the spare and tie cells
+(320 a partition, 769 at the top). The top's own count is over its
 estimate because it holds the port buffers, the long-wire repeaters and the
 hold buffers of the band.
 
-For release 1.2 the ECO added 114 cells (64 copied from the patched cones,
-50 repair buffers) and removed 106, moved and resized no other cell, and
-rerouted 468 nets by sign-off's count, with no global-route overflow and no
-router violation; the ECO'd routed netlist is equivalent to the patched RTL
-(run records R17, R18).
-
 ## What is closed and what is open
 
-Closed: the specification with its interface, floorplan and clocking, the
-review table (with the changes at RTL freeze, F-1 to F-5, the review of
-their implementation, C-1 to C-13, and the review of the release 1.2
-change, U-1 to U-14), the protocol models, the RTL of both levels at full
-size, the self-checking testbench with its reference model and the macro
-watch, whose failing runs end with exit 1, the top testbench on the RTL
-built at W = 2 (`make sim-w2`, review S-2), the approved-cell list and
-reports, constraints by mode, synthesis, scan, the floorplan, clock tree,
-routing with no global-route overflow, the ECO stage, GDS of both levels,
-the hand-off views of both levels with standalone SDC files (`make views`),
-equivalence of the routed netlists, flat timing in both modes with the
-port budgets counted from the top's own registers, the top's sign-off
-in shift mode with the partitions' shift views (two shift-mode corners
-under which the views are chosen; the pending row
-`flat_adu_top_shift_partition_models` is removed), the scan shift
-simulation, the four-state reset check, and the whole sign-off of both
-levels (SIGNOFF PASS, release 1.1, run R16), and release 1.2: the
-functional ECO of the top with its proofs, its own sign-off configuration,
-frozen check and goals, and the whole sign-off of the partition, the top
-and the ECO'd top from a clean checkout (run R18). A clean-clone run of
-`.ci/run` with an empty HOME on commit `dc424ab` (release 1.2's
-configuration) ended `ci: 43 passed, 0 failed` in about 24 minutes of
-steps, on a machine shared with a whole sign-off run, and one on commit
-`47474b7` (release 1.2 with its run record) ended the same in about
-22 minutes of steps; the later commits change documents and run excerpts.
+Closed: the specification with its interface, floorplan, clocking and
+spare cells, the review table (the plan, the changes at RTL freeze F-1 to
+F-5, their implementation C-1 to C-13, release 1.2's change U-1 to U-14,
+and release 1.3's plan H-1 to H-4 and change S-1 to S-3), the protocol
+models, the RTL of both levels at full size, the self-checking testbench
+with its reference model and the macro watch, the approved-cell list and
+reports, constraints by mode, synthesis, scan, the floorplan, the spare
+cell stage, clock tree, routing with no global-route overflow, the timing
+ECO stage, GDS of both levels, the hand-off views of both levels with
+standalone SDC files (`make views`, last run on release 1.2), equivalence
+of the routed netlists, flat timing in both modes, the scan shift
+simulation, the four-state reset check, and the whole sign-off of release
+1.3's base at both levels (SIGNOFF PASS, run R19). Releases 1.0 to 1.2 are
+signed off from clean checkouts of their commits (runs R13, R16, R18).
+For release 1.3's change: the interface specification, its review, the
+RTL and testbench patches (the testbench passes every run on the patched
+copy and fails each of its 30 new cases on the base RTL, `make eco-sim`
+and `make eco-sim-fail-case`), the synthesis onto the spare mix and the
+mapping onto the base's spares (`make eco-spares`, FIT).
 
 Open:
 
+* Release 1.3's metal-only change on the routed base top: the layout
+  script that connects the mapped spares, the scratch routing of the
+  changed nets with every other net held and their splice into the
+  patched DEF, equivalence of the ECO'd netlist with the patched RTL, and
+  the ECO'd top's sign-off configuration with its frozen table (M6 to M9)
+  and goals. Until then CI runs the change's bench, its fail cases and its
+  mapping, but no ECO through routing.
+* The partition's spare trial (spare buffers mending raised timing targets
+  with M5 and above frozen) is not run.
+* Release 1.3 is not released: no `--release` run or `make views` on its
+  base, and no clean-checkout run.
+* The ECO's make rules rebuild by file dates, not by content as the layout
+  stages do.
+* The rule that a set of UNMAPPED wins over a clear on the same edge cannot
+  be exercised, because the two never meet; no test covers it (review
+  S-1 to S-3).
+* The mapping's reach of 56 um (two band pitches) is the project's choice.
 * The review findings U-3, U-5, U-6, U-9, U-12, U-13 and U-14 of the
   release 1.2 change have no covering test; each is a rule for the system
   or a document item (doc/design_review.rst).
-* The ECO's make rules rebuild by file dates, not by content as the layout
-  stages do.
 * The band is not built along the data flow. Register groups for the
   ports' and channels' registers raised the most crowded cut from 956 to
   between 1,236 and 2,535 nets, so the top places its band logic by its
@@ -133,20 +135,18 @@ Open:
   specification's macro power, and are estimates. Parasitics use the kit's
   one RC rule set at every corner.
 * Six mutants of release 1.0's draws survive as equivalent at the ports of
-  `adu_top` (four act only at window depth 2, two change a partition read
-  that the top never makes during an access); the testbench document
-  (doc/verification.rst) gives the reasons.
-* The top's RTL equivalence check rests 111 of its 24,656 compare points
-  (`u_cpl.delta`) on random runs, because synthesis rebuilds each
-  sixteen-input sum as a carry-save tree that the check's fixed proof
-  effort does not reach (doc/release.rst).
+  `adu_top` (doc/verification.rst).
+* The top's RTL equivalence check rests 111 of its compare points
+  (`u_cpl.delta`) on random runs (doc/release.rst).
 * The window depth is 1, so row-grouping lookahead and the pass limit act
   only in the bench at depth 2 (`make sim-w2`). The pass counter of the
-  bank queue is 3 bits wide, so a pass limit of 8 or more would be cut
-  short; the specified limit is 4.
+  bank queue is 3 bits wide; the specified limit is 4.
 * The sign-off DRC check reads a sample of windows (36 of the partition's
-  120, 252 of the top's 1,260); other seeds were drawn on earlier layouts
-  in runs R12 and R14, and on the ECO'd top (seeds 2 and 3) in R18.
+  120, 252 of the top's 1,260).
+* The top's layout stages after the floorplan do not list the partition's
+  timing views among their inputs, so a partition change that keeps its
+  outline and pins does not rerun the top's placement and repair; the
+  top's sign-off and flat timing read the new views (run R19).
 
 ## Building and testing
 
@@ -154,26 +154,26 @@ The test command is `make ci`, which `.ci/run` calls after installing the
 Debian packages that the project uses (`scripts/install_deps.sh`). It runs
 the sign-off command's lock, design, bench, coverage and mutant checks at
 both levels; the bench in four states and the reset check; synthesis,
-placement, clock trees, routing and GDS of both levels at full size; the
-hand-off views; the cell reports on every netlist and database; the flow's
-slack, hold, router and global-route overflow results; the floorplan and scan check on the placed
-and routed databases; equivalence of the routed netlists with the RTL; the
-scan shift through every chain; flat timing across the hierarchy in both
-modes; each of the project's own checks against its bad input; the sign-off
-command's early check on both placed databases; and the release 1.2 ECO:
-its testbench on the patched copy and its failing cases, the derivation of
-its cells, the ECO script through routing, equivalence with the patched
-RTL and the own checks on the ECO'd top. It ends with a line
+placement with the spare cells, clock trees, routing and GDS of both
+levels at full size; the hand-off views; the cell reports on every netlist
+and database; the flow's slack, hold, router and global-route overflow
+results; the floorplan and scan check on the placed and routed databases;
+the spare check on both routed levels and its failing cases; equivalence
+of the routed netlists with the RTL; the scan shift through every chain;
+flat timing across the hierarchy in both modes; each of the project's own
+checks against its bad input; the sign-off command's early check on both
+placed databases; and release 1.3's change: its testbench on the patched
+copy and its failing cases on the base RTL, the derivation of its cells
+and their mapping onto the routed base's spares. It ends with a line
 `ci: N passed, N failed`, in about 25 to 35 minutes.
 
 Other targets: `make cells`, `make synth`, `make place`, `make route`,
 `make abstracts`, `make views`, `make sim-w2`, `make power-sources`,
-`make check-floorplan`, `make model` (protocol models, outside CI),
-`make run-images` (the run records' pictures, from the build),
-`make flat-timing-shift`, `make sdc-check`, `make eco-sources`,
-`make eco-layout`, `make eco-views`, `make eco-own-checks`, and
-`make signoff`, which builds release 1.1's databases and the ECO'd top and
-signs off the partition, the top and the ECO'd top.
+`make check-floorplan`, `make check-spares`, `make model` (protocol
+models, outside CI), `make run-images` (the run records' pictures, from
+the build), `make flat-timing-shift`, `make sdc-check`, `make
+eco-sources`, `make eco-synth-spares`, `make eco-spares`, and `make
+signoff`, which builds both levels and signs them off.
 
 The project needs these installed tools: the `signoff` command, which is
 the project's sign-off, and only its SIGNOFF PASS counts; the synthesis,
@@ -198,6 +198,6 @@ committed.
 | `scripts/` | approved cells, cell reports, checks, pictures, CI steps |
 | `tools/` | everything that names the synthesis, layout, simulation or equivalence tool |
 | `signoff/`, `designs/` | sign-off configurations, locked limits and pending list |
-| `eco/` | release 1.2 patches of the RTL and testbench, the ECO's layout script and rules |
+| `eco/` | release 1.3's patches of the RTL and testbench and the rules of the change |
 | `runs/` | run table, run records and layout pictures |
 | `tests/cases/` | bad inputs that the project's own checks must reject |
