@@ -80,6 +80,7 @@ import argparse
 import fnmatch
 import gzip
 import hashlib
+import itertools
 import os
 import random
 import re
@@ -1471,17 +1472,355 @@ def cut_walk(new, roots, leaf_in_new, cuts):
     return copied, met
 
 
-def apply_cuts(new, cut, result, cone_result, cuts):
-    """Copy that stops at the cut nets, and the cut netlist's cells that go"""
+# ----------------------------------------------------------------------
+# Patches in the changed cones
+# ----------------------------------------------------------------------
+
+# A node of a changed cone may keep its old net x and take the change
+# through a gate or two: new = x XOR n, x OR n or x AND n, where n is a net
+# of the cut netlist or of the new cones, or at the endpoint itself an AND
+# or OR of two such nets. Each form is built from two-input gates and
+# inverters.
+PATCH_FORMS = {
+    "xor": (("xor", "old", "other"),),
+    "or":  (("nor", "old", "other"), ("inv", 0)),
+    "and": (("nand", "old", "other"), ("inv", 0)),
+}
+PATCH_OPERATIONS = {
+    None:   (),
+    "and":  (("nand", 0, 1), ("inv", "last")),
+    "or":   (("nor", 0, 1), ("inv", "last")),
+    "nand": (("nand", 0, 1),),
+    "nor":  (("nor", 0, 1),),
+}
+
+
+def patch_gate_list(plan):
+    """Gates of a patch in order, each (kind, inputs), inputs being 'old',
+    ('operand', i) or the index of an earlier gate; the last gate drives the site"""
+    gates = []
+    for kind, *inputs in PATCH_OPERATIONS[plan["operation"]]:
+        gates.append((kind, [len(gates) - 1 if item == "last" else ("operand", item) for item in inputs]))
+    other = len(gates) - 1 if gates else ("operand", 0)
+    for kind, *inputs in PATCH_FORMS[plan["form"]]:
+        gates.append((kind, [{"old": "old", "other": other}.get(item, item) if isinstance(item, str)
+                             else len(gates) - 1 for item in inputs]))
+    return gates
+PATCH_FUNCTIONS = {"xor": lambda a, b: a != b, "nor": lambda a, b: not (a or b),
+                   "nand": lambda a, b: not (a and b)}
+NO_DEPTH = 1 << 30
+PATCH_PATTERNS = 16
+PATCH_NEIGHBOURS = 4096
+PATCH_PROOFS = 8
+
+
+def patch_gates(library, masters):
+    """Pins of the two-input gates named for the patches, proved on their functions"""
+    gates = {}
+    for kind, master in masters.items():
+        cell = library.get(master)
+        if cell is None:
+            raise EcoError("patch cell %s is in no Liberty file" % master)
+        outputs = list(cell.outputs)
+        if len(cell.inputs) != 2 or len(outputs) != 1 or cell.sequential:
+            raise EcoError("patch cell %s is not a two-input gate" % master)
+        tree = parse_function(cell.outputs[outputs[0]] or "")
+        for a, b in itertools.product((False, True), repeat=2):
+            values = {cell.inputs[0]: -1 if a else 0, cell.inputs[1]: -1 if b else 0}
+            if bool(evaluate(tree, values, -1) & 1) != PATCH_FUNCTIONS[kind](a, b):
+                raise EcoError("patch cell %s is not a %s gate" % (master, kind.upper()))
+        gates[kind] = (master, cell.inputs[0], cell.inputs[1], outputs[0])
+    return gates
+
+
+def patch_forms(value, old, new, mask):
+    """Forms and polarities in which a net of this value takes old to new"""
+    found = []
+    for inverted, other in ((False, value), (True, mask ^ value)):
+        if other == old ^ new:
+            found.append(("xor", inverted))
+        if old & ~new == 0 and (new & ~old) & ~other == 0 and other & ~new == 0:
+            found.append(("or", inverted))
+        if new & ~old == 0 and new & ~other == 0 and other & (old & ~new) == 0:
+            found.append(("and", inverted))
+    return found
+
+
+class PatternLeafValues(LeafValues):
+    """Leaf values whose first bits are given patterns and the rest random.
+
+    A leaf that a pattern leaves out takes a random bit there, drawn from
+    the leaf's own name so that the order of use does not matter."""
+
+    def __init__(self, bits, seed, patterns):
+        LeafValues.__init__(self, bits + len(patterns), seed)
+        self.seed = seed
+        self.patterns = patterns
+
+    def __getitem__(self, key):
+        if key not in self.values:
+            draw = random.Random("%d %r" % (self.seed, key))
+            value = draw.getrandbits(self.bits)
+            for index, pattern in enumerate(self.patterns):
+                bit = pattern.get(key)
+                if bit is not None:
+                    value = value | (1 << index) if bit else value & ~(1 << index)
+            self.values[key] = value
+        return self.values[key]
+
+
+def difference_models(solver, pairs, count, args):
+    """Up to count leaf patterns for each pair of terms on which the two differ.
+
+    Random leaf values rarely reach a change behind a full address decode,
+    so the patches are judged on patterns that the solver finds."""
+    symbols = {symbol: key for key, symbol in solver.leaves.items()}
+    names = sorted(symbols, key=natural_key)
+    try:
+        process = subprocess.Popen([args.z3, "-smt2", "-in"], stdin=subprocess.PIPE, stdout=subprocess.PIPE,
+                                   stderr=subprocess.STDOUT, text=True)
+    except FileNotFoundError:
+        raise EcoError("solver %s not found" % args.z3)
+
+    def send(text):
+        process.stdin.write(text + "\n")
+        process.stdin.flush()
+
+    def answer():
+        line = process.stdout.readline().strip()
+        if not line:
+            raise EcoError("solver ended while finding patterns")
+        return line
+
+    def values():
+        text = answer()
+        while text.count("(") > text.count(")"):
+            text += " " + answer()
+        found = dict(re.findall(r"\(([^\s()]+) (true|false)\)", text))
+        if set(found) != set(names):
+            raise EcoError("solver gave values for %d of %d leaves" % (len(found), len(names)))
+        return {name: found[name] == "true" for name in names}
+
+    patterns = []
+    try:
+        send("(set-option :produce-models true)")
+        send("(set-option :timeout %d)" % int(args.timeout * 1000))
+        for name in names:
+            send("(declare-const %s Bool)" % name)
+        for line in solver.lines:
+            send(line)
+        for left, right in pairs:
+            send("(push 1)")
+            send("(assert (not (= %s %s)))" % (left, right))
+            for _ in range(count):
+                send("(check-sat)")
+                verdict = answer()
+                if verdict == "unsat":
+                    break
+                if verdict != "sat":
+                    raise EcoError("solver: %s while finding patterns" % verdict)
+                send("(get-value (%s))" % " ".join(names))
+                model = values()
+                patterns.append({symbols[name]: bit for name, bit in model.items()})
+                send("(assert (or %s))" % " ".join("(not (= %s %s))" % (name, "true" if bit else "false")
+                                                   for name, bit in sorted(model.items())))
+            send("(pop 1)")
+        send("(exit)")
+        process.wait(timeout=args.solver_limit)
+    finally:
+        if process.poll() is None:
+            process.kill()
+    return patterns
+
+
+def find_patches(new, cut, result, cone_result, cuts, args):
+    """Proved patches inside the changed cones, at most one for each endpoint.
+
+    A node m of a changed cone is a site when a net x of the cut netlist
+    agrees with m on every random pattern, so that x is likely m's old
+    counterpart, and m = x XOR n, x OR n or x AND n for a net n of the cut
+    netlist or of the new cones. The copy then stops at m, takes n's cone
+    and the patch gates instead, and the endpoint's cheapest proved site
+    is kept where it makes the copy smaller."""
     leaf_in_new = cone_result["leaf_in_new"]
-    copied, met = cut_walk(new, cone_result["roots"], leaf_in_new, cuts)
+    endpoints = []
+    for key in result["different"]:
+        nets = [net for net in new.endpoint_nets(key) if net is not None]
+        if key[0] == "register" and key[1] in cut.registers:
+            pins = functional_data_pins(cut, cut.registers[key[1]])
+            olds = [cut.cells[cut.registers[key[1]]][1].get(pin) for pin in pins]
+            if len(nets) == 1 and len(olds) == 1 and olds[0] is not None:
+                endpoints.append((key, nets, olds[0]))
+                continue
+        endpoints.append((key, nets, None))
+
+    solver = Solver()
+    new_terms = CutTerms(new, "n", solver)
+    cut_terms = CutTerms(cut, "c", solver)
+    pairs = [(new_terms.net(nets[0]), cut_terms.net(old)) for _, nets, old in endpoints if old is not None]
+    patterns = difference_models(solver, pairs, PATCH_PATTERNS, args)
+    # Each solver pattern with one leaf flipped lies just outside or inside
+    # the change, which tells a true patch from one that only covers it.
+    near = []
+    for pattern in patterns:
+        for key in sorted(pattern, key=str):
+            flipped = dict(pattern)
+            flipped[key] = not pattern[key]
+            near.append(flipped)
+    counts = Counter({"solver patterns": len(patterns), "with one leaf flipped": len(near[:PATCH_NEIGHBOURS])})
+    patterns = patterns + near[:PATCH_NEIGHBOURS]
+    count = len(patterns)
+
+    leaves = PatternLeafValues(SIGNATURE_BITS, SIGNATURE_SEED, patterns)
+    new_values = Signatures(new, leaves)
+    cut_values = Signatures(cut, leaves)
+    index, _ = cut_candidates(cut, cut_values)
+    mask = leaves.mask
+    by_random = {}
+    for value, entries in index.items():
+        by_random.setdefault(value >> count, []).append((value, entries[0][3]))
+
+    def copy_cost(nets, stops):
+        copied, met = cut_walk(new, nets, leaf_in_new, stops)
+        return len(copied) + sum(1 for source in met if source in cuts and cuts[source][1])
+
+    queries = []
+    for key, nets, old_net in endpoints:
+        full = copy_cost(nets, cuts)
+        counts["endpoints tried"] += 1
+        depth = endpoint_depths(cut, key)
+        sites = []
+        for name in sorted(new.fanin(nets, leaf_in_new), key=natural_key):
+            master, connections = new.cells[name]
+            if new.library[master].sequential:
+                continue
+            for pin in new.library[master].outputs:
+                if connections.get(pin) is not None and ("cell", name, pin) not in cuts:
+                    sites.append((("cell", name, pin), connections[pin]))
+        # Old counterparts of the sites, in either polarity, may also serve
+        # as the other net of a patch.
+        pool = {cuts[source][0] for source in cut_walk(new, nets, leaf_in_new, cuts)[1]}
+        for source, site in sites:
+            value = new_values.net(site)
+            if value is not None:
+                for match in (value, mask ^ value):
+                    pool.update(old for _, old in by_random.get(match >> count, []))
+        options = []
+        for source, site in sites:
+            value = new_values.net(site)
+            if value is None:
+                continue
+            olds = [(old_value, old) for old_value, old in by_random.get(value >> count, []) if old_value != value]
+            if old_net is not None and site == nets[0]:
+                olds.append((cut_values.net(old_net), old_net))
+            if not olds:
+                continue
+            counts["sites with an old net"] += 1
+            rest = copy_cost(nets, {**cuts, source: None})
+            for old_value, old in olds[:PROOFS_PER_NET]:
+                if old_value is None:
+                    continue
+                candidates = [("cut", entry[3], inverted) for inverted, other in ((False, old_value ^ value),
+                              (True, mask ^ old_value ^ value)) for entry in index.get(other, [])[:1]]
+                candidates += [("cut", net, inverted) for net in sorted(pool - {old}, key=natural_key)
+                               for inverted in (False, True)]
+                for name in new.fanin([site], leaf_in_new):
+                    if new.library[new.cells[name][0]].sequential:
+                        continue
+                    for pin in new.library[new.cells[name][0]].outputs:
+                        net = new.cells[name][1].get(pin)
+                        if net is not None and net != site:
+                            candidates.append(("new", net, False))
+                operands = []
+                for side, net, inverted in sorted(set(candidates), key=lambda item: (item[0], natural_key(item[1]),
+                                                                                    item[2])):
+                    other = (cut_values if side == "cut" else new_values).net(net)
+                    if other is not None:
+                        operands.append(((side, net, inverted), other ^ (mask if inverted else 0)))
+                combined = [((operand,), None, other) for operand, other in operands]
+                # At the endpoint itself the other net may also be a two-input
+                # AND or OR of two candidates, such as a load enable and a decode.
+                if site in nets:
+                    for (first, first_value), (second, second_value) in itertools.combinations(operands, 2):
+                        if first[:2] == second[:2]:
+                            continue
+                        combined.append(((first, second), "and", first_value & second_value))
+                        combined.append(((first, second), "or", first_value | second_value))
+                for chosen, combine, other in combined:
+                    for form, flipped in patch_forms(other, old_value, value, mask):
+                        if combine is None and flipped:
+                            continue
+                        gates = len(PATCH_FORMS[form]) + (0 if combine is None else 1 if flipped else 2)
+                        new_nets = [net for side, net, _ in chosen if side == "new"]
+                        extra = copy_cost(new_nets, cuts) if new_nets else 0
+                        extra += sum(1 for side, _, inverted in chosen if side == "cut" and inverted)
+                        cost = rest + gates + extra
+                        if cost < full:
+                            operation = None if combine is None else ("n" if flipped else "") + combine
+                            options.append((cost, depth.get(old, NO_DEPTH), form, tuple(natural_key(site)),
+                                            chosen, operation, source, site, old))
+        options = sorted(set(options), key=lambda option: option[:4] + (str(option[4]), str(option[5])))
+        counts["candidates"] += len(options)
+        # Each patch is proved where it counts, at the endpoint: the new cone
+        # with the site replaced by the patch must give the endpoint's new
+        # function, whatever the site itself does off its care set.
+        for cost, _, form, _, chosen, operation, source, site, old in options[:PATCH_PROOFS]:
+            terms = []
+            for side, net, inverted in chosen:
+                term = (cut_terms if side == "cut" else new_terms).net(net)
+                terms.append("(not %s)" % term if inverted else term)
+            if operation is None:
+                other = terms[0]
+            else:
+                other = "(%s %s %s)" % (operation.lstrip("n"), terms[0], terms[1])
+                other = "(not %s)" % other if operation.startswith("n") else other
+            patched = CutTerms(new, "p%d_" % len(queries), solver)
+            patched.memo[site] = "(%s %s %s)" % (form, cut_terms.net(old), other)
+            numbers = [solver.ask(new_terms.net(endpoint), patched.net(endpoint)) for endpoint in nets]
+            queries.append((key, source, {"form": form, "old": old, "operands": chosen, "operation": operation,
+                                          "site": site, "cost": cost, "full": full}, numbers))
+    if not queries:
+        return {}, counts
+    smt_path = args.smt + ".patches" if args.smt else None
+    answers, faults = solver.run(args.z3, args.timeout, args.solver_rlimit, args.solver_limit, smt_path)
+    if faults:
+        raise EcoError("patch proofs: solver: %s" % "; ".join(faults[:5]))
+    patches = {}
+    done = set()
+    for key, source, plan, numbers in queries:
+        found = [answers.get(number, "no answer") for number in numbers]
+        answer = "unsat" if set(found) == {"unsat"} else "sat" if "sat" in found else "undecided"
+        counts["proofs " + {"unsat": "equal", "sat": "different"}.get(answer, "undecided")] += 1
+        if answer == "unsat" and key not in done and source not in patches:
+            plan["endpoint"] = key
+            patches[source] = plan
+            done.add(key)
+    return patches, counts
+
+
+def apply_cuts(new, cut, result, cone_result, cuts, patches=None):
+    """Copy that stops at the cut nets and patch sites, and the cut netlist's cells that go"""
+    patches = patches or {}
+    leaf_in_new = cone_result["leaf_in_new"]
+    stops = {**cuts, **patches}
+    copied, met = cut_walk(new, cone_result["roots"], leaf_in_new, stops)
     copied |= {new.registers[rtl] for rtl in result["added"]}
-    used = {source: cuts[source] for source in met}
+    while True:
+        more = [net for source, plan in patches.items() if source in met
+                for side, net, _ in plan["operands"] if side == "new"]
+        grown, found = cut_walk(new, more, leaf_in_new, stops)
+        if grown <= copied and found <= met:
+            break
+        copied |= grown
+        met |= found
+    used = {source: cuts[source] for source in met if source in cuts}
+    patches = {source: plan for source, plan in patches.items() if source in met}
     by_endpoint = {}
     for key in result["different"]:
-        endpoint_copied, endpoint_met = cut_walk(new, new.endpoint_nets(key), leaf_in_new, cuts)
+        endpoint_copied, endpoint_met = cut_walk(new, new.endpoint_nets(key), leaf_in_new, stops)
         cone_result["sizes"][key] += (len(endpoint_copied),)
-        by_endpoint[key] = sorted(endpoint_met, key=lambda source: natural_key(new.cells[source[1]][1][source[2]]))
+        by_endpoint[key] = sorted((source for source in endpoint_met if source in cuts),
+                                  key=lambda source: natural_key(new.cells[source[1]][1][source[2]]))
 
     changed = set(result["different"])
     for key in changed | {("register", rtl) for rtl in result["removed"]}:
@@ -1491,12 +1830,16 @@ def apply_cuts(new, cut, result, cone_result, cuts):
             raise EcoError("output %s is not in the cut netlist" % key[1])
         if key[0] == "block" and key[1] not in cut.partitions:
             raise EcoError("partition %s is not in the cut netlist" % key[1])
+    live = [name for name, _ in used.values()]
+    for plan in patches.values():
+        live.append(plan["old"])
+        live.extend(net for side, net, _ in plan["operands"] if side == "cut")
     dead, unloaded = dead_cells(cut, changed, set(result["removed"]),
-                                lambda name: functional_data_pins(cut, name),
-                                [name for name, _ in used.values()])
-    inverted = sorted({name for name, flag in used.values() if flag}, key=natural_key)
-    cone_result.update({"copied": copied, "cuts": used, "by_endpoint": by_endpoint,
-                        "inverters": inverted, "dead": dead, "unloaded": unloaded})
+                                lambda name: functional_data_pins(cut, name), live)
+    inverted = {name for name, flag in used.values() if flag}
+    inverted |= {net for plan in patches.values() for side, net, flag in plan["operands"] if side == "cut" and flag}
+    cone_result.update({"copied": copied, "cuts": used, "by_endpoint": by_endpoint, "patches": patches,
+                        "inverters": sorted(inverted, key=natural_key), "dead": dead, "unloaded": unloaded})
 
 
 PLAIN = re.compile(r"^[^\s{}\\\"]+$")
@@ -1508,14 +1851,17 @@ def plain(text):
     return text
 
 
-def write_tcl(path, old, new, result, cone_result, prefix, digests, inverter=None):
+def write_tcl(path, old, new, result, cone_result, prefix, digests, inverter=None, gates=None):
     added = set(result["added"])
     copied = sorted(cone_result["copied"], key=natural_key)
     copied_set = set(copied)
     cuts = cone_result.get("cuts", {})
+    patches = cone_result.get("patches", {})
     used = set()
     for name in copied:
         used.update(new.input_nets(name))
+    for plan in patches.values():
+        used.update(net for side, net, _ in plan["operands"] if side == "new")
     endpoint_nets = []
     for key in result["different"]:
         name = new.registers[key[1]] if key[0] == "register" else None
@@ -1529,13 +1875,21 @@ def write_tcl(path, old, new, result, cone_result, prefix, digests, inverter=Non
         master, pins = new.cells[name]
         for pin in new.library[master].outputs:
             net = pins.get(pin)
-            if net is not None and net in used and ("cell", name, pin) not in cuts:
+            if net is not None and net in used and ("cell", name, pin) not in cuts \
+                    and ("cell", name, pin) not in patches:
                 numbers[(name, pin)] = len(numbers)
     for net in cone_result.get("inverters", []):
         numbers[("inverter", net)] = len(numbers)
+    patched = sorted(patches, key=lambda source: natural_key(patches[source]["site"]))
+    for number, source in enumerate(patched):
+        for gate in range(len(patch_gate_list(patches[source]))):
+            numbers[("patch", number, gate)] = len(numbers)
 
     def reference(net):
         source = new.source(net)
+        if source in patches:
+            number = patched.index(source)
+            return "{cone %d}" % numbers[("patch", number, len(patch_gate_list(patches[source])) - 1)]
         if source in cuts:
             name, inverted = cuts[source]
             return "{cone %d}" % numbers[("inverter", name)] if inverted else "{net %s}" % plain(name)
@@ -1576,6 +1930,34 @@ def write_tcl(path, old, new, result, cone_result, prefix, digests, inverter=Non
                           % (plain(prefix + name), master, input_pin, plain(net),
                              output_pin, numbers[("inverter", net)]))
         masters[master] += 1
+
+    for number, source in enumerate(patched):
+        plan = patches[source]
+        operands = []
+        for side, net, inverted in plan["operands"]:
+            if side == "cut":
+                operands.append("{cone %d}" % numbers[("inverter", net)] if inverted else "{net %s}" % plain(net))
+            else:
+                operands.append(reference(net))
+
+        def patch_ref(item):
+            if item == "old":
+                return "{net %s}" % plain(plan["old"])
+            if isinstance(item, tuple):
+                return operands[item[1]]
+            return "{cone %d}" % numbers[("patch", number, item)]
+
+        for gate, (kind, inputs) in enumerate(patch_gate_list(plan)):
+            if kind == "inv":
+                master, input_pin, output_pin = inverter
+                fields = ["%s %s" % (input_pin, patch_ref(inputs[0]))]
+            else:
+                master, first_pin, second_pin, output_pin = gates[kind]
+                fields = ["%s %s" % (first_pin, patch_ref(inputs[0])), "%s %s" % (second_pin, patch_ref(inputs[1]))]
+            fields.append("%s {cone %d}" % (output_pin, numbers[("patch", number, gate)]))
+            cell_lines.append("  {%s %s {%s}}" % (plain("%spatch_%d_%d" % (prefix, number, gate)), master,
+                                                   " ".join(fields)))
+            masters[master] += 1
 
     endpoint_lines = []
     for key, pin, net in endpoint_nets:
@@ -1718,6 +2100,33 @@ def report_lines(args, digests, designs, result, cone_result, masters, errors, t
                 if not cone_result["by_endpoint"][key]:
                     lines.append("    %-36s %-14s %-14s" % (label, "-", "none"))
             lines.append("")
+        if "patch_counts" in cone_result:
+            counts = cone_result["patch_counts"]
+            patches = cone_result["patches"]
+            lines.append("%d. Patches in the changed cones" % next(section))
+            lines.append("    A node of a changed cone keeps its old net x of the cut netlist where")
+            lines.append("    new = x XOR n, x OR n or x AND n for a net n of the cut netlist or of the")
+            lines.append("    new cones, and the copy with the patch is smaller. Up to %d solver"
+                         % PATCH_PATTERNS)
+            lines.append("    patterns on which each endpoint changes, and each of them with one leaf")
+            lines.append("    flipped, join the random ones, and the first %d" % PATCH_PROOFS)
+            lines.append("    candidates of each endpoint, by size and nearness, are proved.")
+            for label in ("endpoints tried", "solver patterns", "with one leaf flipped", "sites with an old net",
+                          "candidates",
+                          "proofs equal", "proofs different",
+                          "proofs undecided"):
+                lines.append("    %-34s %6d" % (label, counts[label]))
+            lines.append("")
+            lines.append("    %-30s %-10s %-5s %-14s %-20s %6s %6s" % ("endpoint", "site", "form", "old net",
+                                                                     "other net", "copy", "before"))
+            for plan in sorted(patches.values(), key=lambda plan: natural_key(plan["site"])):
+                names = ["%s%s" % ("~" if inverted else "", net) for _, net, inverted in plan["operands"]]
+                other = names[0] if plan["operation"] is None else "%s(%s)" % (plan["operation"], ",".join(names))
+                lines.append("    %-30s %-10s %-5s %-14s %-20s %6d %6d" % (endpoint_label(plan["endpoint"]),
+                             plan["site"], plan["form"], plan["old"], other, plan["cost"], plan["full"]))
+            if not patches:
+                lines.append("    none")
+            lines.append("")
         title = "the new cones back to the cut points" if cuts else "the union of the new cones"
         lines.append("%d. Cells added, %s" % (next(section), title))
         lines.extend(master_table(masters))
@@ -1826,6 +2235,11 @@ def main():
     parser.add_argument("--cut-netlist", help="routed netlist whose nets may end a copy")
     parser.add_argument("--inverter", default="INVx1_ASAP7_75t_R",
                         help="cell added where a cut net holds the complement")
+    parser.add_argument("--patch-endpoints", action="store_true",
+                        help="keep a changed register's old logic where one gate takes it to the new")
+    parser.add_argument("--patch-xor", default="XOR2x1_ASAP7_75t_R")
+    parser.add_argument("--patch-nor", default="NOR2x1_ASAP7_75t_R")
+    parser.add_argument("--patch-nand", default="NAND2x1_ASAP7_75t_R")
     parser.add_argument("--out-tcl", required=True)
     parser.add_argument("--report", required=True)
     parser.add_argument("--smt", help="also keep the solver script here")
@@ -1866,6 +2280,10 @@ def main():
         wanted = {master for found in modules.values() for master, _, _ in found[args.top].instances}
         if args.cut_netlist:
             wanted.add(args.inverter)
+        if args.patch_endpoints:
+            if not args.cut_netlist:
+                raise EcoError("--patch-endpoints needs --cut-netlist")
+            wanted |= {args.patch_xor, args.patch_nor, args.patch_nand}
         library = read_liberty(liberty_files(args), wanted - set(declarations))
         timing.append(("Liberty read", time.monotonic() - mark))
 
@@ -1887,14 +2305,23 @@ def main():
         if not errors:
             mark = time.monotonic()
             cone_result = cones(old, new, result)
+            gates = None
             if args.cut_netlist:
                 cuts, counts, seconds = find_cuts(new, designs["cut"], result, cone_result, args)
                 timing.extend(seconds)
                 mark = time.monotonic()
-                apply_cuts(new, designs["cut"], result, cone_result, cuts)
+                patches = {}
+                if args.patch_endpoints:
+                    gates = patch_gates(library, {"xor": args.patch_xor, "nor": args.patch_nor,
+                                                  "nand": args.patch_nand})
+                    patches, patch_counts = find_patches(new, designs["cut"], result, cone_result, cuts, args)
+                    cone_result["patch_counts"] = patch_counts
+                    timing.append(("patch proofs", time.monotonic() - mark))
+                    mark = time.monotonic()
+                apply_cuts(new, designs["cut"], result, cone_result, cuts, patches)
                 cone_result.update({"cut_counts": counts, "inverter": args.inverter})
             masters = write_tcl(args.out_tcl, old, new, result, cone_result, args.prefix, digests[:2],
-                                inverter)
+                                inverter, gates)
             timing.append(("cones and Tcl", time.monotonic() - mark))
     except EcoError as error:
         errors.append(str(error))
