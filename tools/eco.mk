@@ -25,11 +25,15 @@ eco-gds: $(ECO_TOP)/final.gds
 
 # The same script and settings as the release's synthesis, on the patched
 # copy of the RTL
-$(ECO_SYNTH)/files.f: $(ECO_BUILD)/src/patches.txt
+$(ECO_SYNTH)/files.f: $(ECO_BUILD)/src/patches.txt FORCE
 	@mkdir -p $(@D)
-	@printf '%s\n' $(ECO_TOP_RTL) 'blackbox adu_chan' > $@
+	@printf '%s\n' $(ECO_TOP_RTL) 'blackbox adu_chan' > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-$(ECO_SYNTH)/synth.v: $(ECO_SYNTH)/files.f tools/synth.tcl $(CELLS_DIR)/dont_use.txt $(TOP_SDC)
+$(eval $(call content_inputs,$(ECO_SYNTH)/synth.inputs,$(ECO_SYNTH)/files.f $(ECO_BUILD)/src/patches.txt \
+  $(TOP_SDC) tools/synth.tcl $(CELLS_DIR)/dont_use.txt $(CELLS_DIR)/approved.txt scripts/cell_report.py))
+
+$(ECO_SYNTH)/synth.v: $(ECO_SYNTH)/synth.inputs
 	SYNTH_THREADS=$(SYNTH_THREADS) $(GATESYN) tools/synth.tcl adu_top $(@D) $(@D)/files.f \
 	  $(CELLS_DIR)/dont_use.txt constraints/adu_top.sdc $(TOP_PARAMS) 2>&1 | tee $(@D)/synth.log \
 	  || { rm -f $@; exit 1; }
@@ -51,14 +55,18 @@ ECO_SPARE_CELLS  = $(sort $(subst SDFHx1_,DFFHQNx1_,$(shell grep -o '[A-Za-z0-9]
 .PHONY: eco-synth-spares
 eco-synth-spares: $(ECO_SPARE_SYNTH)/synth.v
 
-$(ECO_SPARE_SYNTH)/dont_use.txt: $(CELLS_DIR)/approved.txt $(CELLS_DIR)/dont_use.txt flow/lib/spares.tcl
+$(ECO_SPARE_SYNTH)/dont_use.txt: $(CELLS_DIR)/approved.txt $(CELLS_DIR)/dont_use.txt flow/lib/spares.tcl FORCE
 	@mkdir -p $(@D)
 	@printf '%s\n' $(ECO_SPARE_CELLS) > $(@D)/spare_cells.txt
 	@missing=$$(grep -v -x -F -f $(CELLS_DIR)/approved.txt $(@D)/spare_cells.txt || true) ; \
 	  [ -z "$$missing" ] || { echo "spare mix outside the approved list: $$missing"; exit 1; }
-	@{ cat $(CELLS_DIR)/dont_use.txt; grep -v -x -F -f $(@D)/spare_cells.txt $(CELLS_DIR)/approved.txt; } > $@
+	@{ cat $(CELLS_DIR)/dont_use.txt; grep -v -x -F -f $(@D)/spare_cells.txt $(CELLS_DIR)/approved.txt; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-$(ECO_SPARE_SYNTH)/synth.v: $(ECO_SYNTH)/files.f $(ECO_SPARE_SYNTH)/dont_use.txt tools/synth.tcl $(TOP_SDC)
+$(eval $(call content_inputs,$(ECO_SPARE_SYNTH)/synth.inputs,$(ECO_SYNTH)/files.f $(ECO_BUILD)/src/patches.txt \
+  $(ECO_SPARE_SYNTH)/dont_use.txt $(TOP_SDC) tools/synth.tcl scripts/cell_report.py))
+
+$(ECO_SPARE_SYNTH)/synth.v: $(ECO_SPARE_SYNTH)/synth.inputs
 	SYNTH_THREADS=$(SYNTH_THREADS) SYNTH_REFERENCE=0 $(GATESYN) tools/synth.tcl adu_top $(@D) \
 	  $(ECO_SYNTH)/files.f $(@D)/dont_use.txt constraints/adu_top.sdc $(TOP_PARAMS) 2>&1 | tee $(@D)/synth.log \
 	  || { rm -f $@; exit 1; }
@@ -85,20 +93,69 @@ define eco_session
 	  echo "runtime_s $$(( $$(date +%s) - start ))" > $(ECO_TOP)/$(1).runtime
 endef
 
-# The layout script of the change writes $(ECO_TOP)/routed.odb from the
-# base's routed top.
+ECO_SESSION_INPUTS := $(FLOW_LIB) $(LAYOUT_HOOKS) flow/adu_top/setup.tcl flow/adu_top/clock.tcl \
+  flow/adu_top/route.tcl $(SDC_adu_top) $(SDC_SHARED) $(APPROVED_CELLS) $(BLOCK_VIEWS_adu_top)
 
-# The flow's own timing ECO and final stages follow, as in the release
-$(ECO_TOP)/eco.odb: $(ECO_TOP)/routed.odb flow/stages/eco.tcl flow/adu_top/eco.tcl
-	$(call eco_session,eco,flow/stages/eco.tcl)
+# The changed nets are routed on M2 to M5, below the partitions' crossing
+# layers, so that M6 to M9 stay as the base has them.
+ECO_ROUTE_LAYERS := M2-M5
 
-$(ECO_TOP)/final.odb: $(ECO_TOP)/eco.odb flow/stages/final.tcl
+# Connections onto the spares, with the changed nets' wires removed
+$(eval $(call content_inputs,$(ECO_TOP)/connect.inputs,$(ECO_START_DB) $(ECO_SPARES_DIR)/cones.tcl \
+  $(ECO_SPARES_DIR)/spares.tcl eco/adu_top_eco.tcl $(ECO_SESSION_INPUTS)))
+
+$(ECO_TOP)/patched.def: $(ECO_TOP)/connect.inputs
+	$(call eco_session,connect,eco/adu_top_eco.tcl,ECO_START_DB=$(abspath $(ECO_START_DB)) \
+	  ECO_CHANGES=$(abspath $(ECO_SPARES_DIR)/cones.tcl) ECO_SPARES=$(abspath $(ECO_SPARES_DIR)/spares.tcl))
+
+# Nets whose connections differ from the base's, and the scratch DEF that
+# holds every other net as special wiring
+$(eval $(call content_inputs,$(ECO_TOP)/hold.inputs,$(ECO_START_DEF) $(ECO_TOP)/patched.def \
+  scripts/eco_route_def.py $(KIT_TECH_LEF)))
+
+$(ECO_TOP)/scratch.def: $(ECO_TOP)/hold.inputs
+	$(PYTHON) scripts/eco_route_def.py changed --start $(ECO_START_DEF) --def $(ECO_TOP)/patched.def \
+	  --out $(ECO_TOP)/changed_nets.txt
+	$(PYTHON) scripts/eco_route_def.py hold --def $(ECO_TOP)/patched.def --nets $(ECO_TOP)/changed_nets.txt \
+	  --lef $(KIT_TECH_LEF) --out $@
+
+$(ECO_TOP)/changed_nets.txt: $(ECO_TOP)/scratch.def ;
+
+# Scratch route of the changed nets
+$(eval $(call content_inputs,$(ECO_TOP)/eco_route.inputs,$(ECO_TOP)/scratch.def flow/stages/eco_route.tcl \
+  $(ECO_SESSION_INPUTS)))
+
+$(ECO_TOP)/scratch_routed.def: $(ECO_TOP)/eco_route.inputs
+	$(call eco_session,eco_route,flow/stages/eco_route.tcl,ECO_ROUTE_DEF=$(abspath $(ECO_TOP)/scratch.def) \
+	  ECO_ROUTE_OUT=$(abspath $@) ECO_ROUTE_LAYERS=$(ECO_ROUTE_LAYERS))
+
+# Their wiring spliced into the patched DEF, which becomes the stage
+# before the flow's final stage
+$(eval $(call content_inputs,$(ECO_TOP)/splice.inputs,$(ECO_TOP)/patched.def $(ECO_TOP)/scratch_routed.def \
+  $(ECO_TOP)/changed_nets.txt scripts/eco_route_def.py))
+
+$(ECO_TOP)/routed.def: $(ECO_TOP)/splice.inputs
+	$(PYTHON) scripts/eco_route_def.py splice --def $(ECO_TOP)/patched.def --routed $(ECO_TOP)/scratch_routed.def \
+	  --nets $(ECO_TOP)/changed_nets.txt --out $@
+
+$(eval $(call content_inputs,$(ECO_TOP)/eco.inputs,$(ECO_TOP)/routed.def $(ECO_TOP)/scratch_routed.def \
+  flow/stages/eco_import.tcl $(ECO_SESSION_INPUTS)))
+
+$(ECO_TOP)/eco.odb: $(ECO_TOP)/eco.inputs
+	$(call eco_session,eco,flow/stages/eco_import.tcl,ECO_ROUTED_DEF=$(abspath $(ECO_TOP)/routed.def))
+
+$(eval $(call content_inputs,$(ECO_TOP)/final.inputs,$(ECO_TOP)/eco.odb flow/stages/final.tcl $(ECO_SESSION_INPUTS)))
+
+$(ECO_TOP)/final.odb: $(ECO_TOP)/final.inputs
 	$(call eco_session,final,flow/stages/final.tcl)
 
 $(ECO_TOP)/final.def $(ECO_TOP)/final.v $(ECO_TOP)/final.spef: $(ECO_TOP)/final.odb ;
 
-$(ECO_TOP)/final.gds: $(ECO_TOP)/final.def $(GDS_LEFS_adu_top) $(GDS_CELLS_adu_top) scripts/merge_gds.py
-	$(PYTHON) scripts/merge_gds.py --def $< --tech $(KIT_LAYOUT_TECH) --out $@ \
+$(eval $(call content_inputs,$(ECO_TOP)/gds.inputs,$(ECO_TOP)/final.def $(GDS_LEFS_adu_top) $(GDS_CELLS_adu_top) \
+  scripts/merge_gds.py))
+
+$(ECO_TOP)/final.gds: $(ECO_TOP)/gds.inputs
+	$(PYTHON) scripts/merge_gds.py --def $(ECO_TOP)/final.def --tech $(KIT_LAYOUT_TECH) --out $@ \
 	  $(foreach lef,$(KIT_TECH_LEF) $(KIT_CELL_LEFS) $(GDS_LEFS_adu_top),--lef $(abspath $(lef))) \
 	  $(foreach gds,$(GDS_CELLS_adu_top) $(KIT_CELL_GDS),--gds $(abspath $(gds))) \
 	  --allow-empty '$(GDS_EMPTY_CELLS)'
@@ -107,12 +164,18 @@ $(ECO_TOP)/final.gds: $(ECO_TOP)/final.def $(GDS_LEFS_adu_top) $(GDS_CELLS_adu_t
 # Views of the ECO'd top
 # ----------------------------------------------------------------------
 
-$(ECO_TOP)/adu_top.lef: $(ECO_TOP)/final.odb flow/stages/abstract.tcl
+$(eval $(call content_inputs,$(ECO_TOP)/abstract.inputs,$(ECO_TOP)/final.odb flow/stages/abstract.tcl \
+  $(ECO_SESSION_INPUTS)))
+
+$(ECO_TOP)/adu_top.lef: $(ECO_TOP)/abstract.inputs
 	$(call eco_session,abstract,flow/stages/abstract.tcl)
 
 define eco_model
-$(ECO_TOP)/$(call model_name,adu_top,$(1),$(2)).lib: $(ECO_TOP)/final.odb $(ECO_TOP)/final.spef \
-    $(CHAN_DIR)/$(call model_name,adu_chan,$(1),$(2)).lib constraints/adu_top_$(1).sdc flow/stages/timing_model.tcl
+$(call content_inputs,$(ECO_TOP)/model_$(1)_$(2).inputs,$(ECO_TOP)/final.odb $(ECO_TOP)/final.spef \
+  $(CHAN_DIR)/$(call model_name,adu_chan,$(1),$(2)).lib constraints/adu_top_$(1).sdc flow/stages/timing_model.tcl \
+  $(ECO_SESSION_INPUTS))
+
+$(ECO_TOP)/$(call model_name,adu_top,$(1),$(2)).lib: $(ECO_TOP)/model_$(1)_$(2).inputs
 	$$(call eco_session,model_$(1)_$(2),flow/stages/timing_model.tcl,$(call top_model_env,$(1),$(2)))
 endef
 
@@ -127,27 +190,32 @@ eco-models: $(ECO_MODELS)
 # Equivalence of the ECO'd netlist with the patched RTL
 # ----------------------------------------------------------------------
 
+# As for the release levels, each input is written afresh and replaces
+# the old one only when it differs, so that only a changed netlist or
+# patch is checked again.
 ECO_EQUIV := $(ECO_BUILD)/equiv/adu_top
 
-$(ECO_EQUIV)/inputs/reference.v: $(ECO_BUILD)/src/patches.txt
+$(ECO_EQUIV)/inputs/reference.v: $(ECO_BUILD)/src/patches.txt FORCE
 	@mkdir -p $(@D)
 	@gatesyn ref --top adu_top $(addprefix --lib ,$(EQUIV_LIBERTY)) --blackbox adu_chan \
 	  $(addprefix --remove-port ,$(EQUIV_REMOVED_PORTS)) \
 	  --findings $(@D)/reference.findings -o $@.new $(ECO_TOP_RTL) > $(@D)/reference.log 2>&1 \
 	  || { tail -n 20 $(@D)/reference.log; exit 1; }
 	@mv -f $@.new.boxes $@.boxes
-	@mv -f $@.new $@
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-$(ECO_EQUIV)/inputs/netlist.v: $(ECO_TOP)/final.v tools/equiv_netlist.py
+$(ECO_EQUIV)/inputs/netlist.v: $(ECO_TOP)/final.v tools/equiv_netlist.py FORCE
 	@mkdir -p $(@D)
-	@$(PYTHON) tools/equiv_netlist.py $< --top adu_top --out $@ \
+	@$(PYTHON) tools/equiv_netlist.py $< --top adu_top --out $@.new \
 	  $(addprefix --remove-port ,$(EQUIV_REMOVED_PORTS)) $(foreach cell,$(EQUIV_PHYSICAL),--drop-cell '$(cell)')
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-$(ECO_EQUIV)/job.yaml: tools/equiv_adu_top.yaml $(ECO_SYNTH)/synth.v
+$(ECO_EQUIV)/job.yaml: tools/equiv_adu_top.yaml $(ECO_SYNTH)/synth.v FORCE
 	@mkdir -p $(@D)
 	@sed -e "s|@LIBERTY@|$(call equiv_yaml_list,$(EQUIV_LIBERTY))|" \
 	     -e "s|@HINTS@|$(call equiv_yaml_list,$(realpath $(ECO_SYNTH)/stages))|" \
-	     -e "s|@THREADS@|$(EQUIV_THREADS)|" -e "s|@BUDGET_S@|$(EQUIV_BUDGET_S)|" $< > $@
+	     -e "s|@THREADS@|$(EQUIV_THREADS)|" -e "s|@BUDGET_S@|$(EQUIV_BUDGET_S)|" $< > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(ECO_EQUIV)/equivalent: $(ECO_EQUIV)/job.yaml $(ECO_EQUIV)/inputs/reference.v $(ECO_EQUIV)/inputs/netlist.v
 	@rm -f $@
