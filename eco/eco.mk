@@ -10,6 +10,16 @@ ECO_PATCHES := $(sort $(wildcard eco/*.patch))
 
 eco-sources: $(ECO_SRC)/patches.txt
 
+# A step's .inputs file $(1) lists the sums of the files $(2) that it
+# reads and is rewritten only when one of them changes, so that a step
+# reruns on a change of content, not of date.
+define content_inputs
+$(1): $(filter $(BUILD)/%,$(2)) FORCE
+	@mkdir -p $$(@D)
+	@md5sum $(2) > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "inputs of $$(@F) changed"; fi
+endef
+
 # The signature holds the name and content of every file in rtl/ and tb/
 # and of every patch, so that only a real change rebuilds the copy.
 $(ECO_DIR)/inputs.sha: FORCE
@@ -156,9 +166,10 @@ ECO_CONES_LIB   := $(KIT)/lib/NLDM
 
 .PHONY: eco-cones eco-cones-selftest
 
-$(ECO_CONES_DIR)/cones.tcl: $(BUILD)/synth/adu_top/synth.v $(ECO_DIR)/synth/adu_top/synth.v \
-    $(BUILD)/synth/adu_chan/synth.v $(BUILD)/layout/adu_top/final.v scripts/eco_cones.py
-	@mkdir -p $(@D)
+$(eval $(call content_inputs,$(ECO_CONES_DIR)/cones.inputs,$(BUILD)/synth/adu_top/synth.v \
+  $(ECO_DIR)/synth/adu_top/synth.v $(BUILD)/synth/adu_chan/synth.v $(BUILD)/layout/adu_top/final.v scripts/eco_cones.py))
+
+$(ECO_CONES_DIR)/cones.tcl: $(ECO_CONES_DIR)/cones.inputs
 	$(PYTHON) scripts/eco_cones.py --old $(BUILD)/synth/adu_top/synth.v \
 	  --new $(ECO_DIR)/synth/adu_top/synth.v --top adu_top --liberty-dir $(ECO_CONES_LIB) \
 	  --block adu_chan --block-pins $(BUILD)/synth/adu_chan/synth.v \
@@ -172,6 +183,14 @@ eco-cones: $(ECO_CONES_DIR)/cones.tcl
 # each bad input must end with exit 2, its own error and no Tcl file.
 eco_cones_case = $(PYTHON) scripts/eco_cones.py --old $(ECO_CONES_CASES)/old.v --top eco_tiny \
   --liberty-dir $(ECO_CONES_LIB) --block eco_box --block-pins $(ECO_CONES_CASES)/box.v \
+  --out-tcl $(ECO_CONES_TEST)/$(1).tcl --report $(ECO_CONES_TEST)/$(1).txt
+
+# The patch pair keeps the old net of its changed register and ORs in a
+# net of the cut netlist, which makes the copy smaller than the cone's own;
+# a patch gate of the wrong function is bad input.
+ECO_PATCH_CASES := tests/cases/eco_patch
+eco_patch_case = $(PYTHON) scripts/eco_cones.py --old $(ECO_PATCH_CASES)/old.v --new $(ECO_PATCH_CASES)/new.v \
+  --top eco_patch --liberty-dir $(ECO_CONES_LIB) --cut-netlist $(ECO_PATCH_CASES)/old.v --patch-endpoints \
   --out-tcl $(ECO_CONES_TEST)/$(1).tcl --report $(ECO_CONES_TEST)/$(1).txt
 
 eco-cones-selftest:
@@ -194,6 +213,12 @@ eco-cones-selftest:
 	bash scripts/expect_fail.sh 2 $(call eco_cones_case,cut_missing_register) --new $(ECO_CONES_CASES)/new.v \
 	  --cut-netlist $(ECO_CONES_TEST)/cut_missing_register.v
 	grep 'register u_ctl.flag is not in the cut netlist' $(ECO_CONES_TEST)/cut_missing_register.txt
+	$(call eco_patch_case,patch) --inverter INVx2_ASAP7_75t_R
+	diff $(ECO_PATCH_CASES)/expected.tcl $(ECO_CONES_TEST)/patch.tcl
+	grep -E '^ +register u_ctl.hit +n_hit +or +n_ab +n_cde +2 +3$$' $(ECO_CONES_TEST)/patch.txt
+	bash scripts/expect_fail.sh 2 $(call eco_patch_case,patch_wrong_gate) --inverter INVx2_ASAP7_75t_R \
+	  --patch-nor NAND2x1_ASAP7_75t_R
+	grep 'patch cell NAND2x1_ASAP7_75t_R is not a NOR gate' $(ECO_CONES_TEST)/patch_wrong_gate.txt
 	bash scripts/expect_fail.sh 2 $(call eco_cones_case,unknown_cell) --new $(ECO_CONES_TEST)/unknown_cell.v
 	grep 'unknown cell NOR2xp33_ASAP7_75t_X' $(ECO_CONES_TEST)/unknown_cell.txt
 	bash scripts/expect_fail.sh 2 $(call eco_cones_case,bad_function) --new $(ECO_CONES_TEST)/bad_function.v \
@@ -206,7 +231,8 @@ eco-cones-selftest:
 	grep 'only in the old netlist: register u_ctl.hold' $(ECO_CONES_TEST)/renamed_register.txt
 	bash scripts/expect_fail.sh 2 $(call eco_cones_case,undecided) --new $(ECO_CONES_CASES)/new.v --solver-rlimit 1
 	grep 'register u_ctl.flag: undecided' $(ECO_CONES_TEST)/undecided.txt
-	for case in unknown_cell bad_function assign_expression renamed_register undecided cut_missing_register; do \
+	for case in unknown_cell bad_function assign_expression renamed_register undecided cut_missing_register \
+	    patch_wrong_gate; do \
 	  [ ! -e $(ECO_CONES_TEST)/$$case.tcl ] || { echo "$$case left a Tcl file"; exit 1; }; \
 	done
 
@@ -227,18 +253,22 @@ ECO_NEW_REGISTERS := u_ahb.unmapped
 
 .PHONY: eco-spares eco-spares-selftest
 
-$(ECO_SPARES_DIR)/cones.tcl: $(BUILD)/synth/adu_top/synth.v $(ECO_DIR)/synth_spares/adu_top/synth.v \
-    $(BUILD)/synth/adu_chan/synth.v $(BUILD)/layout/adu_top/final.v scripts/eco_cones.py
-	@mkdir -p $(@D)
+$(eval $(call content_inputs,$(ECO_SPARES_DIR)/cones.inputs,$(BUILD)/synth/adu_top/synth.v \
+  $(ECO_DIR)/synth_spares/adu_top/synth.v $(BUILD)/synth/adu_chan/synth.v $(BUILD)/layout/adu_top/final.v \
+  scripts/eco_cones.py))
+
+$(ECO_SPARES_DIR)/cones.tcl: $(ECO_SPARES_DIR)/cones.inputs
 	$(PYTHON) scripts/eco_cones.py --old $(BUILD)/synth/adu_top/synth.v \
 	  --new $(ECO_DIR)/synth_spares/adu_top/synth.v --top adu_top --liberty-dir $(ECO_CONES_LIB) \
 	  --block adu_chan --block-pins $(BUILD)/synth/adu_chan/synth.v \
-	  --cut-netlist $(BUILD)/layout/adu_top/final.v --inverter INVx2_ASAP7_75t_R \
+	  --cut-netlist $(BUILD)/layout/adu_top/final.v --inverter INVx2_ASAP7_75t_R --patch-endpoints \
 	  $(addprefix --allow-new ,$(ECO_NEW_REGISTERS)) --out-tcl $@ --report $(@D)/cones_report.txt
 
-$(ECO_SPARES_DIR)/spares.tcl: $(ECO_SPARES_DIR)/cones.tcl $(BUILD)/layout/adu_top/final.def \
-    $(CHAN_DIR)/adu_chan.lef scripts/eco_spares.py scripts/eco_cones.py
-	$(PYTHON) scripts/eco_spares.py --cones $< --def $(BUILD)/layout/adu_top/final.def \
+$(eval $(call content_inputs,$(ECO_SPARES_DIR)/spares.inputs,$(ECO_SPARES_DIR)/cones.tcl \
+  $(BUILD)/layout/adu_top/final.def $(CHAN_DIR)/adu_chan.lef scripts/eco_spares.py scripts/eco_cones.py))
+
+$(ECO_SPARES_DIR)/spares.tcl: $(ECO_SPARES_DIR)/spares.inputs
+	$(PYTHON) scripts/eco_spares.py --cones $(ECO_SPARES_DIR)/cones.tcl --def $(BUILD)/layout/adu_top/final.def \
 	  $(foreach lef,$(KIT_CELL_LEFS) $(CHAN_DIR)/adu_chan.lef,--lef $(lef)) --liberty-dir $(ECO_CONES_LIB) \
 	  --reach $(ECO_SPARES_REACH) --out-tcl $@ --report $(@D)/report.txt
 
@@ -272,6 +302,51 @@ eco-spares-selftest:
 	done
 
 # ----------------------------------------------------------------------
+# Held nets and spliced routes
+# ----------------------------------------------------------------------
+
+# The tiny DEF pair loses a pin on one net, adds one to another and adds a
+# net: the changed list, the scratch DEF (the held net's shapes, with a
+# non-default width, a taper and a patch) and the spliced DEF must match
+# the expected files. A diagonal segment, a net missing from the DEF and a
+# routed net with other pins are bad input.
+ECO_ROUTE_CASES := tests/cases/eco_route
+ECO_ROUTE_TEST  := $(ECO_DIR)/route_selftest
+eco_route_def    = $(PYTHON) scripts/eco_route_def.py
+
+.PHONY: eco-route-selftest
+eco-route-selftest:
+	rm -rf $(ECO_ROUTE_TEST)
+	mkdir -p $(ECO_ROUTE_TEST)
+	$(eco_route_def) changed --start $(ECO_ROUTE_CASES)/start.def --def $(ECO_ROUTE_CASES)/patched.def \
+	  --out $(ECO_ROUTE_TEST)/nets.txt
+	diff <(grep -v '^#' $(ECO_ROUTE_TEST)/nets.txt) $(ECO_ROUTE_CASES)/nets.txt
+	$(eco_route_def) hold --def $(ECO_ROUTE_CASES)/patched.def --nets $(ECO_ROUTE_CASES)/nets.txt \
+	  --lef $(KIT_TECH_LEF) --out $(ECO_ROUTE_TEST)/scratch.def
+	diff $(ECO_ROUTE_CASES)/expected_scratch.def $(ECO_ROUTE_TEST)/scratch.def
+	$(eco_route_def) splice --def $(ECO_ROUTE_CASES)/patched.def --routed $(ECO_ROUTE_CASES)/scratch_routed.def \
+	  --nets $(ECO_ROUTE_CASES)/nets.txt --out $(ECO_ROUTE_TEST)/spliced.def
+	diff $(ECO_ROUTE_CASES)/expected_spliced.def $(ECO_ROUTE_TEST)/spliced.def
+	sed -f $(ECO_ROUTE_CASES)/diagonal.sed $(ECO_ROUTE_CASES)/patched.def > $(ECO_ROUTE_TEST)/diagonal.def
+	bash scripts/expect_fail.sh 2 $(eco_route_def) hold --def $(ECO_ROUTE_TEST)/diagonal.def \
+	  --nets $(ECO_ROUTE_CASES)/nets.txt --lef $(KIT_TECH_LEF) --out $(ECO_ROUTE_TEST)/diagonal_out.def \
+	  2> $(ECO_ROUTE_TEST)/diagonal.log
+	grep 'net b: diagonal segment (2000 4000) (2500 4100)' $(ECO_ROUTE_TEST)/diagonal.log
+	printf 'a\nmissing\n' > $(ECO_ROUTE_TEST)/missing.txt
+	bash scripts/expect_fail.sh 2 $(eco_route_def) hold --def $(ECO_ROUTE_CASES)/patched.def \
+	  --nets $(ECO_ROUTE_TEST)/missing.txt --lef $(KIT_TECH_LEF) --out $(ECO_ROUTE_TEST)/missing_out.def \
+	  2> $(ECO_ROUTE_TEST)/missing.log
+	grep 'listed nets not in the DEF: missing' $(ECO_ROUTE_TEST)/missing.log
+	sed -f $(ECO_ROUTE_CASES)/other_pins.sed $(ECO_ROUTE_CASES)/patched.def > $(ECO_ROUTE_TEST)/other_pins.def
+	bash scripts/expect_fail.sh 2 $(eco_route_def) splice --def $(ECO_ROUTE_TEST)/other_pins.def \
+	  --routed $(ECO_ROUTE_CASES)/scratch_routed.def --nets $(ECO_ROUTE_CASES)/nets.txt \
+	  --out $(ECO_ROUTE_TEST)/other_pins_out.def 2> $(ECO_ROUTE_TEST)/other_pins.log
+	grep 'net d has other connections' $(ECO_ROUTE_TEST)/other_pins.log
+	for case in diagonal missing other_pins; do \
+	  [ ! -e $(ECO_ROUTE_TEST)/$${case}_out.def ] || { echo "$$case left an output"; exit 1; }; \
+	done
+
+# ----------------------------------------------------------------------
 # The project's own checks on the ECO'd top
 # ----------------------------------------------------------------------
 
@@ -287,6 +362,8 @@ eco-own-checks: eco-layout eco-equiv cells
 	  --block adu_chan --report $(ECO_ROUTED)/final_cell_report.txt
 	CHECK_LEVEL=adu_top CHECK_DEF=$(ECO_ROUTED)/final.def CHECK_LEFS=$(BUILD)/layout/adu_chan/adu_chan.lef \
 	  $(OPENROAD_RUN) scripts/check_floorplan.tcl
+	$(PYTHON) scripts/check_spares.py adu_top $(ECO_ROUTED)/final.def $(SPARES_LEFS) \
+	  --lef $(BUILD)/layout/adu_chan/adu_chan.lef --eco --report $(ECO_ROUTED)/spares.txt
 	$(MAKE) flat-timing flat-timing-shift FLAT_DIR=$(ECO_DIR)/flat \
 	  FLAT_NETLIST_adu_top=$(ECO_ROUTED)/final.v FLAT_SPEF_adu_top=$(ECO_ROUTED)/final.spef
 	$(MAKE) scan-shift-top SCAN_NETLIST_adu_chan=$(BUILD)/layout/adu_chan/final.v \
@@ -310,13 +387,19 @@ ECO_VIEW_LIST = $(ECO_ROUTED)/final.gds:final.gds $(ECO_ROUTED)/adu_top.lef:adu_
   $(foreach corner,$(VIEW_CORNERS),$(ECO_ROUTED)/final.spef:adu_top_$(corner).spef) \
   $(foreach mode,$(SDC_MODES),$(ECO_SDC)/adu_top_$(mode).sdc:adu_top_$(mode).sdc)
 
-$(ECO_SDC)/adu_top_%.sdc: $(ECO_ROUTED)/final.v constraints/adu_top_%.sdc scripts/write_sdc.tcl $(SDC_LOAD)
-	@mkdir -p $(@D)
-	@echo "sdc write ECO'd adu_top $*"
-	@$(call sdc_env,adu_top,$(ECO_ROUTED)/final.v,$(ECO_ROUTED)/final.spef,$(ECO_ROUTED)/final.spef,$(CHAN_DIR)) \
-	  SDC_FILE=constraints/adu_top_$*.sdc SDC_MODE=$* SDC_OUT=$@ \
-	  $(SDC_RUN) -threads $(SDC_THREADS) scripts/write_sdc.tcl > $(@:.sdc=.log) 2>&1 || \
-	  { tail -n 20 $(@:.sdc=.log); exit 1; }
+define eco_sdc
+$(call content_inputs,$(ECO_SDC)/adu_top_$(1).inputs,$(ECO_ROUTED)/final.v $(ECO_ROUTED)/final.spef \
+  $(CHAN_DIR)/adu_chan.lef constraints/adu_top_$(1).sdc scripts/write_sdc.tcl $(SDC_LOAD))
+
+$(ECO_SDC)/adu_top_$(1).sdc: $(ECO_SDC)/adu_top_$(1).inputs
+	@echo "sdc write ECO'd adu_top $(1)"
+	@$$(call sdc_env,adu_top,$(ECO_ROUTED)/final.v,$(ECO_ROUTED)/final.spef,$(ECO_ROUTED)/final.spef,$(CHAN_DIR)) \
+	  SDC_FILE=constraints/adu_top_$(1).sdc SDC_MODE=$(1) SDC_OUT=$$@ \
+	  $$(SDC_RUN) -threads $$(SDC_THREADS) scripts/write_sdc.tcl > $$(@:.sdc=.log) 2>&1 || \
+	  { tail -n 20 $$(@:.sdc=.log); exit 1; }
+endef
+
+$(foreach mode,$(SDC_MODES),$(eval $(call eco_sdc,$(mode))))
 
 eco_delivered = $(call sdc_env,adu_top,$(ECO_VIEWS)/final.v,$(ECO_VIEWS)/adu_top_slow.spef,$(ECO_VIEWS)/adu_top_fast.spef,$(VIEWS_DIR)/adu_chan)
 
@@ -356,8 +439,11 @@ eco-views: eco-view-files $(foreach mode,$(SDC_MODES),$(ECO_SDC)/adu_top_$(mode)
 # Picture of the ECO'd top for its run record
 # ----------------------------------------------------------------------
 
-$(ECO_ROUTED)/final.png: $(ECO_ROUTED)/final.def scripts/layout_image.tcl
-	IMAGE_DEF=$< IMAGE_PNG=$@ IMAGE_LEFS="$(BUILD)/layout/adu_chan/adu_chan.lef" IMAGE_SUPPLY=0 \
+$(eval $(call content_inputs,$(ECO_ROUTED)/final_png.inputs,$(ECO_ROUTED)/final.def $(CHAN_DIR)/adu_chan.lef \
+  scripts/layout_image.tcl))
+
+$(ECO_ROUTED)/final.png: $(ECO_ROUTED)/final_png.inputs
+	IMAGE_DEF=$(ECO_ROUTED)/final.def IMAGE_PNG=$@ IMAGE_LEFS="$(BUILD)/layout/adu_chan/adu_chan.lef" IMAGE_SUPPLY=0 \
 	  $(OPENROAD_RUN) -log $(@:.png=.image.log) scripts/layout_image.tcl > /dev/null
 
 .PHONY: eco-run-images

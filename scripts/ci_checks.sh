@@ -79,13 +79,18 @@ step flat-shift-selftest make flat-shift-selftest
 
 # The metal-only change of the top: its bench on the patched copy and on
 # the unpatched RTL, the derivation of its cells and their mapping onto the
-# routed base's spares
+# routed base's spares, the layout on spares through routing, equivalence
+# with the patched RTL and the project's own checks on the ECO'd top
 step eco-sim make eco-sim
 step eco-sim-fail-case make eco-sim-fail-case
 step eco-sim-protocol-fail-case make eco-sim-protocol-fail-case
 step eco-cones-selftest make eco-cones-selftest
 step eco-spares-selftest make eco-spares-selftest
 step eco-spares make eco-spares THREADS="$threads"
+step eco-route-selftest make eco-route-selftest
+step eco-layout make eco-layout eco-gds THREADS="$threads"
+step eco-equiv make eco-equiv THREADS="$threads"
+step eco-own-checks make eco-own-checks
 
 # Constraints and taps on the placed databases
 for level in adu_chan adu_top; do
