@@ -150,6 +150,7 @@ $(ECO_TOP)/final.odb: $(ECO_TOP)/final.inputs
 	$(call eco_session,final,flow/stages/final.tcl)
 
 $(ECO_TOP)/final.def $(ECO_TOP)/final.v $(ECO_TOP)/final.spef: $(ECO_TOP)/final.odb ;
+$(ECO_TOP)/connect.used $(ECO_TOP)/connect.changes: $(ECO_TOP)/patched.def ;
 
 $(eval $(call content_inputs,$(ECO_TOP)/gds.inputs,$(ECO_TOP)/final.def $(GDS_LEFS_adu_top) $(GDS_CELLS_adu_top) \
   scripts/merge_gds.py))
@@ -204,16 +205,21 @@ $(ECO_EQUIV)/inputs/reference.v: $(ECO_BUILD)/src/patches.txt FORCE
 	@mv -f $@.new.boxes $@.boxes
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-$(ECO_EQUIV)/inputs/netlist.v: $(ECO_TOP)/final.v tools/equiv_netlist.py FORCE
+# A spare flop that now holds a register of the change takes that
+# register's name in the copy, from the connection session's list.
+$(ECO_EQUIV)/inputs/netlist.v: $(ECO_TOP)/final.v $(ECO_TOP)/connect.used tools/equiv_netlist.py FORCE
 	@mkdir -p $(@D)
 	@$(PYTHON) tools/equiv_netlist.py $< --top adu_top --out $@.new \
-	  $(addprefix --remove-port ,$(EQUIV_REMOVED_PORTS)) $(foreach cell,$(EQUIV_PHYSICAL),--drop-cell '$(cell)')
+	  $(addprefix --remove-port ,$(EQUIV_REMOVED_PORTS)) $(foreach cell,$(EQUIV_PHYSICAL),--drop-cell '$(cell)') \
+	  $$(awk '$$2 ~ /\$$_/ { printf " --rename %s=%s", $$1, $$2 }' $(ECO_TOP)/connect.used)
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-$(ECO_EQUIV)/job.yaml: tools/equiv_adu_top.yaml $(ECO_SYNTH)/synth.v FORCE
+# The ECO'd netlist keeps the base's names, so the base synthesis' stages
+# guide the search as well as the patched synthesis' own.
+$(ECO_EQUIV)/job.yaml: tools/equiv_adu_top.yaml $(ECO_SYNTH)/synth.v $(BUILD)/synth/adu_top/synth.v FORCE
 	@mkdir -p $(@D)
 	@sed -e "s|@LIBERTY@|$(call equiv_yaml_list,$(EQUIV_LIBERTY))|" \
-	     -e "s|@HINTS@|$(call equiv_yaml_list,$(realpath $(ECO_SYNTH)/stages))|" \
+	     -e "s|@HINTS@|$(call equiv_yaml_list,$(realpath $(BUILD)/synth/adu_top/stages $(ECO_SYNTH)/stages))|" \
 	     -e "s|@THREADS@|$(EQUIV_THREADS)|" -e "s|@BUDGET_S@|$(EQUIV_BUDGET_S)|" $< > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 

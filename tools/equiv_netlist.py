@@ -13,6 +13,8 @@ def main():
     parser.add_argument("--top", required=True)
     parser.add_argument("--remove-port", action="append", default=[])
     parser.add_argument("--drop-cell", action="append", default=[])
+    parser.add_argument("--rename", action="append", default=[], metavar="OLD=NEW",
+                        help="instance name, e.g. a spare flop that now holds an RTL register")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -47,6 +49,18 @@ def main():
         pattern = re.escape(cell).replace(r"\*", r"\w*")
         instance = re.compile(r"^\s*" + pattern + r"\s+\S+\s*\(\s*\)\s*;[ \t]*\n", re.M)
         body = instance.sub("", body)
+
+    # Renamed instances
+    # A spare flop that holds a register of the change takes the register's
+    # name in the copy, so that the check can pair it. Only the name in the
+    # instance line changes.
+    for pair in args.rename:
+        old_name, _, new_name = pair.partition("=")
+        instance = re.compile(r"^(\s*\w+\s+)" + re.escape(old_name) + r"(\s*\()", re.M)
+        escaped = new_name if re.fullmatch(r"[A-Za-z_]\w*", new_name) else "\\" + new_name + " "
+        body, count = instance.subn(lambda match: match.group(1) + escaped + match.group(2), body)
+        if count != 1:
+            sys.exit(f"{args.netlist}: instance {old_name} found {count} times")
 
     new_header = text[header.start():header.start(1)] + ", ".join(ports) + text[header.end(1):header.end()]
     with open(args.out, "w") as stream:
