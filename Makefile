@@ -159,14 +159,16 @@ signoff-early: place
 	signoff run signoff/adu_chan.toml --early $(BUILD)/layout/adu_chan/placed.def
 	signoff run signoff/adu_top.toml  --early $(BUILD)/layout/adu_top/placed.def
 
-# Every level to GDS, the whole sign-off of each, the partition first since
-# the top's run reads its verdict, then the project's own checks on the
-# routed results. Every part runs, and any failure fails the target.
-signoff: route gds abstracts
+# Every level to GDS, the ECO'd top included, the whole sign-off of each,
+# the partition first since the tops' runs read its verdict, then the
+# project's own checks on the routed results. Every part runs, and any failure fails the target.
+signoff: route gds abstracts eco-layout eco-gds
 	rm -f $(BUILD)/signoff.failed
 	signoff run signoff/adu_chan.toml -j $(THREADS) || touch $(BUILD)/signoff.failed
 	signoff run signoff/adu_top.toml -j $(THREADS) || touch $(BUILD)/signoff.failed
+	signoff run signoff/adu_top_eco.toml -j $(THREADS) || touch $(BUILD)/signoff.failed
 	$(MAKE) -k own-checks || touch $(BUILD)/signoff.failed
+	$(MAKE) -k eco-own-checks || touch $(BUILD)/signoff.failed
 	test ! -e $(BUILD)/signoff.failed
 
 .PHONY: own-checks

@@ -423,9 +423,9 @@ eco-view-files: eco-layout eco-gds eco-models $(foreach mode,$(SDC_MODES),$(ECO_
 	done
 
 eco-views: eco-view-files $(foreach mode,$(SDC_MODES),$(ECO_SDC)/adu_top_$(mode).compare)
-	@{ printf '%-10s %s\n' level "adu_top after the release 1.2 ECO" run '$(VIEWS_RUN)' \
+	@{ printf '%-10s %s\n' level "adu_top after the release 1.3 metal-only change" run '$(VIEWS_RUN)' \
 	    commit "$$(git rev-parse HEAD 2>/dev/null || echo unknown)" \
-	    start "$(BUILD)/layout/adu_top/final.odb, the routed top of release 1.1" ; echo ; \
+	    start "$(BUILD)/layout/adu_top/final.odb, the routed base top" ; echo ; \
 	  printf '%-26s %-32s %12s  %s\n' view md5 bytes source; \
 	  for view in $(ECO_VIEW_LIST); do \
 	    source=$${view%%:*}; name=$${view##*:}; \
@@ -434,19 +434,28 @@ eco-views: eco-view-files $(foreach mode,$(SDC_MODES),$(ECO_SDC)/adu_top_$(mode)
 	  done; } > $(ECO_VIEWS)/manifest.txt
 	@echo "views of the ECO'd top in $(ECO_VIEWS)"
 
+views: eco-views
+
 
 # ----------------------------------------------------------------------
 # Picture of the ECO'd top for its run record
 # ----------------------------------------------------------------------
 
-$(eval $(call content_inputs,$(ECO_ROUTED)/final_png.inputs,$(ECO_ROUTED)/final.def $(CHAN_DIR)/adu_chan.lef \
-  scripts/layout_image.tcl))
+# The picture spans the die exactly, so that each spare that the change
+# uses can be ringed on it.
+$(eval $(call content_inputs,$(ECO_ROUTED)/final_png.inputs,$(ECO_ROUTED)/final.def $(ECO_ROUTED)/connect.used \
+  $(CHAN_DIR)/adu_chan.lef scripts/layout_image.tcl scripts/mark_cells.py))
 
 $(ECO_ROUTED)/final.png: $(ECO_ROUTED)/final_png.inputs
-	IMAGE_DEF=$(ECO_ROUTED)/final.def IMAGE_PNG=$@ IMAGE_LEFS="$(BUILD)/layout/adu_chan/adu_chan.lef" IMAGE_SUPPLY=0 \
+	IMAGE_DEF=$(ECO_ROUTED)/final.def IMAGE_PNG=$(ECO_ROUTED)/final_plain.png IMAGE_SUPPLY=0 \
+	  IMAGE_LEFS="$(BUILD)/layout/adu_chan/adu_chan.lef" IMAGE_DIE_AREA=1 IMAGE_RESOLUTION=0.2 \
 	  $(OPENROAD_RUN) -log $(@:.png=.image.log) scripts/layout_image.tcl > /dev/null
+	$(PYTHON) scripts/mark_cells.py --def $(ECO_ROUTED)/final.def --cells $(ECO_ROUTED)/connect.used \
+	  --image $(ECO_ROUTED)/final_plain.png --out $@
+
 
 .PHONY: eco-run-images
 eco-run-images: $(ECO_ROUTED)/final.png
 	convert $< -resize 1408x -colors 32 -strip runs/img/adu_top_eco_routed.png
 
+run-images: eco-run-images

@@ -24,5 +24,15 @@ if {![info exists ::env(IMAGE_SUPPLY)] || !$::env(IMAGE_SUPPLY)} {
   lappend options -display_option {Instances/Physical/* false}
 }
 
+# With IMAGE_DIE_AREA the picture spans the die exactly, so that a pixel
+# maps back to a place of the layout for marks drawn afterwards.
+if {[info exists ::env(IMAGE_DIE_AREA)] && $::env(IMAGE_DIE_AREA)} {
+  set block [ord::get_db_block]
+  set die   [$block getDieArea]
+  set dbu   [$block getDbUnitsPerMicron]
+  lappend options -area [list [expr {[$die xMin] / double($dbu)}] [expr {[$die yMin] / double($dbu)}] \
+    [expr {[$die xMax] / double($dbu)}] [expr {[$die yMax] / double($dbu)}]]
+}
+
 set resolution [expr {[info exists ::env(IMAGE_RESOLUTION)] ? $::env(IMAGE_RESOLUTION) : 0.1}]
 save_image -resolution $resolution {*}$options $png_file
