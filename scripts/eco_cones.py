@@ -1402,6 +1402,15 @@ def find_cuts(new, cut, result, cone_result, args):
         for pin in new.library[master].outputs:
             if pins.get(pin) is not None:
                 sources.append((("cell", name, pin), pins[pin]))
+    # A top input read by a copied cell is cut too, so that the copy reads
+    # the port's buffered net of the cut netlist rather than the bare port.
+    ports = set()
+    for name in cone_result["copied"]:
+        for net in new.input_nets(name):
+            source = new.source(net)
+            if source[0] == "port" and source not in ports:
+                ports.add(source)
+                sources.append((source, net))
     endpoints = {}
     depths = {}
     for key in result["different"]:
@@ -1451,6 +1460,11 @@ def find_cuts(new, cut, result, cone_result, args):
     counts["proofs asked"] = len(queries)
     seconds.append(("cut proofs", time.monotonic() - mark))
     return cuts, counts, seconds
+
+
+def source_net(design, source):
+    """Net that a cell output or a top input drives"""
+    return source[1] if source[0] == "port" else design.cells[source[1]][1][source[2]]
 
 
 def cut_walk(new, roots, leaf_in_new, cuts):
@@ -1820,7 +1834,7 @@ def apply_cuts(new, cut, result, cone_result, cuts, patches=None):
         endpoint_copied, endpoint_met = cut_walk(new, new.endpoint_nets(key), leaf_in_new, stops)
         cone_result["sizes"][key] += (len(endpoint_copied),)
         by_endpoint[key] = sorted((source for source in endpoint_met if source in cuts),
-                                  key=lambda source: natural_key(new.cells[source[1]][1][source[2]]))
+                                  key=lambda source: natural_key(source_net(new, source)))
 
     changed = set(result["different"])
     for key in changed | {("register", rtl) for rtl in result["removed"]}:
@@ -2095,7 +2109,7 @@ def report_lines(args, digests, designs, result, cone_result, masters, errors, t
                 label = endpoint_label(key)
                 for source in cone_result["by_endpoint"][key]:
                     name, flag = used[source]
-                    net = new.cells[source[1]][1][source[2]]
+                    net = source_net(new, source)
                     lines.append("    %-36s %-14s %-14s %s" % (label, net, name, "inverted" if flag else "same"))
                 if not cone_result["by_endpoint"][key]:
                     lines.append("    %-36s %-14s %-14s" % (label, "-", "none"))
