@@ -1865,7 +1865,34 @@ def plain(text):
     return text
 
 
-def write_tcl(path, old, new, result, cone_result, prefix, digests, inverter=None, gates=None):
+def repair_buffers(cut):
+    """Output net of a buffer that each register output net of the cut
+    netlist drives, the first by name. A buffer whose output reaches only
+    scan inputs, such as a hold delay cell on a chain, does not count."""
+    functional = set()
+    for name, (master, pins) in cut.cells.items():
+        cell = cut.library.get(master)
+        if cell is None:
+            continue
+        used = functional_data_pins(cut, name) if cell.sequential else cell.inputs
+        functional.update(pins.get(pin) for pin in used)
+    functional.update(cut.outputs)
+    found = {}
+    for name in sorted(cut.cells, key=natural_key):
+        master, pins = cut.cells[name]
+        cell = cut.library.get(master)
+        if cell is None or cell.sequential or len(cell.inputs) != 1 or len(cell.outputs) != 1:
+            continue
+        output = next(iter(cell.outputs))
+        if parse_function(cell.outputs[output] or "") != ("pin", cell.inputs[0]):
+            continue
+        source = cut.driver.get(pins.get(cell.inputs[0]))
+        if source and source[0] == "register" and pins.get(output) in functional:
+            found.setdefault(pins[cell.inputs[0]], pins[output])
+    return found
+
+
+def write_tcl(path, old, new, result, cone_result, prefix, digests, inverter=None, gates=None, cut=None):
     added = set(result["added"])
     copied = sorted(cone_result["copied"], key=natural_key)
     copied_set = set(copied)
@@ -1899,6 +1926,8 @@ def write_tcl(path, old, new, result, cone_result, prefix, digests, inverter=Non
         for gate in range(len(patch_gate_list(patches[source]))):
             numbers[("patch", number, gate)] = len(numbers)
 
+    buffered = repair_buffers(cut) if cut is not None else {}
+
     def reference(net):
         source = new.source(net)
         if source in patches:
@@ -1917,6 +1946,14 @@ def write_tcl(path, old, new, result, cone_result, prefix, digests, inverter=Non
         if source[1] in copied_set:
             return "{cone %d}" % numbers[(source[1], source[2])]
         if kind == "register":
+            # Where repair has buffered a register's output in the cut
+            # netlist, that net was found at its electrical limits, so a
+            # new load takes the buffer's output instead.
+            if cut is not None and register_name(source[1]) in cut.registers:
+                name = cut.registers[register_name(source[1])]
+                output = cut.cells[name][1].get(source[2])
+                if output in buffered:
+                    return "{net %s}" % plain(buffered[output])
             return "{register %s %s}" % (plain(register_name(source[1])), plain(source[2]))
         raise EcoError("net %s comes from %s outside the cone" % (net, source[1]))
 
@@ -2335,7 +2372,7 @@ def main():
                 apply_cuts(new, designs["cut"], result, cone_result, cuts, patches)
                 cone_result.update({"cut_counts": counts, "inverter": args.inverter})
             masters = write_tcl(args.out_tcl, old, new, result, cone_result, args.prefix, digests[:2],
-                                inverter, gates)
+                                inverter, gates, designs.get("cut"))
             timing.append(("cones and Tcl", time.monotonic() - mark))
     except EcoError as error:
         errors.append(str(error))
