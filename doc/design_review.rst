@@ -594,9 +594,11 @@ cases worked through it. The findings are given in the table below.
        net held as special wiring, on M2 to M5, and spliced into the
        patched DEF; M6 to M9 stay frozen. The partition trial routes on M1
        to M4 and freezes M5 and above.
-     - The ECO'd top's frozen check with its layer items, and the
-       partition trial's run record. Open until the ECO's layout is
-       built.
+     - The ECO'd top's frozen check, 16 of 16 items with V5 to M9 and
+       Pad frozen, and the partition trial's, 18 of 18 items with V4 and
+       above frozen (run R20). Two changed nets that only gained pins had
+       wiring on M6; they keep it as fixed wiring and the router joins
+       the new pins to it.
    * - H-4
      - minor
      - Thirty groups cover only the band, while a strip buffer under

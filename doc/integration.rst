@@ -735,7 +735,12 @@ them and the spare outputs to the changed nets, in metal alone. The gate
 inputs wait high on NAND2, NAND3 and OAI22 and low on every other kind, so
 a larger gate serves as a smaller one when only some of its inputs are
 lifted. A spare flop is already on its clock's tree and on a scan chain,
-so its use changes neither the tree nor the scan ports. The partition's
+so its use changes neither the tree nor the scan ports. Release 1.3's own
+change (ADU_STATUS) was made this way on 52 spares of the top, with every
+other net held in place and M6 to M9 unchanged (run R20); its scripts
+(``eco/adu_top_eco.tcl``, ``flow/stages/eco_route.tcl`` and
+``scripts/eco_route_def.py``) serve as the model for a chip team's own
+change. The partition's
 spares are the same in all eight copies, so a change there changes every
 copy. Every spare must stay in place in any rebuild of the block's base
 layers, and a chip-level fill or ECO must not remove them: they have no

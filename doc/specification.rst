@@ -637,18 +637,34 @@ top link strip         133.0 um    132.9 um     23.2 um     22.9 um
                                                 (<= 46)     (<= 46)
 =====================  ==========  ===========  ==========  =========
 
-A change is mapped onto the spares in four steps. The changed RTL is
+A change is mapped onto the spares in five steps. The changed RTL is
 synthesized with the same settings as the base, onto the spare mix alone
 (``make eco-synth-spares``). The fan-in cones of every endpoint that
 differs from the base are copied, each copy stopping at a net of the
-routed base that is proved to carry the same function (``make
-eco-spares``, first part). Each copied cell is then given the free spare
+routed base that is proved to carry the same function. Where a node of a
+changed cone equals a net x of the base combined with one more net n (new
+= x XOR n, x OR n or x AND n, proved at the endpoint), the node keeps x and
+takes the change through one or two gates, which keeps the copy local
+when the cone's own structure differs from the base's. A copied cell
+reads a top input at its input buffer, and a register output that repair
+has buffered at the buffer's output, so that no base net is loaded past
+what repair left it (``make eco-spares``, first part). Each copied cell is then given the free spare
 nearest to its connections of a kind that can serve it, and a new register
 a spare flop of its clock, within 56 um, two band pitches (second part).
-Finally the spare inputs that take a signal are lifted off their ties, and
-the changed nets are routed in metal alone. Release 1.3's ADU_STATUS maps
-onto 60 spare cells of the register-interface cluster and the band groups
-around the slave and the configuration block (run record R19).
+The spare inputs that take a signal are lifted off their ties, and the
+changed registers' data pins move onto the new cones (``make
+eco-layout``). Finally the changed nets are routed on M2 to M5 in a
+scratch session in which every other net is held as special wiring, and
+spliced into the changed layout, so that no other net moves. A changed
+net that only gains pins keeps its wiring as fixed, and the router joins
+the new pins to it, so that its wiring on M6 and M7 stays.
+
+Release 1.3's ADU_STATUS maps onto 52 spare cells of the register-interface
+cluster and the band groups around the slave and the configuration block,
+and changes 117 nets (run record R20). A first mapping without the patches
+took 61 cells, and one cone reached the flight registers 250 um away and
+missed setup by 832 ps; with the patch on ``u_cfg.hs_rdata[0]`` the change
+meets timing on the spares alone.
 
 Sizes and margins
 =================
