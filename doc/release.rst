@@ -17,19 +17,89 @@ Release 1.3, not yet released
 =============================
 
 Release 1.3 is a new base of both levels with spare cells in its base
-layers, and a change of the top made in metal alone on that base:
-ADU_STATUS at 0x0008 with its sticky UNMAPPED bit, ADU_ID 0x4144_5503
-(interface specification, AHB-Lite slave and registers). Release 1.2's RTL
-and testbench patches are folded into ``rtl/`` and ``tb/`` (commit
-a015ffe), so the base gives release 1.2's function, and release 1.2's ECO
-recipe, which applies to release 1.1's RTL only, is not on the main
-branch; releases 1.0 to 1.2 are built from their own commits. The base is
-closed at both levels to SIGNOFF PASS (run record R19). The change is
-specified, reviewed (design review, S-1 to S-3), written as RTL and
-testbench patches in ``eco/`` and mapped onto the base's spares in a trial
-that fits (R19). Its layout, routing, equivalence and sign-off, the
-partition's spare trial and the release run from a clean checkout are
-open, so the release has no commit yet.
+layers, and a change of the top made in metal alone on that base. The
+release runs from a clean checkout are not made yet, so the release has no
+commit; the figures below are those of the whole runs in the project's
+checkout (runs R19 and R20).
+
+Changes since release 1.2
+-------------------------
+
+* Release 1.2's RTL and testbench patches are folded into ``rtl/`` and
+  ``tb/`` (commit 87ed95b), so the base gives release 1.2's function.
+  Release 1.2's ECO recipe, which applies to release 1.1's RTL only, is not
+  on the main branch; releases 1.0 to 1.2 are built from their own
+  commits.
+* Both levels hold spare cells: 20 full groups in each partition, and 34
+  full groups and 45 buffer groups at the top (specification, section on
+  spare cells). The base is closed at both levels (run R19).
+* AHB-Lite gains ADU_STATUS at 0x0008 in the ``fab_clk`` domain. Bit 0,
+  UNMAPPED, is set by every transfer at an unmapped address that ends in
+  ERROR, cleared by a write of 1, reset by ``fab_rst_n`` only; bits 31:1
+  read 0. The unmapped ranges become 0x000C to 0x7FFF and 0xC000 to
+  0xFFFF, and ADU_ID reads 0x4144_5503 (interface specification; design
+  review, H-1 to H-4 and S-1 to S-3).
+* The change is made on the routed base top in metal alone
+  (``eco/adu_top_eco.tcl``, run R20): 52 spare cells take the changed
+  cones, 119 spare inputs leave their ties, six registers' data pins move,
+  and 117 nets are routed again on M2 to M5 around every other net held in
+  place. No cell is added, removed, resized or moved, and M6 to M9 with
+  their vias are unchanged. The ECO'd netlist is proved equivalent to the
+  patched RTL. The RTL and testbench changes stay patches
+  (``eco/rtl.patch``, ``eco/tb.patch``).
+* The ECO'd top has its own sign-off configuration
+  (``signoff/adu_top_eco.toml``): the top's settings and locked limits, a
+  frozen check on the routed base top (ports, pins, pin order, outline,
+  clock tree, base layers, and V5 to M9 with Pad), and goals of no cell
+  change and at most 117 rerouted nets.
+
+Release 1.2's behaviour
+-----------------------
+
+In release 1.2 (and in release 1.3's base) 0x0008 is unmapped: every
+transfer at 0x0008 to 0x7FFF and 0xC000 to 0xFFFF gets the two-cycle ERROR
+after one wait state, no status of it is kept, and ADU_ID reads
+0x4144_5502.
+
+Verdicts and figures
+--------------------
+
+The verdict lines of the whole runs in the project's checkout (excerpts
+in ``runs/signoff/``) are::
+
+  SIGNOFF PASS adu_chan: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  SIGNOFF PASS adu_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+  SIGNOFF PASS adu_top_eco: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+The figures of release 1.2, of release 1.3's base and of its ECO'd top
+are given in the table below. Slacks are sign-off's unless marked flat.
+
+========================================  ==================  ============  ============
+Figure                                    Release 1.2         1.3 base      1.3 ECO'd
+========================================  ==================  ============  ============
+partition setup / hold                    +37.1 / +5.2 ps     +45.6 / +6.7  as base
+top setup at SS                           +22.1 ps            +11.0 ps      +11.0 ps   
+top hold at FF                            +8.2 ps             +7.4 ps       +7.4 ps   
+flat setup / hold, func                   +13.8 / +6.2 ps     +5.5 / +7.6   +5.5 / +7.6
+power, block                              205.27 mW           205.7 mW      205.7 mW   
+placed cells, partition / top             29,310 / 41,422     29,058 /      as base
+                                                              40,568
+cells added / removed / resized / moved   --                  --            0 / 0 / 0 / 0
+nets rerouted                             --                  --            117
+========================================  ==================  ============  ============
+
+Open items
+----------
+
+* The release runs from a clean checkout (``make signoff``, ``--release``
+  on the partition, the base top and the ECO'd top, ``make views``).
+* The partition's spare trial (not shipped) misses its raised hold target
+  on four untouched endpoints by up to 0.31 ps and leaves one endpoint
+  unmended (run R20).
+* No test covers the rule that a set of UNMAPPED wins over a clear on the
+  same edge, because the two never meet (design review, S-1 to S-3).
+* Partition mutant #28 of run R19 survived and has no test.
+* The open items of release 1.2 below that concern the base stand.
 
 Release 1.2
 ===========

@@ -42,8 +42,11 @@ R17    adu_top   765570a     ECO sign-off  +21.5     0         +8.2        0    
 R18    adu_chan  4c002f5     release       +37.1     0         +5.2        0          0      4,865        29,310
 R18    adu_top   4c002f5     sign-off      +22.1     0         +8.2        0          0      --           41,422
 R18    adu_top   4c002f5     ECO release   +21.5     0         +8.2        0          0      --           41,430
-R19    adu_chan  33db845     base 1.3      +45.6     0         +6.7        0          0      4,855        29,058
-R19    adu_top   33db845     base 1.3      +11.0     0         +7.4        0          0      --           40,568
+R19    adu_chan  0bbe282     base 1.3      +45.6     0         +6.7        0          0      4,855        29,058
+R19    adu_top   0bbe282     base 1.3      +11.0     0         +7.4        0          0      --           40,568
+R20    adu_chan  7cea335     base 1.3      +45.6     0         +6.7        0          0      4,855        29,058
+R20    adu_top   7cea335     base 1.3      +11.0     0         +7.4        0          0      --           40,568
+R20    adu_top   39e0acd     ECO 1.3       +11.0     0         +7.4        0          0      --           40,568
 =====  ========  ==========  ============  ========  ========  ==========  =========  =====  ===========  ========
 
 The records are:
@@ -82,8 +85,12 @@ The records are:
 * R19, release 1.3's base with spare cells at both levels, its misses
   and fixes, its whole sign-off with ``--record``, and the trial mapping
   of the metal-only change onto the spares (``r19_spare_base.rst``).
+* R20, release 1.3's metal-only change of the top on the spares, its
+  misses and fixes, its equivalence and sign-off under its frozen table,
+  and the partition's spare trial (``r20_eco_1_3.rst``).
 
 The layout pictures in ``img/`` are drawn from each run's DEF by
 ``scripts/layout_image.tcl`` and reduced to 32 colours (``make
 run-images``): both levels of release 1.1 (R15, R16) and the ECO'd top of
-release 1.2 (``adu_top_eco_routed.png``, R17).
+release 1.3 with the spares it uses ringed (``adu_top_eco_routed.png``,
+R20).

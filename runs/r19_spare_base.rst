@@ -7,25 +7,26 @@ R19 Release 1.3 base with spare cells
 ==================================================
 
 Release 1.3's base is release 1.2's function (its RTL and testbench
-patches folded into ``rtl/`` and ``tb/``, commit a015ffe) with spare cells
+patches folded into ``rtl/`` and ``tb/``, commit 87ed95b) with spare cells
 in the base layers of both levels. This run builds the base, closes both
 levels to SIGNOFF PASS, and maps release 1.3's metal-only change onto the
-placed base's spares in a trial. The layouts are those of commit 33db845,
-built at 8 threads; a second build in another folder gave the same routed
-top (md5 ``ca3cb09b``).
+placed base's spares in a trial. The layouts are those of the tree of
+commit 0bbe282, built at 8 threads; a second build in another folder gave
+the same routed top (md5 ``ca3cb09b``), and so did a build of that commit
+on another machine. The changes of this run landed as commits 87ed95b to
+0bbe282, which the hashes below name.
 
 Spare stage
 ===========
 
 A flow stage after the first global placement (``flow/stages/spares.tcl``,
-commit ad9b92b, with the high tie cells of 11bfa7c and the clock rule of
-ac75328) places the groups of the specification's section on spare cells:
+commit 11bd7c3, with its high tie cells and clock rule) places the groups of the specification's section on spare cells:
 20 full groups in the partition, and 30 full groups in the band, four at
 the register interface and 45 buffer groups in the channels, end columns
 and strip at the top. It legalizes the whole design once, fixes the
 spares, and leaves the chain stitch to put the spare flops on chains.
 
-The spare check (``make check-spares``, commit 183ae1f) on the routed
+The spare check (``make check-spares``, commit 30bc78f) on the routed
 databases::
 
   check-spares adu_chan: PASS
@@ -62,8 +63,8 @@ the clock root net), which made the top's registers' clock look about
 setup once routed. Two fixes followed. The ECO stage now swaps a delay
 cell on a setup miss, or driving a slew miss, for a plain buffer while the
 worst hold slack stays met, and never upsizes a delay cell, whose next size
-is slower (618b2ec, 911226c, 6431811). At the cause, the estimates now
-follow the extraction rules in every stage (f253acb, 271cdeb): on the same
+is slower (11bd7c3). At the cause, the estimates now
+follow the extraction rules in every stage (a4c2020, 11bd7c3): on the same
 layout the root net then read 28.7 fF against 28.8 fF extracted. Hold
 repair at the top's global route put in 2,469 delay cells instead of 4,261,
 and the top routed with +71.2 ps and no ECO.
@@ -81,10 +82,10 @@ global route, among the slot clock gates of bank queue 0, and a margin of
 A clean checkout's CI run then built a different top from the project's
 build: only the top's floorplan listed the partition's views among its
 inputs, so the project's build had kept a top placed against an older
-partition. Every stage now lists them (36dbb8d). The clean top had one
+partition. Every stage now lists them (a4c2020). The clean top had one
 register-interface group 11.4 um from any slave cell, among ctl_clk
 registers, which the spare check failed; each group now stands on its
-block's register nearest to its point (385ba0d). That top routed with one
+block's register nearest to its point (11bd7c3). That top routed with one
 M4 gcell edge a track over its share at the band's south edge (421.8,
 124.3 um, among ``u_flight`` registers). Trials at target densities of
 0.56 and 0.58 routed with no overflow; at 0.56 two band spare flops on
@@ -96,7 +97,7 @@ on four flops and was not kept.
 The flow-results check counted one overflowed gcell on a top whose last
 global route had none: the router leaves the congestion file alone when it
 finds no overflow, so the first route's marker stayed in it. The stage now
-removes the file before the last route (f517f8b).
+removes the file before the last route (11bd7c3).
 
 Trial mapping of the change
 ===========================

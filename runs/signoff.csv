@@ -27,16 +27,16 @@ adu_top,synth_cells,27889
 adu_top,timed_endpoints,34352
 adu_top,wire_length_um,680180
 adu_top_eco,bench_cmd_per_kcycle,1000
-adu_top_eco,cell_area_um2,5548.93
+adu_top_eco,cell_area_um2,5420.93
 adu_top_eco,core_area_um2,118870
 adu_top_eco,die_area_um2,119922
 adu_top_eco,excepted_endpoints,1258
 adu_top_eco,exceptions,12
-adu_top_eco,hold_slack_ns,0.008225
+adu_top_eco,hold_slack_ns,0.007435
 adu_top_eco,max_delays_ns,10.8695
 adu_top_eco,period_ns,0.8695
-adu_top_eco,power_mw,205.268
-adu_top_eco,setup_slack_ns,0.021502
-adu_top_eco,synth_cells,27889
-adu_top_eco,timed_endpoints,34284
-adu_top_eco,wire_length_um,680729
+adu_top_eco,power_mw,205.689
+adu_top_eco,setup_slack_ns,0.011048
+adu_top_eco,synth_cells,27797
+adu_top_eco,timed_endpoints,34354
+adu_top_eco,wire_length_um,681609

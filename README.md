@@ -11,21 +11,27 @@ table, on ASAP7 at 1.15 GHz under a yield-approved cell list.
 
 ![Routed top level](runs/img/adu_top_routed.png)
 
-The main branch holds the base of release 1.3: release 1.2's function
+The main branch holds release 1.3, not yet released: a base of both
+levels with spare cells in its base layers for changes in metal alone, and
+the first such change of the top. The base gives release 1.2's function
 (ERROR on unmapped AHB-Lite addresses, ADU_ID 0x4144_5502), with its RTL
-and testbench patches folded into `rtl/` and `tb/` (commit `a015ffe`), and
-spare cells in the base layers of both levels for changes in metal alone:
-20 full groups in each partition and 34 full and 45 buffer groups at the
-top (specification, section on spare cells). Both levels of the base give
-**SIGNOFF PASS** in whole runs in the project's checkout with `--record`
-(partition 28 checks passed, top 29; run R19), and every own check
-passes, the spare check (`make check-spares`) among them. Release 1.3's
-metal-only change, ADU_STATUS at 0x0008 with a sticky UNMAPPED bit and
-ADU_ID 0x4144_5503, is specified (interface specification, AHB-Lite slave
-and registers), reviewed (review rows S-1 to S-3 and H-1 to H-4), written
-as patches in `eco/` with its testbench, and mapped onto the base's spares
-in a trial that fits (60 cells, run R19). Its layout, equivalence and
-sign-off are not built yet, so release 1.3 is not released.
+and testbench patches folded into `rtl/` and `tb/` (commit `87ed95b`), and
+holds 20 full spare groups in each partition and 34 full and 45 buffer
+groups at the top (specification, section on spare cells). The change,
+ADU_STATUS at 0x0008 with a sticky UNMAPPED bit and ADU_ID 0x4144_5503, is
+specified (interface specification, AHB-Lite slave and registers),
+reviewed (review rows S-1 to S-3 and H-1 to H-4), written as patches in
+`eco/` with its testbench, and made on the routed base top on 52 spare
+cells, with no cell added, removed, resized or moved and M6 to M9
+unchanged (run R20). The partition, the base top and the ECO'd top each
+give **SIGNOFF PASS** in whole runs in the project's checkout (runs R19
+and R20; the ECO'd top under its own configuration with its frozen table
+and goals), the ECO'd netlist is proved equivalent to the patched RTL, and
+every own check passes on the base and the ECO'd top. The release runs
+from a clean checkout (`make signoff`, `--release`, `make views`) are not
+made yet.
+
+![ECO'd top with the spares it uses ringed](runs/img/adu_top_eco_routed.png)
 
 Release 1.2 is commit `4c002f5` (run R18), release 1.1 commit `09f2d4d`
 (run R16) and release 1.0 commit `cede27e` (run R13). Each stays buildable
@@ -37,16 +43,21 @@ release 1.1's RTL only and is not on the main branch.
 The RTL is frozen at commit `6c59440`. Every later change to `rtl/` names its
 reason in its commit message and in the run record that follows it: the
 macro clock gates (commit `7800260`, run record R09) and release 1.2's
-change folded in (commit `a015ffe`, run records R17 and R18). Release
-1.3's change is a patch (`eco/rtl.patch`) and leaves `rtl/` as it is.
+change folded in (commit `87ed95b`, run records R17 and R18). Release
+1.3's change is a patch (`eco/rtl.patch`) and leaves `rtl/` as it is; its
+layout is made from the routed base top by `make eco-layout` (see
+[tools/](tools/README.rst) for the steps).
 
 ## Targets and measured figures
 
 The figures below come from the runs recorded in [runs/](runs/README.rst):
 the whole sign-off runs of release 1.3's base in the project's checkout
-with `--record` (run R19, recorded in `runs/signoff.csv` of the commit that adds run record R19), the flow's own figures and the project's own scripts on the
-same build (`make own-checks`, R19). Slack is at the slow corner with 5%
-OCV and uncertainty, hold at the fast corner, both from extracted
+with `--record` (run R19, repeated with the same figures in run R20) and
+of the ECO'd top with `--record` (run R20), all recorded in
+`runs/signoff.csv` of the commit that adds run record R20, the flow's own
+figures and the project's own scripts on the same builds (`make
+own-checks` and `make eco-own-checks`). Slack is at the slow corner with
+5% OCV and uncertainty, hold at the fast corner, both from extracted
 parasitics.
 
 | Target | Limit | Measured | Source |
@@ -73,6 +84,12 @@ parasitics.
 | Coverage, lines / branches | 90% | 99.5% / 99.4% partition, 98.9% / 98.8% top | R19 |
 | Mutants caught, all / control | 85% / 70% | 100% / 90% partition, 100% / 80% top | R19 |
 | Placed cells, whole block | about 294,000 | 8 x 29,058 + 40,568 = 273,032 | R19 |
+| ECO'd top: setup at SS / hold at FF | slack >= 0 | +11.0 ps / +7.4 ps | R20 |
+| ECO'd top: flat timing, func | slack >= 0 | +5.5 ps setup at SS, +7.6 ps hold at FF | `make eco-own-checks`, R20 |
+| ECO'd top: cells added, removed, resized, moved | 0 each | 0, 0, 0, 0 (52 spares used) | R20 |
+| ECO'd top: nets rerouted | at most the change's 117 | 117 | R20 |
+| ECO'd top: frozen base layers and M6 to M9 with vias | unchanged | 16 of 16 frozen items pass | R20 |
+| ECO'd netlist against the patched RTL | equivalent | EQUIVALENT, exit 0 | `make eco-equiv`, R20 |
 
 Placed cells leave out taps and fill, and include the spare and tie cells
 (320 a partition, 769 at the top). The top's own count is over its
@@ -98,28 +115,37 @@ signed off from clean checkouts of their commits (runs R13, R16, R18).
 For release 1.3's change: the interface specification, its review, the
 RTL and testbench patches (the testbench passes every run on the patched
 copy and fails each of its 30 new cases on the base RTL, `make eco-sim`
-and `make eco-sim-fail-case`), the synthesis onto the spare mix and the
-mapping onto the base's spares (`make eco-spares`, FIT).
+and `make eco-sim-fail-case`), the synthesis onto the spare mix, the
+mapping onto the base's spares with patches that keep old nets, the layout
+on the spares alone with the changed nets routed around held wiring on M2
+to M5 and spliced in, equivalence of the ECO'd netlist with the patched
+RTL, the ECO'd top's own checks (spares used and left among them) and its
+whole sign-off under its frozen table and goals (run R20). The ECO make
+rules rebuild by content, and CI runs the change through routing,
+equivalence and own checks. The partition's spare trial mends a raised
+hold target with spare buffers on M1 to M4 and passes its frozen check
+with M5 and above frozen (run R20, not shipped).
 
 Open:
 
-* Release 1.3's metal-only change on the routed base top: the layout
-  script that connects the mapped spares, the scratch routing of the
-  changed nets with every other net held and their splice into the
-  patched DEF, equivalence of the ECO'd netlist with the patched RTL, and
-  the ECO'd top's sign-off configuration with its frozen table (M6 to M9)
-  and goals. Until then CI runs the change's bench, its fail cases and its
-  mapping, but no ECO through routing.
-* The partition's spare trial (spare buffers mending raised timing targets
-  with M5 and above frozen) is not run.
-* Release 1.3 is not released: no `--release` run or `make views` on its
-  base, and no clean-checkout run.
-* The ECO's make rules rebuild by file dates, not by content as the layout
-  stages do.
+* Release 1.3 is not released: the run from a clean checkout of the
+  release commit (`make signoff`, `signoff run --release` on the
+  partition, the base top and the ECO'd top, `make views` with the ECO'd
+  top's views) is not made yet.
+* The partition trial misses its raised hold target of 10 ps on four
+  endpoints that it did not touch, by 0.01 to 0.31 ps, and leaves one
+  short endpoint without a free spare in reach (run R20).
 * The rule that a set of UNMAPPED wins over a clear on the same edge cannot
   be exercised, because the two never meet; no test covers it (review
   S-1 to S-3).
 * The mapping's reach of 56 um (two band pitches) is the project's choice.
+* In the partition's mutant draw of run R19, mutant #28
+  (`chan_bankq.sv:206`, one bit of `landing_open` stuck at 0) survived
+  and has no test yet; the mutants check passes on its share caught.
+* Each band spare flop takes the clock of most of its nine nearest
+  registers at global placement, which later placement can change; the
+  spare check catches a flop that ends among another clock's registers
+  (run R19).
 * The review findings U-3, U-5, U-6, U-9, U-12, U-13 and U-14 of the
   release 1.2 change have no covering test; each is a rule for the system
   or a document item (doc/design_review.rst).
@@ -164,16 +190,22 @@ flat timing across the hierarchy in both modes; each of the project's own
 checks against its bad input; the sign-off command's early check on both
 placed databases; and release 1.3's change: its testbench on the patched
 copy and its failing cases on the base RTL, the derivation of its cells
-and their mapping onto the routed base's spares. It ends with a line
-`ci: N passed, N failed`, in about 25 to 35 minutes.
+and their mapping onto the routed base's spares, the held-net routing's
+own cases, the layout through routing, its equivalence with the patched
+RTL and the own checks on the ECO'd top. It ends with a line
+`ci: N passed, N failed`, in about 30 minutes (48 passed, 0 failed on
+commit `b8504bd`).
 
 Other targets: `make cells`, `make synth`, `make place`, `make route`,
 `make abstracts`, `make views`, `make sim-w2`, `make power-sources`,
 `make check-floorplan`, `make check-spares`, `make model` (protocol
 models, outside CI), `make run-images` (the run records' pictures, from
 the build), `make flat-timing-shift`, `make sdc-check`, `make
-eco-sources`, `make eco-synth-spares`, `make eco-spares`, and `make
-signoff`, which builds both levels and signs them off.
+eco-sources`, `make eco-synth-spares`, `make eco-spares`, `make
+eco-layout`, `make eco-equiv`, `make eco-own-checks`, `make eco-views`,
+`make eco-chan-trial` (the partition's spare trial, outside CI), and
+`make signoff`, which builds both levels and the ECO'd top and signs all
+three off.
 
 The project needs these installed tools: the `signoff` command, which is
 the project's sign-off, and only its SIGNOFF PASS counts; the synthesis,
