@@ -245,5 +245,6 @@ Not run or not checked
 * The partition trial was judged by the frozen, placement, goals and slack
   checks alone; its equivalence, DRC, LVS and the rest of sign-off, and
   flat timing of a top with the trial partition, were not run.
-* CI ran 48 steps with no failure on commit b8504bd, before the last
-  change of the cut search.
+* CI (``.ci/run`` from a clean clone with an empty HOME) ran 48 steps
+  with no failure on commit db4838a, which records this run, in about
+  36 minutes.

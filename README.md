@@ -193,8 +193,8 @@ copy and its failing cases on the base RTL, the derivation of its cells
 and their mapping onto the routed base's spares, the held-net routing's
 own cases, the layout through routing, its equivalence with the patched
 RTL and the own checks on the ECO'd top. It ends with a line
-`ci: N passed, N failed`, in about 30 minutes (48 passed, 0 failed on
-commit `b8504bd`).
+`ci: N passed, N failed`, in about 35 minutes (48 passed, 0 failed on
+commit `db4838a` from a clean clone with an empty HOME).
 
 Other targets: `make cells`, `make synth`, `make place`, `make route`,
 `make abstracts`, `make views`, `make sim-w2`, `make power-sources`,
