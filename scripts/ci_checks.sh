@@ -84,6 +84,8 @@ step flat-shift-selftest make flat-shift-selftest
 step eco-sim make eco-sim
 step eco-sim-fail-case make eco-sim-fail-case
 step eco-sim-protocol-fail-case make eco-sim-protocol-fail-case
+step eco-set-wins make eco-set-wins
+step eco-set-wins-fail-case make eco-set-wins-fail-case
 step eco-cones-selftest make eco-cones-selftest
 step eco-spares-selftest make eco-spares-selftest
 step eco-spares make eco-spares THREADS="$threads"
