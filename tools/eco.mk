@@ -230,3 +230,51 @@ $(ECO_EQUIV)/equivalent: $(ECO_EQUIV)/job.yaml $(ECO_EQUIV)/inputs/reference.v $
 	@touch $@
 
 eco-equiv: $(ECO_EQUIV)/equivalent
+
+# ----------------------------------------------------------------------
+# ADU_STATUS: the set against the clear
+# ----------------------------------------------------------------------
+
+# UNMAPPED is set in ERROR_FIRST and cleared in HELD or DATA, so the two
+# never meet and no bench can show which wins. The proof: a copy with the
+# clear tested first is equal to the patched slave from reset. A copy in
+# which a write of 0 clears too must fail.
+ECO_SET_WINS      := $(ECO_BUILD)/set_wins
+ECO_SET_WINS_CASE := tests/cases/eco_set_wins
+ECO_AHB_RTL        = $(addprefix $(ECO_BUILD)/src/rtl/,adu_pkg.sv lib/adu_sync.sv top/adu_ahb.sv)
+
+.PHONY: eco-set-wins eco-set-wins-fail-case
+
+# Variant $(1): sources of the slave, with the changed copy of adu_ahb.sv
+# made by the command $(2)
+define eco_set_wins_job
+	@rm -rf $(ECO_SET_WINS)/$(1)
+	@mkdir -p $(ECO_SET_WINS)/$(1)/inputs
+	@$(2)
+	@gatesyn ref --top adu_ahb $(addprefix --lib ,$(EQUIV_LIBERTY)) -o $(ECO_SET_WINS)/$(1)/inputs/reference.v \
+	  $(ECO_AHB_RTL) > $(ECO_SET_WINS)/$(1)/reference.log 2>&1 || { tail -n 20 $(ECO_SET_WINS)/$(1)/reference.log; exit 1; }
+	@gatesyn --top adu_ahb $(addprefix --lib ,$(EQUIV_LIBERTY)) --threads 2 --same-polarity \
+	  -o $(ECO_SET_WINS)/$(1)/inputs/netlist.v $(filter-out %/adu_ahb.sv,$(ECO_AHB_RTL)) \
+	  $(ECO_SET_WINS)/$(1)/adu_ahb.sv > $(ECO_SET_WINS)/$(1)/synth.log 2>&1 \
+	  || { tail -n 20 $(ECO_SET_WINS)/$(1)/synth.log; exit 1; }
+	@sed -e "s|@LIBERTY@|$(call equiv_yaml_list,$(EQUIV_LIBERTY))|" tools/eco_set_wins.yaml > $(ECO_SET_WINS)/$(1)/job.yaml
+	@cd $$(readlink -f $(ECO_SET_WINS)/$(1)) && status=0 ; eqcheck --config job.yaml > eqcheck.out 2>&1 || status=$$? ; \
+	  { grep -m1 'Verdict:' eqcheck.out || tail -n 5 eqcheck.out ; } | cut -c1-300 ; echo $$status > exit_status
+endef
+
+eco-set-wins: $(ECO_BUILD)/src/patches.txt $(ECO_SET_WINS_CASE)/clear_first.py tools/eco_set_wins.yaml
+	$(call eco_set_wins_job,clear_first,$(PYTHON) $(ECO_SET_WINS_CASE)/clear_first.py \
+	  $(ECO_BUILD)/src/rtl/top/adu_ahb.sv $(ECO_SET_WINS)/clear_first/adu_ahb.sv)
+	@status=$$(cat $(ECO_SET_WINS)/clear_first/exit_status) ; \
+	  if [ "$$status" -eq 0 ] ; then echo "clear-first copy equal to the patched slave: the set and the clear never meet" ; \
+	  else echo "eqcheck exit $$status on the clear-first copy, expected 0" ; exit 1 ; fi
+
+eco-set-wins-fail-case: $(ECO_BUILD)/src/patches.txt $(ECO_SET_WINS_CASE)/clear_first.py \
+    $(ECO_SET_WINS_CASE)/clear_on_zero.sed tools/eco_set_wins.yaml
+	$(call eco_set_wins_job,clear_on_zero,$(PYTHON) $(ECO_SET_WINS_CASE)/clear_first.py \
+	  $(ECO_BUILD)/src/rtl/top/adu_ahb.sv $(ECO_SET_WINS)/clear_on_zero/first.sv && \
+	  sed -f $(ECO_SET_WINS_CASE)/clear_on_zero.sed $(ECO_SET_WINS)/clear_on_zero/first.sv > $(ECO_SET_WINS)/clear_on_zero/adu_ahb.sv && \
+	  ! cmp -s $(ECO_SET_WINS)/clear_on_zero/first.sv $(ECO_SET_WINS)/clear_on_zero/adu_ahb.sv)
+	@status=$$(cat $(ECO_SET_WINS)/clear_on_zero/exit_status) ; \
+	  if [ "$$status" -eq 1 ] ; then echo "copy in which a write of 0 clears: not equal, as expected" ; \
+	  else echo "eqcheck exit $$status on the copy in which a write of 0 clears, expected 1" ; exit 1 ; fi
