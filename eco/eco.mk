@@ -193,6 +193,12 @@ eco_patch_case = $(PYTHON) scripts/eco_cones.py --old $(ECO_PATCH_CASES)/old.v -
   --top eco_patch --liberty-dir $(ECO_CONES_LIB) --cut-netlist $(ECO_PATCH_CASES)/old.v --patch-endpoints \
   --out-tcl $(ECO_CONES_TEST)/$(1).tcl --report $(ECO_CONES_TEST)/$(1).txt
 
+# The buffered pair's changed register reads a top input that the cut
+# netlist buffers at its port, and a register output that repair has split
+# with a slew buffer. The copy must read both buffers' outputs. A hold
+# buffer on the chain sorts ahead of the slew buffer but does not count.
+ECO_CUT_CASES := tests/cases/eco_cut
+
 eco-cones-selftest:
 	rm -rf $(ECO_CONES_TEST)
 	mkdir -p $(ECO_CONES_TEST)
@@ -213,6 +219,11 @@ eco-cones-selftest:
 	bash scripts/expect_fail.sh 2 $(call eco_cones_case,cut_missing_register) --new $(ECO_CONES_CASES)/new.v \
 	  --cut-netlist $(ECO_CONES_TEST)/cut_missing_register.v
 	grep 'register u_ctl.flag is not in the cut netlist' $(ECO_CONES_TEST)/cut_missing_register.txt
+	$(PYTHON) scripts/eco_cones.py --old $(ECO_CUT_CASES)/old.v --new $(ECO_CUT_CASES)/new.v --top eco_cut \
+	  --liberty-dir $(ECO_CONES_LIB) --cut-netlist $(ECO_CUT_CASES)/cut.v \
+	  --out-tcl $(ECO_CONES_TEST)/buffered.tcl --report $(ECO_CONES_TEST)/buffered.txt
+	diff $(ECO_CUT_CASES)/expected.tcl $(ECO_CONES_TEST)/buffered.tcl
+	grep -x 'RESULT: 1 changed endpoints, 1 cells to add, 1 cut points' $(ECO_CONES_TEST)/buffered.txt
 	$(call eco_patch_case,patch) --inverter INVx2_ASAP7_75t_R
 	diff $(ECO_PATCH_CASES)/expected.tcl $(ECO_CONES_TEST)/patch.tcl
 	grep -E '^ +register u_ctl.hit +n_hit +or +n_ab +n_cde +2 +3$$' $(ECO_CONES_TEST)/patch.txt
