@@ -657,6 +657,10 @@ base RTL by ``make eco-sim-fail-case``.
        unmapped write during it.
 
 The rule that a set wins over a clear on the same edge cannot be
-exercised, because the slave takes one transfer at a time and the two never
-fall on one edge. No test covers it, and a mutant that gave the clear
-priority would survive.
+exercised by a bench, because UNMAPPED is set only in the slave's state
+ERROR_FIRST and cleared only in HELD or DATA, so the two never fall on one
+edge. It is covered by proof instead: ``make eco-set-wins`` proves a copy
+of the patched slave with the clear tested ahead of the set equivalent to
+the patched slave from reset (equivalence exit 0), so the order of the two
+cannot change any output. ``make eco-set-wins-fail-case`` gives exit 1 on
+a copy in which a write of 0 clears too. Both run in CI.
