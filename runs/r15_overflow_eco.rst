@@ -6,7 +6,7 @@
 R15 Top global route without overflow, and the ECO stage
 ==================================================================
 
-Commits 11a1534, c2c5eca and e86195a (the ECO stage), 2c92076 (the top's
+Commits 5cd2ebb, c2c5eca and e86195a (the ECO stage), 2c92076 (the top's
 grid) and 9359fa1 (flat timing's port reference and shift mode). All runs
 were made at 8 threads. The partition's layout is unchanged: its routed
 DEF is byte for byte that of runs R12 and R13.
