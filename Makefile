@@ -162,7 +162,9 @@ signoff-early: place
 # Every level to GDS, the ECO'd top included, the whole sign-off of each,
 # the partition first since the tops' runs read its verdict, then the
 # project's own checks on the routed results. Every part runs, and any failure fails the target.
-signoff: route gds abstracts eco-layout eco-gds
+# The ECO'd top's sign-off reads the patched RTL's own synthesis too, which
+# its layout does not need.
+signoff: route gds abstracts eco-layout eco-gds eco-synth
 	rm -f $(BUILD)/signoff.failed
 	signoff run signoff/adu_chan.toml -j $(THREADS) || touch $(BUILD)/signoff.failed
 	signoff run signoff/adu_top.toml -j $(THREADS) || touch $(BUILD)/signoff.failed
