@@ -40,20 +40,23 @@ The scratch route::
   overflow_gcells      0
   router_violations    0
 
-The spares used are given by kind in the table below. The flop is a
-``fab_clk`` spare flop of the register-interface cluster and holds
-UNMAPPED.
+The spares used are given by kind in the table below, counted from the
+connection session's list of the final layout (``connect.used``) and equal
+to the spare check's used column. The flop is a ``fab_clk`` spare flop of
+the register-interface cluster and holds UNMAPPED. The table first given
+here (band 22, register interface 30) was that of an earlier mapping, and
+was corrected in run R21.
 
 =========  ====  ====  =====  =====  =====  =====  =====  =====  ====  ====
 Region     INV   BUF   NAND2  NOR2   NAND3  NOR3   AOI22  OAI22  XOR2  flop
 =========  ====  ====  =====  =====  =====  =====  =====  =====  ====  ====
-band       2     0     4      7      3      2      1      2      1     0
-regif      4     0     6      6      3      3      3      3      1     1
+band       2     0     5      6      3      2      1      3      1     0
+regif      4     0     6      6      3      3      2      3      1     1
 =========  ====  ====  =====  =====  =====  =====  =====  =====  ====  ====
 
 The spare check on the ECO'd top lists the spares used and left
-(``make eco-own-checks``); the register-interface cluster keeps 2 to 4 of
-each gate kind and 3 flops.
+(``make eco-own-checks``); the register-interface cluster keeps 1 to 4 of
+each gate kind, 8 buffers and 3 flops (corrected in run R21).
 
 Misses on the way
 =================
