@@ -8,19 +8,31 @@ Selayar-ADU releases
 
 Each release is one commit of the project, signed off from a clean
 checkout of it, and each stays buildable from its commit (a worktree of
-the release commit and ``make signoff``). Release 1.2 is release 1.1's
+the release commit and ``make signoff``). Release 1.3 is a new base of
+both levels with spare cells and a change of the top in metal alone on
+it. Release 1.2 is release 1.1's
 partition and release 1.1's top with a functional ECO of the AHB-Lite
 slave; at its commit ``make`` builds release 1.1's databases first and
 applies the ECO to them.
 
-Release 1.3, not yet released
-=============================
+Release 1.3
+===========
 
-Release 1.3 is a new base of both levels with spare cells in its base
-layers, and a change of the top made in metal alone on that base. The
-release runs from a clean checkout are not made yet, so the release has no
-commit; the figures below are those of the whole runs in the project's
-checkout (runs R19 and R20).
+Commit
+------
+
+Release 1.3 is the design at commit d532cd5. Its ``runs/signoff.csv``
+holds the figures of the whole runs in the project's checkout with
+``--record`` (commit db4838a, runs R19 and R20); no recorded figure moved
+after them. Its sign-off was run from a clean checkout of d532cd5 with an
+empty ``build/``: ``make signoff`` (both levels of the base, the ECO'd top,
+the whole sign-off of all three and the project's own checks on the base
+and the ECO'd top), ``signoff run --release`` on the partition, the base
+top and the ECO'd top, and ``make views`` (run record R21). Every layout
+was rebuilt byte for byte as in the project's checkout. A first clean
+checkout of db4838a failed the ECO'd top's sign-off, because ``make
+signoff`` had not built the patched RTL's synthesis that its configuration
+reads; commit d532cd5 adds it to the target (run R21).
 
 Changes since release 1.2
 -------------------------
@@ -32,13 +44,16 @@ Changes since release 1.2
   commits.
 * Both levels hold spare cells: 20 full groups in each partition, and 34
   full groups and 45 buffer groups at the top (specification, section on
-  spare cells). The base is closed at both levels (run R19).
+  spare cells). They give future changes a place in metal alone, since no
+  earlier release could be changed without a full mask set. The base is
+  closed at both levels (run R19).
 * AHB-Lite gains ADU_STATUS at 0x0008 in the ``fab_clk`` domain. Bit 0,
   UNMAPPED, is set by every transfer at an unmapped address that ends in
   ERROR, cleared by a write of 1, reset by ``fab_rst_n`` only; bits 31:1
   read 0. The unmapped ranges become 0x000C to 0x7FFF and 0xC000 to
   0xFFFF, and ADU_ID reads 0x4144_5503 (interface specification; design
-  review, H-1 to H-4 and S-1 to S-3).
+  review, H-1 to H-4 and S-1 to S-3). Software can thus see that an access
+  was refused after the fact.
 * The change is made on the routed base top in metal alone
   (``eco/adu_top_eco.tcl``, run R20): 52 spare cells take the changed
   cones, 119 spare inputs leave their ties, six registers' data pins move,
@@ -61,15 +76,29 @@ transfer at 0x0008 to 0x7FFF and 0xC000 to 0xFFFF gets the two-cycle ERROR
 after one wait state, no status of it is kept, and ADU_ID reads
 0x4144_5502.
 
-Verdicts and figures
---------------------
+Verdicts
+--------
 
-The verdict lines of the whole runs in the project's checkout (excerpts
-in ``runs/signoff/``) are::
+The verdicts of the clean checkout of d532cd5 (run R21) are given in the
+table below. In it the lock check is N/A, since no locked copy lies beside
+it; ``signoff lock`` in the project's checkout passed.
 
-  SIGNOFF PASS adu_chan: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
-  SIGNOFF PASS adu_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
-  SIGNOFF PASS adu_top_eco: 30 passed; not applicable: antenna, rebuilt, faults, record
+===========  =========================================  ============================
+Level        ``make signoff`` (whole run)               ``--release``
+===========  =========================================  ============================
+adu_chan     SIGNOFF PASS, 28 passed                    SIGNOFF PASS, 28 passed
+adu_top      SIGNOFF PASS, 29 passed                    SIGNOFF PASS, 29 passed
+adu_top_eco  SIGNOFF PASS, 30 passed                    SIGNOFF PASS, 30 passed
+===========  =========================================  ============================
+
+The project's own checks in the same ``make signoff`` passed on the base
+and on the ECO'd top, the spare check among them (with the spares used and
+left on the ECO'd top), and ``make views`` wrote the views of the
+partition, the base top and the ECO'd top with the standalone SDC files
+read back with 0.0000 ps difference.
+
+Figures
+-------
 
 The figures of release 1.2, of release 1.3's base and of its ECO'd top
 are given in the table below. Slacks are sign-off's unless marked flat.
@@ -78,28 +107,55 @@ are given in the table below. Slacks are sign-off's unless marked flat.
 Figure                                    Release 1.2         1.3 base      1.3 ECO'd
 ========================================  ==================  ============  ============
 partition setup / hold                    +37.1 / +5.2 ps     +45.6 / +6.7  as base
-top setup at SS                           +22.1 ps            +11.0 ps      +11.0 ps   
-top hold at FF                            +8.2 ps             +7.4 ps       +7.4 ps   
+top setup at SS                           +22.1 ps            +11.0 ps      +11.0 ps
+top hold at FF                            +8.2 ps             +7.4 ps       +7.4 ps
 flat setup / hold, func                   +13.8 / +6.2 ps     +5.5 / +7.6   +5.5 / +7.6
-power, block                              205.27 mW           205.7 mW      205.7 mW   
+power, block                              205.27 mW           205.7 mW      205.7 mW
 placed cells, partition / top             29,310 / 41,422     29,058 /      as base
                                                               40,568
+spares used                               --                  0             52
 cells added / removed / resized / moved   --                  --            0 / 0 / 0 / 0
 nets rerouted                             --                  --            117
+layers changed above M5                   --                  --            none
 ========================================  ==================  ============  ============
 
 Open items
 ----------
 
-* The release runs from a clean checkout (``make signoff``, ``--release``
-  on the partition, the base top and the ECO'd top, ``make views``).
 * The partition's spare trial (not shipped) misses its raised hold target
   on four untouched endpoints by up to 0.31 ps and leaves one endpoint
   unmended (run R20).
-* No test covers the rule that a set of UNMAPPED wins over a clear on the
-  same edge, because the two never meet (design review, S-1 to S-3).
-* Partition mutant #28 of run R19 survived and has no test.
-* The open items of release 1.2 below that concern the base stand.
+* The set-wins rule of UNMAPPED is covered by an equivalence proof that
+  the set and the clear never meet (``make eco-set-wins``), not by a bench
+  case, since no bench can make them meet.
+* The mapping's reach of 56 um (two band pitches) is the project's choice.
+* Make rules run with another ``BUILD`` folder rebuild from synthesis,
+  because the stage signatures hold paths.
+* The review findings U-3, U-5, U-6, U-9, U-12, U-13 and U-14 of release
+  1.2's change have no covering test; each is a rule for the system or a
+  document item (design review).
+* The band is placed by connection, not along the data flow as the plan
+  asks (run record R10).
+* The sign-off DRC check reads a sample of windows: 36 of the partition's
+  120 and 252 of the top's 1,260.
+* Power and IR drop are estimates that rest on the macros' own Liberty and
+  the specification's macro power, on one extraction rule set for every
+  corner, and on the typical-only macro views.
+* The window depth is 1, so row-grouping lookahead and the pass limit act
+  only at depth 2 (``make sim-w2``). The pass counter is 3 bits wide.
+* The plan's workload shape is out of reach (run record R09).
+* Six mutants survive the present draws (partition 94 and 100, top 90, 95,
+  108 and 111), each without effect at the ports of ``adu_top`` at
+  *W* = 1; the testbench document gives the reasons. Partition mutant #28,
+  a survivor in run R19, was proved equivalent by the sign-off command in
+  runs R20 and R21.
+* The top's RTL check rests some compare points of the completion
+  counter's element sums (``u_cpl.delta``) on its random runs (106 of
+  24,679 at the base top and 104 of 24,681 at the ECO'd top in run R21),
+  for the reason given under release 1.1.
+* The top's layout stages after the floorplan do not list the partition's
+  timing views among their inputs, so a partition change that keeps its
+  outline and pins does not rerun the top's placement and repair (run R19).
 
 Release 1.2
 ===========

@@ -47,6 +47,9 @@ R19    adu_top   0bbe282     base 1.3      +11.0     0         +7.4        0    
 R20    adu_chan  7cea335     base 1.3      +45.6     0         +6.7        0          0      4,855        29,058
 R20    adu_top   7cea335     base 1.3      +11.0     0         +7.4        0          0      --           40,568
 R20    adu_top   39e0acd     ECO 1.3       +11.0     0         +7.4        0          0      --           40,568
+R21    adu_chan  d532cd5     release       +45.6     0         +6.7        0          0      4,855        29,058
+R21    adu_top   d532cd5     release       +11.0     0         +7.4        0          0      --           40,568
+R21    adu_top   d532cd5     ECO release   +11.0     0         +7.4        0          0      --           40,568
 =====  ========  ==========  ============  ========  ========  ==========  =========  =====  ===========  ========
 
 The records are:
@@ -88,9 +91,12 @@ The records are:
 * R20, release 1.3's metal-only change of the top on the spares, its
   misses and fixes, its equivalence and sign-off under its frozen table,
   and the partition's spare trial (``r20_eco_1_3.rst``).
+* R21, release 1.3's run from a clean checkout of the release commit
+  (``r21_release_1_3.rst``).
 
 The layout pictures in ``img/`` are drawn from each run's DEF by
 ``scripts/layout_image.tcl`` and reduced to 32 colours (``make
-run-images``): both levels of release 1.1 (R15, R16) and the ECO'd top of
+run-images``): both levels of release 1.3's base (R19, the same layouts
+in R20 and R21) and the ECO'd top of
 release 1.3 with the spares it uses ringed (``adu_top_eco_routed.png``,
-R20).
+R20, the same layout in R21).

@@ -11,25 +11,24 @@ table, on ASAP7 at 1.15 GHz under a yield-approved cell list.
 
 ![Routed top level](runs/img/adu_top_routed.png)
 
-The main branch holds release 1.3, not yet released: a base of both
-levels with spare cells in its base layers for changes in metal alone, and
-the first such change of the top. The base gives release 1.2's function
-(ERROR on unmapped AHB-Lite addresses, ADU_ID 0x4144_5502), with its RTL
-and testbench patches folded into `rtl/` and `tb/` (commit `87ed95b`), and
-holds 20 full spare groups in each partition and 34 full and 45 buffer
-groups at the top (specification, section on spare cells). The change,
-ADU_STATUS at 0x0008 with a sticky UNMAPPED bit and ADU_ID 0x4144_5503, is
-specified (interface specification, AHB-Lite slave and registers),
-reviewed (review rows S-1 to S-3 and H-1 to H-4), written as patches in
-`eco/` with its testbench, and made on the routed base top on 52 spare
-cells, with no cell added, removed, resized or moved and M6 to M9
-unchanged (run R20). The partition, the base top and the ECO'd top each
-give **SIGNOFF PASS** in whole runs in the project's checkout (runs R19
-and R20; the ECO'd top under its own configuration with its frozen table
-and goals), the ECO'd netlist is proved equivalent to the patched RTL, and
-every own check passes on the base and the ECO'd top. The release runs
-from a clean checkout (`make signoff`, `--release`, `make views`) are not
-made yet.
+The main branch holds release 1.3, commit `d532cd5` (run R21): a base of
+both levels with spare cells in its base layers for changes in metal alone,
+and the first such change of the top. The base gives release 1.2's
+function (ERROR on unmapped AHB-Lite addresses, ADU_ID 0x4144_5502), with
+its RTL and testbench patches folded into `rtl/` and `tb/` (commit
+`87ed95b`), and holds 20 full spare groups in each partition and 34 full
+and 45 buffer groups at the top (specification, section on spare cells).
+The change, ADU_STATUS at 0x0008 with a sticky UNMAPPED bit and ADU_ID
+0x4144_5503, is specified (interface specification, AHB-Lite slave and
+registers), reviewed (review rows S-1 to S-3 and H-1 to H-4), written as
+patches in `eco/` with its testbench, and made on the routed base top on 52
+spare cells, with no cell added, removed, resized or moved and M6 to M9
+unchanged (run R20). From a clean checkout of the release commit, `make
+signoff` rebuilt every layout byte for byte and gave **SIGNOFF PASS** for
+the partition, the base top and the ECO'd top (under its own configuration
+with its frozen table and goals), with every own check passing on the base
+and the ECO'd top; `signoff run --release` gave SIGNOFF PASS for all three; and `make
+views` wrote the hand-off views of all three (run R21).
 
 ![ECO'd top with the spares it uses ringed](runs/img/adu_top_eco_routed.png)
 
@@ -51,45 +50,44 @@ layout is made from the routed base top by `make eco-layout` (see
 ## Targets and measured figures
 
 The figures below come from the runs recorded in [runs/](runs/README.rst):
-the whole sign-off runs of release 1.3's base in the project's checkout
-with `--record` (run R19, repeated with the same figures in run R20) and
-of the ECO'd top with `--record` (run R20), all recorded in
-`runs/signoff.csv` of the commit that adds run record R20, the flow's own
-figures and the project's own scripts on the same builds (`make
-own-checks` and `make eco-own-checks`). Slack is at the slow corner with
-5% OCV and uncertainty, hold at the fast corner, both from extracted
-parasitics.
+release 1.3's run from a clean checkout of the release commit `d532cd5`
+(run R21: the whole sign-off of the partition, the base top and the ECO'd
+top in `make signoff`, and the project's own checks in the same run),
+which repeated the figures of the whole runs with `--record` in the
+project's checkout (runs R19 and R20) that `runs/signoff.csv` holds. Slack
+is at the slow corner with 5% OCV and uncertainty, hold at the fast corner,
+both from extracted parasitics.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| ctl_clk setup at SS, partition / top | 869.5 ps, slack >= 0 | +45.6 ps / +11.0 ps | R19 |
-| Hold at FF, partition / top | slack >= 0 | +6.7 ps / +7.4 ps | R19 |
-| Shift mode at the top, partitions by their shift views | slack >= 0 | +6,433.2 ps setup at SS_rcmax | R19 |
-| Flat timing across the hierarchy, func | slack >= 0 | +5.5 ps setup at SS, +9.2 ps hold at FF | `make flat-timing`, R19 |
-| Flat timing across the hierarchy, shift | slack >= 0 | +6,400.4 ps setup at SS, +9.2 ps hold at FF | `make flat-timing-shift`, R19 |
-| ctl_clk skew across the hierarchy | at most 120 ps | 54.7 ps slow, 45.1 ps fast | `make flat-timing`, R19 |
-| Power on the workload, partition / whole block | estimate | 23.56 mW / 205.7 mW | R19 |
-| Static IR drop, partition / top | 0.5% / 2.0% | 0.184% / 1.081% | R19 |
-| Die area, partition / top | at most 11,000 / 120,000 um2 | 10,947 / 119,922 um2 | R19 |
+| ctl_clk setup at SS, partition / top | 869.5 ps, slack >= 0 | +45.6 ps / +11.0 ps | R21 |
+| Hold at FF, partition / top | slack >= 0 | +6.7 ps / +7.4 ps | R21 |
+| Shift mode at the top, partitions by their shift views | slack >= 0 | +6,433.2 ps setup at SS_rcmax | R21 |
+| Flat timing across the hierarchy, func | slack >= 0 | +5.5 ps setup at SS, +7.6 ps hold at FF | `make flat-timing`, R21 |
+| Flat timing across the hierarchy, shift | slack >= 0 | +6,366.3 ps setup at SS, +7.6 ps hold at FF | `make flat-timing-shift`, R21 |
+| ctl_clk skew across the hierarchy | at most 120 ps | 54.2 ps slow, 49.2 ps fast | `make flat-timing`, R21 |
+| Power on the workload, partition / whole block | estimate | 23.56 mW / 205.7 mW | R21 |
+| Static IR drop, partition / top | 0.5% / 2.0% | 0.184% / 1.081% | R21 |
+| Die area, partition / top | at most 11,000 / 120,000 um2 | 10,947 / 119,922 um2 | R21 |
 | Throughput, workload run with a macro backlog | >= 990 commands per 1,000 cycles | 1000 | bench `+test=workload` |
 | Latency, normal / compute / all-channel | at most 14 edges | 10 / 12 / 14 | bench `+test=latency` |
 | Cells outside the approved list | 0 in every netlist and database | 0 (synthesized, placed, routed) | `make cell-report-routed` |
-| SLVT share | at most 28% | under 7% at each level and stage | `make cell-report-routed`, R19 |
-| Partition utilization | 63% +- 3 | 62.7% routed | R19 |
+| SLVT share | at most 28% | under 7% at each level and stage | `make cell-report-routed`, R21 |
+| Partition utilization | 63% +- 3 | 62.7% routed | R21 |
 | Channels between partitions | at most 12 um | 10 um | `make check-floorplan-routed` |
-| Scan chains | at most 400 flops | 176 a partition chain, 364 at the top, spare flops included | `make check-spares`, R19 |
-| Spare groups, partition / top | specification, spare cells | 20 full / 34 full and 45 buffer; full-group reach 18.5 / 17.9 um (limit 28) | `make check-spares`, R19 |
-| Router violations, DRC, LVS | none | 0 router violations, DRC and LVS pass at both levels | R19 |
-| Global-route overflow | none | 0 partition, 0 top | R19 |
-| Coverage, lines / branches | 90% | 99.5% / 99.4% partition, 98.9% / 98.8% top | R19 |
-| Mutants caught, all / control | 85% / 70% | 100% / 90% partition, 100% / 80% top | R19 |
-| Placed cells, whole block | about 294,000 | 8 x 29,058 + 40,568 = 273,032 | R19 |
-| ECO'd top: setup at SS / hold at FF | slack >= 0 | +11.0 ps / +7.4 ps | R20 |
-| ECO'd top: flat timing, func | slack >= 0 | +5.5 ps setup at SS, +7.6 ps hold at FF | `make eco-own-checks`, R20 |
-| ECO'd top: cells added, removed, resized, moved | 0 each | 0, 0, 0, 0 (52 spares used) | R20 |
-| ECO'd top: nets rerouted | at most the change's 117 | 117 | R20 |
-| ECO'd top: frozen base layers and M6 to M9 with vias | unchanged | 16 of 16 frozen items pass | R20 |
-| ECO'd netlist against the patched RTL | equivalent | EQUIVALENT, exit 0 | `make eco-equiv`, R20 |
+| Scan chains | at most 400 flops | 176 a partition chain, 364 at the top, spare flops included | `make check-spares`, R21 |
+| Spare groups, partition / top | specification, spare cells | 20 full / 34 full and 45 buffer; full-group reach 18.5 / 17.9 um (limit 28) | `make check-spares`, R21 |
+| Router violations, DRC, LVS | none | 0 router violations, DRC and LVS pass at both levels | R21 |
+| Global-route overflow | none | 0 partition, 0 top | R21 |
+| Coverage, lines / branches | 90% | 99.5% / 99.4% partition, 98.9% / 98.8% top | R21 |
+| Mutants caught, all / control | 85% / 70% | 100% / 90% partition, 100% / 80% top | R21 |
+| Placed cells, whole block | about 294,000 | 8 x 29,058 + 40,568 = 273,032 | R21 |
+| ECO'd top: setup at SS / hold at FF | slack >= 0 | +11.0 ps / +7.4 ps | R21 |
+| ECO'd top: flat timing, func | slack >= 0 | +5.5 ps setup at SS, +7.6 ps hold at FF | `make eco-own-checks`, R21 |
+| ECO'd top: cells added, removed, resized, moved | 0 each | 0, 0, 0, 0 (52 spares used) | R21 |
+| ECO'd top: nets rerouted | at most the change's 117 | 117 | R21 |
+| ECO'd top: frozen base layers and M6 to M9 with vias | unchanged | 16 of 16 frozen items pass | R21 |
+| ECO'd netlist against the patched RTL | equivalent | EQUIVALENT, exit 0 | `make eco-equiv`, R21 |
 
 Placed cells leave out taps and fill, and include the spare and tie cells
 (320 a partition, 769 at the top). The top's own count is over its
@@ -107,11 +105,13 @@ with its reference model and the macro watch, the approved-cell list and
 reports, constraints by mode, synthesis, scan, the floorplan, the spare
 cell stage, clock tree, routing with no global-route overflow, the timing
 ECO stage, GDS of both levels, the hand-off views of both levels with
-standalone SDC files (`make views`, last run on release 1.2), equivalence
+standalone SDC files (`make views`, run R21), equivalence
 of the routed netlists, flat timing in both modes, the scan shift
-simulation, the four-state reset check, and the whole sign-off of release
-1.3's base at both levels (SIGNOFF PASS, run R19). Releases 1.0 to 1.2 are
-signed off from clean checkouts of their commits (runs R13, R16, R18).
+simulation, the four-state reset check, and release 1.3: the whole
+sign-off of its base at both levels and of its ECO'd top, in the project's
+checkout (runs R19 and R20) and from a clean checkout of the release commit
+`d532cd5` with `--release` (run R21). Releases 1.0 to 1.2 are signed off
+from clean checkouts of their commits (runs R13, R16, R18).
 For release 1.3's change: the interface specification, its review, the
 RTL and testbench patches (the testbench passes every run on the patched
 copy and fails each of its 30 new cases on the base RTL, `make eco-sim`
@@ -120,28 +120,28 @@ mapping onto the base's spares with patches that keep old nets, the layout
 on the spares alone with the changed nets routed around held wiring on M2
 to M5 and spliced in, equivalence of the ECO'd netlist with the patched
 RTL, the ECO'd top's own checks (spares used and left among them) and its
-whole sign-off under its frozen table and goals (run R20). The ECO make
-rules rebuild by content, and CI runs the change through routing,
-equivalence and own checks. The partition's spare trial mends a raised
+whole sign-off under its frozen table and goals (runs R20 and R21), and a
+proof that the set and the clear of UNMAPPED never meet (`make
+eco-set-wins`). The ECO make rules rebuild by content, and CI runs the
+change through routing, equivalence and own checks. The partition's spare trial mends a raised
 hold target with spare buffers on M1 to M4 and passes its frozen check
 with M5 and above frozen (run R20, not shipped).
 
 Open:
 
-* Release 1.3 is not released: the run from a clean checkout of the
-  release commit (`make signoff`, `signoff run --release` on the
-  partition, the base top and the ECO'd top, `make views` with the ECO'd
-  top's views) is not made yet.
 * The partition trial misses its raised hold target of 10 ps on four
   endpoints that it did not touch, by 0.01 to 0.31 ps, and leaves one
   short endpoint without a free spare in reach (run R20).
-* The rule that a set of UNMAPPED wins over a clear on the same edge cannot
-  be exercised, because the two never meet; no test covers it (review
-  S-1 to S-3).
+* The rule that a set of UNMAPPED wins over a clear on the same edge is
+  covered by an equivalence proof that the two never meet (`make
+  eco-set-wins`), not by a bench case, since no bench can make them meet.
 * The mapping's reach of 56 um (two band pitches) is the project's choice.
-* In the partition's mutant draw of run R19, mutant #28
-  (`chan_bankq.sv:206`, one bit of `landing_open` stuck at 0) survived
-  and has no test yet; the mutants check passes on its share caught.
+* Partition mutant #28 (`chan_bankq.sv:206`, one bit of `landing_open`
+  stuck at 0), a survivor in run R19, was proved equivalent by the sign-off
+  command's own proof in runs R20 and R21; in R19 that proof did not end
+  within its minute. No test can catch it.
+* Make rules run with another `BUILD` folder rebuild from synthesis,
+  because the stage signatures hold paths.
 * Each band spare flop takes the clock of most of its nine nearest
   registers at global placement, which later placement can change; the
   spare check catches a flop that ends among another clock's registers
@@ -191,10 +191,11 @@ checks against its bad input; the sign-off command's early check on both
 placed databases; and release 1.3's change: its testbench on the patched
 copy and its failing cases on the base RTL, the derivation of its cells
 and their mapping onto the routed base's spares, the held-net routing's
-own cases, the layout through routing, its equivalence with the patched
+own cases, the proof that the set and the clear of UNMAPPED never meet
+and its failing case, the layout through routing, its equivalence with the patched
 RTL and the own checks on the ECO'd top. It ends with a line
-`ci: N passed, N failed`, in about 35 minutes (48 passed, 0 failed on
-commit `db4838a` from a clean clone with an empty HOME).
+`ci: N passed, N failed`, in about 35 minutes (50 passed, 0 failed on
+commit `d532cd5` from a clean clone with an empty HOME, at 6 threads).
 
 Other targets: `make cells`, `make synth`, `make place`, `make route`,
 `make abstracts`, `make views`, `make sim-w2`, `make power-sources`,
@@ -202,7 +203,7 @@ Other targets: `make cells`, `make synth`, `make place`, `make route`,
 models, outside CI), `make run-images` (the run records' pictures, from
 the build), `make flat-timing-shift`, `make sdc-check`, `make
 eco-sources`, `make eco-synth-spares`, `make eco-spares`, `make
-eco-layout`, `make eco-equiv`, `make eco-own-checks`, `make eco-views`,
+eco-layout`, `make eco-equiv`, `make eco-set-wins`, `make eco-own-checks`, `make eco-views`,
 `make eco-chan-trial` (the partition's spare trial, outside CI), and
 `make signoff`, which builds both levels and the ECO'd top and signs all
 three off.
