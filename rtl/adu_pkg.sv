@@ -110,7 +110,7 @@ package adu_pkg;
   // Register map
   // ----------------------------------------------------------------------
 
-  localparam logic [31:0] ADU_ID_VALUE       = 32'h4144_5502;
+  localparam logic [31:0] ADU_ID_VALUE       = 32'h4144_5503;
   localparam logic [4:0]  CHAN_SHIFT_RESET   = 5'd8;
 
 endpackage

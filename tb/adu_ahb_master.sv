@@ -52,6 +52,10 @@ module adu_ahb_master (
   always @(posedge fab_clk)
     fab_edge++;
 
+  always @(negedge fab_clk)
+    if (fab_rst_n === 1'b0)
+      status_unmapped = 0;
+
   // Idle bus. A stray hrdata is reported once until the next transfer.
   bit     idle_rdata_seen = 0;
 
@@ -106,8 +110,9 @@ module adu_ahb_master (
   // Each data-phase cycle is sampled at the falling edge. A legal ERROR is
   // any number of wait states with hresp low, then hresp high for exactly
   // two cycles, the first with hreadyout low. hrdata is 0 in every cycle
-  // but the last of a read with OKAY. With next set, the address phase of
-  // the next transfer or beat is driven in the last cycle.
+  // but the last of a read with OKAY, where a transfer at ADU_STATUS
+  // carries the register for a write too. With next set, the address
+  // phase of the next transfer or beat is driven in the last cycle.
   task automatic data_phase(input bit write, input logic [31:0] addr, input logic [31:0] wdata,
                             input bit next, input bit next_write, input logic [31:0] next_addr,
                             input logic [1:0] next_trans,
@@ -161,6 +166,10 @@ module adu_ahb_master (
           rdata = hrdata;
         else if (resp == AHB_ERROR && hrdata !== '0)
           fail_fab(fab_edge, $sformatf("AHB: hrdata %h in the second ERROR cycle of %h", hrdata, addr));
+        if (resp == AHB_OKAY && ahb_status(addr) && hrdata !== {31'h0, status_unmapped})
+          fail_fab(fab_edge, $sformatf("AHB: ADU_STATUS %s completes with hrdata %h, reference model %h",
+                                       write ? "write" : "read", hrdata, {31'h0, status_unmapped}));
+        status_update(write, addr, wdata, resp);
         if (next) begin
           drive_address(next_write, next_addr, next_trans);
           next_taken = 1;

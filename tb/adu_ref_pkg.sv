@@ -11,7 +11,7 @@ package adu_ref_pkg;
   localparam int SPECIFIED_PASS_LIMIT = 4;
 
   // ADU_ID as the register table gives it, for the same reason
-  localparam logic [31:0] SPECIFIED_ADU_ID = 32'h4144_5502;
+  localparam logic [31:0] SPECIFIED_ADU_ID = 32'h4144_5503;
 
   // ----------------------------------------------------------------------
   // AHB-Lite
@@ -26,6 +26,29 @@ package adu_ref_pkg;
   localparam logic [1:0] HTRANS_IDLE    = 2'b00;
   localparam logic [1:0] HTRANS_BUSY    = 2'b01;
   localparam logic [1:0] HTRANS_NONSEQ  = 2'b10;
+
+  localparam logic [31:0] STATUS_ADDR   = 32'h0000_0008;
+
+  function automatic bit ahb_unmapped(logic [31:0] addr);
+    return (addr[15:0] >= 16'h000C && addr[15:0] < 16'h8000) || addr[15:0] >= 16'hC000;
+  endfunction
+
+  function automatic bit ahb_status(logic [31:0] addr);
+    return addr[15:2] == STATUS_ADDR[15:2];
+  endfunction
+
+  // ADU_STATUS.UNMAPPED as the responses seen so far leave it. Every
+  // unmapped transfer that ends in ERROR sets it, whatever the cause of
+  // the ERROR, and only a write of bit 0 at ADU_STATUS that completes with
+  // OKAY clears it. The AHB master keeps it and clears it in fab_clk reset.
+  bit status_unmapped = 0;
+
+  function automatic void status_update(bit write, logic [31:0] addr, logic [31:0] wdata, int resp);
+    if (resp == AHB_ERROR && ahb_unmapped(addr))
+      status_unmapped = 1;
+    else if (resp == AHB_OKAY && write && ahb_status(addr) && wdata[0])
+      status_unmapped = 0;
+  endfunction
 
   // ----------------------------------------------------------------------
   // Error count
