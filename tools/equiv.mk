@@ -131,3 +131,50 @@ equiv-fail-case: $(EQUIV_DIR)/adu_top/equivalent tests/cases/equiv/one_gate.py
 	  { grep -m1 'Verdict:' eqcheck.out || tail -n 5 eqcheck.out ; } | cut -c1-400 ; \
 	  if [ $$status -eq 1 ] ; then echo "equivalence failed on the changed gate, as expected" ; \
 	  else echo "eqcheck exit $$status on the changed gate, expected 1" ; exit 1 ; fi
+
+# ----------------------------------------------------------------------
+# Set-wins rule of ADU_STATUS
+# ----------------------------------------------------------------------
+
+# A copy of the AHB slave that tests the clear of UNMAPPED before its set
+# is proved equal to the RTL from reset, so the set and the clear never
+# meet in one cycle. A copy in which a write of 0 clears must differ.
+SET_WINS_DIR  := $(BUILD)/set_wins
+SET_WINS_CASE := tests/cases/set_wins
+SET_WINS_RTL  := rtl/adu_pkg.sv rtl/lib/adu_sync.sv rtl/top/adu_ahb.sv
+
+.PHONY: set-wins set-wins-fail-case
+
+# Variant $(1): the slave's sources, with the changed copy of adu_ahb.sv
+# made by the command $(2)
+define set_wins_job
+	@rm -rf $(SET_WINS_DIR)/$(1)
+	@mkdir -p $(SET_WINS_DIR)/$(1)/inputs
+	@$(2)
+	@gatesyn ref --top adu_ahb $(addprefix --lib ,$(EQUIV_LIBERTY)) -o $(SET_WINS_DIR)/$(1)/inputs/reference.v \
+	  $(SET_WINS_RTL) > $(SET_WINS_DIR)/$(1)/reference.log 2>&1 || { tail -n 20 $(SET_WINS_DIR)/$(1)/reference.log; exit 1; }
+	@gatesyn --top adu_ahb $(addprefix --lib ,$(EQUIV_LIBERTY)) --threads 2 --same-polarity \
+	  -o $(SET_WINS_DIR)/$(1)/inputs/netlist.v $(filter-out %/adu_ahb.sv,$(SET_WINS_RTL)) \
+	  $(SET_WINS_DIR)/$(1)/adu_ahb.sv > $(SET_WINS_DIR)/$(1)/synth.log 2>&1 \
+	  || { tail -n 20 $(SET_WINS_DIR)/$(1)/synth.log; exit 1; }
+	@sed -e "s|@LIBERTY@|$(call equiv_yaml_list,$(EQUIV_LIBERTY))|" tools/set_wins.yaml > $(SET_WINS_DIR)/$(1)/job.yaml
+	@cd $$(readlink -f $(SET_WINS_DIR)/$(1)) && status=0 ; eqcheck --config job.yaml > eqcheck.out 2>&1 || status=$$? ; \
+	  { grep -m1 'Verdict:' eqcheck.out || tail -n 5 eqcheck.out ; } | cut -c1-300 ; echo $$status > exit_status
+endef
+
+set-wins: $(SET_WINS_RTL) $(SET_WINS_CASE)/clear_first.py tools/set_wins.yaml
+	$(call set_wins_job,clear_first,$(PYTHON) $(SET_WINS_CASE)/clear_first.py \
+	  rtl/top/adu_ahb.sv $(SET_WINS_DIR)/clear_first/adu_ahb.sv)
+	@status=$$(cat $(SET_WINS_DIR)/clear_first/exit_status) ; \
+	  if [ "$$status" -eq 0 ] ; then echo "clear-first copy equal to the slave: the set and the clear never meet" ; \
+	  else echo "eqcheck exit $$status on the clear-first copy, expected 0" ; exit 1 ; fi
+
+set-wins-fail-case: $(SET_WINS_RTL) $(SET_WINS_CASE)/clear_first.py $(SET_WINS_CASE)/clear_on_zero.sed \
+    tools/set_wins.yaml
+	$(call set_wins_job,clear_on_zero,$(PYTHON) $(SET_WINS_CASE)/clear_first.py \
+	  rtl/top/adu_ahb.sv $(SET_WINS_DIR)/clear_on_zero/first.sv && \
+	  sed -f $(SET_WINS_CASE)/clear_on_zero.sed $(SET_WINS_DIR)/clear_on_zero/first.sv > $(SET_WINS_DIR)/clear_on_zero/adu_ahb.sv && \
+	  ! cmp -s $(SET_WINS_DIR)/clear_on_zero/first.sv $(SET_WINS_DIR)/clear_on_zero/adu_ahb.sv)
+	@status=$$(cat $(SET_WINS_DIR)/clear_on_zero/exit_status) ; \
+	  if [ "$$status" -eq 1 ] ; then echo "copy in which a write of 0 clears: not equal, as expected" ; \
+	  else echo "eqcheck exit $$status on the copy in which a write of 0 clears, expected 1" ; exit 1 ; fi
