@@ -14,7 +14,13 @@ import tempfile
 
 THRESHOLD_OF = {"R": "RVT", "L": "LVT", "SL": "SLVT"}
 VT_SUFFIX = re.compile(r"_ASAP7_75t_(R|L|SL|SRAM)$")
+
+# Fill, tap and decap cells have no switching devices and stay out of the
+# logic share, while tie and spare cells count as logic. The kit has no
+# endcap master of its own, and the floorplans place TAPCELL at row ends,
+# so the tap pattern covers the boundary cells too.
 PHYSICAL = re.compile(r"^(FILLER|FILLERxp5|DECAP|TAPCELL)")
+
 KEYWORDS = {
     "input", "output", "inout", "wire", "reg", "logic", "tri", "tri0", "tri1", "wand", "wor",
     "supply0", "supply1", "assign", "parameter", "localparam", "defparam", "specify",
@@ -228,7 +234,7 @@ def def_from_odb(path, scratch):
 # ----------------------------------------------------------------------
 
 def main():
-    parser = argparse.ArgumentParser(description="Count cells outside the approved list and the SLVT share.")
+    parser = argparse.ArgumentParser(description="Count cells outside the approved list and the SLVT shares.")
     parser.add_argument("design", help="gate-level Verilog, DEF or .odb")
     parser.add_argument("--approved", required=True, help="approved cell list, a name a line")
     parser.add_argument("--top", help="top module of a Verilog netlist")
@@ -236,7 +242,8 @@ def main():
                         help="hardened partition or black box, left out of both counts")
     parser.add_argument("--macro", action="append", default=[],
                         help="macro name pattern, left out of both counts (default fakeram*, fakeregfile*)")
-    parser.add_argument("--slvt-max", type=float, default=28.0, help="SLVT share limit in percent")
+    parser.add_argument("--slvt-max", type=float, default=28.0,
+                        help="limit of the SLVT share of logic instances, in percent")
     parser.add_argument("--report", help="report file")
     options = parser.parse_args()
     macros = options.macro or ["fakeram*", "fakeregfile*"]
@@ -268,6 +275,9 @@ def main():
     classes = {"RVT": 0, "LVT": 0, "SLVT": 0, "other": 0}
     outside = {}
     left_out = {}
+    physical = 0
+    logic = 0
+    logic_slvt = 0
     for cell, number in counts.items():
         if excluded(cell):
             left_out[cell] = left_out.get(cell, 0) + number
@@ -275,19 +285,29 @@ def main():
         if cell not in approved:
             outside[cell] = number
         suffix = VT_SUFFIX.search(cell)
-        classes[THRESHOLD_OF.get(suffix.group(1), "other") if suffix else "other"] += number
-    physical = sum(number for cell, number in counts.items() if PHYSICAL.match(cell) and not excluded(cell))
+        threshold = THRESHOLD_OF.get(suffix.group(1), "other") if suffix else "other"
+        classes[threshold] += number
+        if PHYSICAL.match(cell):
+            physical += number
+            continue
+        logic += number
+        if threshold == "SLVT":
+            logic_slvt += number
     total = sum(classes.values())
     missing_blocks = [block for block in options.block if block not in left_out]
-    slvt_share = 100.0 * classes["SLVT"] / total if total else 0.0
+    all_share = 100.0 * classes["SLVT"] / total if total else 0.0
+    logic_share = 100.0 * logic_slvt / logic if logic else 0.0
 
+    # Verdict on the logic share
     failures = []
     if total == 0:
         failures.append("no standard-cell instances found")
+    elif logic == 0:
+        failures.append("no logic instances found")
     if outside:
         failures.append("%d instances outside the approved list" % sum(outside.values()))
-    if slvt_share > options.slvt_max:
-        failures.append("SLVT %.2f%% over %.1f%%" % (slvt_share, options.slvt_max))
+    if logic_share > options.slvt_max:
+        failures.append("SLVT %.2f%% of logic over %.1f%%" % (logic_share, options.slvt_max))
     if missing_blocks:
         failures.append("no instance of %s" % " ".join(missing_blocks))
 
@@ -301,14 +321,17 @@ def main():
     lines.append("  %-28s %9d" % ("Outside the approved list", sum(outside.values())))
     for cell in sorted(left_out):
         lines.append("  %-28s %9d" % ("Left out: " + cell, left_out[cell]))
+    lines.append("")
+    lines.append("  %-28s %9d / %7d %7.2f%%" % ("SLVT, all instances", classes["SLVT"], total, all_share))
+    lines.append("  %-28s %9d / %7d %7.2f%%" % ("SLVT, logic instances", logic_slvt, logic, logic_share))
     if outside:
         lines.append("")
         lines.append("  Outside the approved list:")
         for cell, number in sorted(outside.items(), key=lambda item: (-item[1], item[0]))[:40]:
             lines.append("    %-36s %7d" % (cell, number))
     lines.append("")
-    lines.append("SLVT share %.2f%% (limit %.1f%%), outside the list %d: %s"
-                 % (slvt_share, options.slvt_max, sum(outside.values()),
+    lines.append("SLVT share of logic instances %.2f%% (limit %.1f%%), outside the list %d: %s"
+                 % (logic_share, options.slvt_max, sum(outside.values()),
                     "FAIL, " + "; ".join(failures) if failures else "PASS"))
     text = "\n".join(lines) + "\n"
     print(text, end="")
