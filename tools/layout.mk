@@ -15,7 +15,7 @@ NETLIST_adu_top  ?= $(BUILD)/synth/adu_top/synth.v
 # shift paths get hold repair; the mode files are for sign-off.
 SDC_adu_chan     ?= constraints/adu_chan.sdc
 SDC_adu_top      ?= constraints/adu_top.sdc
-SDC_SHARED       ?= constraints/adu_common.sdc
+SDC_SHARED       ?= constraints/adu_common.sdc constraints/adu_period.sdc
 
 # A Tcl file of setting changes for trial runs, sourced after setup.tcl
 LAYOUT_SETTINGS_adu_chan ?=
@@ -33,12 +33,13 @@ FLOW_LIB := flow/lib/design.tcl flow/lib/macros.tcl flow/lib/pins.tcl \
 # Content-based rebuild
 # ----------------------------------------------------------------------
 
-# A stage's .inputs file lists the sums of everything it reads and is
-# rewritten only when one of them changes, so a stage reruns only then.
+# A stage's .inputs file lists the sums of everything it reads, and the
+# period of ctl_clk that the constraints take, and is rewritten only when
+# one of them changes, so a stage reruns only then.
 define stage_inputs
 $(LAYOUT_DIR)/$(1)/$(2).inputs: $(filter $(BUILD)/%,$(3)) FORCE
 	@mkdir -p $$(@D)
-	@md5sum $(3) > $$@.new
+	@{ echo "ctl_clk $(CTL_PERIOD_PS) ps"; md5sum $(3); } > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "inputs of $(1) $(2) changed"; fi
 endef
 

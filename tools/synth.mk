@@ -22,8 +22,8 @@ COMMON_RTL := rtl/adu_pkg.sv $(sort $(wildcard rtl/lib/*.sv))
 CHAN_RTL   := $(COMMON_RTL) $(sort $(wildcard rtl/chan/*.sv))
 TOP_RTL    := $(COMMON_RTL) $(sort $(wildcard rtl/top/*.sv)) rtl/chan/adu_chan.sv
 
-CHAN_SDC   := constraints/adu_chan.sdc constraints/adu_common.sdc
-TOP_SDC    := constraints/adu_top.sdc constraints/adu_common.sdc
+CHAN_SDC   := constraints/adu_chan.sdc constraints/adu_common.sdc constraints/adu_period.sdc
+TOP_SDC    := constraints/adu_top.sdc constraints/adu_common.sdc constraints/adu_period.sdc
 
 KIT_LIBS   := $(wildcard $(KIT_DIR)/lib/NLDM/asap7sc7p5t_*_nldm_*.lib*)
 KIT_LEFS   := $(wildcard $(KIT_DIR)/lef/asap7sc7p5t_28_*_1x_*.lef)
@@ -70,10 +70,10 @@ $(SYNTH_DIR)/adu_top/files.f: FORCE
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(SYNTH_DIR)/adu_chan/inputs.sha: $(SYNTH_DIR)/adu_chan/files.f FORCE
-	$(call signature,$(CHAN_RTL) $(CHAN_SDC) tools/synth.tcl $(CELLS_DIR)/dont_use.txt $<,$(CHAN_PARAMS))
+	$(call signature,$(CHAN_RTL) $(CHAN_SDC) tools/synth.tcl $(CELLS_DIR)/dont_use.txt $<,$(CHAN_PARAMS) ctl_clk $(CTL_PERIOD_PS) ps)
 
 $(SYNTH_DIR)/adu_top/inputs.sha: $(SYNTH_DIR)/adu_top/files.f FORCE
-	$(call signature,$(TOP_RTL) $(TOP_SDC) tools/synth.tcl $(CELLS_DIR)/dont_use.txt $<,$(TOP_PARAMS))
+	$(call signature,$(TOP_RTL) $(TOP_SDC) tools/synth.tcl $(CELLS_DIR)/dont_use.txt $<,$(TOP_PARAMS) ctl_clk $(CTL_PERIOD_PS) ps)
 
 $(SYNTH_DIR)/adu_chan/inputs.sha $(SYNTH_DIR)/adu_top/inputs.sha: $(CELLS_DIR)/dont_use.txt
 
