@@ -12,16 +12,18 @@ LEVELS      := adu_chan adu_top
 PYTHON      ?= python3
 KIT         := $(FLOW_HOME)/platforms/asap7
 
-export BUILD THREADS
+# The layouts are built at the 1,250 MHz grade's clock. Every session that
+# reads the constraints takes the period of ctl_clk from here, in ps.
+CTL_PERIOD_PS ?= 800
+
+export BUILD THREADS CTL_PERIOD_PS
 
 # ----------------------------------------------------------------------
 # Tool-specific rules
 # ----------------------------------------------------------------------
 
-include $(filter-out tools/eco.mk,$(wildcard tools/*.mk))
+include $(wildcard tools/*.mk)
 include scripts/flat_timing.mk
-include eco/eco.mk
-include tools/eco.mk
 
 # ----------------------------------------------------------------------
 # Approved cells and Vt on placed databases
@@ -56,6 +58,8 @@ check-selftest: cells
 	bash scripts/expect_fail.sh 2 $(PYTHON) scripts/approved_cells.py \
 	  --lib tests/cases/cells/unclosed_cell.lib --out $(BUILD)/selftest/unclosed
 	bash scripts/expect_fail.sh 1 $(PYTHON) scripts/cell_report.py tests/cases/cells/outside_list.v \
+	  --approved $(BUILD)/cells/approved.txt
+	bash scripts/expect_fail.sh 1 $(PYTHON) scripts/cell_report.py tests/cases/cells/slvt_logic_over_cap.def \
 	  --approved $(BUILD)/cells/approved.txt
 	CHECK_LEVEL=adu_chan CHECK_DEF=tests/cases/floorplan_bad/adu_chan.def \
 	  bash scripts/expect_fail.sh 1 openroad -exit -no_splash scripts/check_floorplan.tcl
@@ -156,26 +160,26 @@ signoff-quick:
 	done
 
 signoff-early: place
-	signoff run signoff/adu_chan.toml --early $(BUILD)/layout/adu_chan/placed.def
-	signoff run signoff/adu_top.toml  --early $(BUILD)/layout/adu_top/placed.def
+	signoff run signoff/adu_chan_1250.toml --early $(BUILD)/layout/adu_chan/placed.def
+	signoff run signoff/adu_top_1250.toml  --early $(BUILD)/layout/adu_top/placed.def
 
-# Every level to GDS, the ECO'd top included, the whole sign-off of each,
-# the partition first since the tops' runs read its verdict, then the
-# project's own checks on the routed results. Every part runs, and any failure fails the target.
-# The ECO'd top's sign-off reads the patched RTL's own synthesis too, which
-# its layout does not need.
-signoff: route gds abstracts eco-layout eco-gds eco-synth
+# Both levels to GDS at the grade's clock, the whole sign-off of each under
+# the grade's configuration and under 1,150 MHz, the partition's first
+# since the tops' runs read its verdict, then the project's own checks on
+# the routed results. Every part runs, and any failure fails the target.
+SIGNOFF_CONFIGS := adu_chan_1250 adu_chan adu_top_1250 adu_top
+
+signoff: route gds abstracts
 	rm -f $(BUILD)/signoff.failed
-	signoff run signoff/adu_chan.toml -j $(THREADS) || touch $(BUILD)/signoff.failed
-	signoff run signoff/adu_top.toml -j $(THREADS) || touch $(BUILD)/signoff.failed
-	signoff run signoff/adu_top_eco.toml -j $(THREADS) || touch $(BUILD)/signoff.failed
+	for config in $(SIGNOFF_CONFIGS); do \
+	  signoff run signoff/$$config.toml -j $(THREADS) || touch $(BUILD)/signoff.failed ; \
+	done
 	$(MAKE) -k own-checks || touch $(BUILD)/signoff.failed
-	$(MAKE) -k eco-own-checks || touch $(BUILD)/signoff.failed
 	test ! -e $(BUILD)/signoff.failed
 
 .PHONY: own-checks
 own-checks: cell-report-synth cell-report-routed check-flow check-floorplan-routed check-spares flat-timing \
-    flat-timing-shift sim-xcheck sdc-check
+    flat-timing-1150 flat-timing-shift sim-xcheck sdc-check
 	$(MAKE) scan-shift SCAN_NETLIST_adu_chan=$(BUILD)/layout/adu_chan/final.v \
 	  SCAN_NETLIST_adu_top=$(BUILD)/layout/adu_top/final.v
 

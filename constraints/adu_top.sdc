@@ -17,7 +17,12 @@ set constraints_dir [file dirname [info script]]
 # Clocks
 # ----------------------------------------------------------------------
 
-set ctl_period [expr {$sdc_mode eq "shift" ? 10000.0 : 869.5}]
+if {$sdc_mode eq "shift"} {
+    set ctl_period 10000.0
+} else {
+    source [file join $constraints_dir adu_period.sdc]
+    set ctl_period $ctl_func_period
+}
 set fab_period [expr {$sdc_mode eq "shift" ? 10000.0 : 1250.0}]
 
 create_clock -name ctl_clk -period $ctl_period [get_ports ctl_clk]

@@ -28,10 +28,12 @@ step() {
   fi
 }
 
-# Sign-off function checks
+# Sign-off function checks, and the bench at the grade's clock
 for level in adu_chan adu_top; do
   step "signoff-$level" signoff run "signoff/$level.toml" -j "$threads" \
     --only lock,design,bench,coverage,mutants --out "build/signoff/ci_$level"
+  step "signoff-${level}_1250" signoff run "signoff/${level}_1250.toml" -j "$threads" \
+    --only design,bench --out "build/signoff/ci_${level}_1250"
 done
 
 # The bench in four states and the reset check
@@ -73,30 +75,18 @@ step scan-shift make scan-shift SCAN_NETLIST_adu_chan=build/layout/adu_chan/fina
   SCAN_NETLIST_adu_top=build/layout/adu_top/final.v
 step scan-selftest make scan-selftest
 step flat-timing make flat-timing
+step flat-timing-1150 make flat-timing-1150
 step flat-timing-shift make flat-timing-shift
 step flat-selftest make flat-selftest
 step flat-shift-selftest make flat-shift-selftest
 
-# The metal-only change of the top: its bench on the patched copy and on
-# the unpatched RTL, the derivation of its cells and their mapping onto the
-# routed base's spares, the layout on spares through routing, equivalence
-# with the patched RTL and the project's own checks on the ECO'd top
-step eco-sim make eco-sim
-step eco-sim-fail-case make eco-sim-fail-case
-step eco-sim-protocol-fail-case make eco-sim-protocol-fail-case
-step eco-set-wins make eco-set-wins
-step eco-set-wins-fail-case make eco-set-wins-fail-case
-step eco-cones-selftest make eco-cones-selftest
-step eco-spares-selftest make eco-spares-selftest
-step eco-spares make eco-spares THREADS="$threads"
-step eco-route-selftest make eco-route-selftest
-step eco-layout make eco-layout eco-gds THREADS="$threads"
-step eco-equiv make eco-equiv THREADS="$threads"
-step eco-own-checks make eco-own-checks
+# The set-wins rule of ADU_STATUS by equivalence
+step set-wins make set-wins
+step set-wins-fail-case make set-wins-fail-case
 
 # Constraints and taps on the placed databases
 for level in adu_chan adu_top; do
-  step "early-$level" signoff run "signoff/$level.toml" -j "$threads" \
+  step "early-$level" signoff run "signoff/${level}_1250.toml" -j "$threads" \
     --early "build/layout/$level/placed.def" --out "build/signoff/early_$level"
 done
 

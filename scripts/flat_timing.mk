@@ -22,7 +22,7 @@ endef
 $(eval $(call flat_level,adu_chan))
 $(eval $(call flat_level,adu_top))
 
-.PHONY: flat-timing flat-timing-shift flat-selftest flat-shift-selftest
+.PHONY: flat-timing flat-timing-1150 flat-timing-shift flat-selftest flat-shift-selftest
 
 # ----------------------------------------------------------------------
 # Parasitics from placement
@@ -74,6 +74,10 @@ endef
 
 flat-timing: $(FLAT_INPUTS)
 	$(call flat_corners,func)
+
+# The same layouts at 1,150 MHz, in a folder of their own
+flat-timing-1150: $(FLAT_INPUTS)
+	$(MAKE) --no-print-directory flat-timing CTL_PERIOD_PS=869.5 FLAT_DIR=$(BUILD)/flat_1150
 
 # Shift mode flat: the paths inside the partitions and across their edges
 # at once. The top's sign-off times the partitions by their shift views in

@@ -3,18 +3,6 @@
 # ----------------------------------------------------------------------
 
 # ----------------------------------------------------------------------
-# Modes
-# ----------------------------------------------------------------------
-
-[[mode]]
-name = "func"
-sdc  = ["constraints/adu_chan_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc  = ["constraints/adu_chan_shift.sdc"]
-
-# ----------------------------------------------------------------------
 # Partition port budgets, from the top's flights
 # ----------------------------------------------------------------------
 

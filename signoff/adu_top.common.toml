@@ -3,20 +3,6 @@
 # ----------------------------------------------------------------------
 
 # ----------------------------------------------------------------------
-# Modes
-# ----------------------------------------------------------------------
-
-[[mode]]
-name    = "func"
-sdc     = ["constraints/adu_top_func.sdc"]
-corners = ["SS", "TT", "FF"]
-
-[[mode]]
-name    = "shift"
-sdc     = ["constraints/adu_top_shift.sdc"]
-corners = ["SS_rcmax", "FF_rcmin"]
-
-# ----------------------------------------------------------------------
 # Corners
 # ----------------------------------------------------------------------
 # The kit's SS, TT and FF, and for the shift mode two more: SS_rcmax is
@@ -109,19 +95,6 @@ load_ff   = 4.0
 # ----------------------------------------------------------------------
 # Macros
 # ----------------------------------------------------------------------
-
-[[macro]]
-name  = "adu_chan"
-lef   = "build/layout/adu_chan/adu_chan.lef"
-gds   = "build/layout/adu_chan/final.gds"
-# Timing views by corner name: func views at SS, TT and FF, shift views
-# at the shift mode's corners (see Corners above).
-[macro.lib]
-SS       = "build/layout/adu_chan/adu_chan_slow.lib"
-TT       = "build/layout/adu_chan/adu_chan_typical.lib"
-FF       = "build/layout/adu_chan/adu_chan_fast.lib"
-SS_rcmax = "build/layout/adu_chan/adu_chan_shift_slow.lib"
-FF_rcmin = "build/layout/adu_chan/adu_chan_shift_fast.lib"
 
 [[macro]]
 name  = "fakeregfile_128x64"

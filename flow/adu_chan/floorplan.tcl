@@ -25,14 +25,22 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 set core_area [expr {($cell_area * $growth + $macro_area) / ($target_utilization - $tap_share)}]
 
+# The outline is release 1.3's, fixed so that the top's die and the
+# partition's pins stay put, and utilization takes any growth of the
+# netlist. Both sides must be whole sites and rows.
 lassign [site_size $site_name] site_width row_height
-set core_width  [expr {ceil(sqrt($core_area / $aspect) / $site_width) * $site_width}]
-set core_height [expr {ceil($core_width * $aspect / $row_height) * $row_height}]
-puts [format "partition core %.3f x %.3f um from %.0f um2 of cells and %.0f um2 of macros" \
-  $core_width $core_height $cell_area $macro_area]
+lassign $die_size die_width die_height
+set core_width  [expr {$die_width - 2 * $core_margin}]
+set core_height [expr {$die_height - 2 * $core_margin}]
+foreach {side length step} [list width $core_width $site_width height $core_height $row_height] {
+  set steps [expr {$length / $step}]
+  if {abs($steps - round($steps)) > 1e-6} {
+    error "partition core $side $length um is not a whole number of $step um steps"
+  }
+}
+puts [format "partition core %.3f x %.3f um for %.0f um2 of cells and %.0f um2 of macros (sized from the netlist: %.0f um2)" \
+  $core_width $core_height $cell_area $macro_area $core_area]
 
-set die_width  [expr {$core_width + 2 * $core_margin}]
-set die_height [expr {$core_height + 2 * $core_margin}]
 initialize_floorplan -site $site_name \
   -die_area  [list 0 0 $die_width $die_height] \
   -core_area [list $core_margin $core_margin \

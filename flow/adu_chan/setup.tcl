@@ -23,13 +23,13 @@ set repair_dont_use {*_ASAP7_75t_SL}
 # Floorplan
 # ----------------------------------------------------------------------
 
-# The core is sized from the netlist: cell area with the scan flops, 8%
-# growth for hold buffers and repair, taps and the macros at 63%, with a
-# height of 1.25 times the width.
+# The die is fixed at release 1.3's outline. The size that the netlist
+# would give (cell area with the scan flops, 8% growth for hold buffers and
+# repair, taps and the macros at 63%) is only reported.
+set die_size           {93.636 116.91}
 set target_utilization 0.63
 set growth             1.08
 set tap_share          0.007
-set aspect             1.25
 set core_margin        0.54
 set site_name          asap7sc7p5t
 

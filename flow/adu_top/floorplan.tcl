@@ -20,6 +20,14 @@ set core_height [expr {ceil($core_height / $row_height) * $row_height}]
 
 set die_width  [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
+
+# The die is fixed at release 1.3's outline, which the partitions, channels
+# and band above must fill exactly.
+lassign $die_size fixed_width fixed_height
+if {abs($die_width - $fixed_width) > 1e-6 || abs($die_height - $fixed_height) > 1e-6} {
+  error [format "partitions, channels and band give a die of %.3f x %.3f um, the outline is fixed at %.3f x %.3f um" \
+    $die_width $die_height $fixed_width $fixed_height]
+}
 initialize_floorplan -site $site_name \
   -die_area  [list 0 0 $die_width $die_height] \
   -core_area [list $core_margin $core_margin \

@@ -36,6 +36,7 @@ set repair_dont_use {*_ASAP7_75t_SL}
 # 830.2 x 144.45 um (119,922 um2), within the 120,000 um2 goal, and global
 # routing then ends with a few single-track overflows under the M5 straps
 # (run record R10).
+set die_size          {830.196 144.45}
 set partition_master  adu_chan
 set partition_pattern *chan*
 set partition_count   8

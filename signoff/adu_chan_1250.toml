@@ -1,0 +1,24 @@
+# ----------------------------------------------------------------------
+# adu_chan_1250.toml   Channel partition sign-off, 1,250 MHz grade
+# ----------------------------------------------------------------------
+
+include = ["signoff/adu_chan_1250.limits.toml", "signoff/adu_chan.common.toml"]
+design  = "designs/adu_chan_1250.json"
+
+[files]
+synth = "build/synth/adu_chan/synth.v"
+def   = "build/layout/adu_chan/final.def"
+gds   = "build/layout/adu_chan/final.gds"
+
+# ----------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/adu_chan_func.sdc"]
+vars = { CTL_PERIOD_PS = "800" }
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/adu_chan_shift.sdc"]

@@ -1,1 +1,0 @@
-s/{net net2}/{net net9}/
