@@ -25,7 +25,7 @@ ECO_SETTINGS_adu_chan    ?=
 ECO_SETTINGS_adu_top     ?=
 
 FLOW_LIB := flow/lib/design.tcl flow/lib/macros.tcl flow/lib/pins.tcl \
-            flow/lib/grid.tcl flow/lib/scan.tcl flow/lib/clock.tcl
+            flow/lib/grid.tcl flow/lib/scan.tcl flow/lib/clock.tcl flow/lib/vt.tcl
 
 .PHONY: floorplan place route abstracts layout-images check-floorplan FORCE
 
