@@ -81,6 +81,12 @@ set hold_strip         4.0
 # (+29.5 ps alone and -2.9 ps flat with a margin of 10 ps; run record
 # R19), so placement and repair aim 20 ps past the clock.
 set setup_margin       20.0
+
+# SLVT goes by query to cells on setup paths within this margin of
+# failing, after placement, after the tree and in the routed ECO stage, up
+# to the plan's ceiling on the logic share (the cap is 28%).
+set vt_margin          30.0
+set vt_ceiling         15.0
 set port_buffer        BUFx2_ASAP7_75t_R
 
 if {[info exists ::env(LAYOUT_SETTINGS)] && $::env(LAYOUT_SETTINGS) ne ""} {

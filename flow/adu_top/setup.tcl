@@ -96,6 +96,12 @@ set place_options      {-routability_driven}
 # Placement and repair aim 10 ps past the clock, so that the routed
 # database keeps margin after the detours of detailed routing (R10).
 set setup_margin       10.0
+
+# SLVT goes by query to cells on setup paths within this margin of
+# failing, after placement, after the tree and in the routed ECO stage, up
+# to the plan's ceiling on the logic share (the cap is 28%).
+set vt_margin          30.0
+set vt_ceiling         15.0
 set port_buffer        BUFx2_ASAP7_75t_R
 
 if {[info exists ::env(LAYOUT_SETTINGS)] && $::env(LAYOUT_SETTINGS) ne ""} {

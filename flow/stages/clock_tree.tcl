@@ -5,6 +5,7 @@
 source [file join [file dirname [info script]] .. lib design.tcl]
 source $flow_dir/lib/clock.tcl
 source $flow_dir/lib/pins.tcl
+source $flow_dir/lib/vt.tcl
 source $flow_dir/$level/setup.tcl
 source $flow_dir/$level/clock.tcl
 
@@ -32,6 +33,11 @@ run_tool_settings clock_tree
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin $setup_margin
+
+# SLVT on the paths that the tree left near failing, then hold on the
+# faster cells
+swap_to_slvt clock_tree $vt_margin $vt_ceiling
+estimate_parasitics -placement
 repair_timing -hold -hold_margin $hold_margin
 buffer_bare_inputs $port_buffer $clock_ports
 detailed_placement

@@ -4,6 +4,7 @@
 
 source [file join [file dirname [info script]] .. lib design.tcl]
 source $flow_dir/lib/clock.tcl
+source $flow_dir/lib/vt.tcl
 source $flow_dir/$level/setup.tcl
 source $flow_dir/$level/clock.tcl
 source $flow_dir/$level/route.tcl
@@ -110,20 +111,31 @@ proc extracted_timing {name} {
 # Timing of the routed layout on its extracted wires, the same at both
 # corners as in the final stage
 extracted_timing eco_routed
+
+# SLVT swaps keep every footprint and wire, so the hold targets below are
+# found on the swapped cells.
+set swapped [swap_to_slvt eco $vt_margin $vt_ceiling]
+
 set targets [find_targets]
 report_targets before $targets
 
 set open 0
 dict for {kind pins} $targets { incr open [dict size $pins] }
 if {$open == 0} {
-  puts "eco: nothing to mend, the routed database is passed on unchanged"
-  # A copy keeps the routed database's time, which make would take as
-  # older than this stage's inputs.
-  foreach kind {odb def} {
-    file copy -force $results_dir/routed.$kind $results_dir/eco.$kind
-    file mtime $results_dir/eco.$kind [clock seconds]
+  if {$swapped} {
+    puts "eco: nothing to mend after the SLVT swaps, which are saved with the routing as it is"
+    save_stage eco
+  } else {
+    puts "eco: nothing to mend, the routed database is passed on unchanged"
+    # A copy keeps the routed database's time, which make would take as
+    # older than this stage's inputs.
+    foreach kind {odb def} {
+      file copy -force $results_dir/routed.$kind $results_dir/eco.$kind
+      file mtime $results_dir/eco.$kind [clock seconds]
+    }
   }
   set stream [open $results_dir/eco.changes w]
+  puts $stream [format "%-20s %d" eco_cells_vt_swapped $swapped]
   puts $stream [format "%-20s %d" eco_cells_added 0]
   puts $stream [format "%-20s %d" eco_cells_resized 0]
   puts $stream [format "%-20s %d" eco_cells_moved 0]
@@ -308,6 +320,7 @@ filler_placement $filler_masters
 global_connect
 
 set stream [open $results_dir/eco.changes w]
+puts $stream [format "%-20s %d" eco_cells_vt_swapped $swapped]
 puts $stream [format "%-20s %d" eco_cells_added [llength $added]]
 puts $stream [format "%-20s %d" eco_cells_resized [llength $resized]]
 puts $stream [format "%-20s %d" eco_cells_moved $moved]

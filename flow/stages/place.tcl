@@ -3,6 +3,7 @@
 # ----------------------------------------------------------------------
 
 source [file join [file dirname [info script]] .. lib design.tcl]
+source $flow_dir/lib/vt.tcl
 source $flow_dir/$level/setup.tcl
 
 open_stage stitched
@@ -30,6 +31,10 @@ repair_design
 repair_timing -setup -setup_margin $setup_margin
 detailed_placement
 optimize_mirroring
+
+# SLVT on the paths that sizing left near failing
+estimate_parasitics -placement
+swap_to_slvt placed $vt_margin $vt_ceiling
 check_placement -verbose
 global_connect
 check_power_grid -net VDD
