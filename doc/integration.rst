@@ -15,27 +15,38 @@ Selayar-ADU is delivered as one hard block, ``adu_top``, that holds eight
 copies of the hardened channel partition ``adu_chan`` in one row. It is
 placed in the strip between the fabric to the north and the HBM controller
 row to the south, and its sixteen command links abut the controller row. The
-block runs ``ctl_clk`` at 1.15 GHz and ``fab_clk`` at 800 MHz on ASAP7, and
-uses only the approved cell list (section 10).
+block runs ``fab_clk`` at 800 MHz on ASAP7 and uses only the approved cell
+list (section 10). It comes in two speed grades, with ``ctl_clk`` at
+1.15 GHz (869.5 ps) or at 1.25 GHz (800 ps), and from release 2.0 one
+layout of each level serves both (section 12).
 
-Both levels are signed off. Release 1.2 (commit 4c002f5, run R18) is
-release 1.1's partition, with its macro clocks gated (section 4.3), and
-release 1.1's top with a functional ECO of its AHB-Lite slave (section on
-resets, run records R17 and R18); the partition, the top and the ECO'd top
-each give SIGNOFF PASS in their whole runs, and the partition and the ECO'd
-top with ``--release``, from a clean checkout of that commit. The worst
-sign-off slacks are +37.1 ps setup at SS and +5.2 ps hold at FF in the
-partition (run R16), +22.1 ps and +8.2 ps in release 1.1's top (run R16)
-and +21.5 ps and +8.2 ps in the ECO'd top (run R18). The delivered views of
-the partition and of release 1.1's top are those of run R16, rebuilt byte
-for byte in run R18; those of the ECO'd top are written by ``make views``
-into ``build/eco/views/adu_top`` (run R18). Unless a figure names the ECO'd
-top, the figures below are those of release 1.1's layouts.
+Releases 1.0 to 1.3 have the 1.15 GHz grade only. Each was signed off from
+a clean checkout of its own commit and is built from that commit. Release
+1.2 (commit 4c002f5, run R18) is release 1.1's partition, with its macro
+clocks gated (section 4.3), and release 1.1's top with a functional ECO of
+its AHB-Lite slave (section on resets, run records R17 and R18). The
+partition, the top and the ECO'd top each gave SIGNOFF PASS in their whole
+runs, and the partition and the ECO'd top with ``--release``, from a clean
+checkout of that commit. The worst sign-off slacks are +37.1 ps setup at SS
+and +5.2 ps hold at FF in the partition (run R16), +22.1 ps and +8.2 ps in
+release 1.1's top (run R16) and +21.5 ps and +8.2 ps in the ECO'd top (run
+R18). The delivered views of the partition and of release 1.1's top are
+those of run R16, rebuilt byte for byte in run R18, and those of the ECO'd
+top are those of run R18.
 
-Release 1.3, not yet released, rebuilds both levels as a base with spare
-cells (section on spare cells) and closes it to SIGNOFF PASS (run R19).
-Its figures are given in run record R19; the figures below stay those of
-releases 1.1 and 1.2 until release 1.3 is made.
+Release 1.3 (commit d532cd5, run R21) is a new base of both levels with
+spare cells and release 1.2's function, and a change of the top in metal
+alone on that base that adds ADU_STATUS (section 11, runs R19 and R20).
+The partition, the base top and the ECO'd top each gave SIGNOFF PASS in
+their whole runs and with ``--release`` from a clean checkout of that
+commit. Release 2.0 is in progress. Its RTL holds release 1.3's change,
+and both levels are laid out again at 800 ps, to be signed off at both
+clocks (section 12).
+
+The figures below are those of release 1.1's layouts, unless a figure names
+the ECO'd top of release 1.2 or a later release. Release 1.3's figures are
+given in run records R19 to R21 and in the release notes (Selayar-ADU
+releases).
 
 The block holds 275,910 placed cells without taps and fill (release 1.2;
 275,902 in release 1.1), against an estimate of about 294,000. Each
@@ -188,8 +199,9 @@ given in the table below.
 =============  ================  ==============  ================================
 Port           func              shift           Requirement
 =============  ================  ==============  ================================
-``ctl_clk``    869.5 ps          10 ns           runs while ``ctl_rst_n`` is
-                                                 asserted
+``ctl_clk``    869.5 ps, or      10 ns           runs while ``ctl_rst_n`` is
+               800 ps in the                     asserted
+               1.25 GHz grade
 ``fab_clk``    1,250 ps          10 ns           no phase relation to
                                                  ``ctl_clk``, runs while
                                                  ``fab_rst_n`` is asserted
@@ -285,7 +297,8 @@ clock arrival at the top's own registers (section 4.2), and covers the chip's
 register, its wire to the block's pin and the clock skew between them. The
 block was timed with the driver and load of the table on every port of the
 group. The share left inside the block is derived in the Selayar-ADU
-specification, section 8.4.
+specification, section 9.4 for the 1.15 GHz grade and section 10.2 for the
+1.25 GHz grade.
 
 =========================  =========  ===============  ===================  =======
 Ports                      Clock      Outside, in/out  Driver               Load
@@ -309,8 +322,8 @@ table in shift mode.
 
 ``ctl_rst_n`` and ``fab_rst_n`` are asynchronous. Each enters a two-flop
 synchronizer in its own domain, and its flight to the first stage is bounded
-by one ``ctl_clk`` period (869.5 ps) from the pin, without clock latency and
-without a hold check. They may be asserted and released at any time.
+by one ``ctl_clk`` period from the pin, without clock latency and without a
+hold check. They may be asserted and released at any time.
 
 Resets
 ======
@@ -353,9 +366,12 @@ From release 1.2 a transfer to an unmapped address gets the AHB-Lite ERROR
 response, where earlier releases answered OKAY (interface specification,
 section on the AHB-Lite slave). A driver written for release 1.1 or earlier
 that touches an unmapped address, to clear a range or to probe for a larger
-table, will now take a bus fault. Drivers should check that ADU_ID reads
-0x4144_5502 and access the mapped ranges only (0x0000 to 0x0007 and 0x8000
-to 0xBFFF).
+table, will now take a bus fault. Drivers should check ADU_ID and access
+the mapped ranges only. From release 1.3 ADU_ID reads 0x4144_5503 and the
+mapped ranges are 0x0000 to 0x000B and 0x8000 to 0xBFFF, and the UNMAPPED
+bit of ADU_STATUS shows that an unmapped transfer has ended in ERROR. In
+release 1.2 ADU_ID reads 0x4144_5502 and the mapped ranges are 0x0000 to
+0x0007 and 0x8000 to 0xBFFF.
 
 Power
 =====
@@ -674,34 +690,50 @@ No AOI or OAI cell of the kit has more than 3 in series, so the stack rule
 removes none of them, and every AO and OA cell removed is an xp33 drive.
 
 ``scripts/cell_report.py`` counts every instance of a netlist or routed DEF
-by Vt and lists any that is not on the list. Its counts on the routed
-layouts of runs R09 (partition) and R10 (top) are given in the table below.
-No instance is outside the list at either level. Shares are of all
-instances, fill and taps included, and the limit is 28%.
+by Vt and lists any that is not on the list. It gives the SLVT share of all
+instances and of logic instances, and the limit of 28% applies to the logic
+share. Fill, tap and decap cells are not logic, while tie and spare cells
+are (Selayar-ADU specification, section 10.4). The partition's five macros
+and the top's eight partitions are not counted. The logic shares of release
+1.3's routed layouts (run R19), as the cell report of commit 7637b48 counts
+them, are given in the table below. No instance is outside the list at
+either level (run R21).
 
-========  ==========  ============  ==========  ======  ===========  =====
-Level     All         Fill, taps    Logic       SLVT    SLVT share   Run
-========  ==========  ============  ==========  ======  ===========  =====
-adu_chan  156,751     127,441       29,310      371     0.24%        R09
-adu_top   793,944     751,623       42,321      308     0.04%        R10
-========  ==========  ============  ==========  ======  ===========  =====
+========  ===============  ==========  ===========
+Level     Logic instances  SLVT logic  Logic share
+========  ===============  ==========  ===========
+adu_chan  29,058           131         0.45%
+adu_top   40,568           53          0.13%
+========  ===============  ==========  ===========
 
-Of the logic cells alone, SLVT is 1.3% in the partition and 0.7% in the top.
-The partition's five macros and the top's eight partitions are not counted.
+The counts of all instances on the routed layouts of runs R09 (partition)
+and R10 (top) are given in the table below. Fill and taps are most of the
+instances, so the share of all instances stays far below the limit at any
+Vt mix. The SLVT counts of this table include the fill cells of the SLVT
+library.
+
+========  ==========  ============  ==========  ==========  ================  =====
+Level     All         Fill, taps    Logic       SLVT, all   Share of all      Run
+========  ==========  ============  ==========  ==========  ================  =====
+adu_chan  156,751     127,441       29,310      371         0.24%             R09
+adu_top   793,944     751,623       42,321      308         0.04%             R10
+========  ==========  ============  ==========  ==========  ================  =====
 
 Each check is also run against inputs that it must reject, kept in
 ``tests/cases/cells/``. These are listed in the table below, and
 ``make check-selftest`` runs them in CI.
 
-=========================  ==========================================  =========
-Input                      Fault                                       Result
-=========================  ==========================================  =========
-``stack_named_wrong.lib``  a cell named NAND4 with a two-input         exit 2
-                           function
-``unclosed_cell.lib``      a file that ends inside a cell              exit 2
-``outside_list.v``         a netlist with a NAND4, an SLVT xp33        exit 1
-                           inverter and an SLVT flop
-=========================  ==========================================  =========
+===========================  ==========================================  =========
+Input                        Fault                                       Result
+===========================  ==========================================  =========
+``stack_named_wrong.lib``    a cell named NAND4 with a two-input         exit 2
+                             function
+``unclosed_cell.lib``        a file that ends inside a cell              exit 2
+``outside_list.v``           a netlist with a NAND4, an SLVT xp33        exit 1
+                             inverter and an SLVT flop
+``slvt_logic_over_cap.def``  40 SLVT and 60 RVT logic cells among 900    exit 1
+                             fill, tap and decap cells, 40% of logic
+===========================  ==========================================  =========
 
 Spare cells
 ===========
@@ -737,17 +769,44 @@ a larger gate serves as a smaller one when only some of its inputs are
 lifted. A spare flop is already on its clock's tree and on a scan chain,
 so its use changes neither the tree nor the scan ports. Release 1.3's own
 change (ADU_STATUS) was made this way on 52 spares of the top, with every
-other net held in place and M6 to M9 unchanged (run R20); its scripts
-(``eco/adu_top_eco.tcl``, ``flow/stages/eco_route.tcl`` and
-``scripts/eco_route_def.py``) serve as the model for a chip team's own
-change. The partition's
-spares are the same in all eight copies, so a change there changes every
-copy. Every spare must stay in place in any rebuild of the block's base
-layers, and a chip-level fill or ECO must not remove them: they have no
-load and no driver other than their ties, and a tool that removes unloaded
-cells would take them. The project's spare check (``make check-spares``)
+other net held in place and M6 to M9 unchanged (run R20). That change is
+built from release 1.3's commit d532cd5, whose scripts can serve as the
+model for a chip team's own change. From release 2.0 the change is part of
+the RTL, and those 52 spares are free again. The partition's spares are the
+same in all eight copies, so a change there changes every copy. Every spare
+must stay in place in any rebuild of the block's base layers, and a
+chip-level fill or ECO must not remove them: they have no load and no
+driver other than their ties, and a tool that removes unloaded cells would
+take them. The project's spare check (``make check-spares``)
 counts them by region and reports their reach and, on a changed layout,
 the spares used and left.
+
+1,250 MHz speed grade
+=====================
+
+Release 2.0 is a speed grade of the block with ``ctl_clk`` at 1,250 MHz
+(800 ps). It has release 1.3's function in the same outlines and with the
+same pins, and it fits the same die plan. Its targets and budgets are
+derived in the Selayar-ADU specification, section 10.
+
+The grade changes the following for the chip:
+
+* The block's constraints take the functional period of ``ctl_clk`` in ps
+  from the variable ``CTL_PERIOD_PS``, and stop if it is not set. The
+  bounds of one ``ctl_clk`` period on the reset inputs and on the
+  configuration crossing follow it. The standalone SDC files that
+  ``make views`` writes hold the period as a number and need no variable.
+* The Liberty views of the partition and of the top are written from the
+  grade's layouts, and they replace those of release 1.3.
+* The block draws more power, because ``ctl_clk`` runs faster and the
+  layouts use faster cells. The figures of section 7 are those of earlier
+  releases. The grade's power is an estimate and will be given in the
+  release notes (Selayar-ADU releases).
+
+The pins and their positions, both outlines, which are now fixed, the die
+plan, ``fab_clk`` and the shift clocks stay as in release 1.3. The port
+budgets of section 5 are absolute times outside the block and do not
+change. Only the share left inside the block becomes shorter.
 
 Known limitations
 =================

@@ -24,7 +24,8 @@ The clocks, resets and static test inputs are listed in the table below.
 =============  ==========  ==================================================
 Name           Level       Function
 =============  ==========  ==================================================
-``ctl_clk``    top, chan   1.15 GHz. Every port but ``ahb_*`` is timed by it.
+``ctl_clk``    top, chan   1.15 GHz, or 1.25 GHz in the faster speed grade.
+                           Every port but ``ahb_*`` is timed by it.
 ``fab_clk``    top         800 MHz, asynchronous to ``ctl_clk``. Times
                            ``ahb_*``.
 ``ctl_rst_n``  top, chan   Active low. Asynchronous at the top, where it is
@@ -553,9 +554,10 @@ with ``ahb_hreadyout`` high and ``ahb_hresp`` low at its third ``fab_clk``
 edge and may cut the transfer or its ERROR response short.
 
 The behaviour above is that of release 1.3, which is made by a metal-only
-change of its base layout. Release 1.2, and the base layout of release 1.3
-before that change, map only 0x0000 to 0x0007 and 0x8000 to 0xBFFF, have no
-ADU_STATUS, and give 0x0008 to 0x7FFF the unmapped response. Releases
+change of its base layout, and of later releases, whose RTL holds it.
+Release 1.2, and the base layout of release 1.3 before that change, map
+only 0x0000 to 0x0007 and 0x8000 to 0xBFFF, have no ADU_STATUS, and give
+0x0008 to 0x7FFF the unmapped response. Releases
 before 1.2 gave every address the crossing and the OKAY response, a read
 of an unmapped address returning 0.
 

@@ -37,7 +37,7 @@ of the first run that measures it.
 Item                     Value
 =======================  =====================================================
 Process                  ASAP7, approved cell list, SLVT at most 28% of
-                         instances at each level
+                         logic instances at each level (section 10.4)
 ``ctl_clk``              1.15 GHz (869.5 ps) at SS, 0.63 V, 100 C, with 5%
                          OCV. Hold is also met at FF, 0.77 V, 0 C.
 ``fab_clk``              800 MHz (1,250 ps), asynchronous to ``ctl_clk``
@@ -290,7 +290,7 @@ Die and partition row
 The die is a strip with the fabric to the north and the HBM controller row to
 the south. At 830.196 x 144.45 um it is about 5.75:1 rather than the 6:1 of
 the first plan, because the partition became narrower at *W* = 1. The band
-north of the partitions is 22.4 um high (section 8.2). The regions of the die
+north of the partitions is 22.4 um high (section 9.2). The regions of the die
 are given in the table below, in um from its south-west corner, as built in
 run record R10. The core is inset by 0.54 um on every side.
 
@@ -423,7 +423,7 @@ die, with VDD and VSS bumps alternating. Over the die of run record R10 the
 array has 84 bumps, 21 columns by 4 rows. Each bump is given to sign-off as 3
 points on its M9 strap under its pad, taken as 16 um across, and not as one
 point, because M9 is thin enough that a single point reads about twice the
-drop (section 8.5).
+drop (section 9.5).
 
 Clock entry
 -----------
@@ -899,3 +899,193 @@ top's 473 ps below the common point (23.7 ps), which leaves *t* = 654 ps
 (est.). A path that starts at a queue macro's read data, such as a window
 refill, has (869.5 - 25 - 40 - 10.8 - 240) / 1.05 = 527 ps (est.) after the
 derated read.
+
+1,250 MHz speed grade (release 2.0)
+===================================
+
+Release 2.0 is a speed grade of the block for the accelerator's faster bin.
+It keeps release 1.3's function and pins and closes ``ctl_clk`` at
+1,250 MHz in the same outlines, which lets it drop into the same die plan.
+Both levels are built again as a new base with their own masks.
+
+Targets
+-------
+
+Of the targets, only the period of ``ctl_clk`` changes, and the SLVT cap is
+judged over logic instances (section 10.4). The targets of the grade are
+given in the table below beside those of release 1.3.
+
+==============================  ===============================  ===============================
+Item                            Release 1.3 (1,150 MHz)          Release 2.0 (1,250 MHz)
+==============================  ===============================  ===============================
+``ctl_clk``, func               869.5 ps at SS, 0.63 V, 100 C,   800.0 ps at SS, 0.63 V, 100 C,
+                                5% OCV, hold also at FF          5% OCV, hold also at FF
+``fab_clk``, func               1,250 ps                         1,250 ps
+Scan shift, both clocks         10 ns                            10 ns
+Setup uncertainty               25 ps ``ctl_clk``, 30 ps         25 ps ``ctl_clk``, 30 ps
+                                ``fab_clk``                      ``fab_clk``
+Hold uncertainty                8 ps                             8 ps
+``ctl_clk`` skew across the     at most 120 ps                   at most 120 ps
+hierarchy
+Latency, normal / compute /     10 / 12 / 14 edges, limit 14     10 / 12 / 14 edges, limit 14
+all-channel
+Throughput, workload            at least 990 commands per        at least 990 commands per
+                                1,000 cycles                     1,000 cycles
+Static IR drop, partition /     0.5% / 2.0%                      0.5% / 2.0%
+top
+Outline, partition              93.636 x 116.91 um               93.636 x 116.91 um, fixed
+Outline, top                    830.196 x 144.45 um              830.196 x 144.45 um, fixed
+Partition utilization           63% +- 3                         63% +- 3
+Channels between partitions     at most 12 um                    at most 12 um
+Scan chains                     at most 400 flops                at most 400 flops
+SLVT                            at most 28%, judged over all     at most 28% of logic
+                                instances                        instances at each level
+Sign-off names                  ``adu_chan``, ``adu_top``        ``adu_chan_1250``,
+                                                                 ``adu_top_1250``
+==============================  ===============================  ===============================
+
+The grade is signed off under ``adu_chan_1250`` and ``adu_top_1250`` with
+the limits above. The configurations ``adu_chan`` and ``adu_top`` sign off
+the same layouts at 869.5 ps. One layout of each level thus serves both
+clocks.
+
+Port budgets at 800 ps
+----------------------
+
+The outside budgets are absolute times and stay as in section 9.4, because
+the fabric and controller registers at the far ends keep their own wires.
+The inside share is derived in the same way, as the period less the setup
+uncertainty and the outside budget. The uncertainty is therefore taken once
+on each port path. The budgets of the top at 800 ps are given in the table
+below.
+
+====================  =======  ================  ====================================
+Ports                 Clock    Outside, in/out   Inside
+====================  =======  ================  ====================================
+``req_*``, ``cpl_*``  ctl_clk  400 ps            800 - 25 - 400 = 375 ps
+``cmd_*``             ctl_clk  305 ps            800 - 25 - 305 = 470 ps
+``ahb_*``             fab_clk  550 ps            1,250 - 30 - 550 = 670 ps
+====================  =======  ================  ====================================
+
+The budgets of a partition at 800 ps are given in the table below.
+
+=====================================================  =======  ============================
+Ports                                                  Outside  Inside
+=====================================================  =======  ============================
+``in_*``, ``cfg_*``, ``bar_go``, ``ctl_rst_n`` inputs  520 ps   800 - 25 - 520 = 255 ps
+``in_credit``, ``cfg_*``, ``bar_*``, ``done_*``        520 ps   800 - 25 - 520 = 255 ps
+outputs
+``cmd_*``, in and out                                  405 ps   800 - 25 - 405 = 370 ps
+=====================================================  =======  ============================
+
+The partition keeps its outside budgets. The 520 ps covers the station's
+clock-to-output, the wire through the band to the M5 pin and up to 120 ps
+of skew across the hierarchy, and none of these depends on the period. The
+partition's own part of such a flight, a clock-to-output or pin-to-register
+path of about 130 ps at SS (est.), still fits in 255 ps. The partition's
+``cmd_*`` budget is the top's 305 ps plus 100 ps for the strip buffer and
+the wire between the partition pin and the top pin. The partition's 370 ps
+and the top's 100 ps together give the top's inside figure of 470 ps.
+
+Clock inside the partition
+--------------------------
+
+The partition's own runs time ``ctl_clk`` with the latency and slew that
+its clock pin sees in the top, and not from an ideal source at the pin.
+Timing repair inside the partition then sees the same clock arrivals as
+flat timing of the whole block. Up to release 1.3 part of the skew between
+two registers below one partition clock pin showed only in flat timing.
+
+Useful skew is allowed inside the partition, for example to balance the
+command registers of an issue stage against the head, epoch and window
+registers that feed them. The registers on the partition's port paths must
+stay within the bound that sign-off's clock check sets on their distance
+from the mean arrival, because the port budgets of section 10.2 count from
+that mean. The grade's insertion delay and skew are given in the run
+records that measure them.
+
+Threshold voltages
+------------------
+
+Synthesis maps the logic to LVT, RVT and SLVT cells. In layout, SLVT is
+given only to cells on paths within a set margin of failing, which the
+flow finds by query. The Vt steps and what follows each are given in the
+table below.
+
+==============================  ==================================  ============================
+Stage                           Vt step                             After the step
+==============================  ==================================  ============================
+synthesis                       mapping to LVT, RVT and SLVT        logic share measured
+after placement                 SLVT on paths within the margin     logic share measured, hold
+                                                                    repaired
+after clock tree synthesis      SLVT on paths within the margin     logic share measured, hold
+                                                                    repaired
+routed ECO stage                SLVT on paths within the margin     logic share measured, hold
+                                                                    repaired
+==============================  ==================================  ============================
+
+The plan is at most 15% of logic instances in SLVT at each level, which
+leaves about half of the 28% cap for later changes and keeps leakage down.
+LVT is not restricted. Hold is repaired after every step because an SLVT
+flop's clock-to-output at FF is about 9 ps shorter than an RVT flop's in
+the kit's Liberty. That is more than the partition's worst hold slack of
++6.7 ps in release 1.3 (run record R21).
+
+The logic share is the number of SLVT logic instances over the number of
+logic instances. Fill, tap, decap and boundary cells have no switching
+devices and are not counted as logic, while tie and spare cells are. The
+kit has no endcap cell of its own, and the floorplans place tap cells at
+the row ends, which makes the tap cells the boundary cells. Fill and taps
+make up about 81% of a routed partition's instances, and a share over all
+instances would hold at any Vt mix. The cell report gives both shares, and
+the cap applies to the logic share.
+
+Release 1.3's routed layouts, counted by the cell report (commit 7637b48),
+give the shares in the table below.
+
+========  ===============  ==========  ===========  ===============
+Level     Logic instances  SLVT logic  Logic share  SLVT fill cells
+========  ===============  ==========  ===========  ===============
+adu_chan  29,058           131         0.45%        248
+adu_top   40,568           53          0.13%        183
+========  ===============  ==========  ===========  ===============
+
+The logic shares of 1.3% in the partition and 0.7% at the top quoted
+earlier for release 1.3 counted the SLVT fill cells (``FILLER*_SL``) as
+SLVT logic.
+
+Area
+----
+
+Both outlines are fixed at release 1.3's dimensions in the floorplan
+scripts. The partition's size derived from the synthesized netlist
+(section 9.1) is only reported. At the grade's netlist the derived width
+could round up by two sites, 0.108 um, and the eight partitions would then
+add 0.864 um to the top's width. That is about 125 um2 on a die of
+119,922 um2, which has 78 um2 left under its goal of 120,000 um2.
+Utilization takes the growth instead.
+
+The floorplan check allows 63% +- 3 utilization. The cell area that this
+leaves in each partition over release 1.3 is derived in the table below.
+
+==========================================================  ================
+Item                                                        Value
+==========================================================  ================
+Partition core                                              10,720.8 um2
+Utilization of release 1.3 (run record R19)                 62.7%
+Upper bound of the floorplan check                          66%
+Cell area left, (0.66 - 0.627) x 10,720.8                   about 354 um2
+==========================================================  ================
+
+This area is the grade's whole budget for sizing, Vt swaps, hold buffers
+and RTL changes together.
+
+What stays the same
+-------------------
+
+The grade has release 1.3's function, and ADU_ID reads 0x4144_5503, since
+the grade is told apart by part marking and not by a register. Release
+1.3's change of the AHB-Lite slave is now part of the RTL, and the 52
+spares that it used in metal are free again. The pins, the spare groups of
+section 8, both outlines, ``fab_clk``, the shift clocks and every budget
+other than the inside shares of section 10.2 are those of release 1.3.

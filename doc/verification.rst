@@ -69,6 +69,14 @@ Run                        Covers
 ``+test=random +seed=2``   the same with another seed
 =========================  ===================================================
 
+``make sim`` runs the twelve runs on the RTL in the four-state simulator,
+with ``ctl_clk`` at 869.5 ps, and prints the verdict and time of each. A
+single run is ``make sim-NAME``, named after its plusargs (``make
+sim-reset_ctl``, ``make sim-random_seed2``). A run that failed is run again
+at the next call. Sign-off runs the same list at the period of its
+configuration, 869.5 ps under ``adu_chan`` and ``adu_top`` and 800 ps under
+``adu_chan_1250`` and ``adu_top_1250``.
+
 ``make sim-w2`` repeats the ordering, pass-limit, credit, all-channel and
 random runs on a copy of the RTL built at *W* = 2, where the row-hit
 lookahead acts.
@@ -108,8 +116,9 @@ given in the table below.
 ==================================  =============================================  ==========================================
 Target                              Bad input                                      Expected error
 ==================================  =============================================  ==========================================
-``sim-bench-faults``                ``+fault=duplicate``, ``lockstep`` and         one each, from
-                                    ``credit`` in the bench's own models           ``tests/cases/bench_faults.txt``
+``sim-bench-faults``                ``+fault=duplicate``, ``lockstep``,            one each, from
+                                    ``credit``, ``error_short`` and                ``tests/cases/bench_faults.txt``
+                                    ``error_long`` in the bench's own models
 ``sim-bench-faults-fail-case``      a fault that the bench lacks, and the credit   the runner itself fails, on no BENCH FAIL
                                     fault with ``exit_zero``                       and on exit 0
 ``sim-workload-fail-case``          credits held too briefly for a backlog         no read of a queue macro
@@ -242,12 +251,16 @@ lines and 99.4% of branches at the partition, 98.6% and 98.5% at the top.
 Release 1.2 tests
 =================
 
-Release 1.2 answers a transfer to an unmapped address with one wait state
-and the two-cycle ERROR response, and reads ADU_ID as 0x4144_5502
-(interface specification, sections 9.1 and 9.2). Its tests are applied to
-the bench by ``eco/tb.patch``, and ``make eco-sim`` runs all twelve runs on
-the patched copy of the RTL and bench. The tests extend four existing runs,
-so the run list is unchanged.
+From release 1.2 the slave answers a transfer to an unmapped address with
+one wait state and the two-cycle ERROR response (interface specification,
+sections 9.1 and 9.2). Release 1.2's tests extend four existing runs, so the
+run list is unchanged. They are part of the bench in ``tb/``, which is
+locked for sign-off, together with release 1.3's cases in the same four
+runs. These set UNMAPPED in ADU_STATUS by a read and a write in each
+unmapped range, read it back, clear it by a write of 1 and keep it through
+a write of 0, take an unmapped transfer with and after a clearing write,
+and read ADU_STATUS during and after each reset and in mid-traffic. ADU_ID
+is checked against 0x4144_5503. ``make sim`` runs all of them on the RTL.
 
 AHB-Lite master
 ---------------
@@ -301,7 +314,7 @@ of each run are given in the table below.
        ERROR of legal form, and unmapped transfers an ERROR at once or
        after one wait state, each with ``ahb_hrdata`` 0. After each of four
        resets in mid-traffic, ADU_ID is read until it completes with OKAY
-       and 0x4144_5502, and one unmapped transfer is taken at the edge that
+       and 0x4144_5503, and one unmapped transfer is taken at the edge that
        completes that read, a read and a write in each range over the four
        resets. After the first reset the holding register must be 0.
    * - ``+test=reset_fab``
@@ -332,26 +345,13 @@ operation even while the reset reaches the partitions.
 Runs that must fail
 -------------------
 
-The make targets in the table below must fail in the way given. Each run
-must exit with 1, print ``BENCH FAIL`` and no ``BENCH PASS``, and hold the
-expected error.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 28 34 38
-
-   * - Target
-     - Bad input
-     - Expected error
-   * - ``eco-sim-fail-case``
-     - the patched bench on the RTL without its patch, whose unmapped
-       transfers cross and complete with OKAY, in the four runs above
-     - the unmapped response of each run, such as ``unmapped read
-       00000008: cycles``
-   * - ``eco-sim-protocol-fail-case``
-     - ``+fault=error_short`` and ``+fault=error_long`` in
-       ``+test=registers`` on the patched copy, which make the master see
-       the first ERROR cycle as a wait state, or the first wait state as an
-       ERROR cycle
-     - ``ERROR to ... without its first cycle`` and ``first ERROR cycle
-       to ... followed by hreadyout 0 hresp 0``
+The master keeps two faults for runs that must fail. With
+``+fault=error_short`` it sees the first ERROR cycle as a wait state, and
+``+test=registers`` must then fail with ``ERROR to ... without its first
+cycle``. With ``+fault=error_long`` it sees the first wait state as an
+ERROR cycle, and the run must fail with ``first ERROR cycle to ...
+followed by hreadyout 0 hresp 0``. ``make sim-bench-faults`` runs both with
+the bench's other faults. No target of the present Makefile runs the bench
+on RTL without the change that it tests. That run was made on the patched
+copies of releases 1.2 and 1.3 (``make eco-sim-fail-case``), and release
+1.3's commit d532cd5 still has it.
