@@ -10,6 +10,10 @@ FLAT_CLOCKS     ?= propagated
 FLAT_SKEW_LIMIT ?= 120
 FLAT_THREADS    ?= 4
 
+# The period that the sessions time ctl_clk at. It reaches the constraints
+# alone, so that timing the layouts at another period rebuilds nothing.
+FLAT_PERIOD_PS  ?= $(CTL_PERIOD_PS)
+
 # The layout tool's timer from the tool rules, else OpenSTA
 FLAT_RUN ?= $(or $(LAYOUT_RUN),sta -exit -no_splash)
 
@@ -47,7 +51,7 @@ $(FLAT_DIR)/adu_top/estimated.spef: $(BUILD)/layout/adu_top/placed.def constrain
 
 # $(1) mode, $(2) corner, $(3) SDC, $(4) top SPEF, $(5) report folder
 define flat_session
-env FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_SDC=$(3) FLAT_CLOCKS=$(FLAT_CLOCKS) FLAT_SKEW_LIMIT=$(FLAT_SKEW_LIMIT) \
+env CTL_PERIOD_PS=$(FLAT_PERIOD_PS) FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_SDC=$(3) FLAT_CLOCKS=$(FLAT_CLOCKS) FLAT_SKEW_LIMIT=$(FLAT_SKEW_LIMIT) \
   FLAT_CHAN_NETLIST=$(FLAT_NETLIST_adu_chan) FLAT_TOP_NETLIST=$(FLAT_NETLIST_adu_top) \
   FLAT_CHAN_SPEF=$(FLAT_SPEF_adu_chan) FLAT_TOP_SPEF=$(4) FLAT_REPORT_DIR=$(5) \
   $(FLAT_RUN) -threads $(FLAT_THREADS) scripts/flat_timing.tcl > $(5)/$(1)_$(2).log 2>&1
@@ -77,7 +81,7 @@ flat-timing: $(FLAT_INPUTS)
 
 # The same layouts at 1,150 MHz, in a folder of their own
 flat-timing-1150: $(FLAT_INPUTS)
-	$(MAKE) --no-print-directory flat-timing CTL_PERIOD_PS=869.5 FLAT_DIR=$(BUILD)/flat_1150
+	$(MAKE) --no-print-directory flat-timing FLAT_PERIOD_PS=869.5 FLAT_DIR=$(BUILD)/flat_1150
 
 # Shift mode flat: the paths inside the partitions and across their edges
 # at once. The top's sign-off times the partitions by their shift views in

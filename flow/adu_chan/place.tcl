@@ -19,3 +19,8 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
   create_blockage -region [list $x0 $y0 $x1 $y1] -soft
 }
+
+# The queue slots' clock gates and their flops form dense clusters, and
+# one of them overflowed M3 in global routing by a track at 800 ps. A site
+# on each side of every clock gate spreads them.
+set_placement_padding -masters [get_lib_cells */ICG*] -left 1 -right 1
