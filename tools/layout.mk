@@ -89,7 +89,8 @@ $(call stage_inputs,$(1),stitched,$(LAYOUT_DIR)/$(1)/spares.odb $(SDC_$(1)) $(SD
 $(call stage_run,$(1),stitched,scan_stitch)
 
 $(call stage_inputs,$(1),placed,$(LAYOUT_DIR)/$(1)/stitched.odb $(SDC_$(1)) $(SDC_SHARED) $(APPROVED_CELLS) $(BLOCK_VIEWS_$(1)) \
-  $(FLOW_LIB) $(LAYOUT_HOOKS) flow/stages/place.tcl flow/$(1)/setup.tcl $(LAYOUT_SETTINGS_$(1)) flow/$(1)/place.tcl)
+  $(FLOW_LIB) $(LAYOUT_HOOKS) flow/lib/spares.tcl flow/stages/place.tcl flow/$(1)/setup.tcl $(LAYOUT_SETTINGS_$(1)) \
+  flow/$(1)/place.tcl)
 $(call stage_run,$(1),placed,place)
 
 $(call stage_inputs,$(1),clock_tree,$(LAYOUT_DIR)/$(1)/placed.odb $(SDC_$(1)) $(SDC_SHARED) $(APPROVED_CELLS) $(BLOCK_VIEWS_$(1)) \
