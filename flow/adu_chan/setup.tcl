@@ -87,6 +87,9 @@ set setup_margin       20.0
 # to the plan's ceiling on the logic share (the cap is 28%).
 set vt_margin          30.0
 set vt_ceiling         15.0
+
+# One clock, so the spare flops keep theirs
+set spare_clock_revote 0
 set port_buffer        BUFx2_ASAP7_75t_R
 
 if {[info exists ::env(LAYOUT_SETTINGS)] && $::env(LAYOUT_SETTINGS) ne ""} {

@@ -102,6 +102,11 @@ set setup_margin       10.0
 # to the plan's ceiling on the logic share (the cap is 28%).
 set vt_margin          30.0
 set vt_ceiling         15.0
+
+# The spares stage gives each band spare flop the clock of its nine
+# nearest registers after the first placement. The incremental placement
+# can move fab_clk registers away, so placement takes the vote again.
+set spare_clock_revote 1
 set port_buffer        BUFx2_ASAP7_75t_R
 
 if {[info exists ::env(LAYOUT_SETTINGS)] && $::env(LAYOUT_SETTINGS) ne ""} {

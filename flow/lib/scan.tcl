@@ -242,3 +242,11 @@ proc build_enable_tree {enable_port buffer_master fanout} {
     incr level
   }
 }
+
+# Takes every scan flop off its chain, so that scan_stitch can build the
+# chains again. The scan outputs move with the new chains' last flops.
+proc unstitch {} {
+  foreach flop [scan_flops] {
+    [$flop findITerm SI] disconnect
+  }
+}

@@ -235,3 +235,28 @@ proc write_spare_report {groups file_name} {
   }
   close $stream
 }
+
+# Gives each spare flop again the clock of most of its count nearest
+# registers, after placement has moved them, and returns the count of
+# flops whose clock changed.
+proc revote_spare_clocks {count} {
+  set block [ord::get_db_block]
+  set dbu   [dbu_per_um]
+  set changed 0
+  foreach inst [$block getInsts] {
+    if {![string match spare_* [$inst getName]]} { continue }
+    if {![string match SDFH* [[$inst getMaster] getName]]} { continue }
+    set clock_pin [$inst findITerm CLK]
+    set net [$clock_pin getNet]
+    if {$net eq "NULL" || [llength [$net getBTerms]] == 0} { error "spare flop [$inst getName] has no clock port" }
+    set current [[lindex [$net getBTerms] 0] getName]
+    lassign [inst_center $inst] x y
+    set wanted [nearby_clock [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] $count]
+    if {$wanted eq $current} { continue }
+    $clock_pin disconnect
+    $clock_pin connect [[$block findBTerm $wanted] getNet]
+    puts "spare flop [$inst getName]: $current to $wanted"
+    incr changed
+  }
+  return $changed
+}

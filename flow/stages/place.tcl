@@ -4,6 +4,8 @@
 
 source [file join [file dirname [info script]] .. lib design.tcl]
 source $flow_dir/lib/vt.tcl
+source $flow_dir/lib/scan.tcl
+source $flow_dir/lib/spares.tcl
 source $flow_dir/$level/setup.tcl
 
 open_stage stitched
@@ -13,6 +15,14 @@ source $flow_dir/$level/place.tcl
 
 # Incremental placement of the chains and the enable tree
 global_placement -incremental -timing_driven -density $place_density {*}$place_options
+
+# Spare flops whose neighbours moved to another clock take that clock, and
+# the chains are stitched again by clock and place
+if {$spare_clock_revote && [revote_spare_clocks 9]} {
+  unstitch
+  scan_stitch $scan_chains $scan_in_offset $scan_out_offset $max_chain_length $sync_first_stages \
+    $results_dir/scan_chains.txt
+}
 
 # Ports and electrical limits
 estimate_parasitics -placement
