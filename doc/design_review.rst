@@ -614,9 +614,10 @@ each reset alone, idle and in mid-transfer, the first transfer after each
 reset, back-to-back and pipelined transfers, transfers held at edges *F*
 and *F* + 1, a write of 0, bits 31:1, and a clearing write meeting a
 setting transfer. The findings and their covers are given in the table
-below. The covering tests are those of the release 1.3 testbench patch
-(``eco/tb.patch``), run on the patched copy by ``make eco-sim`` and on the
-base RTL by ``make eco-sim-fail-case``.
+below. The covering tests are those of the release 1.3 testbench patch,
+which is part of ``tb/`` from release 2.0 and runs in ``make sim``. Its run
+on the RTL without the change (``make eco-sim-fail-case``) is kept at
+release 1.3's commit d532cd5.
 
 .. list-table::
    :header-rows: 1
@@ -659,8 +660,97 @@ base RTL by ``make eco-sim-fail-case``.
 The rule that a set wins over a clear on the same edge cannot be
 exercised by a bench, because UNMAPPED is set only in the slave's state
 ERROR_FIRST and cleared only in HELD or DATA, so the two never fall on one
-edge. It is covered by proof instead: ``make eco-set-wins`` proves a copy
-of the patched slave with the clear tested ahead of the set equivalent to
-the patched slave from reset (equivalence exit 0), so the order of the two
-cannot change any output. ``make eco-set-wins-fail-case`` gives exit 1 on
+edge. It is covered by proof instead: ``make set-wins`` proves a copy
+of the slave with the clear tested ahead of the set equivalent to
+the slave in ``rtl/`` from reset (equivalence exit 0), so the order of the
+two cannot change any output. ``make set-wins-fail-case`` gives exit 1 on
 a copy in which a write of 0 clears too. Both run in CI.
+
+The 1,250 MHz speed grade in release 2.0
+========================================
+
+The plan of the speed grade (release 1.3's function closed at 800 ps in
+the same outlines) was reviewed by working cases through it with the
+released design's figures. The findings and their covers are given in the
+table below. Run records R22 (the starting point), R23 (closure) and R24
+(sign-off of both grades) hold the runs named.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 34 30 22
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - J-1
+     - major
+     - One layout is signed off at both clocks. An SLVT swap in the routed
+       ECO stage on the partition's worst hold path (+6.7 ps, against an
+       SLVT flop's clock-to-output about 9 ps shorter at FF) would fail
+       hold at 1,150 MHz as well, and 1,150 MHz setup passes only while
+       flat setup at 800 ps stays above -69.5 ps.
+     - A changed layout lands only with a whole SIGNOFF PASS of
+       ``adu_chan`` and ``adu_top`` on it, recorded in that commit. The
+       flow swaps no register, repairs hold after the tree's swaps, and
+       finds the ECO stage's hold targets on the swapped cells. The
+       grade's misses stand under ``adu_chan_1250`` and ``adu_top_1250``
+       alone.
+     - Whole runs of ``adu_chan`` and ``adu_top`` on the release 2.0
+       layouts (R24): hold +6.7 ps at the partition at FF. Flat timing
+       at 869.5 ps in ``make signoff`` and CI.
+   * - J-2
+     - major
+     - The flat miss of release 1.3 at 800 ps lies inside a partition,
+       with 55 ps of skew between ``head_epoch`` and ``cmd_data`` that
+       the partition's own tree did not show, so balancing the top's tree
+       against the partitions' would not help.
+     - The starting point was timed per level and flat and the skew's
+       source looked for. The skew that costs slack is 20.4 ps alone and
+       flat; the 55 ps is the arrival spread before the common path's
+       credit, and the extra flat loss came from the layout timer's
+       allowance for gate inputs switching together, in three of the
+       eight partitions. The partition's own miss at 800 ps was on its
+       reset input, which the clock lever cannot move, and SLVT by query
+       closed it.
+     - R22 (sources measured one by one), R23, and ``make flat-timing``
+       at 800 ps on every layout (+31.7 ps at SS on release 2.0's).
+   * - J-3
+     - medium
+     - A placement lever would repeat the band groups that R10 measured
+       and dropped (most crowded cut 1,236 to 2,535 nets against 956).
+     - The band stays placed by connection, and no placement move of the
+       band was made. The only placement change is a site of padding on
+       each clock gate inside the partition.
+     - Global routing without overflow at both levels (``make
+       check-flow``). The most crowded cut of the grade's top at global
+       placement is 961 nets, with no move of its own (R23).
+   * - J-4
+     - minor
+     - The inside port budgets at 800 ps left out the 25 ps setup
+       uncertainty.
+     - Specification, section on the speed grade: 375 and 470 ps at the
+       top, 255 and 370 ps at the partition, with the 520 and 405 ps
+       outside budgets kept.
+     - The constraints, which take the period from the mode, and flat
+       timing at 800 ps, which times both levels' budgets together.
+   * - J-5
+     - major
+     - The partition's outline, derived from the synthesized area, would
+       grow by two sites with the grade's netlist and push the top over
+       its 120,000 um2 goal.
+     - Both outlines are fixed at release 1.3's dimensions in the
+       floorplan scripts, and the top's floorplan stops if its computed
+       die differs.
+     - The die-area goals of both grades in sign-off (10,947 um2
+       partition) and ``make check-floorplan-routed`` (utilization
+       63.3%).
+   * - J-6
+     - minor
+     - ``runs/signoff.csv`` held release 1.3's partition setup slack of
+       +45.6 ps at 869.5 ps, and the record check allows 17.4 ps, so it
+       would fail once the grade's layout lands.
+     - The commit that lands a changed layout records the ``adu_chan``
+       and ``adu_top`` rows again with ``--record``.
+     - The record check of the whole runs (R24).
