@@ -799,9 +799,15 @@ The grade changes the following for the chip:
 * The Liberty views of the partition and of the top are written from the
   grade's layouts, and they replace those of release 1.3.
 * The block draws more power, because ``ctl_clk`` runs faster and the
-  layouts use faster cells. The figures of section 7 are those of earlier
-  releases. The grade's power is an estimate and will be given in the
-  release notes (Selayar-ADU releases).
+  layouts use faster cells (5.6% of the partition's logic and 2.2% of the
+  top's in SLVT). On the workload, sign-off estimates 24.76 mW a
+  partition and 216.9 mW for the whole block at 1,250 MHz, against
+  23.68 mW and 206.7 mW for the same layouts at 1,150 MHz (run
+  record R24). The static IR drop is 0.203% inside a partition and
+  1.146% on the top's grid at 1,250 MHz. The figures of section 7 are
+  those of earlier releases.
+* The same views serve a chip that runs the block at 1,150 MHz. Its
+  sign-off at 869.5 ps is that of ``adu_chan`` and ``adu_top``.
 
 The pins and their positions, both outlines, which are now fixed, the die
 plan, ``fab_clk`` and the shift clocks stay as in release 1.3. The port

@@ -8,12 +8,101 @@ Selayar-ADU releases
 
 Each release is one commit of the project, signed off from a clean
 checkout of it, and each stays buildable from its commit (a worktree of
-the release commit and ``make signoff``). Release 1.3 is a new base of
+the release commit and ``make signoff``). Release 2.0, in progress, is
+the 1,250 MHz speed grade of release 1.3's function. Release 1.3 is a new base of
 both levels with spare cells and a change of the top in metal alone on
 it. Release 1.2 is release 1.1's
 partition and release 1.1's top with a functional ECO of the AHB-Lite
 slave; at its commit ``make`` builds release 1.1's databases first and
 applies the ECO to them.
+
+Release 2.0 (in progress)
+=========================
+
+Status
+------
+
+Release 2.0 is not released. Its layouts are those of commit 2da5bee
+(run R23), and the commit that records their whole sign-off runs under
+all four configurations in the project's checkout (run R24) is its
+candidate release commit. Its run from a clean checkout of that commit
+(``make signoff``, ``signoff run --release`` on the four configurations,
+``make views`` with the grade's standalone SDC read back at 800 ps) has
+not been made.
+
+Changes since release 1.3
+-------------------------
+
+* ``ctl_clk`` closes at 800 ps (1,250 MHz) at SS with 5% OCV, and the
+  same layouts sign off at 869.5 ps (1,150 MHz). The grade is signed off
+  under ``adu_chan_1250`` and ``adu_top_1250`` with the locked limits of
+  the grade, and the requirements' ``adu_chan`` and ``adu_top`` stay. The
+  accelerator's faster bin needs the block at 1,250 MHz.
+* Release 1.3's RTL and testbench changes are folded into ``rtl/`` and
+  ``tb/`` (commit 86024e7). The function is release 1.3's and ADU_ID stays
+  0x4144_5503. Release 1.3's metal-only recipe left the main branch, and
+  its 52 spares are free again.
+* One constraint set serves both periods, which the sign-off mode or the
+  build gives as ``CTL_PERIOD_PS``. A read without it stops.
+* Both outlines are fixed at release 1.3's dimensions (partition 93.636 x
+  116.91 um, top 830.196 x 144.45 um), and utilization takes the growth
+  (63.3% in the partition).
+* Layout gives SLVT by query to cells on setup paths within 30 ps of
+  failing, after placement, after the clock tree and in the routed ECO
+  stage, with hold repaired after the tree's swaps (run R23). The cell
+  report judges the SLVT cap on the share of logic instances.
+* Placement pads each clock gate of the partition by a site on each side,
+  and the top's placement takes its spare flops' clocks again and
+  stitches the chains again (run R23).
+
+Verdicts
+--------
+
+The verdicts of the whole runs in the project's checkout (run R24) are
+given in the table below.
+
+==============  =========================================================
+Configuration   Verdict
+==============  =========================================================
+adu_chan_1250   SIGNOFF OPEN, 24 passed; open: bench, coverage, mutants,
+                gatesim
+adu_top_1250    SIGNOFF OPEN, 24 passed; open: bench, coverage, mutants,
+                gatesim, levels
+adu_chan        SIGNOFF PASS, 28 passed
+adu_top         SIGNOFF PASS, 29 passed
+==============  =========================================================
+
+Figures
+-------
+
+The figures of the grade's layouts against release 1.3's are given in the
+table below (runs R21, R22 and R24; flat timing from ``make flat-timing``
+and ``make flat-timing-1150``).
+
+==========================================  ======================  ======================
+Figure                                      Release 1.3             Release 2.0 layouts
+==========================================  ======================  ======================
+Partition setup at SS, 869.5 / 800 ps       +45.6 / -23.9 ps        +89.7 / +20.2 ps
+Top setup at SS, 869.5 / 800 ps             +11.0 / -48.5 ps        +101.8 ps / +32.3 ps
+Hold at FF, partition / top                 +6.7 / +7.4 ps          +6.7 / +4.8 ps
+Flat setup at SS, 869.5 / 800 ps            +5.5 / -64.0 ps         +101.2 / +31.7 ps
+SLVT, logic instances, partition / top      0.45% / 0.13%           5.61% / 2.16%
+Placed cells, partition / top               29,058 / 40,568         30,268 / 40,445
+Power, whole block, 1,150 / 1,250 MHz       205.7 mW / --           206.7 mW / 216.9 mW
+IR drop, top, 1,150 / 1,250 MHz             1.081% / --             1.085% / 1.146%
+==========================================  ======================  ======================
+
+Open items
+----------
+
+* The release run from a clean checkout has not been made.
+* The locked testbench's ``+test=reset_fab`` fails at 800 ps on its own
+  check that traffic is still outstanding after a fixed count of
+  ``fab_clk`` transfers, on the RTL and on every netlist, with every
+  response check passing. Coverage and mutants are therefore not measured
+  at 800 ps. The rows stand in ``signoff/pending`` under the grade's names
+  alone, and the testbench is frozen for this release.
+* The remaining open items of the README stand.
 
 Release 1.3
 ===========

@@ -982,7 +982,10 @@ The partition keeps its outside budgets. The 520 ps covers the station's
 clock-to-output, the wire through the band to the M5 pin and up to 120 ps
 of skew across the hierarchy, and none of these depends on the period. The
 partition's own part of such a flight, a clock-to-output or pin-to-register
-path of about 130 ps at SS (est.), still fits in 255 ps. The partition's
+path of about 130 ps at SS (est.), still fits in 255 ps. The exception is
+the reset input ``ctl_rst_n``, which reaches every register of the
+partition through a buffer tree, and which set the partition's worst
+slack at 800 ps (run record R23). The partition's
 ``cmd_*`` budget is the top's 305 ps plus 100 ps for the strip buffer and
 the wire between the partition pin and the top pin. The partition's 370 ps
 and the top's 100 ps together give the top's inside figure of 470 ps.
@@ -990,39 +993,48 @@ and the top's 100 ps together give the top's inside figure of 470 ps.
 Clock inside the partition
 --------------------------
 
-The partition's own runs time ``ctl_clk`` with the latency and slew that
-its clock pin sees in the top, and not from an ideal source at the pin.
-Timing repair inside the partition then sees the same clock arrivals as
-flat timing of the whole block. Up to release 1.3 part of the skew between
-two registers below one partition clock pin showed only in flat timing.
+The partition's tree and its constraints are those of release 1.3. Its own
+runs drive ``ctl_clk`` from the input driving cell of the shared
+constraints, and the top's tree above the partition pin is common to every
+pair of the partition's registers. Measured on release 1.3's layouts at
+800 ps, the slew at the pin and the derated insertion above it changed no
+register-to-register slack inside the partition, because the common path
+is credited back (run record R22). The spread that costs slack between the
+issue stage's ``head_epoch`` and ``cmd_data`` registers is 20.4 ps alone
+and flat, so no useful skew is needed there. Flat timing of the whole
+block at 800 ps and at 869.5 ps checks that the two levels agree
+(section 10.1, run record R24).
 
-Useful skew is allowed inside the partition, for example to balance the
-command registers of an issue stage against the head, epoch and window
-registers that feed them. The registers on the partition's port paths must
-stay within the bound that sign-off's clock check sets on their distance
-from the mean arrival, because the port budgets of section 10.2 count from
-that mean. The grade's insertion delay and skew are given in the run
-records that measure them.
+Useful skew inside the partition stays allowed. The registers on the
+partition's port paths must stay within the bound that sign-off's clock
+check sets on their distance from the mean arrival, because the port
+budgets of section 10.2 count from that mean. The grade's worst partition
+paths are on its reset input, ``ctl_rst_n``, whose capture registers are
+clocked up to 38 ps before the mean arrival (run record R23).
 
 Threshold voltages
 ------------------
 
-Synthesis maps the logic to LVT, RVT and SLVT cells. In layout, SLVT is
-given only to cells on paths within a set margin of failing, which the
-flow finds by query. The Vt steps and what follows each are given in the
-table below.
+Synthesis maps the logic to LVT, RVT and SLVT cells. Repair in layout
+uses LVT and RVT alone, and layout gives SLVT only to cells on setup paths
+at SS with less than 30 ps of slack, which the flow finds by query. Such a
+cell is swapped to its SLVT twin of the same footprint, worst path first,
+until the level reaches the plan's 15%. Registers are not swapped. The
+Vt steps and what follows each are given in the table below.
 
 ==============================  ==================================  ============================
 Stage                           Vt step                             After the step
 ==============================  ==================================  ============================
 synthesis                       mapping to LVT, RVT and SLVT        logic share measured
-after placement                 SLVT on paths within the margin     logic share measured, hold
-                                                                    repaired
+after placement                 SLVT on paths within the margin     logic share measured
 after clock tree synthesis      SLVT on paths within the margin     logic share measured, hold
                                                                     repaired
 routed ECO stage                SLVT on paths within the margin     logic share measured, hold
-                                                                    repaired
+                                                                    misses mended
 ==============================  ==================================  ============================
+
+Hold is not timed with ideal clocks after placement, so the first hold
+repair follows the tree's swaps.
 
 The plan is at most 15% of logic instances in SLVT at each level, which
 leaves about half of the 28% cap for later changes and keeps leakage down.
@@ -1052,7 +1064,8 @@ adu_top   40,568           53          0.13%        183
 
 The logic shares of 1.3% in the partition and 0.7% at the top quoted
 earlier for release 1.3 counted the SLVT fill cells (``FILLER*_SL``) as
-SLVT logic.
+SLVT logic. The grade's routed layouts hold 5.61% in the partition and
+2.16% at the top (run record R23).
 
 Area
 ----

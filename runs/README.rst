@@ -50,6 +50,12 @@ R20    adu_top   39e0acd     ECO 1.3       +11.0     0         +7.4        0    
 R21    adu_chan  d532cd5     release       +45.6     0         +6.7        0          0      4,855        29,058
 R21    adu_top   d532cd5     release       +11.0     0         +7.4        0          0      --           40,568
 R21    adu_top   d532cd5     ECO release   +11.0     0         +7.4        0          0      --           40,568
+R22    adu_chan  288a4af     800 ps start  -23.9     -3,622    +6.7        0          0      4,855        29,058
+R22    adu_top   288a4af     800 ps start  -48.5     -2,137    +8.2        0          0      --           --
+R23    adu_chan  2da5bee     routed 800    +19.5     0         +7.0        0          0      --           30,268
+R23    adu_top   2da5bee     routed 800    +34.0     0         +7.2        0          0      --           40,445
+R24    adu_chan  2da5bee     grade 800     +20.2     0         +6.7        0          0      4,927        30,268
+R24    adu_top   2da5bee     grade 800     +32.3     0         +4.8        0          0      --           40,445
 =====  ========  ==========  ============  ========  ========  ==========  =========  =====  ===========  ========
 
 The records are:
@@ -92,11 +98,16 @@ The records are:
   misses and fixes, its equivalence and sign-off under its frozen table,
   and the partition's spare trial (``r20_eco_1_3.rst``).
 * R21, release 1.3's run from a clean checkout of the release commit
-  (``r21_release_1_3.rst``).
+  (``r21_release_1_3.rst``);
+* R22, release 1.3's layouts timed at 800 ps, per level and flat, with
+  the failing endpoints classified and the skew of review finding J-2
+  traced (``r22_grade_start.rst``);
+* R23, closure at 800 ps: SLVT by query, clock gate padding and the
+  spare flops' second clock vote (``r23_grade_vt.rst``);
+* R24, the whole sign-off of the grade's layouts under all four
+  configurations with ``--record`` (``r24_grade_signoff.rst``).
 
 The layout pictures in ``img/`` are drawn from each run's DEF by
 ``scripts/layout_image.tcl`` and reduced to 32 colours (``make
-run-images``): both levels of release 1.3's base (R19, the same layouts
-in R20 and R21) and the ECO'd top of
-release 1.3 with the spares it uses ringed (``adu_top_eco_routed.png``,
-R20, the same layout in R21).
+run-images``): both levels of the grade's layouts (R23 and R24). Earlier
+pictures stay at their releases' commits.

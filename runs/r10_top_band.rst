@@ -2,9 +2,9 @@
 .. r10_top_band.rst   The top's band, outline and supply path into the partitions
 .. ----------------------------------------------------------------------
 
-==============================================================
+===============================================================
 R10 The top's band, outline and supply path into the partitions
-==============================================================
+===============================================================
 
 Commits a36ab80, ec4ca4f and dfc579f. Flow figures are from the build of
 commit 4c5b58f at 8 threads; trials were run in scratch copies of the

@@ -2,9 +2,9 @@
 .. r11_top_signoff.rst   Third whole sign-off run of the top
 .. ----------------------------------------------------------------------
 
-=====================================
+=======================================
 R11 Third whole sign-off run of the top
-=====================================
+=======================================
 
 The top built from commit 4c5b58f (band 22.4 um, macro clock gates in the
 partitions, M6 straps over the partitions) was given a whole sign-off run
