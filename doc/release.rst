@@ -23,12 +23,13 @@ Status
 ------
 
 Release 2.0 is not released. Its layouts are those of commit 2da5bee
-(run R23), and the commit that records their whole sign-off runs under
-all four configurations in the project's checkout (run R24) is its
-candidate release commit. Its run from a clean checkout of that commit
-(``make signoff``, ``signoff run --release`` on the four configurations,
-``make views`` with the grade's standalone SDC read back at 800 ps) has
-not been made.
+(run R23), and commit f743165, which records their whole sign-off runs
+under all four configurations in the project's checkout (run R24), is its
+candidate release commit. From a clean checkout of f743165 with an empty
+``build/``, ``make signoff`` rebuilt both routed layouts byte for byte,
+gave the same four verdicts and passed every own check (run R25).
+``signoff run --release`` on the four configurations and ``make views``
+with the grade's standalone SDC read back at 800 ps have not been run.
 
 Changes since release 1.3
 -------------------------
@@ -95,7 +96,8 @@ IR drop, top, 1,150 / 1,250 MHz             1.081% / --             1.085% / 1.1
 Open items
 ----------
 
-* The release run from a clean checkout has not been made.
+* ``signoff run --release`` on the four configurations and ``make views``
+  from the clean checkout have not been run.
 * The locked testbench's ``+test=reset_fab`` fails at 800 ps on its own
   check that traffic is still outstanding after a fixed count of
   ``fab_clk`` transfers, on the RTL and on every netlist, with every

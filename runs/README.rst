@@ -56,6 +56,8 @@ R23    adu_chan  2da5bee     routed 800    +19.5     0         +7.0        0    
 R23    adu_top   2da5bee     routed 800    +34.0     0         +7.2        0          0      --           40,445
 R24    adu_chan  2da5bee     grade 800     +20.2     0         +6.7        0          0      4,927        30,268
 R24    adu_top   2da5bee     grade 800     +32.3     0         +4.8        0          0      --           40,445
+R25    adu_chan  f743165     clean 800     +20.2     0         +6.7        0          0      4,927        30,268
+R25    adu_top   f743165     clean 800     +32.3     0         +4.8        0          0      --           40,445
 =====  ========  ==========  ============  ========  ========  ==========  =========  =====  ===========  ========
 
 The records are:
@@ -105,7 +107,9 @@ The records are:
 * R23, closure at 800 ps: SLVT by query, clock gate padding and the
   spare flops' second clock vote (``r23_grade_vt.rst``);
 * R24, the whole sign-off of the grade's layouts under all four
-  configurations with ``--record`` (``r24_grade_signoff.rst``).
+  configurations with ``--record`` (``r24_grade_signoff.rst``);
+* R25, ``make signoff`` from a clean checkout of release 2.0's candidate
+  commit (``r25_grade_release_part.rst``).
 
 The layout pictures in ``img/`` are drawn from each run's DEF by
 ``scripts/layout_image.tcl`` and reduced to 32 colours (``make

@@ -22,10 +22,11 @@ PASS** under `adu_chan` and `adu_top` at 869.5 ps, and **SIGNOFF OPEN**
 under the grade's `adu_chan_1250` and `adu_top_1250` at 800 ps, where
 every timing, layout and power check passes and the only open items are
 the locked testbench's `reset_fab` run and the coverage and mutant runs
-that it stops (below). The sign-off of release 2.0 from a clean checkout
-of its release commit (`make signoff`, `--release` on all four
-configurations and `make views`) has not been run yet, so release 2.0 is
-not released.
+that it stops (below). From a clean checkout of the candidate release
+commit `f743165`, `make signoff` rebuilt both layouts byte for byte and
+gave the same four verdicts, with every own check passing (run R25).
+`signoff run --release` on the four configurations and `make views` are
+still to run, so release 2.0 is not released.
 
 Release 1.3 is commit `d532cd5` (run R21), release 1.2 commit `4c002f5`
 (run R18), release 1.1 commit `09f2d4d` (run R16) and release 1.0 commit
@@ -104,16 +105,17 @@ hand-off views, equivalence of the routed netlists, flat timing in both
 modes at both periods, the scan shift simulation, the four-state reset
 check, the starting point of the grade (run R22) and its closure at
 800 ps (run R23), and the whole sign-off of the grade's layouts under all
-four configurations in the project's checkout (run R24). Releases 1.0 to
+four configurations in the project's checkout (run R24) and from a clean
+checkout by `make signoff` (run R25). Releases 1.0 to
 1.3 are signed off from clean checkouts of their commits (runs R13, R16,
 R18, R21).
 
 Open:
 
-* Release 2.0's run from a clean checkout of its release commit (`make
-  signoff`, `signoff run --release` on the four configurations, `make
-  views` with the grade's standalone SDC read back at 800 ps) has not been
-  made, so release 2.0 is not released.
+* Release 2.0's `signoff run --release` on the four configurations and
+  `make views` with the grade's standalone SDC read back at 800 ps, from
+  the clean checkout of `f743165`, have not been run (its `make signoff`
+  passed, run R25), so release 2.0 is not released.
 * The locked testbench's `reset_fab` run fails at 800 ps on the RTL and
   on every netlist with its one error, its own check that traffic is
   still outstanding after a fixed count of `fab_clk` transfers (`bench:
