@@ -207,6 +207,9 @@ Port           func              shift           Requirement
                                                  ``fab_rst_n`` is asserted
 =============  ================  ==============  ================================
 
+Either clock may stop and restart outside its reset. A transfer that
+crosses to the stopped clock's domain completes once that clock runs again.
+
 The block's timing takes a setup uncertainty of 25 ps on ``ctl_clk`` and 30 ps
 on ``fab_clk``, a hold uncertainty of 8 ps, and 5% OCV on cells and nets, so
 the chip's clock need not add these for paths inside the block.
@@ -481,8 +484,8 @@ Both clocks shift at 100 MHz. In functional use ``scan_en`` and ``scan_mode``
 are tied low. Because the partitions are identical, one pattern set for
 ``adu_chan`` is loaded into all eight through the broadcast inputs, and each
 partition's responses are compared on its own outputs. Each partition chain
-holds 175 or 176 flops, each of the top's ``ctl_clk`` chains 361 or 362 and
-its ``fab_clk`` chain 91 (run R03). The scan shift simulation shifts through
+holds 175 or 176 flops, each of the top's ``ctl_clk`` chains 363 or 364 and
+its ``fab_clk`` chain 99 (run R23). The scan shift simulation shifts through
 all 405 chains of the routed netlists and passes.
 
 Views

@@ -38,9 +38,12 @@ Name           Level       Function
 =============  ==========  ==================================================
 
 Every register resets synchronously, so each clock must run while its reset
-is asserted. A reset must be held for at least 8 cycles of its clock. The
-synchronized ``ctl_clk`` reset reaches all eight partitions through pipelines
-of equal depth, so that every partition leaves reset in the same cycle.
+is asserted. A reset must be held for at least 8 cycles of its clock.
+Either clock may stop and restart outside its reset. A transfer that
+crosses to the stopped clock's domain completes once that clock runs
+again. The synchronized ``ctl_clk`` reset reaches all eight partitions
+through pipelines of equal depth, so that every partition leaves reset in
+the same cycle.
 
 Two modes are defined. In ``func`` mode ``scan_en`` and ``scan_mode`` are 0.
 In ``shift`` mode both are 1 and both clocks run at 100 MHz.
@@ -249,7 +252,10 @@ Bits       Field    Meaning
 5:2        BANK     target bank for kinds 0 and 1, else 0
 7:6        MODE     target mode of a switch: 0 single-bank, 1 all-bank,
                     2 all-bank-PIM; 0 for other kinds
-71:8       ENTRY    queue entry for kinds 0, 1 and 3, else 0
+71:8       ENTRY    queue entry for kinds 0 and 1; for kind 3, the entry that
+                    the partition maps from the operation's address with its
+                    own table entry for the region, the same on both links;
+                    else 0
 =========  =======  ===========================================================
 
 Request path
@@ -262,9 +268,17 @@ A request is transferred at an edge where ``req_valid`` and ``req_ready`` of
 its port are both high. ``req_ready`` is driven by a register. It is low while
 ``ctl_clk`` logic is in reset, until the link reset sequence after reset has
 been released (section 6.6), while the port has 16 requests outstanding,
-and while its two-entry buffer is full because the walker is held by the
-crossbar. The port can accept a request in every cycle otherwise, so a port
-that streams one element a request sustains one request a cycle.
+and while its two-entry buffer is full. The buffer fills while the walker
+sends the elements of an earlier request or is held by the crossbar.
+``req_ready`` is computed as if a request were transferred in every cycle
+in which it is high, so it is also low in the cycle after a cycle in which
+it was high without a transfer, when that transfer would have left 16
+requests outstanding or the buffer full. A request offered in such a cycle
+is taken one cycle later. The port can accept a request in every cycle
+otherwise, so a port that streams one element a request sustains one
+request a cycle. With 16 requests outstanding, ``req_ready`` rises from the
+edge after the one from which the ``cpl_credit`` that frees an ID is
+driven.
 
 Walker and crossbar
 -------------------
@@ -324,7 +338,7 @@ macro, one refill a class a cycle, whether or not the queue has just issued.
 A refill read in flight holds its window slot, so no second read is started
 for it. A slot freed by a command becomes free for an arriving entry in the
 cycle after that command, so at *W* = 1 a stream to one bank issues one
-command every three cycles.
+command every three cycles, and at *W* = 2 or more one command a cycle.
 A refill takes three cycles from the issue that frees the slot to the first
 cycle in which the refilled entry can issue, so a bank that issues from a
 backlog in its macro issues *W* commands every max(*W*, 3) cycles.
@@ -352,9 +366,9 @@ Each bank has an open row, the row of the last normal command issued to it,
 and none after reset. A bank's candidate is the oldest window entry of its
 normal queue that hits the open row, arrived before every compute entry that
 is still waiting, and has no older window entry to the same row and column;
-where no entry hits, the oldest entry. An entry may pass the
-oldest entry of its queue at most 4 times. After the fourth pass only the
-oldest entry may issue from that queue.
+where no entry hits, the oldest entry. The oldest entry of a queue can be
+passed at most 4 times. After the fourth pass only it may issue from that
+queue, and the count starts again when it issues.
 
 Among the banks with a candidate that may issue, one is taken each cycle by
 round robin, starting after the bank taken last. A command issues only with a
@@ -368,7 +382,10 @@ compute command of a batch the issue stage sends a switch to all-bank and a
 switch to all-bank-PIM. It closes the batch with a switch to all-bank and a
 switch to single-bank as soon as a normal entry is next in order, an
 all-channel operation waits and every compute entry that arrived before it
-has issued, or the pseudo-channel has held no compute entry for 8 cycles. Each switch, like every command, takes a link credit.
+has issued, or no compute entry has been held for 8 cycles, so that the
+first closing switch is driven 9 edges after the batch's last compute
+command when a credit is held. Each switch, like every command, takes a link
+credit.
 
 Link credits
 ------------
@@ -392,9 +409,10 @@ Link reset sequence
 
 After every ``ctl_clk`` reset the memory can be in any mode, so each link
 first sends a switch to all-bank and then a switch to single-bank. These two
-commands are sent on all sixteen links in the same cycle, through the barrier
-of section 7.1, as soon as every link holds 2 credits. The barrier's first
-release after reset also raises ``req_ready``.
+commands are sent in two consecutive cycles, on all sixteen links in the
+same cycles, through the barrier of section 7.1, as soon as every link holds
+2 credits. The barrier's first release after reset also raises
+``req_ready``.
 
 Completion reports
 ------------------
@@ -402,8 +420,8 @@ Completion reports
 Each partition reports each issued element on ``done_*``, lane *p* for
 pseudo-channel *p*, from the edge after the one at which its command is
 driven. An
-all-channel operation is reported once, on lane 0, when its compute command
-is driven.
+all-channel operation is reported once, on lane 0, from the edge after the
+one at which its compute command is driven.
 
 All-channel operations
 ======================
@@ -444,13 +462,17 @@ from edge 12.
 Completion credits
 ==================
 
-Each fabric port gives each accepted request the next of 16 request IDs. The
+Each fabric port gives each accepted request the next of 16 request IDs.
+IDs are given in acceptance order from 0 after each ``ctl_clk`` reset. The
 top counts the elements of each request still to be reported: one for a
 normal request, COUNT + 1 for a compute request and 8 for an all-channel
 operation. When the oldest outstanding request of a port has no element
 left, ``cpl_credit`` of that port is high for one cycle and the ID is free
 again. Credits are returned in acceptance order, at most one a port a cycle.
 With queues empty, the credit of a normal request is returned at edge 14.
+The credit of a request is driven 4 to 6 edges after the command of its last
+element, 6 for an all-channel operation (edge 20 with queues empty), or from
+the edge after the port's previous credit if that is later.
 
 Configuration
 =============
@@ -474,8 +496,11 @@ Each transfer taken at 0x0000 to 0x0007 or 0x8000 to 0xBFFF crosses to
 ``ahb_hreadyout`` is low until the ``ctl_clk`` side has performed the
 access. A write has taken effect when its transfer completes. A new request
 is started only after the acknowledge of the previous one has been seen
-low. ``ahb_hrdata`` carries read data only in the cycle that completes a
-transfer with OKAY and is 0 in every other cycle.
+low. ``ahb_hrdata`` carries read data in the cycle that completes a read
+with OKAY, and ADU_STATUS in the cycle that completes a write to it
+(below). In the cycle that completes a crossing write its value is free,
+as AHB-Lite allows: a write to ADU_CTRL, for example, shows the former
+CHAN_SHIFT there. It is 0 in every other cycle.
 
 ADU_STATUS (0x0008 to 0x000B) is a register of the ``fab_clk`` domain, and a
 transfer at it does not cross to ``ctl_clk``. A transfer at ADU_STATUS
@@ -536,10 +561,10 @@ half-1 table write can stay performed. A master therefore tells the ERRORs
 apart by the address, and repeats a mapped write that got ERROR once the
 reset is over.
 
-``fab_rst_n`` is synchronized to ``fab_clk`` and releases the slave at the
-second ``fab_clk`` edge after the synchronizer first samples it high (edge
-*F*). A transfer taken at edge *F* or *F* + 1 is held with
-``ahb_hreadyout`` low and ``ahb_hresp`` low until the slave runs at edge
+``fab_rst_n`` is synchronized to ``fab_clk``. Edge *F* is the first
+``fab_clk`` edge at which the synchronizer samples ``fab_rst_n`` high, and
+the slave runs from edge *F* + 2. A transfer taken at edge *F* or *F* + 1
+is held with ``ahb_hreadyout`` low and ``ahb_hresp`` low until the slave runs at edge
 *F* + 2, and is then decoded like any other, at edge *F* + 2. A transfer
 at ADU_STATUS completes with OKAY in cycle *F* + 2, reading 0, and a
 clearing write takes effect at edge *F* + 2. A crossing one is performed.
@@ -610,6 +635,11 @@ is walked with the CHAN_SHIFT that ADU_CTRL holds when the walker sends it.
 An element of a request accepted after the write's AHB transfer has completed
 therefore sees the new value. An element already accepted may see either.
 
+A table read waits while its partition's mapper holds an element whose
+queue is full, so the transfer, and the bus, can wait as long as that
+element's link gets no credit. Table writes, ADU_CTRL and the other
+partitions' tables do not wait for that mapper.
+
 Resets
 ======
 
@@ -653,9 +683,9 @@ in the table below.
 =====  ==================================  ===========================================
 Case   Situation                           Outcome
 =====  ==================================  ===========================================
-1      two entries to one address in one   issue in arrival order; lookahead passes an
-       bank and class                      older entry only to reach the open row, at
-                                           most 4 times
+1      two entries to one address in one   issue in arrival order; lookahead passes the
+       bank and class                      oldest entry only to reach the open row, at
+                                           most 4 times until it issues
 2      normal and compute traffic on one   arrival order across the classes
        pseudo-channel
 3      compute entries in different bank   arrival order

@@ -528,7 +528,7 @@ Level        Clock    Chains       Flops           Flops a chain      Scan input
 ===========  =======  ===========  ==============  =================  ============
 adu_chan     ctl_clk  48           8,431           175 or 176         broadcast
 adu_top      ctl_clk  20           7,264           363 or 364         own
-adu_top      fab_clk  1            100             100                own
+adu_top      fab_clk  1            99              99                 own
 ===========  =======  ===========  ==============  =================  ============
 
 The eight partitions are identical, so their 48 scan inputs are broadcast from

@@ -270,8 +270,12 @@ every data-phase cycle. Its protocol check takes an ERROR as legal when
 wait states with ``ahb_hresp`` low are followed by exactly two cycles with
 ``ahb_hresp`` high, the first of them with ``ahb_hreadyout`` low. It
 reports an ERROR without its first cycle, a first ERROR cycle that is not
-followed by the second, and ``ahb_hrdata`` other than 0 in any cycle but
-the last one of a read with OKAY. The master can also start a transfer in
+followed by the second, and ``ahb_hrdata`` other than 0 in a wait state,
+in either ERROR cycle or on an idle bus. It requires known read data in the
+last cycle of a read with OKAY and the register's value in the last cycle
+of a transfer at ADU_STATUS, read or write, and does not check
+``ahb_hrdata`` in the last cycle of a crossing write, where the interface
+specification leaves it free. The master can also start a transfer in
 the last cycle of the one before, so that it is taken at the edge that
 completes it, and can drive IDLE or BUSY with ``ahb_hsel`` high, alone or
 in the last cycle of a transfer.

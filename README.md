@@ -63,7 +63,7 @@ figures (R21) are in `doc/release.rst`.
 | Flat timing across the hierarchy, func | slack >= 0 | +31.7 ps setup at SS, +7.0 ps hold at FF | +101.2 ps setup at SS, +7.0 ps hold at FF | `make flat-timing`, `make flat-timing-1150`, R24 |
 | Flat timing, shift | slack >= 0 | +6,388.3 ps setup at SS, +7.0 ps hold at FF | the same | `make flat-timing-shift`, R24 |
 | ctl_clk skew across the hierarchy | at most 120 ps | 58.3 ps slow, 42.2 ps fast | the same | `make flat-timing`, R24 |
-| Power on the workload, partition / whole block | estimate | 24.76 mW / 216.9 mW | 23.68 mW / T_POWER_1150 | R24 |
+| Power on the workload, partition / whole block | estimate | 24.76 mW / 216.9 mW | 23.68 mW / 206.7 mW | R24 |
 | Static IR drop, partition / top | 0.5% / 2.0% | 0.203% / 1.146% | 0.187% / 1.085% | R24 |
 | Die area, partition / top | at most 11,000 / 120,000 um2 | 10,947 / 119,922 um2 | the same | R24 |
 | Throughput, workload run with a macro backlog | >= 990 commands per 1,000 cycles | 1000 | 1000 | bench `+test=workload` |
