@@ -179,7 +179,7 @@ signoff: route gds abstracts
 
 .PHONY: own-checks
 own-checks: cell-report-synth cell-report-routed check-flow check-floorplan-routed check-spares flat-timing \
-    flat-timing-1150 flat-timing-shift sim-xcheck sdc-check
+    flat-timing-1150 flat-timing-shift sim-xcheck sim-xcheck-netlist sim-xcheck-routed sdc-check
 	$(MAKE) scan-shift SCAN_NETLIST_adu_chan=$(BUILD)/layout/adu_chan/final.v \
 	  SCAN_NETLIST_adu_top=$(BUILD)/layout/adu_top/final.v
 

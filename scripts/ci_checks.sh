@@ -54,9 +54,12 @@ step cells make cells
 step check-selftest make check-selftest
 step synth make synth THREADS="$threads"
 step cell-report-synth make cell-report-synth
+step sim-xcheck-netlist make sim-xcheck-netlist
+step sim-xcheck-netlist-fail-case make sim-xcheck-netlist-fail-case
 step place make place THREADS="$threads"
 step cell-report-placed make cell-report-placed
 step route make route gds THREADS="$threads"
+step sim-xcheck-routed make sim-xcheck-routed
 step views make views THREADS="$threads"
 step sdc-selftest make sdc-selftest
 step check-flow make check-flow
