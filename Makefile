@@ -100,8 +100,10 @@ check-spares: route
 	mkdir -p $(SPARES_DIR)
 	$(PYTHON) scripts/check_spares.py adu_chan $(BUILD)/layout/adu_chan/final.def $(SPARES_LEFS) \
 	  --report $(SPARES_DIR)/adu_chan.txt
+	$(PYTHON) scripts/check_spares.py adu_top $(BUILD)/layout/adu_top/eco.def $(SPARES_LEFS) \
+	  --lef $(BUILD)/layout/adu_chan/adu_chan.lef --report $(SPARES_DIR)/adu_top_base.txt
 	$(PYTHON) scripts/check_spares.py adu_top $(BUILD)/layout/adu_top/final.def $(SPARES_LEFS) \
-	  --lef $(BUILD)/layout/adu_chan/adu_chan.lef --report $(SPARES_DIR)/adu_top.txt
+	  --lef $(BUILD)/layout/adu_chan/adu_chan.lef --eco --report $(SPARES_DIR)/adu_top.txt
 
 # The partition's routed DEF with one group short of a member, and with a
 # gate input taken off its tie net
@@ -128,7 +130,7 @@ check-spares-fail-case: route
 
 check-flow: route
 	$(PYTHON) scripts/check_flow_results.py adu_chan --dir $(BUILD)/layout/adu_chan
-	$(PYTHON) scripts/check_flow_results.py adu_top --dir $(BUILD)/layout/adu_top
+	$(PYTHON) scripts/check_flow_results.py adu_top --dir $(BUILD)/layout/adu_top --route-stage spare_eco
 
 # ----------------------------------------------------------------------
 # Protocol models

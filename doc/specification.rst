@@ -637,34 +637,26 @@ top link strip         133.0 um    132.9 um     23.2 um     22.9 um
                                                 (<= 46)     (<= 46)
 =====================  ==========  ===========  ==========  =========
 
-A change is mapped onto the spares in five steps. The changed RTL is
-synthesized with the same settings as the base, onto the spare mix alone
-(``make eco-synth-spares``). The fan-in cones of every endpoint that
-differs from the base are copied, each copy stopping at a net of the
-routed base that is proved to carry the same function. Where a node of a
-changed cone equals a net x of the base combined with one more net n (new
-= x XOR n, x OR n or x AND n, proved at the endpoint), the node keeps x and
-takes the change through one or two gates, which keeps the copy local
-when the cone's own structure differs from the base's. A copied cell
-reads a top input at its input buffer, and a register output that repair
-has buffered at the buffer's output, so that no base net is loaded past
-what repair left it (``make eco-spares``, first part). Each copied cell is then given the free spare
-nearest to its connections of a kind that can serve it, and a new register
-a spare flop of its clock, within 56 um, two band pitches (second part).
-The spare inputs that take a signal are lifted off their ties, and the
-changed registers' data pins move onto the new cones (``make
-eco-layout``). Finally the changed nets are routed on M2 to M5 in a
-scratch session in which every other net is held as special wiring, and
-spliced into the changed layout, so that no other net moves. A changed
-net that only gains pins keeps its wiring as fixed, and the router joins
-the new pins to it, so that its wiring on M6 and M7 stays.
+A change on the spares is a list of edits run by the layout's
+``spare_eco`` stage on the routed database, after the timing ECO and
+before fill (``flow/stages/spare_eco.tcl``, with the level's list in
+``flow/adu_top/spare_eco.tcl``). The list first names each net of the
+base that the change reads with the pin that must drive it, then lifts
+spare gates off their ties onto those nets, moves the data pins of the
+changed registers onto the new nets and renames a register whose RTL name
+changed. A net, pin or spare that is not as listed stops the stage. No cell
+is added, moved or resized, so the change is in metal alone; the touched
+nets are routed again. The level is then built from its base RTL, given
+as a patch of ``rtl/`` (``eco/base.patch``), and ``make route`` rebuilds
+the base and the change from committed files. The routed netlist is proved
+equal to ``rtl/`` like any other, and the spare check judges the base
+before the change and lists the spares that the change uses.
 
-Release 1.3's ADU_STATUS maps onto 52 spare cells of the register-interface
-cluster and the band groups around the slave and the configuration block,
-and changes 117 nets (run record R20). A first mapping without the patches
-took 61 cells, and one cone reached the flight registers 250 um away and
-missed setup by 832 ps; with the patch on ``u_cfg.hs_rdata[0]`` the change
-meets timing on the spares alone.
+The top carries one such change: the AHB-Lite slave's reset, whose values
+depend on the bus inputs alone (run record R26). It takes nine spare
+gates, two of band group 1 beside the slave's take logic and seven of
+register-interface groups 0 and 1 beside the slave's state registers,
+moves four register data pins and routes 22 nets again.
 
 Sizes and margins
 =================

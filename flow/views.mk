@@ -27,10 +27,16 @@ power-sources: $(LAYOUT_DIR)/adu_top/power_sources.toml
 # ----------------------------------------------------------------------
 
 # KLayout looks for relative LEF and GDS paths beside the DEF, so every
-# path is given in full.
+# path is given in full. The merge is redone when the content of its
+# inputs changes, not their dates: a rewritten GDS differs in its date
+# records, and a level's sign-off names the GDS that it judged.
 define level_gds
-$(LAYOUT_DIR)/$(1)/final.gds: $(LAYOUT_DIR)/$(1)/final.def $(GDS_LEFS_$(1)) $(GDS_CELLS_$(1)) scripts/merge_gds.py
-	$(PYTHON) scripts/merge_gds.py --def $$< --tech $(KIT_LAYOUT_TECH) --out $$@ \
+$(LAYOUT_DIR)/$(1)/gds.inputs: $(LAYOUT_DIR)/$(1)/final.def $(GDS_LEFS_$(1)) $(GDS_CELLS_$(1)) FORCE
+	@{ md5sum $$(filter-out FORCE,$$^) scripts/merge_gds.py $(KIT_CELL_GDS) $(KIT_TECH_LEF) $(KIT_CELL_LEFS); } > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+
+$(LAYOUT_DIR)/$(1)/final.gds: $(LAYOUT_DIR)/$(1)/gds.inputs
+	$(PYTHON) scripts/merge_gds.py --def $(LAYOUT_DIR)/$(1)/final.def --tech $(KIT_LAYOUT_TECH) --out $$@ \
 	  $(foreach lef,$(KIT_TECH_LEF) $(KIT_CELL_LEFS) $(GDS_LEFS_$(1)),--lef $(abspath $(lef))) \
 	  $(foreach gds,$(GDS_CELLS_$(1)) $(KIT_CELL_GDS),--gds $(abspath $(gds))) \
 	  --allow-empty '$(GDS_EMPTY_CELLS)'

@@ -3,8 +3,9 @@
 # check_flow_results.py   Flow slack and router result gate
 # ----------------------------------------------------------------------
 """Fails on negative setup or hold slack, router violations (those left
-by the ECO stage, the last to route) or global route overflow (gcells
-over capacity after the last global route) in a level's flow reports,
+by the last stage that routes: the timing ECO, or a change on spare cells
+after it) or global route overflow (gcells over capacity after the last
+global route) in a level's flow reports,
 unless signoff/pending lists the miss under the
 project's own key (one without a colon)."""
 
@@ -42,13 +43,14 @@ def main():
     parser.add_argument("level")
     parser.add_argument("--dir", required=True, help="the level's layout folder")
     parser.add_argument("--pending", default="signoff/pending")
+    parser.add_argument("--route-stage", default="eco", help="the last stage that routes")
     args = parser.parse_args()
 
     folder = Path(args.dir)
     pending = read_pending(Path(args.pending))
     try:
         timing = read_figures(folder / "final.timing")
-        route = read_figures(folder / "eco.route")
+        route = read_figures(folder / f"{args.route_stage}.route")
         global_route = read_figures(folder / "global_route.route")
     except (OSError, ValueError) as error:
         print(f"cannot read the flow's results: {error}")

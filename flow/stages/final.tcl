@@ -8,7 +8,9 @@ source $flow_dir/$level/setup.tcl
 source $flow_dir/$level/clock.tcl
 source $flow_dir/$level/route.tcl
 
-open_stage eco
+# The level's last routed stage: the timing ECO, or a functional change on
+# spare cells after it
+open_stage [expr {[info exists ::env(FINAL_FROM)] && $::env(FINAL_FROM) ne "" ? $::env(FINAL_FROM) : "eco"}]
 set ::clock_tree_built 1
 read_constraints $sdc_file
 run_tool_settings final
