@@ -10,7 +10,9 @@ APPROVED_CELLS  ?= $(BUILD)/cells/approved.txt
 OPENROAD_RUN     = QT_QPA_PLATFORM=offscreen openroad -exit -no_splash
 
 NETLIST_adu_chan ?= $(BUILD)/synth/adu_chan/synth.v
-NETLIST_adu_top  ?= $(BUILD)/synth/adu_top/synth.v
+# The top is laid out from its base netlist and takes the change of
+# eco/base.patch back on its spare cells in the spare_eco stage.
+NETLIST_adu_top  ?= $(BUILD)/synth/adu_top_base/synth.v
 # The flow's own constraints leave scan_en and scan_mode free, so that
 # shift paths get hold repair; the mode files are for sign-off.
 SDC_adu_chan     ?= constraints/adu_chan.sdc
@@ -66,6 +68,18 @@ endef
 # Stages of one level
 # ----------------------------------------------------------------------
 
+# The stage that the final one reads: the top takes a functional change
+# on its spare cells after the timing ECO.
+FINAL_FROM_adu_chan := eco
+FINAL_FROM_adu_top  := spare_eco
+
+define spare_eco_stage
+$(call stage_inputs,$(1),spare_eco,$(LAYOUT_DIR)/$(1)/eco.odb $(SDC_$(1)) $(SDC_SHARED) $(APPROVED_CELLS) $(BLOCK_VIEWS_$(1)) \
+  $(FLOW_LIB) $(LAYOUT_HOOKS) flow/stages/spare_eco.tcl flow/$(1)/setup.tcl $(LAYOUT_SETTINGS_$(1)) \
+  flow/$(1)/clock.tcl flow/$(1)/route.tcl flow/$(1)/spare_eco.tcl)
+$(call stage_run,$(1),spare_eco,spare_eco)
+endef
+
 define level_stages
 $(call stage_inputs,$(1),floorplan,$(NETLIST_$(1)) $(SDC_$(1)) $(SDC_SHARED) $(APPROVED_CELLS) $(FLOW_LIB) \
   $(LAYOUT_HOOKS) flow/stages/floorplan.tcl flow/$(1)/setup.tcl $(LAYOUT_SETTINGS_$(1)) flow/$(1)/floorplan.tcl $(BLOCK_VIEWS_$(1)))
@@ -112,10 +126,12 @@ $(call stage_inputs,$(1),eco,$(LAYOUT_DIR)/$(1)/routed.odb $(SDC_$(1)) $(SDC_SHA
   flow/$(1)/clock.tcl flow/$(1)/route.tcl flow/$(1)/eco.tcl $(ECO_SETTINGS_$(1)))
 $(call stage_run,$(1),eco,eco,ECO_SETTINGS=$(ECO_SETTINGS_$(1)))
 
-$(call stage_inputs,$(1),final,$(LAYOUT_DIR)/$(1)/eco.odb $(SDC_$(1)) $(SDC_SHARED) $(APPROVED_CELLS) $(BLOCK_VIEWS_$(1)) \
-  $(FLOW_LIB) $(LAYOUT_HOOKS) flow/stages/final.tcl flow/$(1)/setup.tcl $(LAYOUT_SETTINGS_$(1)) \
+$(call stage_inputs,$(1),final,$(LAYOUT_DIR)/$(1)/$(FINAL_FROM_$(1)).odb $(SDC_$(1)) $(SDC_SHARED) $(APPROVED_CELLS) \
+  $(BLOCK_VIEWS_$(1)) $(FLOW_LIB) $(LAYOUT_HOOKS) flow/stages/final.tcl flow/$(1)/setup.tcl $(LAYOUT_SETTINGS_$(1)) \
   flow/$(1)/clock.tcl flow/$(1)/route.tcl)
-$(call stage_run,$(1),final,final)
+$(call stage_run,$(1),final,final,FINAL_FROM=$(FINAL_FROM_$(1)))
+
+$(if $(filter spare_eco,$(FINAL_FROM_$(1))),$(call spare_eco_stage,$(1)))
 
 $(LAYOUT_DIR)/$(1)/%.def: $(LAYOUT_DIR)/$(1)/%.odb ;
 $(LAYOUT_DIR)/$(1)/placed.v: $(LAYOUT_DIR)/$(1)/placed.odb ;

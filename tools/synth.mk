@@ -37,7 +37,7 @@ define signature
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-.PHONY: FORCE cells synth synth-chan synth-top
+.PHONY: FORCE cells synth synth-chan synth-top synth-top-base
 
 # ----------------------------------------------------------------------
 # Approved cell list
@@ -55,9 +55,10 @@ $(CELLS_DIR)/approved.txt $(CELLS_DIR)/dont_use.txt &: $(CELLS_DIR)/inputs.sha
 # Synthesis
 # ----------------------------------------------------------------------
 
-synth: synth-chan synth-top
+synth: synth-chan synth-top synth-top-base
 synth-chan: $(SYNTH_DIR)/adu_chan/synth.v
 synth-top: $(SYNTH_DIR)/adu_top/synth.v
+synth-top-base: $(SYNTH_DIR)/adu_top_base/synth.v
 
 $(SYNTH_DIR)/adu_chan/files.f: FORCE
 	@mkdir -p $(@D)
@@ -85,4 +86,41 @@ $(SYNTH_DIR)/%/synth.v: $(SYNTH_DIR)/%/inputs.sha
 	  || { rm -f $@; exit 1; }
 	$(PYTHON) scripts/cell_report.py $@ --top $* --approved $(CELLS_DIR)/approved.txt \
 	  $(if $(filter adu_top,$*),--block adu_chan) --report $(@D)/cell_report.txt \
+	  || { rm -f $@; exit 1; }
+
+# ----------------------------------------------------------------------
+# Base of the top's layout
+# ----------------------------------------------------------------------
+
+# The top is laid out from rtl/ with eco/base.patch applied to the slave,
+# and takes the slave's change on its spare cells in the layout's
+# spare_eco stage. This netlist feeds the layout only; equivalence,
+# sign-off and the X checks read the netlist of rtl/ above.
+TOP_BASE_DIR   := $(SYNTH_DIR)/adu_top_base
+TOP_BASE_PATCH := eco/base.patch
+TOP_BASE_AHB   := $(TOP_BASE_DIR)/rtl/top/adu_ahb.sv
+TOP_BASE_RTL   := $(patsubst rtl/top/adu_ahb.sv,$(TOP_BASE_AHB),$(TOP_RTL))
+
+# The copy goes through standard output, because patch will not write
+# below the symbolic link that the build folder may be.
+$(TOP_BASE_AHB): rtl/top/adu_ahb.sv $(TOP_BASE_PATCH)
+	@mkdir -p $(@D)
+	@patch -s -r - -o - $< $(TOP_BASE_PATCH) > $@.new
+	@! cmp -s $< $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(TOP_BASE_DIR)/files.f: FORCE
+	@mkdir -p $(@D)
+	@printf '%s\n' $(TOP_BASE_RTL) 'blackbox adu_chan' > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(TOP_BASE_DIR)/inputs.sha: $(TOP_BASE_DIR)/files.f $(TOP_BASE_AHB) $(CELLS_DIR)/dont_use.txt FORCE
+	$(call signature,$(TOP_BASE_RTL) $(TOP_SDC) tools/synth.tcl $(CELLS_DIR)/dont_use.txt $<,$(TOP_PARAMS) ctl_clk $(CTL_PERIOD_PS) ps)
+
+$(TOP_BASE_DIR)/synth.v: $(TOP_BASE_DIR)/inputs.sha
+	SYNTH_THREADS=$(SYNTH_THREADS) SYNTH_REFERENCE=0 $(GATESYN) tools/synth.tcl adu_top $(@D) $(@D)/files.f \
+	  $(CELLS_DIR)/dont_use.txt constraints/adu_top.sdc $(TOP_PARAMS) 2>&1 | tee $(@D)/synth.log \
+	  || { rm -f $@; exit 1; }
+	$(PYTHON) scripts/cell_report.py $@ --top adu_top --approved $(CELLS_DIR)/approved.txt \
+	  --block adu_chan --report $(@D)/cell_report.txt \
 	  || { rm -f $@; exit 1; }
