@@ -17,9 +17,11 @@ EQUIV_NETLIST_adu_top  ?= $(call equiv_last_netlist,adu_top)
 
 # Inner stages of synthesis guide the search; nothing in them is believed
 EQUIV_HINTS_adu_chan  ?= $(BUILD)/synth/adu_chan/stages
-# The top's layout is built from its base netlist, so the base's stages
-# match the routed netlist but for the change on the spares
-EQUIV_HINTS_adu_top   ?= $(BUILD)/synth/adu_top_base/stages
+# The top's layout is built from its base netlist and changed on its
+# spares, so the stages of both the RTL's synthesis and the base's guide
+# the search: with either set alone no relation was found in 1,800 s
+# (run record R26)
+EQUIV_HINTS_adu_top   ?= $(BUILD)/synth/adu_top/stages $(BUILD)/synth/adu_top_base/stages
 
 EQUIV_BOXES_adu_chan  :=
 EQUIV_BOXES_adu_top   := adu_chan
