@@ -230,6 +230,27 @@ through the top's bench, which may not reach inside the design, so these two
 stay listed as survivors. A copy of the RTL with each change passes all
 twelve runs in four states.
 
+The slave's open term
+---------------------
+
+With the AHB-Lite slave's reset from the bus inputs (run record R26) the
+top's draw holds mutant 13, ``adu_ahb.sv:87``, ``open`` stuck at 1, which
+survives. The term only gates the take; a take in the ``case`` branch is
+read in IDLE and ERROR_LAST alone, where ``open`` is 1, and in reset
+``open`` is 1 anyway. What the mutant changes is the load of ``hs_addr``
+and ``hs_write`` at an address phase seen while the slave holds a data
+phase. The slave's ``ahb_hreadyout`` is low in every state but IDLE and
+ERROR_LAST, and during its data phase the bus's ``ahb_hready`` is that
+``ahb_hreadyout``, so no such address phase is taken on a bus that keeps
+AHB-Lite. ``make open-bus`` proves the slave with the term held at 1 equal
+to the RTL from reset with ``ahb_hready`` tied to ``ahb_hreadyout``
+(``tests/cases/open_bus/adu_ahb_bus.sv``), and ``make
+open-bus-fail-case`` shows the two differ with ``ahb_hready`` free. No bench
+run can catch it; it stays listed as a survivor. On this draw the top
+catches 29 of 30 (96.7%) and 16 of 20 control mutants (80%), with
+survivors 13, 90, 95, 108 and 111, and the partition 30 of 30 and 18 of
+20, with survivors 94 and 100 (run record R26).
+
 Results
 -------
 

@@ -87,6 +87,10 @@ step flat-shift-selftest make flat-shift-selftest
 step set-wins make set-wins
 step set-wins-fail-case make set-wins-fail-case
 
+# The slave's open term, whose sign-off mutant survives, on its bus
+step open-bus make open-bus
+step open-bus-fail-case make open-bus-fail-case
+
 # Constraints and taps on the placed databases
 for level in adu_chan adu_top; do
   step "early-$level" signoff run "signoff/${level}_1250.toml" -j "$threads" \
