@@ -182,3 +182,48 @@ set-wins-fail-case: $(SET_WINS_RTL) $(SET_WINS_CASE)/clear_first.py $(SET_WINS_C
 	@status=$$(cat $(SET_WINS_DIR)/clear_on_zero/exit_status) ; \
 	  if [ "$$status" -eq 1 ] ; then echo "copy in which a write of 0 clears: not equal, as expected" ; \
 	  else echo "eqcheck exit $$status on the copy in which a write of 0 clears, expected 1" ; exit 1 ; fi
+
+# ----------------------------------------------------------------------
+# The take's open term on an AHB-Lite bus
+# ----------------------------------------------------------------------
+
+# Sign-off's mutant that holds the slave's open term at 1 survives: it
+# changes only the loads of hs_addr and hs_write at an address phase
+# taken while the slave holds a data phase, and then HREADY is the
+# slave's own HREADYOUT, which is low. The slave with the term held at 1
+# is proved equal to the RTL from reset inside adu_ahb_bus, which ties
+# HREADY to HREADYOUT; with HREADY a free input they must differ.
+OPEN_BUS_DIR  := $(BUILD)/open_bus
+OPEN_BUS_CASE := tests/cases/open_bus
+
+.PHONY: open-bus open-bus-fail-case
+
+# Variant $(1) with top $(2) and the extra sources $(3)
+define open_bus_job
+	@rm -rf $(OPEN_BUS_DIR)/$(1)
+	@mkdir -p $(OPEN_BUS_DIR)/$(1)/inputs
+	@sed -f $(OPEN_BUS_CASE)/open_stuck.sed rtl/top/adu_ahb.sv > $(OPEN_BUS_DIR)/$(1)/adu_ahb.sv
+	@! cmp -s rtl/top/adu_ahb.sv $(OPEN_BUS_DIR)/$(1)/adu_ahb.sv || { echo "open_stuck.sed changes nothing"; exit 1; }
+	@gatesyn ref --top $(2) $(addprefix --lib ,$(EQUIV_LIBERTY)) -o $(OPEN_BUS_DIR)/$(1)/inputs/reference.v \
+	  $(SET_WINS_RTL) $(3) > $(OPEN_BUS_DIR)/$(1)/reference.log 2>&1 || { tail -n 20 $(OPEN_BUS_DIR)/$(1)/reference.log; exit 1; }
+	@gatesyn --top $(2) $(addprefix --lib ,$(EQUIV_LIBERTY)) --threads 2 --same-polarity \
+	  -o $(OPEN_BUS_DIR)/$(1)/inputs/netlist.v $(filter-out %/adu_ahb.sv,$(SET_WINS_RTL)) \
+	  $(OPEN_BUS_DIR)/$(1)/adu_ahb.sv $(3) > $(OPEN_BUS_DIR)/$(1)/synth.log 2>&1 \
+	  || { tail -n 20 $(OPEN_BUS_DIR)/$(1)/synth.log; exit 1; }
+	@sed -e "s|@LIBERTY@|$(call equiv_yaml_list,$(EQUIV_LIBERTY))|" -e "s|'adu_ahb'|'$(2)'|" \
+	  tools/set_wins.yaml > $(OPEN_BUS_DIR)/$(1)/job.yaml
+	@cd $$(readlink -f $(OPEN_BUS_DIR)/$(1)) && status=0 ; eqcheck --config job.yaml > eqcheck.out 2>&1 || status=$$? ; \
+	  { grep -m1 'Verdict:' eqcheck.out || tail -n 5 eqcheck.out ; } | cut -c1-300 ; echo $$status > exit_status
+endef
+
+open-bus: $(SET_WINS_RTL) $(OPEN_BUS_CASE)/open_stuck.sed $(OPEN_BUS_CASE)/adu_ahb_bus.sv tools/set_wins.yaml
+	$(call open_bus_job,tied,adu_ahb_bus,$(OPEN_BUS_CASE)/adu_ahb_bus.sv)
+	@status=$$(cat $(OPEN_BUS_DIR)/tied/exit_status) ; \
+	  if [ "$$status" -eq 0 ] ; then echo "open term held at 1 equal to the slave on its bus" ; \
+	  else echo "eqcheck exit $$status on the bus with the open term held at 1, expected 0" ; exit 1 ; fi
+
+open-bus-fail-case: $(SET_WINS_RTL) $(OPEN_BUS_CASE)/open_stuck.sed tools/set_wins.yaml
+	$(call open_bus_job,free,adu_ahb,)
+	@status=$$(cat $(OPEN_BUS_DIR)/free/exit_status) ; \
+	  if [ "$$status" -eq 1 ] ; then echo "open term held at 1 with HREADY free: not equal, as expected" ; \
+	  else echo "eqcheck exit $$status with HREADY free, expected 1" ; exit 1 ; fi
