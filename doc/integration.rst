@@ -332,7 +332,11 @@ Resets
 ======
 
 Every register of the block resets synchronously, so a reset must be held
-for at least 8 cycles of its clock with the clock running. A reset held while
+for at least 8 cycles of its clock with the clock running. No reset value
+depends on a register that no reset clears, so a four-state gate-level
+simulation of the delivered netlists, started from unknown registers with
+both resets held and the bus idle, has every control output known after
+reset (run record R26). A reset held while
 the clock is stopped has no effect. The synchronized ``ctl_clk`` reset
 reaches the eight partitions through pipelines of equal depth, so all of
 them leave reset in the same cycle.

@@ -30,9 +30,19 @@ candidate release commit. From a clean checkout of f743165 with an empty
 gave the same four verdicts and passed every own check (run R25).
 ``signoff run --release`` on the four configurations and ``make views``
 with the grade's standalone SDC read back at 800 ps have not been run.
+Since then the AHB-Lite slave's reset has changed (below), so f743165 is
+no longer the candidate; the change is signed off under all four
+configurations in the project's checkout (run R26), and the clean-checkout
+runs are to be made on a commit that holds it.
 
 Changes since release 1.3
 -------------------------
+
+* The AHB-Lite slave's reset values depend on the bus inputs alone
+  (commit fb4c6de), so that every control output of a netlist is known
+  after reset in four-state simulation. The behaviour on the bus is
+  unchanged. The top takes the
+  change on nine of its spare cells in metal (commit 53a771b, run R26).
 
 * ``ctl_clk`` closes at 800 ps (1,250 MHz) at SS with 5% OCV, and the
   same layouts sign off at 869.5 ps (1,150 MHz). The grade is signed off

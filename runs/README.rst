@@ -58,6 +58,8 @@ R24    adu_chan  2da5bee     grade 800     +20.2     0         +6.7        0    
 R24    adu_top   2da5bee     grade 800     +32.3     0         +4.8        0          0      --           40,445
 R25    adu_chan  f743165     clean 800     +20.2     0         +6.7        0          0      4,927        30,268
 R25    adu_top   f743165     clean 800     +32.3     0         +4.8        0          0      --           40,445
+R26    adu_chan  53a771b     sign-off      +20.2     0         +6.7        0          0      4,927        30,268
+R26    adu_top   53a771b     spare ECO     +32.3     0         +4.8        0          0      --           40,445
 =====  ========  ==========  ============  ========  ========  ==========  =========  =====  ===========  ========
 
 The records are:
@@ -109,7 +111,11 @@ The records are:
 * R24, the whole sign-off of the grade's layouts under all four
   configurations with ``--record`` (``r24_grade_signoff.rst``);
 * R25, ``make signoff`` from a clean checkout of release 2.0's candidate
-  commit (``r25_grade_release_part.rst``).
+  commit (``r25_grade_release_part.rst``);
+* R26, the AHB-Lite slave's reset from the bus inputs: the netlist X
+  check, a new layout of the top that failed its overflow and spare
+  checks, the change on the top's spare cells, its equivalence and the
+  whole sign-off of all four configurations (``r26_ahb_reset_eco.rst``).
 
 The layout pictures in ``img/`` are drawn from each run's DEF by
 ``scripts/layout_image.tcl`` and reduced to 32 colours (``make

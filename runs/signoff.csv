@@ -36,9 +36,9 @@ adu_top,max_delays_ns,10.8695
 adu_top,period_ns,0.8695
 adu_top,power_mw,206.73
 adu_top,setup_slack_ns,0.101805
-adu_top,synth_cells,27948
+adu_top,synth_cells,27965
 adu_top,timed_endpoints,34356
-adu_top,wire_length_um,673701
+adu_top,wire_length_um,673961
 adu_top_1250,bench_cmd_per_kcycle,1000
 adu_top_1250,cell_area_um2,5472.18
 adu_top_1250,core_area_um2,118870
@@ -50,6 +50,6 @@ adu_top_1250,max_delays_ns,10.8
 adu_top_1250,period_ns,0.8
 adu_top_1250,power_mw,216.876
 adu_top_1250,setup_slack_ns,0.032305
-adu_top_1250,synth_cells,27948
+adu_top_1250,synth_cells,27965
 adu_top_1250,timed_endpoints,34356
-adu_top_1250,wire_length_um,673701
+adu_top_1250,wire_length_um,673961

@@ -17,16 +17,19 @@ The main branch holds release 2.0 in progress: the 1,250 MHz speed grade,
 release 1.3's function (ADU_STATUS, ADU_ID 0x4144_5503) closed at 800 ps
 in release 1.3's outlines, with the same pins and spare groups
 (specification, section on the speed grade). Its layouts are those of
-commit `2da5bee` (run R23). In the project's checkout they give **SIGNOFF
-PASS** under `adu_chan` and `adu_top` at 869.5 ps, and **SIGNOFF OPEN**
-under the grade's `adu_chan_1250` and `adu_top_1250` at 800 ps, where
-every timing, layout and power check passes and the only open items are
-the locked testbench's `reset_fab` run and the coverage and mutant runs
-that it stops (below). From a clean checkout of the candidate release
-commit `f743165`, `make signoff` rebuilt both layouts byte for byte and
-gave the same four verdicts, with every own check passing (run R25).
-`signoff run --release` on the four configurations and `make views` are
-still to run, so release 2.0 is not released.
+commit `2da5bee` (run R23), with one change of the top in metal on its
+spare cells: the AHB-Lite slave's reset values now depend on the bus
+inputs alone, so that every control output of a netlist is known after
+reset in four-state simulation (RTL commit `fb4c6de`, layout commit
+`53a771b`, run R26). In the project's checkout these layouts give
+**SIGNOFF PASS** under `adu_chan` and `adu_top` at 869.5 ps, and
+**SIGNOFF OPEN** under the grade's `adu_chan_1250` and `adu_top_1250` at
+800 ps, where every timing, layout and power check passes and the only
+open items are the locked testbench's `reset_fab` run and the coverage
+and mutant runs that it stops (below). Release 2.0 is not released: its
+candidate commit `f743165` (runs R24 and R25) predates the slave's change,
+and `signoff run --release` and `make views` from a clean checkout have
+not been run.
 
 Release 1.3 is commit `d532cd5` (run R21), release 1.2 commit `4c002f5`
 (run R18), release 1.1 commit `09f2d4d` (run R16) and release 1.0 commit
@@ -41,17 +44,21 @@ The RTL is frozen at commit `6c59440`. Every later change to `rtl/` names its
 reason in its commit message and in the run record that follows it: the
 macro clock gates (commit `7800260`, run record R09), release 1.2's change
 folded in (commit `87ed95b`, run records R17 and R18) and release 1.3's
-change folded in (commit `86024e7`, run records R20 and R21). The grade
-needed no RTL change. The testbench in `tb/` is the locked copy for
+change folded in (commit `86024e7`, run records R20 and R21) and the
+AHB-Lite slave's reset from the bus inputs (commit `fb4c6de`, run record
+R26). The grade needed no RTL change. The testbench in `tb/` is the locked copy for
 release 2.0 and is not edited.
 
 ## Targets and measured figures
 
 The figures below come from the runs recorded in [runs/](runs/README.rst)
-on the layouts of commit `2da5bee`: the whole sign-off runs of all four
-configurations with `--record` in the project's checkout (run R24), whose
-figures `runs/signoff.csv` holds, and the project's own checks on the same
-layouts (`make -k own-checks`, R24). Slack is at the slow corner with 5%
+on the layouts of commit `2da5bee` (run R24) and on the same layouts with
+the top's change on its spare cells (commit `53a771b`, run R26): the whole
+sign-off runs of all four configurations with `--record` in the project's
+checkout, whose figures `runs/signoff.csv` holds from R26, and the
+project's own checks (`make -k own-checks`). R26 gave R24's figures in
+every row of the table but the top's mutants, whose draw changed with
+the RTL. Slack is at the slow corner with 5%
 OCV and uncertainty, hold at the fast corner, both from sign-off's
 extraction; flat timing reads the layouts' own extraction. Release 1.3's
 figures (R21) are in `doc/release.rst`.
@@ -77,7 +84,7 @@ figures (R21) are in `doc/release.rst`.
 | Router violations, DRC, LVS | none | 0 router violations, DRC and LVS pass at both levels | the same | R24 |
 | Global-route overflow | none | 0 partition, 0 top | the same | `make check-flow` |
 | Coverage, lines / branches | 90% | not measured at 800 ps (open item) | 99.5% / 99.4% partition, 98.9% / 98.8% top | R24 |
-| Mutants caught, all / control | 85% / 70% | not run at 800 ps (open item) | 100% / 90% partition, 100% / 80% top | R24 |
+| Mutants caught, all / control | 85% / 70% | not run at 800 ps (open item) | 100% / 90% partition, 96.7% / 80% top | R26 |
 | Placed cells, whole block | about 294,000 | 8 x 30,268 + 40,445 = 282,589 | the same | `make cell-report-routed` |
 
 Placed cells leave out taps and fill, and include the spare and tie cells.
@@ -103,19 +110,32 @@ after placement, the tree and routing, clock tree, routing with no
 global-route overflow, the timing ECO stage, GDS of both levels, the
 hand-off views, equivalence of the routed netlists, flat timing in both
 modes at both periods, the scan shift simulation, the four-state reset
-check, the starting point of the grade (run R22) and its closure at
+check of the RTL and the four-state reset check of the synthesized and
+routed netlists with traffic after reset, the AHB-Lite slave's reset from
+the bus inputs made on the top's spare cells with its equivalence (run
+R26), the starting point of the grade (run R22) and its closure at
 800 ps (run R23), and the whole sign-off of the grade's layouts under all
-four configurations in the project's checkout (run R24) and from a clean
-checkout by `make signoff` (run R25). Releases 1.0 to
+four configurations in the project's checkout (runs R24 and R26) and
+from a clean checkout by `make signoff` (run R25, before the slave's
+change). Releases 1.0 to
 1.3 are signed off from clean checkouts of their commits (runs R13, R16,
 R18, R21).
 
 Open:
 
-* Release 2.0's `signoff run --release` on the four configurations and
-  `make views` with the grade's standalone SDC read back at 800 ps, from
-  the clean checkout of `f743165`, have not been run (its `make signoff`
-  passed, run R25), so release 2.0 is not released.
+* Release 2.0 is not released. Its candidate commit `f743165` (runs R24
+  and R25) predates the slave's reset change, and `make signoff`,
+  `signoff run --release` on the four configurations and `make views`
+  with the grade's standalone SDC read back at 800 ps have not been run
+  from a clean checkout of a commit that holds the change.
+* The top's mutant 13 (`adu_ahb.sv:87`, the slave's `open` term stuck at
+  1) survives. It shows only at an address phase taken while the slave
+  holds a data phase, which a bus that keeps AHB-Lite never presents;
+  `make open-bus` proves it equal to the RTL with `ahb_hready` tied to
+  `ahb_hreadyout` (doc/verification.rst). No bench run can catch it.
+* The top's change on its spare cells names nets of the base netlist, so
+  it stands only while the base rebuilds byte for byte; its stage stops
+  on a net that is not driven as listed (run R26).
 * The locked testbench's `reset_fab` run fails at 800 ps on the RTL and
   on every netlist with its one error, its own check that traffic is
   still outstanding after a fixed count of `fab_clk` transfers (`bench:
@@ -173,15 +193,19 @@ Debian packages that the project uses (`scripts/install_deps.sh`). It runs
 the sign-off command's lock, design, bench, coverage and mutant checks at
 both levels at 869.5 ps and its design and bench checks under the grade's
 configurations at 800 ps; the bench in four states and the reset check;
-synthesis, placement with the spare cells, clock trees, routing and GDS of
-both levels at full size at 800 ps; the hand-off views; the cell reports
+synthesis, placement with the spare cells, clock trees, routing, the
+top's change on its spare cells and GDS of both levels at full size at
+800 ps; the four-state reset check of the synthesized and routed netlists
+and its failing case; the hand-off views; the cell reports
 on every netlist and database; the flow's slack, hold, router and
 global-route overflow results; the floorplan and scan check on the placed
 and routed databases; the spare check on both routed levels and its
 failing cases; equivalence of the routed netlists with the RTL; the scan
 shift through every chain; flat timing across the hierarchy in both modes
 at 800 ps and in func mode at 869.5 ps; the proof that the set and the
-clear of UNMAPPED never meet and its failing case; each of the project's
+clear of UNMAPPED never meet and its failing case; the proof that the
+slave's `open` term held at 1 is invisible on its bus and its failing
+case; each of the project's
 own checks against its bad input; and the sign-off command's early check
 on both placed databases under the grade's configurations. It ends with a
 line `ci: N passed, N failed`, in about 33 minutes (43 passed, 0 failed
