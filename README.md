@@ -18,7 +18,7 @@ release 1.3's function (ADU_STATUS, ADU_ID 0x4144_5503) closed at 800 ps
 in release 1.3's outlines, with the same pins and spare groups
 (specification, section on the speed grade). Its layouts are those of
 commit `2da5bee` (run R23), with one change of the top in metal on its
-spare cells: the AHB-Lite slave's reset values now depend on the bus
+spare cells: the AHB-Lite slave's reset values depend on the bus
 inputs alone, so that every control output of a netlist is known after
 reset in four-state simulation (RTL commit `fb4c6de`, layout commit
 `53a771b`, run R26). In the project's checkout these layouts give
@@ -208,9 +208,10 @@ slave's `open` term held at 1 is invisible on its bus and its failing
 case; each of the project's
 own checks against its bad input; and the sign-off command's early check
 on both placed databases under the grade's configurations. It ends with a
-line `ci: N passed, N failed`, in about 33 minutes (43 passed, 0 failed
-on commit `2da5bee` from a clean clone with an empty HOME, at 8 threads,
-on a machine shared with a whole sign-off run).
+line `ci: N passed, N failed`, in about 32 minutes (48 passed, 0 failed
+in 1,932 s of steps on commit `347351d` from a clean clone with an empty
+HOME, at 8 threads, with both routed DEFs byte for byte those of run
+R26; later commits change documents and run records only).
 
 `make` builds at the grade's period; `CTL_PERIOD_PS` (in ps) sets another,
 and every stage whose signature holds the period is then built again.
