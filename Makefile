@@ -171,7 +171,27 @@ signoff-early: place
 # the routed results. Every part runs, and any failure fails the target.
 SIGNOFF_CONFIGS := adu_chan_1250 adu_chan adu_top_1250 adu_top
 
-signoff: route gds abstracts
+# Every build result that the configurations name (netlists, layouts,
+# GDS, the partition's views) is made before the first run, whichever
+# stage builds it; the partition's report is made by the runs' order.
+SIGNOFF_CONFIG_FILES ?= $(foreach config,$(SIGNOFF_CONFIGS),signoff/$(config).toml)
+SIGNOFF_INPUTS := $(shell $(PYTHON) scripts/signoff_inputs.py --build $(BUILD) $(SIGNOFF_CONFIG_FILES))
+ifneq ($(.SHELLSTATUS),0)
+$(error the build results that the sign-off configurations name could not be listed)
+endif
+
+.PHONY: signoff-inputs signoff-inputs-fail-case
+signoff-inputs: $(SIGNOFF_INPUTS)
+
+# A configuration that includes a missing file, and one that names a
+# build result that no rule makes
+signoff-inputs-fail-case:
+	bash scripts/expect_fail.sh 1 $(PYTHON) scripts/signoff_inputs.py \
+	  tests/cases/signoff_inputs/missing_include.toml
+	bash scripts/expect_fail.sh 2 $(MAKE) -n signoff-inputs \
+	  SIGNOFF_CONFIG_FILES=tests/cases/signoff_inputs/no_rule.toml
+
+signoff: signoff-inputs route gds abstracts
 	rm -f $(BUILD)/signoff.failed
 	for config in $(SIGNOFF_CONFIGS); do \
 	  signoff run signoff/$$config.toml -j $(THREADS) || touch $(BUILD)/signoff.failed ; \

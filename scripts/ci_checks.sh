@@ -28,6 +28,11 @@ step() {
   fi
 }
 
+# Every build result that the sign-off configurations name has a rule
+# (a dry run from the empty build folder), and a name without one stops
+step signoff-inputs make -n signoff-inputs
+step signoff-inputs-fail-case make signoff-inputs-fail-case
+
 # Sign-off function checks, and the bench at the grade's clock
 for level in adu_chan adu_top; do
   step "signoff-$level" signoff run "signoff/$level.toml" -j "$threads" \
