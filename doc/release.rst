@@ -32,8 +32,13 @@ gave the same four verdicts and passed every own check (run R25).
 with the grade's standalone SDC read back at 800 ps have not been run.
 Since then the AHB-Lite slave's reset has changed (below), so f743165 is
 no longer the candidate; the change is signed off under all four
-configurations in the project's checkout (run R26), and the clean-checkout
-runs are to be made on a commit that holds it.
+configurations in the project's checkout (run R26). From a clean
+checkout of d4f8eff, which holds it, ``make signoff`` rebuilt both routed
+layouts byte for byte, gave the same four verdicts and passed every own
+check (run R27), after the target was made to build the top's RTL
+synthesis, which the configurations name and which the top's layout no
+longer needs. ``signoff run --release`` and ``make views`` have not been
+run from a clean checkout of a commit that holds the change.
 
 Changes since release 1.3
 -------------------------
@@ -107,7 +112,8 @@ Open items
 ----------
 
 * ``signoff run --release`` on the four configurations and ``make views``
-  from the clean checkout have not been run.
+  from a clean checkout of a commit that holds the slave's change have
+  not been run.
 * The locked testbench's ``+test=reset_fab`` fails at 800 ps on its own
   check that traffic is still outstanding after a fixed count of
   ``fab_clk`` transfers, on the RTL and on every netlist, with every

@@ -60,6 +60,8 @@ R25    adu_chan  f743165     clean 800     +20.2     0         +6.7        0    
 R25    adu_top   f743165     clean 800     +32.3     0         +4.8        0          0      --           40,445
 R26    adu_chan  53a771b     sign-off      +20.2     0         +6.7        0          0      4,927        30,268
 R26    adu_top   53a771b     spare ECO     +32.3     0         +4.8        0          0      --           40,445
+R27    adu_chan  d4f8eff     clean 800     +20.2     0         +6.7        0          0      4,927        30,268
+R27    adu_top   d4f8eff     clean 800     +32.3     0         +4.8        0          0      --           40,445
 =====  ========  ==========  ============  ========  ========  ==========  =========  =====  ===========  ========
 
 The records are:
@@ -116,6 +118,9 @@ The records are:
   check, a new layout of the top that failed its overflow and spare
   checks, the change on the top's spare cells, its equivalence and the
   whole sign-off of all four configurations (``r26_ahb_reset_eco.rst``).
+* R27, ``make signoff`` from a clean checkout after R26: the target now
+  makes every build result that the configurations name, the top's RTL
+  synthesis among them (``r27_clean_signoff.rst``).
 
 The layout pictures in ``img/`` are drawn from each run's DEF by
 ``scripts/layout_image.tcl`` and reduced to 32 colours (``make

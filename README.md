@@ -26,10 +26,12 @@ reset in four-state simulation (RTL commit `fb4c6de`, layout commit
 **SIGNOFF OPEN** under the grade's `adu_chan_1250` and `adu_top_1250` at
 800 ps, where every timing, layout and power check passes and the only
 open items are the locked testbench's `reset_fab` run and the coverage
-and mutant runs that it stops (below). Release 2.0 is not released: its
-candidate commit `f743165` (runs R24 and R25) predates the slave's change,
-and `signoff run --release` and `make views` from a clean checkout have
-not been run.
+and mutant runs that it stops (below). `make signoff` from a clean
+checkout of commit `d4f8eff`, which holds the slave's change, rebuilds
+the same layouts byte for byte and gives the same four verdicts (run
+R27). Release 2.0 is not released: `signoff run --release` and `make
+views` from a clean checkout of a commit that holds the change have not
+been run.
 
 Release 1.3 is commit `d532cd5` (run R21), release 1.2 commit `4c002f5`
 (run R18), release 1.1 commit `09f2d4d` (run R16) and release 1.0 commit
@@ -58,7 +60,8 @@ sign-off runs of all four configurations with `--record` in the project's
 checkout, whose figures `runs/signoff.csv` holds from R26, and the
 project's own checks (`make -k own-checks`). R26 gave R24's figures in
 every row of the table but the top's mutants, whose draw changed with
-the RTL. Slack is at the slow corner with 5%
+the RTL, and `make signoff` from a clean checkout of commit `d4f8eff`
+gave R26's figures again (run R27). Slack is at the slow corner with 5%
 OCV and uncertainty, hold at the fast corner, both from sign-off's
 extraction; flat timing reads the layouts' own extraction. Release 1.3's
 figures (R21) are in `doc/release.rst`.
@@ -116,18 +119,18 @@ the bus inputs made on the top's spare cells with its equivalence (run
 R26), the starting point of the grade (run R22) and its closure at
 800 ps (run R23), and the whole sign-off of the grade's layouts under all
 four configurations in the project's checkout (runs R24 and R26) and
-from a clean checkout by `make signoff` (run R25, before the slave's
-change). Releases 1.0 to
+from a clean checkout by `make signoff` (run R25 before the slave's
+change, and run R27 on commit `d4f8eff` after it, with the target now
+making every build result that the sign-off configurations name). Releases 1.0 to
 1.3 are signed off from clean checkouts of their commits (runs R13, R16,
 R18, R21).
 
 Open:
 
-* Release 2.0 is not released. Its candidate commit `f743165` (runs R24
-  and R25) predates the slave's reset change, and `make signoff`,
-  `signoff run --release` on the four configurations and `make views`
-  with the grade's standalone SDC read back at 800 ps have not been run
-  from a clean checkout of a commit that holds the change.
+* Release 2.0 is not released. `signoff run --release` on the four
+  configurations and `make views` with the grade's standalone SDC read
+  back at 800 ps have not been run from a clean checkout of a commit
+  that holds the slave's reset change; `make signoff` has (run R27).
 * The top's mutant 13 (`adu_ahb.sv:87`, the slave's `open` term stuck at
   1) survives. It shows only at an address phase taken while the slave
   holds a data phase, which a bus that keeps AHB-Lite never presents;
@@ -178,8 +181,9 @@ Open:
   one RC rule set at every corner.
 * Six mutants of release 1.0's draws survive as equivalent at the ports of
   `adu_top` (doc/verification.rst).
-* The top's RTL equivalence check rests 111 of its compare points
-  (`u_cpl.delta`) on random runs (doc/release.rst).
+* The top's RTL equivalence check rests 124 of its 24,688 compare
+  points, all of them bits of `u_cpl.delta`, on 20,000 random cycles
+  (run R27).
 * The window depth is 1, so row-grouping lookahead and the pass limit act
   only in the bench at depth 2 (`make sim-w2`). The pass counter of the
   bank queue is 3 bits wide; the specified limit is 4.
@@ -192,7 +196,9 @@ The test command is `make ci`, which `.ci/run` calls after installing the
 Debian packages that the project uses (`scripts/install_deps.sh`). It runs
 the sign-off command's lock, design, bench, coverage and mutant checks at
 both levels at 869.5 ps and its design and bench checks under the grade's
-configurations at 800 ps; the bench in four states and the reset check;
+configurations at 800 ps; a dry run from the empty build folder showing
+that every build result that the sign-off configurations name has a
+make rule, and its failing case; the bench in four states and the reset check;
 synthesis, placement with the spare cells, clock trees, routing, the
 top's change on its spare cells and GDS of both levels at full size at
 800 ps; the four-state reset check of the synthesized and routed netlists
@@ -215,7 +221,10 @@ R26; later commits change documents and run records only).
 
 `make` builds at the grade's period; `CTL_PERIOD_PS` (in ps) sets another,
 and every stage whose signature holds the period is then built again.
-`make signoff` builds both levels and runs the whole sign-off of
+`make signoff` first makes every build result that the four sign-off
+configurations name (`make signoff-inputs`: both levels' RTL synthesis,
+routed DEF and GDS, and the partition's LEF and timing views), with the
+layouts, GDS and views of both levels, then runs the whole sign-off of
 `adu_chan_1250`, `adu_chan`, `adu_top_1250` and `adu_top` in that order,
 then the project's own checks (`make own-checks`). Other targets: `make
 cells`, `make synth`, `make place`, `make route`, `make abstracts`, `make
