@@ -214,10 +214,10 @@ slave's `open` term held at 1 is invisible on its bus and its failing
 case; each of the project's
 own checks against its bad input; and the sign-off command's early check
 on both placed databases under the grade's configurations. It ends with a
-line `ci: N passed, N failed`, in about 32 minutes (48 passed, 0 failed
-in 1,932 s of steps on commit `347351d` from a clean clone with an empty
-HOME, at 8 threads, with both routed DEFs byte for byte those of run
-R26; later commits change documents and run records only).
+line `ci: N passed, N failed`, in about 37 minutes (50 passed, 0 failed
+in 2,207 s of steps on commit `d4f8eff` from a clean clone with an empty
+HOME, at 8 threads, with both routed DEFs byte for byte those of runs
+R26 and R27; later commits change documents and run records only).
 
 `make` builds at the grade's period; `CTL_PERIOD_PS` (in ps) sets another,
 and every stage whose signature holds the period is then built again.
